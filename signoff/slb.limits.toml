@@ -59,3 +59,9 @@ min = 900
 [[goal]]
 figure = "bench_latency_cycles"
 max = 10
+
+# Outline fixed at RTL freeze: 52% starting utilization, 1.4:1, die 240.408 x 171.720 um.
+[[goal]]
+figure = "die_area_um2"
+min = 41270
+max = 41300
