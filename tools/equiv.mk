@@ -1,5 +1,5 @@
 EQCHECK ?= eqcheck
-EQUIV_DIR ?= build/synth/equiv
+EQUIV_DIR ?= $(SYNTH_DIR)/equiv
 EQUIV_BUDGET_S ?= 3600
 EQUIV_THREADS ?= 4
 LAYOUT_NETLIST ?= build/layout/slb_placed.v

@@ -2,7 +2,7 @@ include flow/tech/tech.mk
 
 GATESYN ?= gatesyn
 SYNTH_THREADS ?= 4
-SYNTH_DIR := build/synth
+SYNTH_DIR ?= build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/slb_synth.v
 SYNTH_SDC := $(SYNTH_DIR)/slb_synth.sdc
 SYNTH_CONSTRAINTS := constraints/slb_flow.sdc
