@@ -10,6 +10,7 @@ include tools/equiv.mk
 include tools/layout.mk
 include tools/sim.mk
 include tools/checks.mk
+include flow/views.mk
 
 .PHONY: all model bench signoff-function signoff-early ci ci-commands clean
 
