@@ -1,0 +1,241 @@
+Integration of the load balancer slice
+======================================
+
+The slice is one flat hardened block, ``slb``, in ASAP7: a die of 240.408 x
+171.720 um with 20 SRAMs in a north and a south row and the standard cells in
+the band between them. Descriptors enter on the west edge and leave on the
+east edge, and the clocks, resets and test ports stand on the south edge. The
+chip's wiring may cross the block on every third M7 track, and the supply
+comes in on M9 straps over the whole block.
+
+.. image:: layout.png
+   :width: 100%
+
+Figures below come from the whole sign-off of commit db85bed (see Whole
+sign-off passed) where no other run is named. The port functions, formats
+and operations are in the Interface of the load balancer slice.
+
+Ports and budgets
+-----------------
+
+======  ===========================================  =======  ================================
+Edge    Ports                                        Layers   Place
+======  ===========================================  =======  ================================
+west    in_valid, in_ready, in_data[255:0]           M4, M6   spread over the band, clear of
+                                                              the SRAM rows
+east    out_valid, out_ready, out_data[255:0],       M4, M6   spread over the band, clear of
+        out_instance[10:0], out_status[2:0]                   the SRAM rows
+south   clk_core, clk_ts, rst_core_n, rst_ts_n,      M5       in the pin channels of the five
+        scan_en, test_mode, scan_in[15:0],                    south SRAM pairs (table below)
+        scan_out[15:0]
+north   none
+======  ===========================================  =======  ================================
+
+The LEF abstract gives every pin's exact place. The south pins share the
+channels as follows, from the west.
+
+=======  ===========================================================
+Channel  Ports
+=======  ===========================================================
+1        scan_in[2:0], scan_out[2:0]
+2        scan_in[5:3], scan_out[5:3]
+3        clk_core, rst_core_n, scan_en, test_mode, scan_in[8:6],
+         scan_out[8:6]
+4        clk_ts, rst_ts_n, scan_in[15,11:9], scan_out[15,11:9]
+5        scan_in[14:12], scan_out[14:12]
+=======  ===========================================================
+
+Each budget below is the time that the chip may spend outside the block,
+counted from the mean clock arrival at the block's port registers. The
+minimum delay outside is 0 for every port. The sign-off holds the block to
+these budgets with every input driven by a BUFx2_ASAP7_75t_R and every
+output loaded with 10 fF, so a weaker driver or a larger load at the chip
+must be timed again. The port registers stood
+within 10.5 ps of the mean arrival.
+
+==========================================  =====  ========  ===========
+Ports                                       Dir    Clock     Outside
+==========================================  =====  ========  ===========
+in_valid, in_data                           in     clk_core  450 ps
+in_ready                                    out    clk_core  450 ps
+out_valid, out_data, out_instance,          out    clk_core  400 ps
+out_status
+out_ready                                   in     clk_core  400 ps
+scan_in[14:0], scan_en, test_mode           in     clk_core  450 ps
+scan_out[14:0]                              out    clk_core  400 ps
+scan_in[15]                                 in     clk_ts    450 ps
+scan_out[15]                                out    clk_ts    400 ps
+==========================================  =====  ========  ===========
+
+The resets have no budget. Inside the block each reaches its endpoints
+within one clk_core period (1 ns in function, 10 ns in scan shift), and it
+has no hold check, because its release is timed by the synchronisers.
+
+Clocks
+------
+
+==========  ==========  ===========================  =====================================
+Clock       Period      Source                       Inside the block
+==========  ==========  ===========================  =====================================
+clk_core    1,000 ps    the chip's core clock        every core register and the 20 SRAM
+                                                     clock pins, one balanced tree
+clk_ts      6,400 ps    the chip's time base,        the time base and its reset
+                        asynchronous to clk_core     synchroniser only
+==========  ==========  ===========================  =====================================
+
+Both clocks are timed with 30 ps of setup and 8 ps of hold uncertainty and
+5% OCV on cells and nets. The SRAM carries 10%. The tree of clk_core had
+254.8 ps of insertion and 24.4 ps of skew at TT. The chip should balance the
+block's clock pin as a leaf with that insertion. The Liberty models time
+every port from the block's clock pin, so they hold the insertion at each
+corner.
+
+The two clocks need no relation at the chip. The only crossings are the
+Gray-coded time count, timed with a 1 ns maximum delay and no hold check,
+and the resets. In scan shift both clocks run at 10 ns, and they must stand
+still while test_mode changes.
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pin, and each has its
+own synchroniser (two stages and one register).
+
+rst_core_n alone
+    The synchronised reset rises at the first clk_core edge after the pin
+    falls and falls at the third edge after the pin rises, so clk_core must
+    run while rst_core_n is applied. in_ready and out_valid fall at the edge
+    at which the reset takes effect, and descriptors accepted earlier are
+    lost. After release the core clears all 20 SRAMs with in_ready low. The
+    bench measured 257 cycles for the clear. The time base keeps counting,
+    and the core time restarts from 0.
+
+rst_ts_n alone
+    The time count stops within two clk_ts cycles and holds while rst_ts_n
+    is low, so nothing ages. Traffic goes on, and no port is affected. After
+    release the count restarts from zero, which can give one extra tick.
+
+In test mode (test_mode high) both resets bypass their synchronisers and
+drive the registers straight from the pins, so the tester controls them.
+
+Scan
+----
+
+The block has 16 scan chains, chain k from scan_in[k] to scan_out[k]. The
+own checks on the routed block of commit db85bed (see Own checks, Results)
+counted 10,463 scan flops:
+
+=========  ========  =================================
+Chains     Clock     Flops
+=========  ========  =================================
+0 to 14    clk_core  12 chains of 696 and 3 of 695
+15         clk_ts    26
+=========  ========  =================================
+
+The reset synchronisers stay out of the chains. Scan shift needs test_mode
+and scan_en high, capture test_mode high and scan_en low, and functional
+operation both low. scan_en also opens every clock gate. Each scan flop
+passes its inverted output, and a chain of odd length ends in an inverter,
+so scan_out repeats scan_in after as many cycles as the chain has flops.
+The flop order of each chain is written to ``build/layout/scan_chains.txt``
+by the clock-tree stage, which reorders the chains by clock leaf.
+
+Each chain end passes through an AND gate with test_mode, so scan_out is
+held low while test_mode is low. The gate is new in the RTL after commit
+db85bed. The routed netlist of that commit has no gate, and its scan_out[0]
+to [7] stay unknown for up to 580 cycles after reset in functional mode.
+
+Routing over the block
+----------------------
+
+We keep every third M7 track free over the whole block for the chip's
+wiring. M7 runs vertically with tracks every 0.064 um from x = 0.016 um
+(block coordinates). The reserved tracks are track 1 and every third track
+after it, at x = 0.080 + k * 0.192 um, 1,252 of them across the die. Inside
+the block each carries an obstruction one wire wide (32 nm) over the die
+height, so the block's router keeps off it and off its spacing.
+
+In the LEF abstract M7 is one obstruction over the block, except for a gap
+over each reserved track that holds the wire and its spacing on both sides.
+Every layer below M7, and M8, is obstructed over the whole block. The chip's
+router can therefore read the free tracks from the abstract alone, and the
+chip's signals cross the block only there, north to south. The block must be
+placed so that the chip's M7 tracks fall on the block's own. With the
+platform's track grid that means an origin on a multiple of 0.064 um and an
+orientation of N or FS, because a block flipped east to west would put its
+gaps off the chip's tracks.
+
+Power
+-----
+
+The supply pins are the M9 straps, VDD and VSS in turn, 0.8 um wide with one
+pair every 2.688 um across the whole die. Each strap is a pin along its
+whole length, and the chip's grid should join every strap. The block drew
+108.9 mW with the workload, of which the SRAMs took 86.8 mW.
+
+Static drop adds up over the levels, from the bumps through the chip's grid
+to the block's M9 pins and on through the block to the cells, and the limit
+of 2% per rail covers the whole path. The block's share is its measured
+drop, 0.64% of the supply (4.5 mV) on the worst rail. That leaves the chip's
+grid at most 1.36% of the supply on each rail, up to any point of the
+block's M9 straps.
+
+The 0.64% was measured with the workload's activity, 1.5 mW added to each
+SRAM, and each net fed on all its M9 straps along their whole length, as a
+grid that joins every strap would feed it. A feed at bump pitch only was not
+analysed and would read more inside the block. Any such excess comes out of
+the chip's 1.36%, so a chip grid that feeds fewer points must have the block
+analysed again with those points.
+
+Views
+-----
+
+``make layout-final`` builds the routed block in ``build/layout``, and
+``make views`` then writes the views to ``build/views``. ``make
+views-check`` checks the abstract against the routed DEF and the timing
+models against flat timing of the routed block. The text views are
+committed in ``views/``, each with a header that names its generator and
+source commit. ``build/views/manifest.txt`` gives the size and SHA-256 of
+every view.
+
+=================  ========================  =========  ==============================
+View               File                      Committed  Contents
+=================  ========================  =========  ==============================
+GDS                slb.gds                   no         the stream that sign-off checks
+LEF abstract       slb.lef                   yes        pins, obstructions, M7 gaps
+Liberty, SS        slb_ss.lib                yes        timing model at SS 0.63 V 100 C
+Liberty, FF        slb_ff.lib                yes        timing model at FF
+netlist            slb.v                     no         routed, with scan, without
+                                                        tap, fill and decap cells
+SPEF               slb.spef                  no         extraction of the routed block
+SDC, function      slb_func.sdc              yes        resolved constraints
+SDC, scan shift    slb_shift.sdc             yes        resolved constraints
+=================  ========================  =========  ==============================
+
+The SDC views are self-contained. The project's own constraints source a
+helper of the sign-off command and are not meant for the chip.
+
+Limits of the timing models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Paths through the SRAMs rest on the macro's typical-only timing view with
+  10% derate, at both corners.
+* There is one RC corner. Both models and the SPEF come from one extraction
+  of the routed block.
+* Each corner's model must be written in a session of its own. With both
+  corners loaded, the fast model took the slow corner's clock-to-output,
+  which would hide hold misses at the chip.
+* The models are written from constraints without driving cells, which the
+  model would otherwise count into every arc, and without case analysis, so
+  they cover the functional and the scan paths.
+* A model is no flat timing. Timing across the block's edge with the chip's
+  own wires needs the netlist and the SPEF.
+
+Open items
+----------
+
+The block is not signed off yet. The sign-off command passes, but two of the
+project's own checks fail (per-layer RC for estimation and the stage setup
+margins). The scan output gate is not yet in a routed layout, and review
+findings MC-3 and MC-4 have no fix in one either. The Status section of the
+README lists every open item.
