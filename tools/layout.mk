@@ -139,9 +139,9 @@ $(LAYOUT_DIR)/global_route_congestion.png: $(LAYOUT_DIR)/global_route.odb flow/r
 
 layout-picture: doc/layout.png
 
-doc/layout.png: $(LAYOUT_DIR)/detail_place.odb flow/picture.tcl
-	TECH_DIR=$(TECH_DIR) PICTURE_DEF=$(LAYOUT_DIR)/detail_place.def PICTURE_PNG=$@ \
-	  QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit flow/picture.tcl > $(LAYOUT_DIR)/logs/picture.log 2>&1
+doc/layout.png: $(LAYOUT_DIR)/detail_place.odb flow/picture.py
+	$(PYTHON_EXE) flow/picture.py --def $(LAYOUT_DIR)/detail_place.def --lefs $(TECH_DIR)/lefs.txt --out $@ \
+	  > $(LAYOUT_DIR)/logs/picture.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/logs/picture.log; exit 1; }
 
 # PLACEMENT CHECKS
 PLACE_CHECK_DIR = $(LAYOUT_DIR)/checks
