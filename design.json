@@ -6,6 +6,7 @@
     "rtl/slb_clock_gate.sv",
     "rtl/slb_sync.sv",
     "rtl/slb_reset_sync.sv",
+    "rtl/slb_scan_gate.sv",
     "rtl/slb_ecc_encode.sv",
     "rtl/slb_ecc_decode.sv",
     "rtl/slb_hash.sv",

@@ -24,8 +24,8 @@ Check                  Measures                             Bound
                        held by every flop in the last       that its place in the chain list
                        8 cycles                             predicts
 ``reset_xcheck.sh``    in_ready, out_valid, out_status,     none of them unknown in the 600
-                       scan_out and out_instance (while     cycles watched
-                       out_valid is high) after both
+                       scan_out and out_instance (while     cycles watched, and scan_out low
+                       out_valid is high) after both        throughout
                        resets and the SRAM clear
 ``rc_correlation.py``  extracted R and C of each layer      within 10% on M2 to M7
                        from M2 to M7 against the
@@ -51,8 +51,15 @@ ends of every chain, and it reads every flop's QN in the last 8 cycles.
 scan flop of the netlist once. It then finds the delay at which each
 scan_out repeats its scan_in. Every flop inverts the shifted bit, since the
 ASAP7 scan flops have only QN, and the stitching ends an odd chain in an
-inverter, so the pattern must come out as sent. Reading the flops catches a
+inverter, so the pattern must come out as sent. The list names that
+inverter, a buffer, or none where repair removed the buffer, and any other
+cell named there stops the check. The last flop reaches scan_out through
+the chain's AND gate, which test_mode opens. Reading the flops catches a
 swap of two neighbours, which leaves the shift through the chain intact.
+
+The list is written when the chains are stitched and again at the clock
+tree stage, which reorders each chain by clock leaf. The check always takes
+the list beside the netlist that it simulates.
 
 The simulator is Icarus Verilog with the kit's cell models, written into one
 library for every Vt by ``scripts/kit_cells.py``. That script drops the
@@ -81,9 +88,12 @@ in ``tools/checks.mk``.
 The bad input is a copy of the RTL without the reset of the output buffer's
 head-valid register (``tests/cases/reset_xcheck_no_reset.patch``).
 
+The testbench holds test_mode low, so scan_out must stay low in every
+cycle watched, whatever the chains hold.
+
 ``make own-reset-xcheck-final`` runs the same testbench on the routed
-netlist. It is not part of ``own-checks`` because it fails, as described
-under Results.
+netlist, the only view where the chain ends reach the scan output gates. It
+runs on its own, outside ``own-checks``.
 
 Per-layer RC
 ------------
@@ -229,12 +239,10 @@ expects.
 Not checked
 -----------
 
-* The routed netlist fails the reset check (``make
-  own-reset-xcheck-final``). scan_out[0] to scan_out[7] are unknown in 303
-  of the cycles watched, the last about 580 cycles after the clear ended,
-  until the last flops of those chains, datapath registers without reset,
-  take data. With no traffic they would stay unknown. The RTL ties scan_out
-  to 0 and the synthesized netlist has no chains, so neither shows it.
+* The reset check runs with test_mode low only, so the scan output gates
+  are seen closed. Before the gates, the routed netlist showed scan_out[0]
+  to scan_out[7] unknown in 303 of the cycles watched, until the last
+  flops of those chains, datapath registers without reset, took data.
 * The scan check shifts only. Capture, the reset bypass in shift mode and
   any timing of the chains are left to sign-off.
 * The reset check watches 600 cycles of one traffic pattern, and only the

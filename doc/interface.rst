@@ -389,3 +389,9 @@ Scan shift
 With test_mode and scan_en high, both clocks run at 10 ns and the 16 scan
 chains shift, chain k from scan_in[k] to scan_out[k]. Chain 15 holds the
 clk_ts registers only. The reset synchronisers are bypassed.
+
+scan_out is held low while test_mode is low, from reset on and whatever the
+chain registers hold. While test_mode is high, scan_out[k] shows the end of
+chain k, with or without scan_en. Each bit passes a library AND cell whose
+other input is test_mode, and the last register of the chain is connected
+to it in layout.

@@ -73,6 +73,7 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
 report_cts
 detailed_placement
 estimate_parasitics -placement
+source [file join [file dirname [info script]] scan_order.tcl]
 
 # TIMING WITH THE TREE
 read_tree_constraints

@@ -173,10 +173,80 @@ while {[llength $left] > 0} {
 }
 lappend chains [list $scan_ts_chain $scan_ts_clock [fix_chain_end $order]]
 
+# SCAN OUTPUT GATES
+# Each scan_out port is driven by a gate from the netlist that ANDs the chain end
+# with test_mode. The chain-end input comes tied low and takes the last flop here.
+set test_mode_port test_mode
+set test_mode_net [[$block findBTerm $test_mode_port] getNet]
+
+proc scan_gate {index} {
+  set net [port_net "scan_out\[$index\]"]
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    }
+  }
+  if {[llength $drivers] != 1 || ![string match AND2* [[[lindex $drivers 0] getMaster] getName]]} {
+    error "scan_out\[$index\] is not driven by one AND2 gate"
+  }
+  return [lindex $drivers 0]
+}
+
+# Placement may have buffered test_mode on its way to the gates.
+proc from_test_mode {net} {
+  global test_mode_net
+  for {set step 0} {$step < 16 && $net ne "NULL"} {incr step} {
+    if {$net eq $test_mode_net} {
+      return 1
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+proc chain_end_pin {gate} {
+  set on_mode {}
+  set others {}
+  foreach iterm [$gate getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[from_test_mode [$iterm getNet]]} {
+      lappend on_mode $iterm
+    } else {
+      lappend others $iterm
+    }
+  }
+  if {[llength $on_mode] != 1 || [llength $others] != 1} {
+    error "[$gate getName] does not take test_mode on one input and a free chain end on the other"
+  }
+  return [lindex $others 0]
+}
+
+# A tie cell left with no load goes too.
+proc remove_idle_tie {net} {
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [llength [$net getBTerms]] == 0 &&
+      [string match TIE* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    odb::dbInst_destroy [[lindex $iterms 0] getInst]
+    odb::dbNet_destroy $net
+  }
+}
+
 # STITCHING
 # ASAP7's scan flops have only QN, so every stage inverts the shifted bit. A chain of
-# odd length ends in an inverter and one of even length in a buffer, so that
-# scan_out repeats scan_in after as many cycles as the chain is long.
+# odd length ends in an inverter and one of even length in a buffer ahead of its
+# gate, so that scan_out repeats scan_in after as many cycles as the chain is long.
 set chain_file [open $layout_dir/scan_chains.txt w]
 puts $chain_file "# chain clock length scan_out_cell then the flops from scan_in to scan_out"
 foreach chain $chains {
@@ -189,34 +259,36 @@ foreach chain $chains {
     set previous [net_of $flop QN]
   }
 
-  set out_net [port_net "scan_out\[$index\]"]
-  foreach iterm [$out_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-      set input_nets {}
-      foreach input [$driver getITerms] {
-        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-          lappend input_nets [$input getNet]
-        }
-      }
-      odb::dbInst_destroy $driver
-
-      # A tie cell left with no load goes too.
-      foreach input_net $input_nets {
-        set iterms [$input_net getITerms]
-        if {[llength $iterms] == 1 && [llength [$input_net getBTerms]] == 0 &&
-            [string match TIE* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
-          odb::dbInst_destroy [[lindex $iterms 0] getInst]
-          odb::dbNet_destroy $input_net
-        }
-      }
-    }
-  }
   set cell [expr {$length % 2 ? $scan_out_inverter : $scan_out_buffer}]
   set last [lindex $members end]
   set output [add_cell $cell scan_out_drive_$index [centre $last]]
   [$output findITerm A] connect $previous
-  [$output findITerm Y] connect $out_net
+
+  set gate [scan_gate $index]
+  set end_pin [chain_end_pin $gate]
+  set tie_net [$end_pin getNet]
+  if {$tie_net ne "NULL"} {
+    $end_pin disconnect
+    remove_idle_tie $tie_net
+  }
+  set end_net [odb::dbNet_create $block scan_end_$index]
+  [$output findITerm Y] connect $end_net
+  $end_pin connect $end_net
+
+  # Sign-off wants a buffer at every port, and the port buffering after placement
+  # passes scan_out by, since test_mode holds it constant in the flow. The gate
+  # gets its own buffer here, and both are kept from repair, which removes
+  # buffers on such paths.
+  set port_net [port_net "scan_out\[$index\]"]
+  set gate_net [odb::dbNet_create $block scan_gate_$index]
+  set gate_output [$gate findITerm Y]
+  $gate_output disconnect
+  $gate_output connect $gate_net
+  set port_buffer [add_cell $scan_out_buffer scan_out_port_$index [centre $gate]]
+  [$port_buffer findITerm A] connect $gate_net
+  [$port_buffer findITerm Y] connect $port_net
+  $gate setDoNotTouch 1
+  $port_buffer setDoNotTouch 1
 
   puts $chain_file "$index $clock $length [[$output getMaster] getName] [join [lmap flop $members {$flop getName}] { }]"
   puts [format "chain %2d on %-8s %5d flops, ends in %s" $index $clock $length [[$output getMaster] getName]]

@@ -103,8 +103,16 @@ module slb #(
   logic         event_walk_done;
   logic         event_bubble;
 
-  // Scan chains are stitched in layout
-  assign scan_out = '0;
+  // SCAN OUTPUTS
+  // The chain ends are tied low here and stitched to the last flop of each chain
+  // in layout, so scan_out stays low outside test mode in both views.
+  for (genvar chain = 0; chain < 16; chain++) begin : g_scan_out
+    slb_scan_gate u_scan_gate (
+      .chain_end (1'b0),
+      .test_mode (test_mode),
+      .scan_out  (scan_out[chain])
+    );
+  end
 
   // RESET
   slb_reset_sync u_reset_sync (

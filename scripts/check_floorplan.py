@@ -30,6 +30,8 @@ DESCRIPTOR_LAYERS = {"M4", "M6"}
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d")
 PLAIN_FLOP = re.compile(r"^DFF[HL]Q")
 REPEATER = re.compile(r"^(BUF|INV|HB)")
+SCAN_GATE = re.compile(r"^AND2x")
+TEST_MODE = "test_mode"
 
 
 class Failures:
@@ -419,25 +421,42 @@ def check_chains(design, lef, failures):
     plain = [name for name, c in components.items() if PLAIN_FLOP.match(c["master"])]
     failures.check(not plain, f"{len(plain)} flops were not swapped for scan flops, first {plain[:3]}")
 
+    def from_test_mode(net):
+        for _ in range(64):
+            if net is None:
+                return False
+            if net not in drivers:
+                return port_of.get(net) == TEST_MODE
+            cell, _ = drivers[net]
+            if not REPEATER.match(components[cell]["master"]):
+                return False
+            net = net_on(cell, "A")
+        return False
+
     # Repair may put buffers, or pairs of inverters, between a flop and the next one's
-    # scan input, so a chain is followed through repeaters, counting inversions.
+    # scan input, so a chain is followed through repeaters, counting inversions. The
+    # chain end passes the AND gate that test_mode opens on its way to scan_out.
     def reach(net):
         found = []
-        queue = deque([(net, 0)])
+        queue = deque([(net, 0, False)])
         visited = set()
         while queue:
-            net, inversions = queue.popleft()
+            net, inversions, gated = queue.popleft()
             if net is None or net in visited:
                 continue
             visited.add(net)
             if net in port_of:
-                found.append(("port", port_of[net], inversions))
+                found.append(("port", port_of[net], inversions, gated))
             for inst, pin in loads.get(net, []):
                 master = components[inst]["master"]
                 if pin == "SI" and inst in scan_flops:
                     found.append(("flop", inst, inversions))
                 elif REPEATER.match(master) and pin == "A":
-                    queue.append((net_on(inst, "Y"), inversions + master.startswith("INV")))
+                    queue.append((net_on(inst, "Y"), inversions + master.startswith("INV"), gated))
+                elif SCAN_GATE.match(master) and pin in ("A", "B") and not gated:
+                    other = net_on(inst, "B" if pin == "A" else "A")
+                    if from_test_mode(other):
+                        queue.append((net_on(inst, "Y"), inversions, True))
         return found
 
     seen = set()
@@ -462,6 +481,7 @@ def check_chains(design, lef, failures):
             elif ports and not flops:
                 inversions += ports[0][2]
                 ends = True
+                failures.check(ports[0][3], f"chain {chain} reaches {scan_out} without the gate on {TEST_MODE}")
                 break
             else:
                 break

@@ -48,7 +48,7 @@ echo scripts/reset_xcheck_tb.sv >> "$list"
 # RUN
 status=0
 timeout 600 $simulate "$list" > "$out/run.log" 2>&1 || status=$?
-grep -E "^(both resets:|core reset:|unknown:|watched |last unknown )" "$out/run.log" || true
+grep -E "^(both resets:|core reset:|unknown:|scan_out not low:|watched |last unknown )" "$out/run.log" || true
 last=$(grep -E "reset xcheck: (pass|FAIL)" "$out/run.log" | tail -n 1 || true)
 if [ "$status" -ne 0 ] || [ "$last" != "reset xcheck: pass" ]; then
   grep -m 5 -iE "error|fatal" "$out/run.log" || tail -n 5 "$out/run.log"

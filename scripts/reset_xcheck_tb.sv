@@ -53,6 +53,9 @@ module reset_xcheck_tb;
   int sent = 0;
   int delivered = 0;
 
+  // scan_out is held low outside test mode, so any other value counts.
+  int scan_out_high = 0;
+
   task automatic report_unknown(string name, string value);
     unknown++;
     last_unknown = $realtime;
@@ -67,7 +70,14 @@ module reset_xcheck_tb;
       if ($isunknown(in_ready)) report_unknown("in_ready", $sformatf("%b", in_ready));
       if ($isunknown(out_valid)) report_unknown("out_valid", $sformatf("%b", out_valid));
       if ($isunknown(out_status)) report_unknown("out_status", $sformatf("%b", out_status));
-      if ($isunknown(scan_out)) report_unknown("scan_out", $sformatf("%b", scan_out));
+      if ($isunknown(scan_out)) begin
+        report_unknown("scan_out", $sformatf("%b", scan_out));
+      end else if (scan_out !== '0) begin
+        scan_out_high++;
+        if (scan_out_high <= 10) begin
+          $display("scan_out not low: %b at %0.1f ns", scan_out, $realtime);
+        end
+      end
       if (out_valid === 1'b1 && $isunknown(out_instance)) begin
         report_unknown("out_instance", $sformatf("%b", out_instance));
       end
@@ -137,12 +147,12 @@ module reset_xcheck_tb;
     watching = 1'b1;
     send_traffic();
 
-    $display("watched %0d cycles, %0d descriptors sent, %0d delivered, %0d unknown control outputs",
-             watched, sent, delivered, unknown);
+    $display("watched %0d cycles, %0d descriptors sent, %0d delivered, %0d unknown control outputs, scan_out high in %0d",
+             watched, sent, delivered, unknown, scan_out_high);
     if (unknown > 0) begin
       $display("last unknown control output at %0.1f ns", last_unknown);
     end
-    if (unknown > 0 || delivered == 0) begin
+    if (unknown > 0 || scan_out_high > 0 || delivered == 0) begin
       $error("reset xcheck: FAIL");
     end else begin
       $display("reset xcheck: pass");

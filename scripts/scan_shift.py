@@ -8,6 +8,7 @@ TS_CHAIN = 15
 EXTRA_BITS = 100           # pattern bits seen at scan_out beyond the longest chain
 MIN_WINDOW = 64            # fewest bits that a measured delay must match
 
+OUT_CELL = re.compile(r"^((BUF|INV|HB)\w*|none)$")      # cell between the last flop and the gate
 SCAN_FLOP = re.compile(r"^\s*SDF[HL]x\d+_ASAP7_75t_\w+\s+(\\\S+|\S+)\s*\(", re.M)
 
 
@@ -26,6 +27,8 @@ def read_chains(path):
             if len(words) < 5:
                 fail(f"unparsed line in {path}: {line.strip()[:80]}")
             index, clock, length, out_cell = int(words[0]), words[1], int(words[2]), words[3]
+            if not OUT_CELL.match(out_cell):
+                fail(f"chain {index} names {out_cell} ahead of its scan output gate, not a buffer, an inverter or none")
             flops = [name.replace("\\", "") for name in words[4:]]
             if len(flops) != length:
                 fail(f"chain {index} lists {len(flops)} flops against its length {length}")

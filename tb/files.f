@@ -3,6 +3,7 @@ rtl/slb_sram_256x64.sv
 rtl/slb_clock_gate.sv
 rtl/slb_sync.sv
 rtl/slb_reset_sync.sv
+rtl/slb_scan_gate.sv
 rtl/slb_ecc_encode.sv
 rtl/slb_ecc_decode.sv
 rtl/slb_hash.sv
@@ -24,5 +25,6 @@ sim/fakeram_256x64.sv
 sim/ICGx1_ASAP7_75t_R.sv
 sim/INVx1_ASAP7_75t_R.sv
 sim/AO22x1_ASAP7_75t_R.sv
+sim/AND2x2_ASAP7_75t_R.sv
 model/slb_model.sv
 tb/slb_tb.sv
