@@ -18,15 +18,16 @@ $(EQUIV_DIR)/synth/pass: $(SYNTH_NETLIST) tools/equiv_job.py
 	  grep -h "Verdict" run.log | tail -n 1; test $$status -eq 0 || { echo "eqcheck exit $$status"; exit 1; }
 	touch $@
 
-# The layout adds scan: the job holds scan_en at 0 and leaves the stitched scan outputs out.
+# The layout adds scan: the job holds scan_en and test_mode at 0, where the scan output gates keep
+# scan_out low in the netlist as in the RTL.
 $(EQUIV_DIR)/layout/pass: $(LAYOUT_NETLIST) $(SYNTH_NETLIST) tools/equiv_job.py
 	rm -rf $(EQUIV_DIR)/layout
 	mkdir -p $(EQUIV_DIR)/layout/in
-	$(EQUIV_REFERENCE) --remove-port scan_out -o $(EQUIV_DIR)/layout/in/ref.v --findings $(EQUIV_DIR)/layout/in/ref.findings \
+	$(EQUIV_REFERENCE) -o $(EQUIV_DIR)/layout/in/ref.v --findings $(EQUIV_DIR)/layout/in/ref.findings \
 	  $(SYNTH_SOURCES) > $(EQUIV_DIR)/layout/ref.log 2>&1 || { tail -n 20 $(EQUIV_DIR)/layout/ref.log; exit 1; }
 	$(PYTHON) tools/equiv_job.py --work $$(realpath $(EQUIV_DIR)/layout) --netlist $(LAYOUT_NETLIST) \
 	  --libs $(TECH_DIR)/libs_slow.txt --hints $(SYNTH_DIR)/stages --budget $(EQUIV_BUDGET_S) --threads $(EQUIV_THREADS) \
-	  --drop-port scan_out --hold scan_en=0 \
+	  --hold scan_en=0 --hold test_mode=0 \
 	  --ignore-cells $$(awk -F'\t' '$$3 == "physical" {print $$1}' $(TECH_DIR)/cells.tsv | paste -sd,)
 	cd $$(realpath $(EQUIV_DIR)/layout) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
 	  grep -h "Verdict" run.log | tail -n 1; test $$status -eq 0 || { echo "eqcheck exit $$status"; exit 1; }

@@ -16,27 +16,12 @@ def quoted(items):
     return "[" + ", ".join(f"'{item}'" for item in items) + "]"
 
 
-def without_ports(text, ports):
-    """The netlist without the named output ports; their drivers stay as plain wires."""
-    for port in ports:
-        header = re.search(r"\bmodule\s+\w+\s*\((.*?)\);", text, re.S)
-        if not header or not re.search(rf"\b{port}\b", header[1]):
-            fail(f"port {port} is not in the netlist's top module")
-        names = [name.strip() for name in header[1].split(",") if name.strip() != port]
-        text = text[:header.start(1)] + ", ".join(names) + text[header.end(1):]
-        text, count = re.subn(rf"^(\s*)output(\s+\[[^\]]+\])?\s+{port}\s*;", rf"\1wire\2 {port};", text, count=1, flags=re.M)
-        if count != 1:
-            fail(f"no output declaration of {port}")
-    return text
-
-
 def main():
     parser = argparse.ArgumentParser(description="Writes an equivalence job of a netlist against the RTL reference.")
     parser.add_argument("--work", required=True, help="the job's own folder, no link on its path")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--libs", required=True, help="file with one Liberty path a line")
     parser.add_argument("--hints", help="stages folder of the synthesis run")
-    parser.add_argument("--drop-port", action="append", default=[], help="output that the reference lacks")
     parser.add_argument("--hold", action="append", default=[], help="NAME=VALUE input held in the comparison")
     parser.add_argument("--ignore-cells", default="", help="comma-separated cells without function, such as taps and fill")
     parser.add_argument("--budget", type=int, default=3600)
@@ -58,7 +43,7 @@ def main():
     top = re.search(r"^\s*module\s+(\w+)", text, re.M)
     if not top:
         fail(f"no module in {netlist}")
-    (inputs / "net.v").write_text(without_ports(text, args.drop_port))
+    (inputs / "net.v").write_text(text)
 
     hints = []
     if args.hints:

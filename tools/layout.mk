@@ -64,7 +64,8 @@ $(LAYOUT_DIR)/detail_place.odb: flow/detail_place.tcl $(LAYOUT_DIR)/repair.odb $
 # CLOCK TREE, ROUTING AND FINAL VIEWS
 ROUTE_COMMON := $(LAYOUT_COMMON) flow/corners.tcl
 
-$(LAYOUT_DIR)/clock_tree.odb: flow/clock_tree.tcl flow/report_clock.tcl $(LAYOUT_DIR)/detail_place.odb $(ROUTE_COMMON)
+$(LAYOUT_DIR)/clock_tree.odb: flow/clock_tree.tcl flow/scan_order.tcl flow/report_clock.tcl $(LAYOUT_DIR)/detail_place.odb \
+  $(ROUTE_COMMON)
 	$(call layout_run,clock_tree)
 
 $(LAYOUT_DIR)/global_route.odb: flow/global_route.tcl flow/route_layers.tcl $(LAYOUT_DIR)/clock_tree.odb $(ROUTE_COMMON)

@@ -54,6 +54,14 @@ if {[llength $reset_bypass] != 6} {
 }
 set_dont_touch $reset_bypass
 
+# The scan output gates keep their tied chain-end input, which layout stitches to the last flop of
+# each chain.
+set scan_gates [get_cells -hierarchical *u_scan_gate*u_and]
+if {[llength $scan_gates] != 16} {
+    error "expected 16 scan output gates, found [llength $scan_gates]"
+}
+set_dont_touch $scan_gates
+
 # SYNTHESIS
 synthesize -stages $out/stages
 write_netlist $out/slb_synth.v
