@@ -111,52 +111,45 @@ Layer resistance and capacitance
 --------------------------------
 
 Before routing, the flow estimates wires with one resistance and capacitance
-per um for each layer. We take M2 to M7 and the vias V1 to V6 from the
-platform's wire parasitics file (``setRC.tcl``). Its values were fitted to
-OpenRCX extraction of four routed designs, so they already hold the mean
-neighbour and via load of real routing. Units are those of the Liberty files
-(kilohm and fF per um).
+per um for each layer. The first build took M2 to M7 from the platform's wire
+parasitics file (``setRC.tcl``), whose values were fitted to OpenRCX
+extraction of other designs. On our routed block they missed by up to 30%
+(M2 resistance) and 16% (M6 capacitance), so the set-up now takes each
+layer's figures from extraction of our own routed block. Vias V1 to V6 keep
+the platform's values. Units are those of the Liberty files (kilohm and fF
+per um).
 
-=====  ================  ===================
-Layer  R (kilohm/um)     C (fF/um)
-=====  ================  ===================
-M2     0.04623           0.1845
-M3     0.03633           0.1540
-M4     0.02031           0.1894
-M5     0.01930           0.1716
-M6     0.01186           0.1761
-M7     0.01253           0.1470
-=====  ================  ===================
+The method is the one the own check ``rc_correlation.py`` uses. OpenRCX
+extracts the routed block of commit db85bed with the platform's rules
+(``rcx_patterns.rules``), one RC segment per wire shape, so that every
+resistance and capacitance belongs to one layer. For each layer we sum the
+resistance, the ground and coupling capacitance and the routed length, and
+divide. The totals stand in ``techsetup.py`` (``EXTRACTED_RC``) with that
+source run.
 
-For ``set_wire_rc`` we take, for signals, the mean of M2 to M5, where most of
-their length runs (0.0305 kilohm/um, 0.1749 fF/um). For the clock we take M5,
-since the tree is routed from M4 up with its trunks on M5 and M6. The
-platform's own clock figure (0.051 kilohm/um) is close to M2 and overstates the
-tree's delay by about a third.
+=====  ==========  ================  ===========  =================
+Layer  Length um   R (kilohm/um)     C (fF/um)    Platform's R, C
+=====  ==========  ================  ===========  =================
+M2     92,966      0.03219           0.1684       0.04623, 0.1845
+M3     126,667     0.03294           0.1503       0.03633, 0.1540
+M4     157,727     0.01848           0.1740       0.02031, 0.1894
+M5     97,765      0.01939           0.1633       0.01930, 0.1716
+M6     102,232     0.01213           0.1481       0.01186, 0.1761
+M7     48,753      0.01277           0.1601       0.01253, 0.1470
+=====  ==========  ================  ===========  =================
 
-As a first check we compare these values with the platform's OpenRCX
-extraction rules (``rcx_patterns.rules``). The rules give each layer's sheet
-resistance at minimum width, and we take a capacitance for a wire with both
-neighbours at minimum spacing between the layers below and above
-(``layer_rc_check.txt``).
+For ``set_wire_rc`` we take, for signals, M2 to M7 weighted by their routed
+length (0.0221 kilohm/um, 0.1614 fF/um), since a placed net's estimate has
+no layer of its own. For the clock we take M5, since the tree is routed from
+M4 up with its trunks on M5 and M6. The platform's own clock figure
+(0.051 kilohm/um) is close to its M2 and overstates the tree's delay by
+about a third.
 
-=====  =========  ==========  ===========================================
-Layer  R ratio    C ratio     Note
-=====  =========  ==========  ===========================================
-M2     1.56       0.94        fitted R holds vias and jogs of short wires
-M3     1.16       0.76
-M4     1.13       0.84
-M5     1.02       0.76
-M6     1.00       0.71
-M7     1.00       0.53        sparse on a real block, so far below dense
-=====  =========  ==========  ===========================================
-
-The ratio is our value over the rules' value. Resistance on M5 to M7 agrees
-with the rules, and the fitted capacitance lies between an isolated and a
-dense wire, as it should. These are estimates. The requirement is that each
-layer lies within 10% of extraction on our own routed block, and that
-correlation is measured on the first routed run and recorded in runs/. Where a
-layer misses, its values change in the script, with the reason beside them.
+``layer_rc_check.txt`` lists each layer's figures beside the platform's
+fitted values and the extraction rules' values for a minimum-width wire with
+both neighbours at minimum spacing. The M2 resistance the platform fitted
+holds the vias and jogs of short wires, which our long M2 runs in the band
+do not have. Its M6 capacitance is that of denser M6 than the block has.
 
 Correlation on the routed block
 -------------------------------

@@ -12,7 +12,7 @@ VT_NAMES = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
 LIBRARY_GROUPS = ("AO", "INVBUF", "OA", "SIMPLE", "SEQ")
 SLVT_MAX_SHARE = 0.28
 ROUTING_LAYERS = ("M2", "M3", "M4", "M5", "M6", "M7")
-SIGNAL_LAYERS = ("M2", "M3", "M4", "M5")
+SIGNAL_LAYERS = ("M2", "M3", "M4", "M5", "M6", "M7")
 CLOCK_LAYERS = ("M5",)
 ROUTING_VIAS = ("V1", "V2", "V3", "V4", "V5", "V6")
 M7_RESERVE_EVERY = 3
@@ -278,12 +278,39 @@ def rules_layer_rc(platform):
     return found
 
 
-def mean(values):
-    return sum(values) / len(values)
+# Per-layer totals of OpenRCX extraction (the platform's rcx_patterns.rules, no
+# merging of segments) over the routed block of commit db85bed, from
+# 'make rc-extraction' (build/checks/rc/extracted.tsv of that run): resistance in
+# ohm, ground plus coupling capacitance in fF, and routed length in um. Each
+# layer's estimate is its total over its length. The platform's fitted figures
+# missed these by up to 30% (M2 resistance) and 16% (M6 capacitance).
+EXTRACTED_RC = {
+    "M2": (92965.7, 2.99225e6, 9729.8 + 5924.88),
+    "M3": (126667.0, 4.1719e6, 10103.7 + 8937.43),
+    "M4": (157727.0, 2.91477e6, 10428.7 + 17023.0),
+    "M5": (97765.2, 1.89566e6, 6895.89 + 9070.0),
+    "M6": (102232.0, 1.23972e6, 8347.4 + 6792.6),
+    "M7": (48752.9, 622470.0, 3951.92 + 3852.43),
+}
+
+
+def extracted_layer_rc():
+    layers = {}
+    for name in ROUTING_LAYERS:
+        length, ohms, farads = EXTRACTED_RC[name]
+        layers[name] = {"resistance": ohms / length / 1000.0, "capacitance": farads / length}
+    return layers
+
+
+def weighted(layers, names, key):
+    """Per-um figure of the named layers together, weighted by their routed length."""
+    total = sum(EXTRACTED_RC[name][0] for name in names)
+    return sum(layers[name][key] * EXTRACTED_RC[name][0] for name in names) / total
 
 
 def write_layer_rc(out, platform):
-    layers, vias = kit_layer_rc(platform)
+    fitted, vias = kit_layer_rc(platform)
+    layers = extracted_layer_rc()
     rules = rules_layer_rc(platform)
     lines = ["# LAYERS"]
     for name in ROUTING_LAYERS:
@@ -291,21 +318,21 @@ def write_layer_rc(out, platform):
     lines += ["", "# VIAS"]
     for name in ROUTING_VIAS:
         lines.append(f"set_layer_rc -via {name} -resistance {vias[name]['resistance']:.3E}")
-    signal = [mean([layers[name][key] for name in SIGNAL_LAYERS]) for key in ("resistance", "capacitance")]
-    clock = [mean([layers[name][key] for name in CLOCK_LAYERS]) for key in ("resistance", "capacitance")]
+    signal = [weighted(layers, SIGNAL_LAYERS, key) for key in ("resistance", "capacitance")]
+    clock = [weighted(layers, CLOCK_LAYERS, key) for key in ("resistance", "capacitance")]
     lines += ["", "# WIRES",
-              f"# Signals take the mean of {', '.join(SIGNAL_LAYERS)}, where most of their length runs. The clock is",
-              f"# routed from M4 up with its trunks on {', '.join(CLOCK_LAYERS)}, so it takes that layer and not the kit's",
-              "# clock figure, which is near M2's.",
+              f"# Signals take {', '.join(SIGNAL_LAYERS)} weighted by their routed length, which is where",
+              f"# signal wires run. The clock is routed from M4 up with its trunks on {', '.join(CLOCK_LAYERS)},",
+              "# so it takes that layer and not the kit's clock figure, which is near M2's.",
               f"set_wire_rc -signal -resistance {signal[0]:.5E} -capacitance {signal[1]:.5E}",
               f"set_wire_rc -clock -resistance {clock[0]:.5E} -capacitance {clock[1]:.5E}"]
     (out / "layer_rc.tcl").write_text("\n".join(lines) + "\n")
     with open(out / "layer_rc_check.txt", "w") as stream:
-        stream.write("layer\tresistance\trules_resistance\tratio\tcapacitance\trules_capacitance_dense\tratio\n")
+        stream.write("layer\tresistance\tfitted_resistance\trules_resistance\tcapacitance\tfitted_capacitance\trules_capacitance_dense\n")
         for name in ROUTING_LAYERS:
-            ours, theirs = layers[name], rules[name]
-            stream.write(f"{name}\t{ours['resistance']:.5f}\t{theirs['resistance']:.5f}\t{ours['resistance'] / theirs['resistance']:.2f}"
-                         f"\t{ours['capacitance']:.4f}\t{theirs['capacitance']:.4f}\t{ours['capacitance'] / theirs['capacitance']:.2f}\n")
+            ours, platform_fit, theirs = layers[name], fitted[name], rules[name]
+            stream.write(f"{name}\t{ours['resistance']:.5f}\t{platform_fit['resistance']:.5f}\t{theirs['resistance']:.5f}"
+                         f"\t{ours['capacitance']:.4f}\t{platform_fit['capacitance']:.4f}\t{theirs['capacitance']:.4f}\n")
 
 
 def main():
