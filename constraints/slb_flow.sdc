@@ -11,11 +11,13 @@ set_case_analysis 0 [get_ports test_mode]
 source [file join $here slb_ports.sdc]
 source [file join $here slb_crossings.sdc]
 
-# SCAN ENABLE INTO CLK_TS
-# scan_en has a clk_core budget, but it changes only while the clocks stand still between shift and
-# capture. Into the clk_ts scan flops a one-period bound replaces the 200 ps edge pair of the two
-# unrelated periods.
-set_max_delay -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk_ts] $core_period
+# SCAN ENABLE
+# scan_en is a static test control. Sign-off holds it by case analysis in both modes, 0 in func
+# and 1 in shift, and the tester changes it only while both clocks stand still. The flow leaves
+# it free, so that the shift paths through the scan inputs get their hold repair, but times no
+# setup from it: its clk_core budget counts from the mean clock arrival, and against the early
+# clock gates and the unrelated clk_ts it bound the layout by the tree's latency alone.
+set_false_path -setup -from [get_ports scan_en]
 
 # For the same reason no hold relation exists from scan_en to the clk_ts flops.
 set_false_path -hold -from [get_ports scan_en] -to [get_clocks clk_ts]
