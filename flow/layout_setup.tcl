@@ -1,5 +1,7 @@
 source [file join [file dirname [info script]] layout_settings.tcl]
 
+set flow_dir [file dirname [info script]]
+
 set tech_dir $::env(TECH_DIR)
 set layout_dir $::env(LAYOUT_DIR)
 file mkdir $layout_dir
@@ -31,10 +33,15 @@ proc read_libraries {} {
 # Every stage after the first starts from the previous stage's database and reads
 # the constraints that the floorplan stage kept beside it, so that a stage run
 # again later times the database with the constraints it was built with.
+#
+# Clocks are ideal before the tree, so the clock gates and SRAM clock pins get the
+# latencies that a built tree gave them against the registers. Without them, the
+# enable paths into the gates looked up to 195 ps better than routed.
 proc load_stage {previous} {
   read_libraries
   read_db $::layout_dir/$previous.odb
   read_sdc $::layout_dir/layout.sdc
+  source $::flow_dir/pre_cts_latency.tcl
   apply_settings
 }
 
