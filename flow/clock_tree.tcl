@@ -5,14 +5,6 @@ load_corners detail_place
 read_sdc $layout_dir/layout.sdc
 set block [ord::get_db_block]
 
-# PORT BUFFERS
-# Sign-off wants a buffer between every switching port and the logic. Clock inputs
-# and ports held by case analysis are left out. The port paths have hundreds of ps
-# to spare, so plain RVT buffers serve.
-buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
-detailed_placement
-estimate_parasitics -placement
-
 # SRAM CLOCK PINS
 # The tree builder balances macros apart from the registers. Each SRAM clock pin is
 # therefore taken off the clock net before the tree and hung on a buffer of its own,
@@ -82,14 +74,16 @@ report_clock_latency -digits 1
 report_stage_timing
 
 # SETUP AND HOLD REPAIR
-# Setup keeps the clock tree stage's margin in hand. Hold is padded past the 8 ps
-# uncertainty by a margin of its own, at both corners, to cover the routed clock and
-# data wires.
+# Setup keeps the clock tree stage's margin in hand, hold padding included: without
+# the setup margin, hold buffers took setup slack down to zero on paths that the
+# stage had recorded as safe. Hold is padded past the 8 ps uncertainty by the same
+# margin as at global route, so that the later stage only repairs what the routes
+# change.
 set cts_setup_margin 40            ;# ps
-set cts_hold_margin 10             ;# ps
+set cts_hold_margin 20             ;# ps
 repair_design
-repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $cts_hold_margin
+repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100 -few_cells
+repair_timing -hold -hold_margin $cts_hold_margin -setup_margin $cts_setup_margin
 repair_design
 
 detailed_placement
@@ -102,6 +96,12 @@ report_design_area
 report_clock_skew -digits 1
 report_stage_timing
 source [file join [file dirname [info script]] report_clock.tcl]
-write_slack_record clock_tree $cts_setup_margin
-
 save_stage clock_tree
+
+# SLACK RECORD
+# The port budgets are measured again on the repaired tree, as a later session
+# measures them.
+read_tree_constraints
+trial_route_parasitics
+report_worst_slack -max -digits 1
+write_slack_record clock_tree $cts_setup_margin

@@ -60,6 +60,17 @@ proc write_slack_record {stage margin} {
   puts "slack record: $path, [llength $slacks] endpoints timed"
 }
 
+# TRIAL ROUTE
+# Placement estimates miss the detours of long nets into the SRAM channels and to
+# the ports, which cost those paths up to 95 ps against the routed block. The
+# stages before routing therefore write their slack record on the wires of a trial
+# global route, with the layer adjustments of the real one; the route is not kept.
+proc trial_route_parasitics {} {
+  source [file join $::flow_dir route_layers.tcl]
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+}
+
 # EXTRACTED WIRES
 # A routed stage is timed on wires extracted with the platform's rules. The SPEF is
 # read for both corners, since the kit has one set of rules.

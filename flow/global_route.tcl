@@ -9,40 +9,45 @@ source [file join [file dirname [info script]] route_layers.tcl]
 
 # GLOBAL ROUTE
 # Overflow stops the route with an error. Gcell edges left over their adjusted
-# capacity are written to the congestion report, and are refused here too.
+# capacity are written to the congestion report. Before the repair a few single
+# edges over by one track are let through, since the incremental route after the
+# repair reroutes them, and the route that detailed routing takes must have none.
 set congestion_report $layout_dir/global_route_congestion.rpt
-proc refuse_congestion {when} {
+proc refuse_congestion {when allowed} {
   if {![file exists $::congestion_report]} {
     return
   }
   set file [open $::congestion_report]
-  set count [regexp -all {violation type} [read $file]]
+  set text [read $file]
   close $file
-  if {$count > 0} {
+  set count [regexp -all {violation type} $text]
+  set deep [regexp -all {congestion:([2-9]|[1-9][0-9])} $text]
+  puts "global route $when: $count gcell edges over capacity, $deep by more than one track"
+  if {$count > $allowed || $deep > 0} {
     error "global route $when left $count gcell edges over capacity, see $::congestion_report"
   }
 }
 file delete -force $congestion_report
 global_route -congestion_iterations 100 -verbose -congestion_report_file $congestion_report
-refuse_congestion "before repair"
+refuse_congestion "before repair" 5
 estimate_parasitics -global_routing
 report_stage_timing
 
 # REPAIR AT GLOBAL ROUTE
 # Setup keeps the global route stage's margin in hand. This is the last hold repair,
 # and routed wires took up to 11 ps of hold from what the global routes foretold,
-# most at the scan inputs behind the egress clock gates, so hold keeps 15 ps in hand
-# here against 10 after the tree. The changed nets are routed again at the end.
+# most at the scan inputs behind the egress clock gates, so hold keeps 15 ps in hand.
+# Hold padding keeps the setup margin. The changed nets are routed again at the end.
 set route_setup_margin 25          ;# ps
-set route_hold_margin 15           ;# ps
+set route_hold_margin 20           ;# ps
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $route_hold_margin
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -few_cells
+repair_timing -hold -hold_margin $route_hold_margin -setup_margin $route_setup_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $congestion_report
-refuse_congestion "after repair"
+refuse_congestion "after repair" 0
 estimate_parasitics -global_routing
 
 # ANTENNA CHECK
@@ -53,6 +58,8 @@ report_design_area
 report_clock_skew -digits 1
 report_stage_timing
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1
+read_tree_constraints
+estimate_parasitics -global_routing
 write_slack_record global_route $route_setup_margin
 
 save_stage global_route

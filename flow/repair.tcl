@@ -2,8 +2,16 @@ source [file join [file dirname [info script]] layout_setup.tcl]
 
 load_stage scan_stitch
 
-# The chain output cells and scan enable buffers stand where the stitch put them,
-# so they are legalised before the repairs time their wires.
+# PORT BUFFERS
+# Sign-off wants a buffer between every switching port and the logic. Clock inputs
+# and ports held by case analysis are left out. Plain RVT buffers serve. They go in
+# before the first repair, so that placement times the port paths as they will be
+# built; put in after the tree, they and their slew buffers cost the output paths up to
+# 110 ps that placement had not seen.
+buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
+
+# The port buffers, chain output cells and scan enable buffers stand where they
+# were put, so they are legalised before the repairs time their wires.
 detailed_placement
 estimate_parasitics -placement
 

@@ -11,11 +11,6 @@ report_tns -digits 1
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# SLACK RECORD
-# The placement stage's own prediction, kept beside the later stages' records for
-# the stage margin against extracted slack.
-source [file join [file dirname [info script]] corners.tcl]
-write_slack_record detail_place $place_setup_margin
 
 # The paths that the floorplan stretches: into the SRAMs and out of them.
 set sram_pins [get_pins -of_objects [get_cells -filter "ref_name == $sram_master" *]]
@@ -33,5 +28,14 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "placed cells without taps: $cells"
 
 # ROUTING ESTIMATE
-# A global route of the placed block, to judge congestion only; nothing is saved.
+# A global route of the placed block, to judge congestion; nothing is saved.
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] route_layers.tcl]
 global_route -allow_congestion -verbose -congestion_report_file $layout_dir/detail_place_congestion.rpt
+
+# SLACK RECORD
+# The placement stage's own prediction on the wires of that route, kept beside the
+# later stages' records for the stage margin against extracted slack.
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+write_slack_record detail_place $place_setup_margin

@@ -8,7 +8,7 @@
 # takes none, since the reservation's obstructions already hold a third of its
 # tracks and the router counts them.
 set_global_routing_layer_adjustment M2 0.25
-set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4 0.00
 set_global_routing_layer_adjustment M5 0.20
 set_global_routing_layer_adjustment M6 0.00

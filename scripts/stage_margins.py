@@ -39,7 +39,7 @@ def read_margins(path):
     if not section:
         fail(f"no section 'Stage margins' in {path}")
     margins = {}
-    for stage, value in re.findall(r"^(\w[\w ]*?)\s{2,}(\d+) ps\s*$", section.group(1), re.M):
+    for stage, value in re.findall(r"^(\w[\w ]*?)\s{2,}(\d+) ps(?:\s|$)", section.group(1), re.M):
         margins[stage] = float(value)
     if not margins:
         fail(f"no margins in the table of {path}")
@@ -51,6 +51,7 @@ def main():
     parser.add_argument("--plan", required=True)
     parser.add_argument("--extracted", required=True)
     parser.add_argument("--stage", nargs=3, action="append", required=True, metavar=("NAME", "RECORD", "RETIMED"))
+    parser.add_argument("--table", help="writes each stage's margin and spread here")
     args = parser.parse_args()
 
     margins = read_margins(args.plan)
@@ -63,6 +64,7 @@ def main():
     # The stage's record is its own word for its 200 worst endpoints. The stage
     # timed again gives the rest, once it has been seen to agree with the record.
     failures = []
+    spreads = []
     print(f"{'stage':<14}{'margin':>7}{'record':>8}{'agrees':>8}{'checked':>9}{'short':>7}   worst extracted less predicted")
     for name, record_path, retimed_path in args.stage:
         if name not in margins:
@@ -87,6 +89,13 @@ def main():
                 shortfalls.append((extracted[endpoint] - predicted, endpoint, predicted, source))
         shortfalls.sort()
         deepest = min((extracted[endpoint] - record.get(endpoint, retimed[endpoint]), endpoint) for endpoint in worst)
+
+        # SPREAD
+        # How far routed slack fell below the prediction: the worst endpoint and the
+        # 95th percentile, misses counted positive.
+        misses = sorted(record.get(endpoint, retimed.get(endpoint)) - extracted[endpoint] for endpoint in worst)
+        percentile = misses[min(len(misses) - 1, int(round(0.95 * (len(misses) - 1))))]
+        spreads.append((name, margin, misses[-1], percentile, len(shortfalls)))
         print(f"{name:<14}{margin:>7.0f}{len(record):>8}{agreement:>8.2f}{len(worst):>9}{len(shortfalls):>7}   "
               f"{deepest[0]:+.2f} at {deepest[1]}")
         for difference, endpoint, predicted, source in shortfalls:
@@ -94,6 +103,15 @@ def main():
             note = f", within the {agreement:.2f} ps that the re-timing strays" if source == "re-timed" and past <= agreement else ""
             failures.append((name, f"{endpoint} extracted {extracted[endpoint]:.2f}, predicted {predicted:.2f} "
                                    f"({source}), {past:.2f} ps past the margin{note}"))
+
+    print(f"{'stage':<14}{'margin':>7}{'worst miss':>12}{'95th pct':>10}   ps, prediction less extracted slack")
+    for name, margin, worst_miss, percentile, short in spreads:
+        print(f"{name:<14}{margin:>7.0f}{worst_miss:>12.1f}{percentile:>10.1f}")
+    if args.table:
+        with open(args.table, "w") as file:
+            file.write("stage\tmargin_ps\tworst_miss_ps\tp95_miss_ps\tendpoints_short\n")
+            for name, margin, worst_miss, percentile, short in spreads:
+                file.write(f"{name}\t{margin:.0f}\t{worst_miss:.1f}\t{percentile:.1f}\t{short}\n")
 
     for name in dict.fromkeys(stage for stage, _ in failures):
         lines = [text for stage, text in failures if stage == name]

@@ -10,12 +10,12 @@ set out $::env(STAGE_SLACK_OUT)
 switch $stage {
   detail_place {
     load_stage detail_place
-    estimate_parasitics -placement
+    trial_route_parasitics
   }
   clock_tree {
     load_corners clock_tree
-    estimate_parasitics -placement
     read_tree_constraints
+    trial_route_parasitics
   }
   global_route {
     load_corners global_route
