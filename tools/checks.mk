@@ -21,10 +21,10 @@ stale = { [ ! -f $(1) ] || [ -n "$$(find $(2) -newer $(1) 2>/dev/null)" ]; }
 XCHECK_RTL = $(POPPY) sim --timescale 1ns/1ps --top reset_xcheck_tb -f
 XCHECK_NETLIST = $(POPPY) sim --timescale 1ns/1ps --top reset_xcheck_tb -nospecify -f
 
-OWN_CHECKS := scan-shift reset-xcheck rc-correlation stage-margins clock-check
+OWN_CHECKS := scan-shift reset-xcheck reset-xcheck-final rc-correlation stage-margins clock-check
 
 .PHONY: own-checks own-checks-cases $(addprefix own-,$(OWN_CHECKS)) $(addprefix own-,$(addsuffix -case,$(OWN_CHECKS))) \
-  own-reset-xcheck-final rc-extraction place-record stage-slack
+  rc-extraction place-record stage-slack
 
 # Every check runs, and the last line counts them. The arguments are the suffix of
 # the targets and the words of the count.
@@ -78,10 +78,24 @@ own-reset-xcheck:
 	bash scripts/reset_xcheck.sh --simulate "$(XCHECK_RTL)" --out $(CHECK_DIR)/xcheck/rtl
 	bash scripts/reset_xcheck.sh --simulate "$(XCHECK_NETLIST)" --netlist $(SYNTH_NETLIST) --out $(CHECK_DIR)/xcheck/synth
 
-# The routed netlist, with the chains stitched. Not part of own-checks (see doc/checks.rst).
+# The routed netlist, with the chains stitched.
 own-reset-xcheck-final:
 	$(call need_files,$(LAYOUT_DIR)/slb_final.v)
 	bash scripts/reset_xcheck.sh --simulate "$(XCHECK_NETLIST)" --netlist $(LAYOUT_DIR)/slb_final.v --out $(CHECK_DIR)/xcheck/final
+
+# A copy of the routed netlist whose output buffer queue count keeps its start-up value.
+own-reset-xcheck-final-case:
+	$(call need_files,$(LAYOUT_DIR)/slb_final.v)
+	@mkdir -p $(CASE_DIR)
+	@cp $(LAYOUT_DIR)/slb_final.v $(CASE_DIR)/slb_final_no_reset.v
+	@$(PYTHON) tests/cases/fault_reset_hold.py --netlist $(CASE_DIR)/slb_final_no_reset.v
+	@if bash scripts/reset_xcheck.sh --simulate "$(XCHECK_NETLIST)" --netlist $(CASE_DIR)/slb_final_no_reset.v \
+	    --out $(CASE_DIR)/xcheck_final > $(CASE_DIR)/xcheck_final.log 2>&1; then \
+	  echo "own-reset-xcheck-final-case: the check passed a bad input"; exit 1; \
+	fi
+	@grep -m 1 "^unknown: out_status" $(CASE_DIR)/xcheck_final.log \
+	  || { tail -n 20 $(CASE_DIR)/xcheck_final.log; echo "own-reset-xcheck-final-case: not refused for out_status"; exit 1; }
+	@echo "own-reset-xcheck-final-case: refused as expected"
 
 # A copy of the RTL whose output buffer head-valid register has no reset.
 own-reset-xcheck-case:
@@ -140,7 +154,7 @@ MARGIN_DIR = $(CHECK_DIR)/margins
 PLACE_RECORD_DIR = $(CHECK_DIR)/place
 EXTRACTED_SLACK = $(MARGIN_DIR)/extracted_slack.tsv
 MARGIN_STAGES = detail_place clock_tree global_route
-LAYOUT_SCRIPTS = flow/layout_setup.tcl flow/layout_settings.tcl flow/corners.tcl $(TECH_DIR)/layer_rc.tcl \
+LAYOUT_SCRIPTS = flow/layout_setup.tcl flow/layout_settings.tcl flow/pre_cts_latency.tcl flow/corners.tcl flow/route_layers.tcl $(TECH_DIR)/layer_rc.tcl \
   $(TECH_DIR)/libs_slow.txt $(TECH_DIR)/libs_fast.txt
 PLACE_INPUTS = $(LAYOUT_DIR)/detail_place.odb $(LAYOUT_DIR)/layout.sdc flow/report_place.tcl $(LAYOUT_SCRIPTS)
 SLACK_INPUTS = $(LAYOUT_DIR)/slb_final.v $(LAYOUT_DIR)/final.spef $(TECH_DIR)/libs_slow.txt \

@@ -11,7 +11,7 @@ ROUTE_THREADS ?= 8
 
 LAYOUT_STAGES := floorplan scan_swap pins taps grid place_global scan_stitch repair detail_place \
   clock_tree global_route detail_route
-LAYOUT_COMMON := flow/layout_setup.tcl flow/layout_settings.tcl \
+LAYOUT_COMMON := flow/layout_setup.tcl flow/layout_settings.tcl flow/pre_cts_latency.tcl \
   $(TECH_DIR)/lefs.txt $(TECH_DIR)/libs_slow.txt $(TECH_DIR)/dont_use.txt \
   $(TECH_DIR)/layer_rc.tcl $(TECH_DIR)/m7_reserve.tcl
 
@@ -64,7 +64,7 @@ $(LAYOUT_DIR)/detail_place.odb: flow/detail_place.tcl $(LAYOUT_DIR)/repair.odb $
 # CLOCK TREE, ROUTING AND FINAL VIEWS
 ROUTE_COMMON := $(LAYOUT_COMMON) flow/corners.tcl
 
-$(LAYOUT_DIR)/clock_tree.odb: flow/clock_tree.tcl flow/scan_order.tcl flow/report_clock.tcl $(LAYOUT_DIR)/detail_place.odb \
+$(LAYOUT_DIR)/clock_tree.odb: flow/clock_tree.tcl flow/scan_order.tcl flow/report_clock.tcl flow/route_layers.tcl $(LAYOUT_DIR)/detail_place.odb \
   $(ROUTE_COMMON)
 	$(call layout_run,clock_tree)
 
@@ -128,6 +128,17 @@ layout-clock-report: $(LAYOUT_DIR)/$(CLOCK_REPORT_STAGE).odb
 	grep -E '^(clock|macro_clock|clock_slew) ' $(LAYOUT_DIR)/logs/report_clock_$(CLOCK_REPORT_STAGE).log \
 	  > $(LAYOUT_DIR)/clock_$(CLOCK_REPORT_STAGE).txt
 	cat $(LAYOUT_DIR)/clock_$(CLOCK_REPORT_STAGE).txt
+
+# Latencies of the clock gates and SRAM clock pins for the stages before the tree,
+# from the routed block with its extracted wires. The file is committed; run this
+# after a change to the tree and commit the result with the run it came from.
+.PHONY: clock-latency
+clock-latency:
+	@test -f $(LAYOUT_DIR)/final.odb -a -f $(LAYOUT_DIR)/final.spef || { echo "clock-latency: build the routed block first"; exit 1; }
+	$(layout_env) CALIBRATE_OUT=flow/pre_cts_latency.tcl CALIBRATE_COMMIT=$$(git describe --always --dirty) \
+	  $(LAYOUT_TOOL) -exit flow/calibrate_latency.tcl > $(LAYOUT_DIR)/logs/calibrate_latency.log 2>&1 \
+	  || { tail -n 20 $(LAYOUT_DIR)/logs/calibrate_latency.log; exit 1; }
+	tail -n 2 $(LAYOUT_DIR)/logs/calibrate_latency.log
 
 # Congestion of the global route, drawn by the open tool from its own route of the
 # same placement with the stage's layer settings.
