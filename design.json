@@ -70,7 +70,8 @@
       "+test=errors",
       "+test=resets",
       "+test=config",
-      "+test=linerate"
+      "+test=linerate",
+      "+test=inflight"
     ]
   },
   "spec": "doc/interface.rst",

@@ -58,6 +58,7 @@ package slb_model_pkg;
   localparam longint TIME_MARGIN       = 2;      // ticks of doubt in the bench's core time
   localparam longint SWEEP_TICKS       = 257;    // a full sweep is shorter
   localparam longint WALK_MAX_CYCLES   = 13650;  // about 13,000 cycles, plus 5%
+  localparam longint UPSET_TO_DECIDE   = 4;      // from the cycle of an upset to the DECIDE of its first reader
 
   typedef bit [45:0] flow_id_t;                  // {set index, signature}
   typedef flow_id_t  flow_queue_t[$];
@@ -212,6 +213,7 @@ package slb_model_pkg;
     longint     last_seen_high;
     longint     exist_since;         // core time from which the entry is stored
     bit         overdue;             // idle past the sweep bound
+    longint     hidden_from;         // first DECIDE whose read sees an upset entry
 
     function new(flow_id_t id);
       this.id = id;
@@ -224,6 +226,7 @@ package slb_model_pkg;
       last_seen_high = 0;
       exist_since = 0;
       overdue = 1'b0;
+      hidden_from = -1;
     endfunction
   endclass
 
@@ -264,6 +267,8 @@ package slb_model_pkg;
     bit          way_injected[1024][4];    // raw word with an error, not yet repaired
     bit [63:0]   way_raw[1024][4];
     longint      last_queue_write;
+    bit [10:0]   flushed_instance[flow_id_t];  // bindings that the last FLUSH cleared
+    longint      flush_cycle;
 
     // COUNTERS
     longint      data_out;
@@ -307,6 +312,8 @@ package slb_model_pkg;
       walks_started = 0;
       walks_done = 0;
       clear_table();
+      flushed_instance.delete();
+      flush_cycle = -1000000;
       data_out = 0;
       config_out = 0;
       foreach (status_count[i]) begin
@@ -595,6 +602,14 @@ package slb_model_pkg;
         end
       end
 
+      // One descriptor can be taken behind a FLUSH, because in_ready is a
+      // register. It reads the table before the clear and may bind from it,
+      // but whatever it would write is dropped.
+      if (decide_cycle == flush_cycle + 1 && flushed_instance.exists(id) && healthy(flushed_instance[id])) begin
+        allowed.push_back('{STATUS_HIT, flushed_instance[id], ACT_UNCHANGED, 1'b0});
+        allowed.push_back('{STATUS_PENDING, flushed_instance[id], ACT_UNCHANGED, 1'b0});
+      end
+
       foreach (allowed[i]) begin
         list = {list, $sformatf(" %s/%0d", status_name(allowed[i].status), allowed[i].instance_id)};
         if (allowed[i].status == out_status && allowed[i].instance_id == out_instance) begin
@@ -661,7 +676,10 @@ package slb_model_pkg;
       end
       case (action)
         ACT_KEEP: begin
-          record.residency = LIVE;
+          // A read taken before a double error proves nothing about the entry now
+          if (cycle >= record.hidden_from) begin
+            record.residency = LIVE;
+          end
           if (matched[0].status == STATUS_HIT) begin
             record.hit_since_learn = 1'b1;
             seen(record, core_time, cycle);
@@ -871,6 +889,36 @@ package slb_model_pkg;
         table_double_injected++;
       end
       last_queue_write = cycle;
+    endfunction
+
+    // A bit upset in the macro, seen by reads that sample the SRAM after it.
+    // A single error is corrected on every read. A double error hides the
+    // entry, which the sweeper evicts unless a write worked out from an
+    // earlier read lands first, so the flow may or may not keep it.
+    function void upset_table(bit [9:0] set_index, bit [1:0] way, bit [63:0] intact, bit [63:0] flipped,
+                              longint cycle);
+      bit [63:0] data;
+      bit single_error, double_error;
+      ecc_decode(57, flipped, data, single_error, double_error);
+      way_injected[set_index][way] = single_error | double_error;
+      way_raw[set_index][way] = flipped;
+      if (single_error) begin
+        table_single_injected++;
+      end
+      if (double_error) begin
+        bit [63:0] held;
+        bit held_single, held_double;
+        table_double_injected++;
+        way_known[set_index][way] = 1'b0;
+        ecc_decode(57, intact, held, held_single, held_double);
+        if (!held_double && held[46:36] != NO_INSTANCE && flows.exists({set_index, held[35:0]})) begin
+          flow_record record = flows[{set_index, held[35:0]}];
+          if (record.residency == LIVE) begin
+            record.residency = MAYBE;
+          end
+          record.hidden_from = cycle + UPSET_TO_DECIDE;
+        end
+      end
     endfunction
 
     function int injected_ways();
@@ -1209,6 +1257,13 @@ package slb_model_pkg;
           end
         end
         OP_FLUSH: begin
+          flushed_instance.delete();
+          foreach (flows[flushed]) begin
+            if (flows[flushed].residency != ABSENT) begin
+              flushed_instance[flushed] = flows[flushed].instance_id;
+            end
+          end
+          flush_cycle = decide_cycle;
           clear_table();
         end
         OP_STATUS_READ: begin

@@ -2,7 +2,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-runs=(workload new10 collide backpressure removal aging sweep errors resets config linerate)
+runs=(workload new10 collide backpressure removal aging sweep errors resets config linerate inflight)
 out=build/bench
 mkdir -p "$out"
 

@@ -1,3 +1,25 @@
+// Upset requests from the testbench to the SRAM models. A request names a
+// row and the word stored there, which picks out one macro with no path into
+// the design, so the bench runs on the RTL and on netlists alike.
+package upset_requests;
+
+  localparam int SLOTS = 1024;
+
+  bit        pending[SLOTS] = '{default: 1'b0};
+  bit        behind_read[SLOTS];   // land behind the next read of the word
+  bit [7:0]  row[SLOTS];
+  bit [63:0] word[SLOTS];
+  bit [63:0] flips[SLOTS];
+  int        waiting = 0;
+
+  // Reads of one stored word, counted to time a request
+  bit        watch_on = 1'b0;
+  bit [7:0]  watch_row;
+  bit [63:0] watch_word;
+  int        watch_reads = 0;
+
+endpackage
+
 module slb_tb;
 
   import slb_model_pkg::*;
@@ -82,6 +104,7 @@ module slb_tb;
   send_t      presented_item = '{1'b0, '0, 0};
   bit         presented = 1'b0;
   int         next_id = 1;
+  int         offer_once = 0;          // descriptor withdrawn if not taken at its first edge
 
   // Results of descriptors a test waits for
   bit         watched[int];
@@ -369,6 +392,11 @@ module slb_tb;
         accepted_at[item.id] = cycle;
       end
       presented = 1'b0;
+    end
+
+    if (presented && presented_item.id == offer_once) begin
+      presented = 1'b0;
+      offer_once = 0;
     end
 
     if (expected.size() > 0 && cycle - last_output_cycle > 5000 && cycle - expected[0].accept_cycle > 5000 &&
@@ -1985,6 +2013,393 @@ module slb_tb;
     end
   endtask
 
+  // BIT UPSETS
+
+  // Every SRAM model gets a hook that carries out the requests below
+  bind fakeram_256x64 fakeram_upset_hook u_upset_hook (
+    .clk     (clk),
+    .ce_in   (ce_in),
+    .we_in   (we_in),
+    .addr_in (addr_in)
+  );
+
+  // Requests not yet seen to land, with the way they hit
+  int       upset_slots[$];
+  bit [9:0] upset_set[int];
+  bit [1:0] upset_way[int];
+
+  // Bits of a table word flipped in its macro with no write. The stored word
+  // picks the macro, so it must be the word the way holds when the flip lands.
+  function automatic void request_upset(bit [9:0] set_index, int way, bit [63:0] word, bit [63:0] flips,
+                                        bit behind_read);
+    for (int slot = 0; slot < upset_requests::SLOTS; slot++) begin
+      if (!upset_requests::pending[slot]) begin
+        upset_requests::row[slot] = set_index[7:0];
+        upset_requests::word[slot] = word;
+        upset_requests::flips[slot] = flips;
+        upset_requests::behind_read[slot] = behind_read;
+        upset_requests::pending[slot] = 1'b1;
+        upset_requests::waiting++;
+        upset_slots.push_back(slot);
+        upset_set[slot] = set_index;
+        upset_way[slot] = 2'(way);
+        return;
+      end
+    end
+    fail("no free slot for an upset request");
+  endfunction
+
+  // Waits until every request has landed and tells the model of each, with
+  // the cycle of the falling edge at which it landed
+  task automatic settle_upsets(longint limit);
+    longint start = cycle;
+    while (upset_slots.size() > 0) begin
+      int left[$];
+      tick();
+      foreach (upset_slots[i]) begin
+        int slot = upset_slots[i];
+        if (upset_requests::pending[slot] && cycle - start > limit) begin
+          fail($sformatf("upset of set %0d way %0d found no macro holding %h", upset_set[slot], upset_way[slot],
+                         upset_requests::word[slot]));
+          upset_requests::pending[slot] = 1'b0;
+          upset_requests::waiting--;
+        end else if (upset_requests::pending[slot]) begin
+          left.push_back(slot);
+        end else begin
+          model.upset_table(upset_set[slot], upset_way[slot], upset_requests::word[slot],
+                            upset_requests::word[slot] ^ upset_requests::flips[slot], cycle - 1);
+        end
+      end
+      upset_slots = left;
+    end
+  endtask
+
+  // Ways of a set whose stored word holds the flow's signature
+  task automatic ways_holding(bit [107:0] key, output int count);
+    flow_id_t  id = model.id_of(key);
+    bit [63:0] words[4];
+    count = 0;
+    read_set(model.set_of(key), words);
+    foreach (words[w]) begin
+      bit [63:0] data;
+      bit single_error, double_error;
+      ecc_decode(57, words[w], data, single_error, double_error);
+      if (!double_error && data[46:36] != NO_INSTANCE && data[35:0] == id[35:0]) begin
+        count++;
+      end
+    end
+  endtask
+
+  task automatic expect_packet(int id, bit [2:0] status, bit [10:0] instance_id, string what);
+    wait_for(id);
+    if (result_status.exists(id) && (result_status[id] != status || result_instance[id] != instance_id)) begin
+      fail($sformatf("%s left %s on %0d, expected %s on %0d", what, status_name(result_status[id]),
+                     result_instance[id], status_name(status), instance_id));
+    end
+  endtask
+
+  // DOUBLE ERROR BETWEEN TWO PACKETS
+
+  // A flow alone in one way of an empty set, with the word stored. Way 0 is
+  // taken by a learn, the others by a raw write on an instance that the ring
+  // does not name.
+  task automatic plant_flow(bit [9:0] set_index, int way, output bit [107:0] key, output bit [10:0] bound,
+                            output bit [63:0] word, output bit planted);
+    bit [63:0] read_data;
+    flow_id_t  id;
+    key = flow_in_set(set_index);
+    id = model.id_of(key);
+    if (way == 0) begin
+      learn_one(key);
+      bound = model.instance_of(key);
+    end else begin
+      bound = 11'((model.ring_instance_of(key) + 1 + way) % model.num_instances);
+      configure_ok(OP_TABLE_WRITE_RAW, {4'b0, 2'(way), set_index}, entry_encode(id[35:0], bound, 10'(core_time)),
+                   read_data);
+      drain();
+    end
+    audit(set_index);
+    configure_ok(OP_TABLE_READ, {4'b0, 2'(way), set_index}, '0, word);
+    planted = way_of(key) == way;
+    if (!planted) begin
+      fail($sformatf("set %0d: flow for the upset is in way %0d, not %0d", set_index, way_of(key), way));
+    end
+  endtask
+
+  // Two packets of a flow back to back. The first samples the bank at the
+  // third edge after its transfer and leaves HIT with a refresh, the second
+  // samples at the fourth. Two bits of the entry flip between those edges,
+  // so the second reads the way as empty while the refresh is queued.
+  task automatic upset_between_packets(bit [9:0] set_index, int way, bit [63:0] flips);
+    bit [107:0] key;
+    bit [10:0]  bound;
+    bit [63:0]  word;
+    bit         planted;
+    int         first;
+    int         second;
+    int         copies;
+    plant_flow(set_index, way, key, bound, word, planted);
+    if (!planted) begin
+      return;
+    end
+    wait_ticks(2);
+
+    first = send_flow(key, 1'b1);
+    second = send_flow(key, 1'b1);
+    while (!accepted_at.exists(first)) begin
+      tick();
+    end
+    tick(3);
+    request_upset(set_index, way, word, flips, 1'b0);
+    settle_upsets(4);
+    drain();
+
+    if (!accepted_at.exists(second) || accepted_at[second] != accepted_at[first] + 1) begin
+      fail($sformatf("set %0d way %0d: second packet not taken right behind the first", set_index, way));
+    end
+    expect_packet(first, STATUS_HIT, bound, $sformatf("set %0d way %0d: packet ahead of the upset", set_index, way));
+    expect_packet(second, STATUS_HIT, bound, $sformatf("set %0d way %0d: packet behind the upset", set_index, way));
+    ways_holding(key, copies);
+    if (copies != 1) begin
+      fail($sformatf("set %0d: flow upset in way %0d is held in %0d ways after the drain", set_index, way, copies));
+    end
+    audit(set_index);
+  endtask
+
+  // The sweeper reads a word with a single error and works out a scrub. A
+  // second bit flips right behind that read, and a packet of the flow, taken
+  // gap cycles after the sweeper's read of the row before, reads the double
+  // error while the scrub is on its way. A marker flow in the row before
+  // shows when the sweeper reads it.
+  task automatic upset_behind_scrub(int bank, int way, int gap, bit [63:0] first_flip, bit [63:0] second_flip);
+    bit [9:0]   set_index;
+    bit [9:0]   marker_set;
+    bit [107:0] key;
+    bit [107:0] marker;
+    bit [10:0]  bound;
+    bit [10:0]  marker_bound;
+    bit [63:0]  word;
+    bit [63:0]  marker_word;
+    bit         planted;
+    bit         marker_planted;
+    longint     start;
+    int         packet;
+    int         copies;
+
+    do begin
+      set_index = fresh_set(bank);
+      marker_set = {set_index[9:8], set_index[7:0] - 8'd1};
+    end while (set_taken[marker_set] || model.flows_in_set(marker_set).size() != 0);
+    set_taken[marker_set] = 1'b1;
+    plant_flow(marker_set, 0, marker, marker_bound, marker_word, marker_planted);
+    plant_flow(set_index, way, key, bound, word, planted);
+    if (!planted || !marker_planted) begin
+      return;
+    end
+
+    upset_requests::watch_row = marker_set[7:0];
+    upset_requests::watch_word = marker_word;
+    upset_requests::watch_reads = 0;
+    upset_requests::watch_on = 1'b1;
+    start = cycle;
+    while (upset_requests::watch_reads == 0 && cycle - start < 3000) begin
+      tick();
+    end
+    upset_requests::watch_on = 1'b0;
+    if (upset_requests::watch_reads == 0) begin
+      fail($sformatf("bank %0d: the sweeper never read row %0d", bank, marker_set[7:0]));
+      return;
+    end
+    request_upset(set_index, way, word, first_flip, 1'b0);
+    request_upset(set_index, way, word ^ first_flip, second_flip, 1'b1);
+    idle(gap);
+    packet = send_flow(key, 1'b1);
+    settle_upsets(40);
+    drain();
+
+    expect_packet(packet, STATUS_HIT, bound, $sformatf("set %0d way %0d gap %0d: packet behind a scrub", set_index,
+                                                       way, gap));
+    ways_holding(key, copies);
+    if (copies != 1) begin
+      fail($sformatf("set %0d: flow upset behind a scrub in way %0d is held in %0d ways after the drain", set_index,
+                     way, copies));
+    end
+    audit(set_index);
+  endtask
+
+  task automatic upset_cases();
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int way = 0; way < 4; way++) begin
+        bit [63:0] flips = '0;
+        flips[(5 * bank + 11 * way) % 64] = 1'b1;
+        flips[(5 * bank + 11 * way + 29) % 64] = 1'b1;
+        upset_between_packets(fresh_set(bank), way, flips);
+      end
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int gap = 0; gap <= 3; gap++) begin
+        int bit_a = (7 * bank + 13 * gap) % 57;
+        upset_behind_scrub(bank, 1 + (bank + gap) % 3, gap, 64'd1 << bit_a, 64'd1 << ((bit_a + 23) % 64));
+      end
+    end
+  endtask
+
+  task automatic test_upset();
+    watchdog_limit = 60000;
+    start(16'hFFFF);
+    set_parameter(1, 4);
+    upset_cases();
+  endtask
+
+  // FLUSH WITH READS IN FLIGHT
+
+  int slipped_behind_flush = 0;
+
+  // A flow with a refresh due, offered once right behind a FLUSH, alone or
+  // with a new flow of the same set just ahead of the FLUSH. A hit of the
+  // flow ahead would write its way after the read behind and hide the case.
+  task automatic flush_then_hit(int bank, bit with_newcomer);
+    bit [9:0]   set_index = fresh_set(bank);
+    bit [107:0] key = flow_in_set(set_index);
+    bit [107:0] newcomer = flow_in_set(set_index);
+    bit [63:0]  words[4];
+    bit [63:0]  read_data;
+    int         ahead;
+    int         flush;
+    int         behind;
+    int         next;
+    learn_one(key);
+    wait_ticks(2);
+
+    if (with_newcomer) begin
+      ahead = send_flow(newcomer, 1'b1);
+    end
+    flush = send(config_descriptor(OP_FLUSH, '0, '0), 1'b1);
+    behind = send_flow(key, 1'b1);
+    offer_once = behind;
+    wait_for(flush);
+    drain();
+    if (with_newcomer && accepted_at[flush] != accepted_at[ahead] + 1) begin
+      fail($sformatf("bank %0d: FLUSH not taken right behind the new flow ahead of it", bank));
+    end
+    if (accepted_at.exists(behind)) begin
+      slipped_behind_flush++;
+    end
+
+    read_set(set_index, words);
+    foreach (words[w]) begin
+      bit [63:0] data;
+      bit single_error, double_error;
+      ecc_decode(57, words[w], data, single_error, double_error);
+      if (single_error || double_error || data[46:36] != NO_INSTANCE) begin
+        fail($sformatf("set %0d way %0d holds %h after a FLUSH%s", set_index, w, words[w],
+                       accepted_at.exists(behind) ? " with a hit taken behind it" : ""));
+      end
+    end
+    next = send_flow(key, 1'b1);
+    expect_status(next, STATUS_LEARNED, $sformatf("first packet after a FLUSH in bank %0d", bank));
+    if (with_newcomer) begin
+      next = send_flow(newcomer, 1'b1);
+      expect_status(next, STATUS_LEARNED, $sformatf("new flow learned just ahead of a FLUSH in bank %0d", bank));
+    end
+    drain();
+    configure_ok(OP_FLUSH, '0, '0, read_data);
+  endtask
+
+  // One flow in way 0 of every row of a bank, each with a single error. With
+  // the bank left to the sweeper, the FLUSH meets its reads and scrubs.
+  task automatic flush_during_sweep(int bank, bit [107:0] keys[$], int delay);
+    int ids[$];
+    int left = 0;
+    learn(keys);
+    foreach (keys[i]) begin
+      if (model.residency_of(keys[i]) != LIVE) begin
+        fail($sformatf("bank %0d row %0d: flow not learned before the FLUSH", bank, model.set_of(keys[i]) % 256));
+      end
+    end
+    foreach (keys[i]) begin
+      ids.push_back(send(config_descriptor(OP_TABLE_READ, {4'b0, 2'd0, model.set_of(keys[i])}, '0), 1'b1));
+    end
+    drain();
+    foreach (keys[i]) begin
+      request_upset(model.set_of(keys[i]), 0, response[ids[i]][95:32], 64'd1 << ((i + delay) % 64), 1'b0);
+    end
+    ids.delete();
+    settle_upsets(4);
+    tick(delay);
+    void'(send(config_descriptor(OP_FLUSH, '0, '0)));
+    drain();
+
+    for (int index = 0; index < 1024; index++) begin
+      ids.push_back(send(config_descriptor(OP_TABLE_READ, {4'b0, 2'(index / 256), 2'(bank), 8'(index)}, '0), 1'b1));
+    end
+    drain();
+    foreach (ids[i]) begin
+      bit [63:0] data;
+      bit single_error, double_error;
+      ecc_decode(57, response[ids[i]][95:32], data, single_error, double_error);
+      if (single_error || double_error || data[46:36] != NO_INSTANCE) begin
+        if (left++ < 4) begin
+          fail($sformatf("bank %0d row %0d way %0d holds %h after a FLUSH %0d cycles behind the upsets", bank,
+                         i % 256, i / 256, response[ids[i]][95:32], delay));
+        end
+      end
+    end
+    if (left > 0) begin
+      fail($sformatf("FLUSH %0d cycles behind the upsets: %0d ways of bank %0d not empty", delay, left, bank));
+    end
+    for (int i = 0; i < 4; i++) begin
+      int id = send_flow(keys[37 * i + delay % 37], 1'b1);
+      expect_status(id, STATUS_LEARNED, $sformatf("flow of bank %0d after a FLUSH", bank));
+    end
+    drain();
+  endtask
+
+  task automatic flush_cases();
+    int         delays[$] = '{0, 1, 2, 3, 4, 5, 6, 7, 9, 12, 17, 40, 150};
+    bit [107:0] rows[4][$];
+    for (int bank = 0; bank < 4; bank++) begin
+      flush_then_hit(bank, 1'b0);
+      flush_then_hit(bank, 1'b1);
+    end
+    $display("FIGURE slipped_behind_flush %0d", slipped_behind_flush);
+
+    // A flow for every row of each bank, found by random keys
+    for (int bank = 0; bank < 4; bank++) begin
+      bit found[256] = '{default: 1'b0};
+      int count = 0;
+      while (count < 256) begin
+        bit [107:0] key = random_key($urandom_range(0, 15));
+        bit [9:0]   set_index = model.set_of(key);
+        if (set_index[9:8] == bank && !found[set_index[7:0]] && !id_taken.exists(model.id_of(key))) begin
+          found[set_index[7:0]] = 1'b1;
+          id_taken[model.id_of(key)] = 1'b1;
+          rows[bank].push_back(key);
+          count++;
+        end
+      end
+    end
+    foreach (delays[i]) begin
+      flush_during_sweep(i % 4, rows[i % 4], delays[i]);
+    end
+  endtask
+
+  task automatic test_flushrace();
+    watchdog_limit = 80000;
+    start(16'hFFFF);
+    set_parameter(1, 4);
+    flush_cases();
+  endtask
+
+  // Both, as one run of the bench
+  task automatic test_inflight();
+    watchdog_limit = 120000;
+    start(16'hFFFF);
+    set_parameter(1, 4);
+    upset_cases();
+    flush_cases();
+  endtask
+
   // RESETS
 
   // In test mode the reset pin acts on the core directly. in_ready and
@@ -2443,6 +2858,9 @@ module slb_tb;
       "config":       test_config();
       "linerate":     test_linerate();
       "sweep":        test_sweep();
+      "upset":        test_upset();
+      "flushrace":    test_flushrace();
+      "inflight":     test_inflight();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     drain();
@@ -2450,6 +2868,46 @@ module slb_tb;
       fail("descriptors outstanding at the end");
     end
     finish_run();
+  end
+
+endmodule
+
+// Carries out the testbench's upset requests in the SRAM model it is bound
+// into, through the model's own task and function, named upwards.
+module fakeram_upset_hook (
+  input logic       clk,
+  input logic       ce_in,
+  input logic       we_in,
+  input logic [7:0] addr_in
+);
+
+  // A request lands at a falling edge, between the accesses of two rising
+  // edges. One behind a read sees the read at the pins here and lands at the
+  // next falling edge, after the read has been sampled.
+  always @(negedge clk) begin
+    bit reading;
+    reading = ce_in === 1'b1 && we_in === 1'b0;
+    if (upset_requests::watch_on && reading && addr_in == upset_requests::watch_row &&
+        fakeram_256x64.stored(addr_in) === upset_requests::watch_word) begin
+      upset_requests::watch_reads++;
+    end
+    if (upset_requests::waiting != 0) begin
+      for (int slot = 0; slot < upset_requests::SLOTS; slot++) begin
+        if (!upset_requests::pending[slot] ||
+            fakeram_256x64.stored(upset_requests::row[slot]) !== upset_requests::word[slot]) begin
+          continue;
+        end
+        if (upset_requests::behind_read[slot]) begin
+          if (reading && addr_in == upset_requests::row[slot]) begin
+            upset_requests::behind_read[slot] = 1'b0;
+          end
+          continue;
+        end
+        fakeram_256x64.upset(upset_requests::row[slot], upset_requests::flips[slot]);
+        upset_requests::pending[slot] = 1'b0;
+        upset_requests::waiting--;
+      end
+    end
   end
 
 endmodule
