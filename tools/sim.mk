@@ -1,13 +1,15 @@
-POPPY    ?= poppy
-SIM_RUNS ?= workload new10 collide backpressure removal aging sweep errors resets config linerate
-SIM_DIR  ?= build/bench/poppy
+POPPY     ?= poppy
+SIM_RUNS  ?= workload new10 collide backpressure removal aging sweep errors resets config linerate inflight
+SIM_PARTS ?= upset flushrace
+SIM_DIR   ?= build/bench/poppy
 
-.PHONY: sim $(addprefix sim-,$(SIM_RUNS))
+.PHONY: sim $(addprefix sim-,$(SIM_RUNS) $(SIM_PARTS))
 
 sim: $(addprefix sim-,$(SIM_RUNS))
 
+# SIM_PARTS are the halves of the inflight run, for quick turns alone.
 # Poppy exits 1 on $error or $fatal, and a passing run ends with BENCH PASS
-$(addprefix sim-,$(SIM_RUNS)): sim-%:
+$(addprefix sim-,$(SIM_RUNS) $(SIM_PARTS)): sim-%:
 	@mkdir -p $(SIM_DIR)
 	@$(POPPY) sim -f tb/files.f --top slb_tb --timescale 1ns/1ps +test=$* +period_ns=1 \
 	  > $(SIM_DIR)/$*.log 2>&1; code=$$?; \
