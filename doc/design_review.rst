@@ -221,15 +221,27 @@ cover. Each is listed with what the design does now.
        into another way, and a refresh or scrub worked out before the error
        restores the old entry, so the flow has two entries.
      - minor
-     - Open. Only a real bit upset causes it (an injected error is a write
-       and drops the older refresh). Proposed: a scrub or refresh is
-       dropped when a pending-insert entry of the same flow exists.
-     - message model; not in the RTL or the bench
+     - Fixed. Only a real bit upset causes it (an injected error is a write
+       and drops the older refresh). A refresh or scrub of the flow made
+       since the read, and still the newest write of its way, is bound at
+       DECIDE like a table hit on that way. The descriptors in ECC and
+       MATCH compare their set and signature with each cycle's refresh and
+       scrub. The proposed scrub drop is not needed, because the sweeper
+       queues its write four cycles after its read or not at all.
+     - run ``inflight``, part ``upset`` (two bits flipped between the reads
+       of two packets, in each way of a set in every bank); pipeline model,
+       errors profile, with the variants plan_pipeline_restore and
+       fault_pipeline_sweep_waits
    * - MC-4
      - A descriptor or sweep read in flight when a FLUSH empties the table
        writes after the clear, so a scrub can bring back a flushed entry.
      - minor
-     - Open. Proposed: the flush drops the refreshes of descriptors in
-       flight and the sweeper's read and results.
-     - pipeline model; the bench flushes in mid-traffic but does not aim
-       at this case
+     - Fixed without an RTL change. in_ready falls at the edge that takes
+       a FLUSH, so no descriptor is in flight behind it, and the clear
+       halts the sweeper, which empties its stages, the read of the
+       flush's DECIDE cycle included, and blocks its write. The pipeline
+       model now follows the RTL.
+     - run ``inflight``, part ``flushrace`` (a hit offered right behind a
+       FLUSH, and a FLUSH while the sweeper scrubs single errors); pipeline
+       model, flush profile, with the variants plan_pipeline_flush and
+       fault_pipeline_slip; message model

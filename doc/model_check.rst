@@ -16,12 +16,13 @@ bypasses of the plan.
 Running the models
 ------------------
 
-``make model`` calls ``formal/run_models.sh``. The script copies each model to
-``build/model/``, sets its constants, generates the verifier with
-``rumur --threads 4``, compiles it with ``cc -O2 -mcx16`` and runs it with a
-limit of 300 seconds. It exits non-zero when a model reports an error or a
-deadlock, does not finish, or cannot be built. Each run leaves its log in
-``build/model/NAME.log``, with the counterexample trace when there is one.
+``make model`` calls ``formal/run_models.sh``. The script copies each model
+to ``build/model/``, or to the folder named by MODEL_DIR, sets its
+constants, generates the verifier with ``rumur --threads 4``, compiles it
+with ``cc -O2 -mcx16`` and runs it with a limit of 300 seconds. It exits
+non-zero when a model reports an error or a deadlock, does not finish, or
+cannot be built. Each run leaves its log in that folder as ``NAME.log``,
+with the counterexample trace when there is one.
 
 ``formal/run_models.sh faults`` builds the broken variants listed under
 Broken variants and exits non-zero unless the verifier finds an error in
@@ -139,7 +140,7 @@ instances                      1,024       2
 In one set the drop rule lets at most one old refresh per way into the
 update queue per tick, so the scaled queue needs its threshold plus one entry
 per way. With two entries the model fails the threshold property in a case
-where a scrub waits and both ways take an old refresh. The design's 12
+where a scrub is queued and both ways take an old refresh. The design's 12
 entries come from a different count, the descriptors between IN and DECIDE
 across all sets, which one set cannot show.
 
@@ -259,24 +260,30 @@ Decisions made while writing the models
   visible, and the newer one must win.
 * A rebind that finds no free pending-insert entry leaves RING_ONLY and keeps
   the table entry.
-* The sweeper queues at most one write a cycle, lowest way first, and waits
-  while the update queue is at its threshold. A write to the way allocated
-  after its read drops the held action.
+* The sweeper queues at most one write for each read, lowest way first, in
+  the fourth cycle after the read, as a lookup does at DECIDE. When the
+  update queue is at its threshold, or a write to the way was allocated
+  after the read, the action is dropped, and the next read of the set finds
+  what is left. The RTL does the same. ``SWEEP_WAITS`` set to true lets the
+  sweeper hold its actions while the queue is at its threshold instead.
 * MATCH ranks ways by emptiness, then by age, with ties to the lower way.
-* A double error loses the entry. A refresh or scrub worked out from an
-  earlier read can bring it back, and a later packet of the flow may learn it
-  again from the ring in the meantime. We accept the change of binding that
-  follows, as for any lost entry.
-* in_ready is a register, so one descriptor can be accepted behind a FLUSH
-  before admission stops (``SLIP_BEHIND_FLUSH``).
+* A double error loses the entry, unless a refresh or scrub worked out from
+  an earlier read brings it back. When the entry is lost, a later packet of
+  the flow is learned again from the ring, and we accept the change of
+  binding that follows, as for any lost entry.
+* in_ready is a register, but its next value already includes a FLUSH on
+  in_data, so it falls at the edge that takes the FLUSH and no descriptor
+  follows it into the pipeline. ``SLIP_BEHIND_FLUSH`` set to true lets one
+  more descriptor in, as a plain ready register would.
 
 Findings
 --------
 
-Each of the first four findings has a switch in the models, named
-``FIX_...``. Set to false, the switch gives the rule as first planned, and
-``run_models.sh faults`` shows the counterexample. The models pass only with
-the rules below, which the specification needs to adopt.
+Each of the four findings has a switch in the models, named ``FIX_...``.
+Set to false, the switch gives the rule as first planned, and
+``run_models.sh faults`` shows the counterexample. The RTL implements the
+rules below. Where it chose a cheaper rule than the one first proposed, the
+models follow the RTL, and the section says why the RTL's rule is enough.
 
 Rebind over a newer learn
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -302,34 +309,75 @@ that the interface promises. Rule: the health read at MATCH is bypassed with
 a removal decided in the same cycle. (``FIX_RING_HEALTH_BYPASS``.)
 
 Two entries after a double error
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A refresh or scrub worked out before a double error is allocated after a
 later packet of the flow has read the way as empty. That packet learns the
-flow into the other way, and the refresh or scrub then restores the old
-entry, so the set holds the flow twice. Rule, in two parts:
+flow into another way, and the refresh or scrub then restores the old
+entry, so the set holds the flow twice. Only a bit upset in the macro does
+this. An error injected by a write is itself a write to the way, which
+drops the older refresh.
 
-* the pending-insert match at DECIDE also covers a refresh or scrub of the
-  same set and signature that is the newest write for its way, and binds
-  like a table hit on that way,
-* a scrub is dropped when a pending-insert entry of the same flow exists.
+Rule: the pending-insert match at DECIDE also covers a refresh or scrub of
+the same set and signature that is the newest write for its way, and binds
+like a table hit on that way. The packet leaves HIT with the instance of
+that write and makes no refresh, because its way has been written since
+its read. (``FIX_MATCH_RESTORING_WRITES``.)
 
-Without errors neither part changes any decision, because the overlay
-already shows those words. (``FIX_MATCH_RESTORING_WRITES``, pipeline.)
+Only a write made in the reader's ECC or MATCH cycle needs the match, since
+the overlay shows any older one. The RTL therefore compares the descriptors
+in ECC and MATCH with the refresh made at DECIDE and the scrub queued by the
+sweeper in the same cycle, and carries the newest such write of the flow to
+DECIDE, folded into the registered hit. Any other write to its way in those
+cycles clears it. This takes three new 36-bit compares, plus one that the
+pending-insert bypass already makes, instead of a compare with every
+update-queue entry. The model looks for the write in the same way: a
+refresh or scrub of the flow that is the newest write of its way, with the
+way written since the read.
+
+Without errors the rule changes no decision. The packet has read the same
+entry in that way, and its refresh would be dropped anyway.
+
+A second part was first proposed: a scrub is dropped when a pending-insert
+entry of the same flow exists. The RTL leaves it out. Its sweeper queues a
+write in the fourth cycle after its read or not at all, as a lookup does at
+DECIDE, so a scrub from a read before the error is allocated before the
+DECIDE of every packet that read the set after the error. Such a packet
+sees the scrub through the overlay or matches it as above, and does not
+learn the flow again. The second part is needed only with a sweeper that
+holds its actions, as the model's sweeper first did. With ``SWEEP_WAITS``
+set to true and no second part, the errors profile fails.
 
 Flush with reads in flight
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Two readers survive a FLUSH. One is the descriptor accepted at the edge
-after the flush, because in_ready is a register. The other is a sweep read
-issued up to the flush's DECIDE cycle. Both read the old words. A refresh
-from the first, or an eviction or scrub from the second, is then allocated
-into the emptied queue and lands after the clear. A scrub brings back a
-flushed entry. Rule: at its DECIDE a flush counts as a write to every way for
-the descriptors in flight, so their refreshes are dropped. It also discards
-the sweeper's read and held results, including a read issued in the flush's
-DECIDE cycle. (``FIX_FLUSH_DROPS_READS``, pipeline, and
-``FIX_FLUSH_DROPS_SWEEP``, messages.)
+The model first let two readers survive a FLUSH. One was a descriptor
+accepted at the edge after the flush, the other a sweep read issued up to
+the flush's DECIDE cycle. Both read the old words. A refresh from the first,
+or an eviction or scrub from the second, was then allocated into the emptied
+queue and landed after the clear, and a scrub brought back a flushed entry.
+The rule first proposed: at its DECIDE a flush counts as a write to every
+way for the descriptors in flight, so their refreshes are dropped, and it
+discards the sweeper's read and held results, including a read issued in
+the flush's DECIDE cycle.
+
+The RTL already met the rule's purpose and was not changed:
+
+* in_ready falls at the edge that takes a FLUSH (see Decisions made while
+  writing the models), so no descriptor is in flight behind it and there is
+  no refresh to drop. We removed the model's marking of such descriptors,
+  which never had one to act on.
+* The clear starts at the edge after the flush's DECIDE and halts the
+  sweeper. In the first clear cycle every stage of the sweeper is emptied,
+  a read issued in the DECIDE cycle included, and its write is blocked. A
+  write that the sweeper queues in the DECIDE cycle is emptied with the
+  update queue.
+
+Descriptors ahead of the flush allocate their writes before its DECIDE.
+The flush empties those still queued, and the clear overwrites those that
+have issued. (``FIX_FLUSH_DROPS_READS`` in the pipeline model, where it now
+covers the sweeper only, and ``FIX_FLUSH_DROPS_SWEEP`` in the message
+model.)
 
 Release time
 ~~~~~~~~~~~~
@@ -472,7 +520,10 @@ is otherwise empty, and wait one tick.
   5 comes before the refresh.
 
 Expected: both packets leave HIT with B's instance, and after the drain
-TABLE_READ shows B in one way only.
+TABLE_READ shows B in one way only. Run ``upset`` does this for each way of
+one set in each bank, with B in ways 1 to 3 written raw so that way 0 is
+empty. Before the fix the second packet left LEARNED, and with B in ways 1
+to 3 the set then held B twice.
 
 hazard_flush_then_hit
 ~~~~~~~~~~~~~~~~~~~~~
@@ -481,11 +532,13 @@ From the finding "Flush with reads in flight". Learn A into S and wait one
 tick.
 
 * edge 0: FLUSH, with in_valid held high and A on in_data from edge 1.
-* edge 1: A, taken if in_ready is high. It reads S before the clear and
-  leaves HIT with a refresh due.
+* edge 1: A, taken if in_ready is high. It would read S before the clear
+  and leave HIT with a refresh due.
 
-Expected: after the clear, TABLE_READ of S shows four empty ways, and A's
-next packet leaves LEARNED.
+Expected: A is not taken at edge 1, after the clear TABLE_READ of S shows
+four empty ways, and A's next packet leaves LEARNED. Run ``flushrace`` does
+this in each bank and counts the descriptors taken behind a FLUSH (figure
+slipped_behind_flush, 0).
 
 hazard_flush_during_sweep
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -498,7 +551,8 @@ without lookups.
   the sweeper reads rows of bank b with single errors.
 
 Expected: after the clear, way 0 of every row of bank b is empty. Repeat with
-the FLUSH at several delays after the injection.
+the FLUSH at several delays after the injection. Run ``flushrace`` does this
+with errors flipped in the macros without a write.
 
 hazard_scrub_meets_learn
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -523,21 +577,27 @@ Broken variants
 ===============================  ===============================  =========================================  =========
 Run                              Switch                           Reported                                   States
 ===============================  ===============================  =========================================  =========
-fault_messages_release           FAULT_RELEASE_AT_ISSUE           flow lost its binding while its entry      1,767
+fault_messages_release           FAULT_RELEASE_AT_ISSUE           flow lost its binding while its entry      1,085
                                                                   lives
-fault_messages_exclusion         FAULT_NO_EXCLUSION               learn overwrites an entry learned after    109
+fault_messages_exclusion         FAULT_NO_EXCLUSION               learn overwrites an entry learned after    339
                                                                   its read
-fault_messages_drop              FAULT_NO_DROP                    eviction of a double error lands on a      21,386
+fault_messages_drop              FAULT_NO_DROP                    eviction of a double error lands on a      10,633
                                                                   rewritten word
-fault_messages_pending_match     FAULT_NO_PENDING_MATCH           binding changed while the entry lives      2,365
-fault_pipeline_release           RELEASE = 0, traffic             a flow never has two entries               14,480
-fault_pipeline_exclusion         FAULT_NO_EXCLUSION, traffic      learn overwrites an entry learned after    1,199
+fault_messages_pending_match     FAULT_NO_PENDING_MATCH           binding changed while the entry lives      2,412
+fault_pipeline_release           RELEASE = 0, traffic             a flow never has two entries               2,037
+fault_pipeline_exclusion         FAULT_NO_EXCLUSION, traffic      learn overwrites an entry learned after    1,542
                                                                   its read
-fault_pipeline_drop              FAULT_NO_DROP, traffic           refresh lands on a different entry         73,950
-fault_pipeline_bypass            FAULT_NO_BYPASS, traffic         learn overwrites an entry learned after    7,770
+fault_pipeline_drop              FAULT_NO_DROP, traffic           refresh lands on a different entry         102,842
+fault_pipeline_bypass            FAULT_NO_BYPASS, traffic         learn overwrites an entry learned after    6,205
                                                                   its read
-fault_pipeline_bubble            FAULT_NO_BUBBLE, drain           a queued write never issues                110,518
+fault_pipeline_bubble            FAULT_NO_BUBBLE, drain           a queued write never issues                65,060
+fault_pipeline_slip              SLIP_BEHIND_FLUSH = true, flush  refresh lands on a different entry         112,317
+fault_pipeline_sweep_waits       SWEEP_WAITS = true, errors       a flow never has two entries               934,504
 ===============================  ===============================  =========================================  =========
+
+The last two take away what the RTL relies on in place of a rule first
+proposed: a FLUSH that stops admission at its own edge, and a sweeper that
+never holds its actions.
 
 The same command also checks that each finding's rule as first planned
 fails:
@@ -545,16 +605,16 @@ fails:
 ===============================  ===============================  =========================================  =========
 Run                              Switch set to false              Reported                                   States
 ===============================  ===============================  =========================================  =========
-plan_messages_rebind             FIX_REBIND_EXCLUSION             rebind overwrites an entry learned after   602,055
+plan_messages_rebind             FIX_REBIND_EXCLUSION             rebind overwrites an entry learned after   266,058
                                                                   its read
-plan_messages_flush              FIX_FLUSH_DROPS_SWEEP            eviction of a double error lands on a      10,279
+plan_messages_flush              FIX_FLUSH_DROPS_SWEEP            eviction of a double error lands on a      15,383
                                                                   rewritten word
-plan_pipeline_rebind             FIX_REBIND_EXCLUSION, health     rebind overwrites an entry learned after   385,670
+plan_pipeline_rebind             FIX_REBIND_EXCLUSION, health     rebind overwrites an entry learned after   678,926
                                  with three flows                 its read
-plan_pipeline_ring_health        FIX_RING_HEALTH_BYPASS, health   bound to an unhealthy instance             4,296
-plan_pipeline_restore            FIX_MATCH_RESTORING_WRITES,      a flow never has two entries               1,120,473
+plan_pipeline_ring_health        FIX_RING_HEALTH_BYPASS, health   bound to an unhealthy instance             8,544
+plan_pipeline_restore            FIX_MATCH_RESTORING_WRITES,      a flow never has two entries               1,141,113
                                  errors
-plan_pipeline_flush              FIX_FLUSH_DROPS_READS, flush     refresh lands on a different entry         127,724
+plan_pipeline_flush              FIX_FLUSH_DROPS_READS, flush     eviction lands on a live entry             167,185
 ===============================  ===============================  =========================================  =========
 
 The rebind finding needs a third flow to hold the other way, so its run uses
@@ -562,33 +622,36 @@ the health profile with three flows. The checked health profile has two
 flows and does not reach that case. There the rule rests on the message model
 and on this run.
 
+The verifiers run with four threads, so the number of states explored
+before an error differs a little from run to run.
+
 Results
 -------
 
 We ran ``formal/run_models.sh`` and ``formal/run_models.sh faults`` on the
-shared build machine (15 cores, load average 19 to 28 during the runs, 4
-threads for each verifier). Both exited with status 0, and every broken
-variant above was caught.
+shared build machine (15 cores, 4 threads for each verifier) with the
+models as they follow the RTL: the restoring-write match, a sweeper that
+does not hold its actions, and no descriptor behind a FLUSH. Both exited
+with status 0, and every broken variant above was caught.
 
 =================  ==========  ==========
 Run                States      Seconds
 =================  ==========  ==========
-messages           9,555,018   114
-pipeline_traffic   704,900     23
-pipeline_drain     818,931     23
-pipeline_binding   1,251,819   32
-pipeline_health    1,784,261   43
-pipeline_errors    2,407,376   58
-pipeline_flush     508,723     11
+messages           9,555,018   131
+pipeline_traffic   701,794     26
+pipeline_drain     821,243     24
+pipeline_binding   1,246,856   30
+pipeline_health    1,783,242   44
+pipeline_errors    2,410,960   61
+pipeline_flush     438,950     10
 =================  ==========  ==========
 
-The pipeline model's six verifiers took 190 s together. Generating and
-compiling the seven verifiers, four at a time, took about 100 s more, so the
-whole command took 6 min 43 s. The pipeline model with its builds sits close
-to the five-minute limit on a loaded machine.
+The whole check took about 8 minutes and the faults about 4. The pipeline
+model's six verifiers took 195 s together.
 
 We also ran every pipeline profile with the release time at one cycle, and
-the traffic profile at two cycles (pass) and at zero (fail):
+the traffic profile at two cycles (pass) and at zero (fail, "learn
+overwrites an entry learned after its read"), with three threads:
 
 =================  ==========  ==========  ==========
 Profile            3 cycles    1 cycle     0 cycles
@@ -602,9 +665,11 @@ flush              pass        pass        not run
 =================  ==========  ==========  ==========
 
 With an update queue of two entries instead of three, the errors profile
-failed "refresh of an old entry finds no free entry", which is the case
+fails "refresh of an old entry finds no free entry", which is the case
 given under The pipeline model.
 
-Not run: the models check no RTL. The bench cases above are not yet in the
-testbench, and their cycle numbers follow the plan's timing, so they must be
-rechecked once the RTL exists.
+The models check no RTL. The bench runs ``upset`` and ``flushrace``, which
+together make the run ``inflight``, turn the last two findings' cases into
+stimulus and pass on the RTL. We did not
+check the other bench cases against the testbench, and their cycle numbers
+follow the plan's timing.

@@ -1,9 +1,9 @@
 #!/bin/sh
-# Usage: formal/run_models.sh [faults]
+# Usage: [MODEL_DIR=DIR] formal/run_models.sh [faults]
 set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
-out=$(cd "$here/.." && pwd)/build/model
+out=${MODEL_DIR:-$(cd "$here/.." && pwd)/build/model}
 mkdir -p "$out" || exit 1
 
 for tool in rumur cc timeout; do
@@ -43,7 +43,9 @@ fault_pipeline_bubble table_pipeline $drain FAULT_NO_BUBBLE=true
 plan_pipeline_rebind table_pipeline $health FLOWS=3 FIX_REBIND_EXCLUSION=false
 plan_pipeline_ring_health table_pipeline $health FIX_RING_HEALTH_BYPASS=false
 plan_pipeline_restore table_pipeline $errors FIX_MATCH_RESTORING_WRITES=false
-plan_pipeline_flush table_pipeline $flush FIX_FLUSH_DROPS_READS=false"
+plan_pipeline_flush table_pipeline $flush FIX_FLUSH_DROPS_READS=false
+fault_pipeline_slip table_pipeline $flush SLIP_BEHIND_FLUSH=true
+fault_pipeline_sweep_waits table_pipeline $errors SWEEP_WAITS=true"
 else
   mode=check
   symmetry=""

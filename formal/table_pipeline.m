@@ -20,8 +20,13 @@ const
   BUBBLES: false;             -- false leaves every empty cycle to the environment
   AGE_IDLE: 2;                -- 0 seen now, 1 at most half the timeout, 2 above
 
-  -- in_ready is a register, so one descriptor can follow a flush into the pipeline
-  SLIP_BEHIND_FLUSH: true;
+  -- in_ready falls at the edge that takes a flush, so no descriptor follows it;
+  -- true lets one more in, as a plain ready register would
+  SLIP_BEHIND_FLUSH: false;
+
+  -- The sweeper queues its write in the cycle it is worked out or reads the
+  -- set again; true lets it wait while the update queue is at its threshold
+  SWEEP_WAITS: false;
 
   -- Deliberate faults, each must make the check fail
   FAULT_NO_EXCLUSION: false;
@@ -304,19 +309,21 @@ begin
 end;
 
 -- A refresh or scrub that will rewrite its flow's entry, newest on its way.
-function NewestRestore(f: Flow): Count;
+-- Only one made since the read is looked for, because the overlay shows an
+-- older one.
+function NewestRestore(r: Result): Count;
 var found: Count;
 begin
   found := NONE;
   for k: Index do
     if k < count then
-      if (list[k].kind = REFRESH | list[k].kind = SCRUB) & Holds(list[k].word, f) then
+      if (list[k].kind = REFRESH | list[k].kind = SCRUB) & Holds(list[k].word, r.flow) then
         found := k;
       endif;
     endif;
   endfor;
   if found != NONE then
-    if NewestOn(list[found].way) != found then
+    if NewestOn(list[found].way) != found | !r.written[list[found].way] then
       found := NONE;
     endif;
   endif;
@@ -647,7 +654,7 @@ begin
   r := given;
   k := NewestPending(r.flow);
   if k = NONE & FIX_MATCH_RESTORING_WRITES then
-    k := NewestRestore(r.flow);
+    k := NewestRestore(r);
     if k != NONE then
       r.hit := true;
       r.hitWay := list[k].way;
@@ -715,10 +722,6 @@ begin
       if decide.kind = LOOKUP then decide.claimed[w] := false; endif;
     endfor;
     if FIX_FLUSH_DROPS_READS then
-      for w: Way do
-        if match.kind = LOOKUP then match.written[w] := true; endif;
-        if decide.kind = LOOKUP then decide.written[w] := true; endif;
-      endfor;
       if sweep.phase != IDLE & sweep.phase != WAITING then
         undefine sweep;
         sweep.phase := IDLE;
@@ -762,19 +765,13 @@ begin
   undefine sweep.shadow;
 end;
 
--- One write a cycle, and only below the threshold. A write to the way since
--- the read drops the action.
+-- One write, lowest way first, and only below the threshold. A write to the
+-- way since the read drops the action. What is left is found again by the
+-- next read of the set.
 procedure SweepHold();
 var empty: Word; done: boolean;
 begin
   for w: Way do
-    if sweep.action[w] = SCRUBBING & FIX_MATCH_RESTORING_WRITES & sweep.word[w].valid then
-      if exists k: Index do
-           k < count & IsPending(list[k].kind) & Holds(list[k].word, sweep.word[w].flow)
-         endexists then
-        sweep.written[w] := true;
-      endif;
-    endif;
     if sweep.action[w] != NOTHING & sweep.written[w] & !FAULT_NO_DROP then
       sweep.action[w] := NOTHING;
       undefine sweep.word[w];
@@ -800,7 +797,7 @@ begin
     endif;
   endfor;
 
-  if forall w: Way do sweep.action[w] = NOTHING endforall then
+  if !SWEEP_WAITS | forall w: Way do sweep.action[w] = NOTHING endforall then
     undefine sweep;
     sweep.phase := IDLE;
   endif;

@@ -173,6 +173,8 @@ module slb_table
   logic [PENDING_ENTRIES-1:0]               decide_pending_entry;
   logic [63:0]                              decide_word;
   logic [63:0]                              decide_written_word;
+  logic                                     decide_refresh;
+  logic                                     sweep_scrub;
 
   // READ (cycle 3)
   logic                                     s3_lookup;
@@ -197,6 +199,9 @@ module slb_table
   logic [3:0][56:0]                         checked_data;
   logic [3:0]                               checked_double;
   logic [63:0]                              raw_word;
+  logic                                     ecc_restore;
+  logic [1:0]                               ecc_restore_way;
+  logic [10:0]                              ecc_restore_instance;
 
   // MATCH (cycle 5)
   logic                                     s5_lookup;
@@ -207,6 +212,13 @@ module slb_table
   logic [3:0]                               s5_double;
   logic [6:0]                               s5_check;
   logic [3:0]                               s5_written_ways;
+  logic                                     s5_restore;        // a refresh or scrub of this flow since the overlay
+  logic [1:0]                               s5_restore_way;
+  logic [10:0]                              s5_restore_instance;
+  logic                                     match_decide_flow; // same set and signature as the descriptor in DECIDE
+  logic                                     match_restore;
+  logic [1:0]                               match_restore_way;
+  logic [10:0]                              match_restore_instance;
   logic                                     match_hit;
   logic [1:0]                               match_hit_way;
   logic [10:0]                              match_hit_instance;
@@ -582,6 +594,8 @@ module slb_table
   end
 
   assign decide_word = decide_replace ? decide_learn_word : decide_queue_word;
+  assign decide_refresh = s6_lookup && decide_queue_allocate;
+  assign sweep_scrub = sweep_allocate && sweep_word[46:36] != INSTANCE_NONE;
 
   always_ff @(posedge clk) begin
     decide_written_word <= decide_word;
@@ -671,6 +685,32 @@ module slb_table
     );
   end
 
+  // RESTORING WRITES
+  // A refresh or scrub worked out from an older read can bring back an entry
+  // that a double error has hidden from this read, so the newest one of this
+  // flow made since the overlay is followed to DECIDE and bound like a table
+  // hit. Any other write to its way ends it. Of the two writes of a cycle,
+  // the sweeper's is the older.
+  always_comb begin
+    ecc_restore = 1'b0;
+    ecc_restore_way = 2'd0;
+    ecc_restore_instance = 11'd0;
+    if (sweep_scrub && s4_set == sweep_set && s4_signature == sweep_word[35:0]) begin
+      ecc_restore = 1'b1;
+      ecc_restore_way = sweep_way;
+      ecc_restore_instance = sweep_word[46:36];
+    end
+    if (decide_supersede && s4_set == decide_write_set) begin
+      if (decide_refresh && s4_signature == s6_word[35:0]) begin
+        ecc_restore = 1'b1;
+        ecc_restore_way = decide_write_way;
+        ecc_restore_instance = s6_word[46:36];
+      end else if (ecc_restore_way == decide_write_way) begin
+        ecc_restore = 1'b0;
+      end
+    end
+  end
+
   // TABLE_READ returns the stored word of one way, uncorrected, through the
   // way 0 data register.
   assign raw_word = s4_stored[s4_way];
@@ -694,6 +734,9 @@ module slb_table
     s5_data[0] <= s4_table_read ? raw_word[56:0] : checked_data[0];
     s5_written_ways <= ((s4_set == decide_write_set) ? decide_ways : 4'd0)
                        | ((s4_set == sweep_set) ? sweep_ways : 4'd0);
+    s5_restore <= ecc_restore;
+    s5_restore_way <= ecc_restore_way;
+    s5_restore_instance <= ecc_restore_instance;
   end
 
   // MATCH
@@ -733,14 +776,40 @@ module slb_table
 
   // The entry that DECIDE makes in this cycle is not among the entries
   // compared here, so it joins the match and the held ways directly.
+  assign match_decide_flow = s5_set == s6_set && s5_signature == s6_word[35:0];
+
   always_comb begin
     newest_pending_way = 4'd0;
     if (s5_set == decide_write_set) begin
       newest_pending_way[decide_write_way] = pending_written;
     end
     newest_pending_match = '0;
-    if (s5_set == s6_set && s5_signature == s6_word[35:0]) begin
+    if (match_decide_flow) begin
       newest_pending_match = decide_pending_entry;
+    end
+  end
+
+  always_comb begin
+    match_restore = s5_restore;
+    match_restore_way = s5_restore_way;
+    match_restore_instance = s5_restore_instance;
+    if (sweep_allocate && s5_set == sweep_set) begin
+      if (sweep_scrub && s5_signature == sweep_word[35:0]) begin
+        match_restore = 1'b1;
+        match_restore_way = sweep_way;
+        match_restore_instance = sweep_word[46:36];
+      end else if (match_restore_way == sweep_way) begin
+        match_restore = 1'b0;
+      end
+    end
+    if (decide_supersede && s5_set == decide_write_set) begin
+      if (decide_refresh && match_decide_flow) begin
+        match_restore = 1'b1;
+        match_restore_way = decide_write_way;
+        match_restore_instance = s6_word[46:36];
+      end else if (match_restore_way == decide_write_way) begin
+        match_restore = 1'b0;
+      end
     end
   end
 
@@ -752,6 +821,8 @@ module slb_table
     end
   end
 
+  // A restoring write counts as a hit that is never refreshed, because its
+  // way has been written since the read. Its check bits are not needed.
   always_ff @(posedge clk) begin
     s6_set <= s5_set;
     s6_word[56:47] <= s5_data[0][56:47];
@@ -760,12 +831,13 @@ module slb_table
       s6_word[46:0] <= s5_data[0][46:0];
     end else begin
       s6_word[63:57] <= signature_word[63:57] ^ instance_word[match_hit_way][63:57];
-      s6_word[46:0] <= {match_hit_instance, s5_signature};
+      s6_word[46:36] <= match_restore ? match_restore_instance : match_hit_instance;
+      s6_word[35:0] <= s5_signature;
     end
     s6_signature_code <= signature_word[63:57];
-    s6_hit <= match_hit;
-    s6_hit_way <= match_hit_way;
-    s6_hit_stale <= match_hit_stale;
+    s6_hit <= match_hit || match_restore;
+    s6_hit_way <= match_restore ? match_restore_way : match_hit_way;
+    s6_hit_stale <= match_hit_stale && !match_restore;
     s6_hit_young <= match_hit_young;
     s6_victim_order <= match_victim_order;
     s6_pending_match <= pending_match | newest_pending_match;
