@@ -119,11 +119,18 @@ Hazard rules
 * A pending-insert match on set index and signature wins over a table hit.
   Entries made while a descriptor is between ISSUE and DECIDE are matched at
   DECIDE, the one made in the same cycle included.
+* A refresh or scrub of the same set and signature made in a descriptor's
+  ECC or MATCH cycle, and still the newest write of its way, is bound at
+  DECIDE like a table hit on that way. It can restore an entry that a bit
+  upset hid from the descriptor's read.
 * A later learn or rebind to the same way replaces a queued write. A write
   worked out from an earlier read (refresh, eviction, scrub) is dropped when
   any write to the same way was made after that read, and never replaces a
   queued learn, rebind or refresh. Writes to one way issue in the order they
   were made.
+* The sweeper queues a write in the fourth cycle after its read, or drops
+  it and reads the set again later. A scrub is therefore never allocated
+  after the DECIDE of a lookup that read the set later than the sweeper.
 * MATCH ranks the ways as victims: empty (or double error), then idle, then
   least recently seen. DECIDE takes the first that no pending-insert entry
   holds for the same set.
@@ -144,6 +151,8 @@ Hazard rules
   most eight descriptors can reach DECIDE after the bubbles start.
 * A miss that finds no free pending-insert entry or no free way is bound by
   the ring with RING_ONLY and not learned.
+* in_ready falls at the edge that takes a FLUSH. The clear that follows its
+  DECIDE empties the sweeper's stages and holds the sweeper until it ends.
 
 DECIDE binds in this order: a pending-insert match, then a table hit on a
 healthy instance, then the ring. These rules were model-checked before the
@@ -307,24 +316,45 @@ global route     25 ps
 Size
 ----
 
-=============================================  =======  =======
-Unit                                           Flops    Cells
-=============================================  =======  =======
-ingress, payload line, egress                  4,500    9,000
-hash and key                                   220      12,000
-table, overlay, read muxes, ECC                1,000    9,000
-pending-insert, update queue, match, decide    2,000    6,000
-ring and health (1,024 instances)              1,200    7,000
-sweeper, time base, configuration, counters    900      4,000
-total at synthesis                             about    about
-                                               9,800    47,000
-=============================================  =======  =======
+We measured the size at NUM_INSTANCES = 512 on the RTL of commit db85bed.
+The count by unit comes from a unit synthesis (``make synth-units``) of
+that RTL, a second run that keeps every module, so its total lies about 5%
+above the flat netlist's. The plan column holds the estimate that this
+section gave before the first synthesis, with 1,024 instances.
 
-NUM_INSTANCES moves the count by about 6 cells an instance. The first
-synthesis came out at 57,873 cells with 1,024 instances, above the plan in
-the table side and in the sweeper and counters (see First synthesis and the
-instance count), so NUM_INSTANCES is 512, the lowest accepted value, which
-gives 55,492. Layout adds
-about 12,000 cells for hold padding, scan-shift hold, repeaters and the
-clock tree, so about 59,000 placed instances are expected. The counts
-measured at the first synthesis are recorded in the run records.
+=============================================  ======  ======  ======
+Unit                                           Flops   Cells   Plan
+=============================================  ======  ======  ======
+ingress, payload line, egress                  4,530   8,941   9,000
+hash and key                                   58      11,767  12,000
+table, overlay, read muxes, ECC                1,497   15,956  9,000
+pending-insert, update queue, match, decide    1,728   6,080   6,000
+ring and health (512 instances)                1,251   7,323   7,000
+sweeper, time base, configuration, counters    1,403   8,311   4,000
+top level                                      0       57
+total with module borders                      10,467  58,435  47,000
+=============================================  ======  ======  ======
+
+The flat counts come from the whole sign-off of commit db85bed (see Whole
+sign-off passed), which the clean build of commit 3be024d reproduced.
+
+===================================  ======  ===============================
+Count                                Cells   Run
+===================================  ======  ===============================
+synthesis, flat netlist              55,451  whole sign-off, commit db85bed
+placed and routed                    67,790  whole sign-off, commit db85bed
+===================================  ======  ===============================
+
+Both counts leave out the 20 SRAMs, and the placed count also leaves out
+tap, fill and decap cells. Layout adds 12,339 cells to the flat netlist.
+
+The planned size is corrected to these measured counts from the
+requirements' estimate of about 48,000 cells at synthesis. NUM_INSTANCES is
+at its lowest accepted value, 512, so the remaining logic is what the
+functions need. The table side lies about 7,000 cells above its estimate,
+for two 20-to-1 word selects over the queued words, eight decoders and two
+256-bit capture registers. The sweeper, configuration and counters lie
+about 4,300 above, for the sweeper's own read pipeline and the 17 counters
+of 32 bits (see First synthesis and the instance count). The outline was
+fixed from the synthesized netlist (see Floorplan), so it already holds
+this size.
