@@ -1,25 +1,3 @@
-// Upset requests from the testbench to the SRAM models. A request names a
-// row and the word stored there, which picks out one macro with no path into
-// the design, so the bench runs on the RTL and on netlists alike.
-package upset_requests;
-
-  localparam int SLOTS = 1024;
-
-  bit        pending[SLOTS] = '{default: 1'b0};
-  bit        behind_read[SLOTS];   // land behind the next read of the word
-  bit [7:0]  row[SLOTS];
-  bit [63:0] word[SLOTS];
-  bit [63:0] flips[SLOTS];
-  int        waiting = 0;
-
-  // Reads of one stored word, counted to time a request
-  bit        watch_on = 1'b0;
-  bit [7:0]  watch_row;
-  bit [63:0] watch_word;
-  int        watch_reads = 0;
-
-endpackage
-
 module slb_tb;
 
   import slb_model_pkg::*;
@@ -2015,14 +1993,6 @@ module slb_tb;
 
   // BIT UPSETS
 
-  // Every SRAM model gets a hook that carries out the requests below
-  bind fakeram_256x64 fakeram_upset_hook u_upset_hook (
-    .clk     (clk),
-    .ce_in   (ce_in),
-    .we_in   (we_in),
-    .addr_in (addr_in)
-  );
-
   // Requests not yet seen to land, with the way they hit
   int       upset_slots[$];
   bit [9:0] upset_set[int];
@@ -2868,46 +2838,6 @@ module slb_tb;
       fail("descriptors outstanding at the end");
     end
     finish_run();
-  end
-
-endmodule
-
-// Carries out the testbench's upset requests in the SRAM model it is bound
-// into, through the model's own task and function, named upwards.
-module fakeram_upset_hook (
-  input logic       clk,
-  input logic       ce_in,
-  input logic       we_in,
-  input logic [7:0] addr_in
-);
-
-  // A request lands at a falling edge, between the accesses of two rising
-  // edges. One behind a read sees the read at the pins here and lands at the
-  // next falling edge, after the read has been sampled.
-  always @(negedge clk) begin
-    bit reading;
-    reading = ce_in === 1'b1 && we_in === 1'b0;
-    if (upset_requests::watch_on && reading && addr_in == upset_requests::watch_row &&
-        fakeram_256x64.stored(addr_in) === upset_requests::watch_word) begin
-      upset_requests::watch_reads++;
-    end
-    if (upset_requests::waiting != 0) begin
-      for (int slot = 0; slot < upset_requests::SLOTS; slot++) begin
-        if (!upset_requests::pending[slot] ||
-            fakeram_256x64.stored(upset_requests::row[slot]) !== upset_requests::word[slot]) begin
-          continue;
-        end
-        if (upset_requests::behind_read[slot]) begin
-          if (reading && addr_in == upset_requests::row[slot]) begin
-            upset_requests::behind_read[slot] = 1'b0;
-          end
-          continue;
-        end
-        fakeram_256x64.upset(upset_requests::row[slot], upset_requests::flips[slot]);
-        upset_requests::pending[slot] = 1'b0;
-        upset_requests::waiting--;
-      end
-    end
   end
 
 endmodule
