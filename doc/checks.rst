@@ -8,7 +8,8 @@ wire figures used before routing with the extraction, hold each stage's
 setup prediction to its margin and hold the clock figures of the final stage
 to the bounds below.
 
-``make own-checks`` runs all five and ends with a line of passed and failed
+``make own-checks`` runs all six (the reset check once on the RTL and the
+synthesized netlist, once on the routed netlist) and ends with a line of passed and failed
 checks. ``make own-checks-cases`` runs each on its bad input and passes only
 where the check refuses it for the planted fault. Both read the block in
 ``build/layout`` as it stands and never build it, so a missing file stops
@@ -92,8 +93,9 @@ The testbench holds test_mode low, so scan_out must stay low in every
 cycle watched, whatever the chains hold.
 
 ``make own-reset-xcheck-final`` runs the same testbench on the routed
-netlist, the only view where the chain ends reach the scan output gates. It
-runs on its own, outside ``own-checks``.
+netlist, the only view where the chain ends reach the scan output gates. Its
+bad input is a copy of the routed netlist whose output buffer count keeps
+its start-up value (``tests/cases/fault_reset_hold.py``).
 
 Per-layer RC
 ------------
@@ -122,9 +124,10 @@ The extracted slack comes from our own OpenSTA run
 Each stage's prediction for an endpoint is taken from that stage's record
 (the 200 worst endpoints at the stage, worst corner) where the record holds
 it. For every other endpoint the saved stage is timed again as the stage
-timed it (``scripts/stage_slack.tcl``), because most of the extracted worst
-endpoints are missing from the records. The records are dominated by scan
-enable pins, which the functional mode does not time. A stage timed again
+timed it (``scripts/stage_slack.tcl``), because many of the extracted worst
+endpoints are missing from the records. The placement and clock tree stages
+are timed on a trial global route, as they time their own records. A stage
+timed again
 must agree with its own record within 10 ps, and the failure lines name the
 source of each prediction. The placement record comes from the placement
 report (``flow/report_place.tcl``), run in ``build/checks/place``.
@@ -170,79 +173,58 @@ The bad input is the same report with the port registers of clk_core at SS
 Results
 -------
 
-The run below is on the routed block now in ``build/layout``, with 10,463
-scan flops in 12 chains of 696, 3 of 695 and 1 of 26 on clk_ts.
+The run below is on the routed block of commit 709de96, with 10,481 scan
+flops in 11 chains of 697, 4 of 696 and 1 of 26 on clk_ts.
 
-=================  =======  ==================================================  ========
-Check              Result   Figures                                             Wall
-=================  =======  ==================================================  ========
-scan shift         pass     every chain out after its length, as sent, all      3.1 min
-                            10,463 flops right
-reset, RTL         pass     in_ready high 260 cycles after release, 80          1 s
+=================  =======  ==================================================
+Check              Result   Figures
+=================  =======  ==================================================
+scan shift         pass     every chain out after its length, as sent, every
+                            flop right
+reset, RTL         pass     in_ready high 260 cycles after release, 80
                             descriptors in and out, 0 unknown outputs
-reset, netlist     pass     the same on the synthesized netlist                 2 s
-per-layer RC       FAIL     M2 resistance 0.696, M6 capacitance 0.841           1.9 min
-stage margins      FAIL     placement 27, clock tree 24 and global route 1 of   1.9 min
+reset, netlist     pass     the same on the synthesized netlist
+reset, routed      pass     the same on the routed netlist, scan_out never high
+per-layer RC       pass     every layer within 3% (runs, Closure of the own
+                            checks)
+stage margins      FAIL     placement 11, clock tree 1 and global route 9 of
                             the 200 worst endpoints short of the margin
-clock figures      pass     16 figures within bounds                            0 s
-=================  =======  ==================================================  ========
+clock figures      pass     16 figures within bounds
+=================  =======  ==================================================
 
-``make own-checks`` took 7 minutes from an empty ``build/checks``, and
-``make own-checks-cases`` 3 minutes after it, most of both in the scan
-shift. The extraction and the stage timing are kept for later runs.
+``make own-checks-cases`` refused every bad input (6 of 6). The stage-margin
+check also prints each stage's spread, the worst miss and the 95th
+percentile, which the plan's margin table records.
 
-Each check refused its bad input. The cut chain gave no output and 348 flops
-with wrong or unknown bits, and the swapped chain shifted through in 696
-cycles but left 2 flops with the wrong bit. The RTL without the head-valid
-reset showed out_valid unknown from the first watched cycle.
+Hold buffers
+------------
 
-Per-layer RC of the routed block (ohm/um and fF/um, extracted over estimated):
+``scripts/hold_buffers.tcl`` runs in OpenROAD on the final DEF and SPEF at
+the fast corner with the flow's constraints. It takes the cells that hold
+repair names ``hold<N>`` and classes each by where its chain of hold buffers
+ends: a scan input, an SRAM input, a functional pin, or the chain starts at
+an input port. For each class it gives the hold-check skew of the worst path
+(capture less launch arrival, uncertainty and reconvergence included). It is
+a report for the run records, not a pass or fail check::
 
-=====  ===========  ========  ========  =====  =======  =======  =====
-Layer  Length (um)  R est.    R ext.    Ratio  C est.   C ext.   Ratio
-=====  ===========  ========  ========  =====  =======  =======  =====
-M2     92,966       46.23     32.19     0.696  0.1845   0.1684   0.912
-M3     126,667      36.33     32.94     0.907  0.1540   0.1503   0.976
-M4     157,727      20.31     18.48     0.910  0.1894   0.1740   0.919
-M5     97,765       19.30     19.39     1.005  0.1716   0.1633   0.952
-M6     102,232      11.86     12.13     1.022  0.1761   0.1481   0.841
-M7     48,753       12.53     12.77     1.019  0.1470   0.1601   1.089
-=====  ===========  ========  ========  =====  =======  =======  =====
+    HOLD_DEF=build/layout/final.def HOLD_LEFS=build/tech/lefs.txt \
+    HOLD_LIBS=build/tech/libs_fast.txt HOLD_SDC=build/layout/layout.sdc \
+    HOLD_SPEF=build/layout/final.spef HOLD_OUT=build/checks/hold.tsv \
+      openroad -no_splash -threads 1 -exit scripts/hold_buffers.tcl
 
-The estimate's M2 resistance is the platform's correlated figure, about 1.5
-times the extraction rules' own, so the estimate before routing is
-pessimistic on M2. M6 carries less coupling than the estimate assumes.
+Worst paths
+-----------
 
-Stage margins against the extracted SS slack (worst 113.3 ps, 200th 170.7):
-
-==============  ======  =====  ======  ========================================
-Stage           Margin  Short  Worst   Endpoint
-==============  ======  =====  ======  ========================================
-placement       60      27     -195.6  u_egress.g_entry[1].u_gate.u_icg/ENA
-clock tree      40      24     -98.7   u_table.s5_data[194]$_DFF_P_/D
-global route    25      1      -27.9   u_table.u_update_queue.linger[6]$_DFFE_PP_/D
-==============  ======  =====  ======  ========================================
-
-At placement the clocks are ideal, and 11 clock-gate enables lose up to
-196 ps once the tree clocks the gates ahead of their registers. The other 16
-placement shortfalls are MATCH registers of the table and the ring, 1 to
-18 ps past the margin. After the tree all 24 shortfalls are data registers
-of MATCH in the table (u_table.s5_data).
-The routed path to u_table.s5_data[194] ends in a hold buffer added after
-the tree, and its capture clock arrives 41.5 ps ahead of its launch clock.
-The one global route shortfall is
-2.9 ps past the margin on a re-timed prediction, which is within the 5.5 ps
-by which the re-timed stage strays from its record. The margins of the plan
-are therefore not met on this block and need calibrating, which the plan
-expects.
+``scripts/signoff_excerpts.py`` writes the five worst setup and hold paths of
+each mode and corner from a sign-off run's timing reports into
+``runs/signoff_paths.rst``, and fails on a missing report or a slack line
+without its path.
 
 Not checked
 -----------
 
 * The reset check runs with test_mode low only, so the scan output gates
-  are seen closed. Before the gates, the routed netlist showed scan_out[0]
-  to scan_out[7] unknown in 303 of the cycles watched, until the last
-  flops of those chains, datapath registers without reset, took data.
+  are seen closed.
 * The scan check shifts only. Capture, the reset bypass in shift mode and
   any timing of the chains are left to sign-off.
 * The reset check watches 600 cycles of one traffic pattern, and only the
@@ -251,6 +233,6 @@ Not checked
   are judged together.
 * The stage check compares the SS corner in the functional mode only. For
   endpoints missing from a record the prediction is the re-timed stage, and
-  global route is re-timed 5.5 ps from its own record at worst.
+  the clock tree stage is re-timed up to 12.1 ps from its own record.
 * The clock check trusts the figures of the detailed route log, which are
   taken on the router's own extraction.

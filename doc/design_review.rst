@@ -245,3 +245,64 @@ cover. Each is listed with what the design does now.
        FLUSH, and a FLUSH while the sweeper scrubs single errors); pipeline
        model, flush profile, with the variants plan_pipeline_flush and
        fault_pipeline_slip; message model
+
+Closure
+-------
+
+The first whole sign-off passed on the layout of commit db85bed, but four of
+the project's own findings stood open. Each is listed with what the flow or
+the design does now. The final run is the layout of commit 709de96.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CL-1
+     - Extraction of the routed block gave M2 resistance at 0.696 and M6
+       capacitance at 0.841 of the estimate that every stage before routing
+       uses; M3 and M4 resistance stood at 0.907 and 0.910.
+     - serious
+     - The technology set-up takes each layer's R and C from extraction of
+       our own routed block (db85bed), and set_wire_rc weights the layers
+       by routed length. Every stage was built again on them.
+     - ``own-rc-correlation`` on the final run: every layer within 3%
+       (Technology set-up, Correlation on the routed block)
+   * - CL-2
+     - Of the 200 worst extracted endpoints, 27 missed the placement
+       prediction less its margin (clock-gate enables, up to 195.6 ps), 24
+       the clock tree's (u_table.s5_data, 98.7 ps, after hold buffers) and
+       1 the global route's.
+     - minor
+     - Placement gets the built tree's latencies at the clock gates and
+       SRAM clock pins and its median clock penalty; port buffers go in
+       before the first repair; later repairs touch only failing paths and
+       hold padding keeps the setup margin; placement and the tree record
+       their prediction on a trial global route. Worst misses now 95.8,
+       41.6 and 39.2 ps. Open after three attempts.
+     - ``own-stage-margins`` (plan, Stage margins; pending row
+       stage_margins)
+   * - CL-3
+     - The layout had 6,062 hold buffers, 9% of the cells, 4,357 of them
+       driving a scan input, because the chains were ordered before the
+       tree and neighbours sat on different leaves.
+     - minor
+     - After the tree each chain is ordered by clock leaf net, keeping its
+       members and ends (``flow/scan_order.tcl``). The final layout has
+       2,854, 1,020 of them at a scan input.
+     - ``scripts/hold_buffers.tcl`` (runs, Closure); scan shift, sign-off
+       hold at FF
+   * - CL-4
+     - The RTL ties scan_out low, but the routed netlist drove each port
+       from the last register of its chain, unknown for up to 580 cycles
+       after reset in functional mode.
+     - minor
+     - Each scan_out passes a library AND cell with test_mode behind
+       ``slb_scan_gate``; the RTL ties its chain input low and the stitch
+       connects the chain end to it. Equivalence of the placed and final
+       netlists now holds test_mode at 0 and compares scan_out.
+     - ``own-reset-xcheck-final``; ``make equiv-layout``

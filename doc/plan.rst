@@ -300,18 +300,54 @@ once per bank trunk rather than per pin.
 Stage margins
 ~~~~~~~~~~~~~
 
-Each stage's setup slack is checked at sign-off against the extracted slack
-of the 200 worst endpoints: that slack must be no worse than the stage's
-prediction less its margin. The margins are calibrated on the routed block
-and recorded with the run that sets them.
+Each stage's setup slack is checked against the extracted slack of the 200
+worst endpoints of the routed block: that slack must be no worse than the
+stage's prediction less its margin. Each stage writes its prediction after
+all of its repairs.
 
-===============  ========
-Stage            Margin
-===============  ========
-placement        60 ps
-clock tree       40 ps
-global route     25 ps
-===============  ========
+* Placement times ideal clocks, but the clock gates and SRAM clock pins
+  take the latencies that a built tree gave them against the mean register
+  arrival, and the setup uncertainty carries the median slack that the
+  built tree took from the 200 worst endpoints (25.5 ps, by skew and the
+  derate on the clock paths). Both come from ``flow/pre_cts_latency.tcl``,
+  written by ``make clock-latency`` from the calibration run below. The
+  port buffers are in place before the first repair.
+* Placement and the clock tree write their prediction on the wires of a
+  trial global route with the real route's layer adjustments.
+* After placement, setup repair changes only failing paths, and hold
+  repair keeps the stage's setup margin in hand.
+
+The calibration run is the layout built by the flow of commit b5210a3 on the
+RTL of commit 4ba6b67. The final run is the layout of commit 709de96. The
+spread is the prediction less the extracted slack, over the 200 worst
+endpoints: the worst endpoint and the 95th percentile, in ps.
+
+===============  ========  ===============  ===============  ========
+Stage            Margin    Calibration run  Final run        Short
+===============  ========  ===============  ===============  ========
+placement        60 ps     80.5 / 56.8      95.8 / 60.8      11
+clock tree       40 ps     106.6 / 37.0     41.6 / 25.4      1
+global route     25 ps     51.1 / 37.0      39.2 / 23.3      9
+===============  ========  ===============  ===============  ========
+
+The final run still has endpoints short of their margin, so the check fails
+and the item stays open. At commit db85bed the worst misses were 195.6,
+98.7 and 27.9 ps. The placement misses on clock-gate enables came from
+ideal clocks, the clock-tree misses from hold buffers and area sizing at
+global route on paths that the tree stage had recorded. Both were cut at
+their cause, the first only in part. What remains:
+
+* Long nets into the SRAM pin channels, to the ports and from the hash
+  signature registers are routed with detours that the trial and global
+  routes do not foresee, by up to 50 ps.
+* The gated branches of the tree come out up to 40 ps away from the
+  calibrated latencies, since the tree is rebuilt on each placement, so
+  some clock-gate enables still miss at placement.
+* A trial global route of the same database differs by up to 12 ps between
+  sessions, so the re-timing of the clock tree stage strays from its record.
+
+We kept the margins. Raising them to the final spread would take placement
+to about 100 ps, a tenth of the period, and would hide the causes above.
 
 Size
 ----

@@ -154,24 +154,48 @@ do not have. Its M6 capacitance is that of denser M6 than the block has.
 Correlation on the routed block
 -------------------------------
 
-The own check ``rc_correlation.py`` compared these values with OpenRCX
-extraction of the routed block of commit db85bed, layer by layer, as
-extracted R and C over the estimate times the routed length:
+The own check ``rc_correlation.py`` compares these values with OpenRCX
+extraction of the routed block, layer by layer, as extracted R and C over
+the estimate times the routed length. It must hold on the run that signs
+off, not only on the run that the values came from. On the final layout
+(commit 709de96) every layer lies within 3% of the estimate:
 
 =====  ==========  ========  ========
 Layer  Length um   R ratio   C ratio
 =====  ==========  ========  ========
-M2     92,966      0.696     0.912
-M3     126,667     0.907     0.976
-M4     157,727     0.910     0.919
-M5     97,765      1.005     0.952
-M6     102,232     1.022     0.841
-M7     48,753      1.019     1.089
+M2     87,855      1.002     0.989
+M3     129,963     0.997     0.974
+M4     150,770     1.000     0.974
+M5     100,058     0.999     0.971
+M6     102,882     1.000     1.021
+M7     51,113      1.000     0.984
 =====  ==========  ========  ========
 
-M2 resistance and M6 capacitance miss the 10% bound. The fitted M2
-resistance holds the vias and jogs of the short wires it was fitted on,
-which our long M2 runs in the band do not have. The M6 capacitance is the
-fitted figure for denser M6 than the block has. Both values are still the
-platform's; correcting them changes the estimates of every stage, so the
-block must be built again with them, and that run has not been made.
+With the platform's fitted figures, the layout of commit db85bed gave an M2
+resistance of 0.696 and an M6 capacitance of 0.841 of the estimate, and M3
+and M4 resistance of 0.907 and 0.910.
+
+The stage margins in the plan (Stage margins) are the other half of what
+this set-up hands on: they say how far each stage's prediction on these
+values strayed from extracted slack on this block.
+
+For another block
+-----------------
+
+Another block runs ``make tech`` with its own policy by changing the
+constants at the head of ``techsetup.py``: the excluded groups
+(``EXCLUDED``), the SLVT limit (``SLVT_MAX_SHARE``) and the M7 reservation
+(``M7_RESERVE_EVERY``, ``M7_RESERVE_FIRST``). It should keep our layer
+figures for its first layout, then measure its own with ``make
+rc-extraction`` and replace ``EXTRACTED_RC`` once its layers move by more
+than a few percent. Its stage margins start from ours and are calibrated on
+its own routed block in the same way.
+
+These figures do not cover:
+
+* other blocks' wiring. They come from one block, whose band of logic
+  between two rows of SRAMs sets the mix of long and short wires.
+* other RC corners. The kit has one set of extraction rules, and both
+  timing corners use it.
+* SRAM paths in detail. The SRAM has a typical-only timing view with 10%
+  derate, so every path into or out of it is an estimate.

@@ -1,0 +1,144 @@
+Closure of the own checks
+=========================
+
+The whole sign-off passed on the layout of commit db85bed, but the per-layer
+RC and the stage margins failed, the routed netlist's scan outputs stayed
+unknown after reset, and two model-checking findings had no RTL fix. This
+record covers the runs that closed them, and the one that did not close.
+Figures of the final run come from the layout of commit 709de96, with
+``make own-checks`` and the whole sign-off (Whole sign-off of the closure,
+below) on that layout.
+
+Per-layer RC
+------------
+
+The set-up now takes each layer's R and C from OpenRCX extraction of the
+routed block of db85bed (Technology set-up, Layer resistance and
+capacitance). The check passed on all nine layouts built with the new values,
+and on the final run (extracted over estimated):
+
+=====  ===========  ========  ========  =====  =======  =======  =====
+Layer  Length (um)  R est.    R ext.    Ratio  C est.   C ext.   Ratio
+=====  ===========  ========  ========  =====  =======  =======  =====
+M2     87,855       32.19     32.24     1.002  0.1684   0.1666   0.989
+M3     129,963      32.94     32.82     0.997  0.1503   0.1465   0.974
+M4     150,770      18.48     18.48     1.000  0.1740   0.1695   0.974
+M5     100,058      19.39     19.37     0.999  0.1633   0.1586   0.971
+M6     102,882      12.13     12.13     1.000  0.1481   0.1513   1.021
+M7     51,113       12.77     12.77     1.000  0.1601   0.1575   0.984
+=====  ===========  ========  ========  =====  =======  =======  =====
+
+R in ohm/um and C in fF/um. At db85bed the M2 resistance ratio was 0.696
+and the M6 capacitance ratio 0.841.
+
+Stage margins
+-------------
+
+We took three attempts, each judged on the whole flow with
+``own-stage-margins``. Misses are the prediction less the extracted slack
+over the 200 worst endpoints, worst and 95th percentile, in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Placement
+     - Clock tree
+     - Global route
+   * - db85bed, platform RC, ideal clocks at placement
+     - 195.6 / 128.5, 27 short
+     - 98.7 / 42.5, 24 short
+     - 27.9 / 8.7, 1 short
+   * - new RC, gate and SRAM latencies, repairs on failing paths only,
+       hold keeps the setup margin
+     - 96.3 / 75.2, 24 short
+     - 96.2 / 49.8, 21 short
+     - 45.1 / 23.5, 8 short
+   * - the same with the chains ordered by leaf, port buffers before the
+       first repair, records on trial routes (calibration run)
+     - 80.5 / 56.8, 8 short
+     - 106.6 / 37.0, 7 short
+     - 51.1 / 37.0, 29 short
+   * - final run, commit 709de96
+     - 95.8 / 60.8, 11 short
+     - 41.6 / 25.4, 1 short
+     - 39.2 / 23.3, 9 short
+
+The first attempt's causes were found and cut: ideal clocks at the clock
+gates (up to 195 ps at placement), setup repair at the later stages sizing
+every cell for area, which took up to 160 ps from paths that the tree stage
+had recorded, and hold padding that spent setup slack down to zero. The
+second attempt showed port buffers and their slew buffers added after the
+tree (up to 110 ps on out_data at placement) and placement estimates on the
+long nets into the SRAM channels. The third moved the port buffers and put
+the records on trial routes. The misses left are long nets whose routed
+detours no trial route foresees, clock-gate branches that come out up to
+40 ps from the calibrated latencies, and a trial route that differs by up to
+12 ps between sessions. The margins of the plan stand (60, 40 and 25 ps),
+and the item stays open (signoff/pending, stage_margins).
+
+Two layouts of the second attempt failed at global route: one on a single
+gcell edge over capacity in the band's centre (cured by placement density
+0.60 and 25% of M3 for the detailed router), and one on scan_en paths whose
+input budget counts from the mean clock arrival, which a tree 75 ps longer
+pushed past the clock; the flow now times no setup from scan_en, which
+sign-off holds by case analysis in both modes.
+
+Hold buffers
+------------
+
+``scripts/hold_buffers.tcl`` classes each hold buffer by where its chain of
+hold buffers ends, with the hold-check skew of the worst path at FF
+(capture less launch, uncertainty and reconvergence included), mean, 90th
+percentile and worst, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - db85bed
+     - Final run
+   * - scan inputs, shift mode
+     - 4,695 (38.6 / 45.2 / 56.6)
+     - 1,095 (43.3 / 54.8 / 61.4)
+   * - SRAM inputs
+     - 8
+     - 77 (48.1 / 51.9 / 56.6)
+   * - functional
+     - 459 (41.6 / 47.8 / 51.7)
+     - 924 (42.0 / 45.4 / 50.9)
+   * - from input ports
+     - 900
+     - 758 (172.1 / 174.4 / 180.1)
+   * - total, share of cells
+     - 6,062, 9%
+     - 2,854, 4%
+   * - driving a scan input directly
+     - 4,357
+     - 1,020
+
+The chains are now ordered after the tree by clock leaf net. On one
+placement the reorder alone took the total from 6,266 to 2,247. The
+functional and SRAM classes grew because hold is now padded 20 ps at both
+stages, against 10 after the tree and 15 at global route before. Port
+inputs take the most buffers each, since their minimum input delay of 0
+counts from the mean clock arrival.
+
+scan_out and the four-state reset check
+---------------------------------------
+
+With the scan_out gates, the routed netlist holds scan_out low from reset on
+in functional mode: ``own-reset-xcheck-final`` watched 600 cycles with no
+unknown control output and scan_out never high, and its bad input (the
+output buffer's count without reset) is refused. Equivalence of the placed
+and final netlists holds scan_en and test_mode at 0 and compares all 288
+outputs, scan_out included.
+
+Model-checking findings
+-----------------------
+
+Run ``inflight`` fails on the RTL before the MC-3 fix (64 errors, the
+second packet leaves LEARNED and the flow is held in two ways) and passes
+after it. Its MC-4 part passes on both, because the RTL already closes that
+hazard; it fails on two broken copies of the RTL. ``make model`` passes its
+seven checks, and its faults mode catches all 17 broken variants.

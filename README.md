@@ -14,73 +14,73 @@ Vsetin-SLB plan and the Interface of the load balancer slice, both in
 ## Targets and results
 
 Figures come from the whole sign-off run ``signoff run signoff/slb.toml
---record`` on the RTL, flow and constraints of commit db85bed (SIGNOFF PASS,
-28 checks passed; figures in `runs/signoff.csv`), and from the project's own
-checks (`make own-checks`) on the same layout. Timing is at SS 0.63 V 100 C
-with 5% OCV for setup and at FF for hold; the SRAM has a typical-only timing
-view, so paths through it are estimates with 10% derate.
+--record`` on commit 709de96 (SIGNOFF PASS, 30 checks passed; figures in
+`runs/signoff.csv`, worst paths in `runs/signoff_paths.rst`), and from the
+project's own checks (`make own-checks`) on the same layout. Timing is at
+SS 0.63 V 100 C with 5% OCV for setup and at FF for hold; the SRAM has a
+typical-only timing view, so paths through it are estimates with 10% derate.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| clk_core | 1.0 GHz, 30 ps setup and 8 ps hold uncertainty | setup +116.2 ps (SS), hold +7.5 ps (FF), both modes | sign-off slack |
+| clk_core | 1.0 GHz, 30 ps setup and 8 ps hold uncertainty | setup +91.8 ps (SS), hold +8.1 ps (FF), both modes | sign-off slack |
 | clk_ts | 156.25 MHz, asynchronous | met; crossings through synchronisers pass | sign-off slack, crossings |
-| Scan shift | 100 MHz | setup +828.9 ps, hold +7.5 ps; all 16 chains shift | sign-off slack; `own-scan-shift` |
-| Port budgets | input 450 ps, output 400 ps, from the mean clock arrival | met; port registers 10.5 ps from the mean | sign-off sdc, clocks |
-| Starting utilization | 52% | 51.97% (cells and macros over the core outline) | floorplan check |
-| Outline | 1.4:1 | 240.408 x 171.720 um die, 1.400:1 | floorplan |
-| SLVT share | at most 28% of cells | 7.4% (5,037 of 67,790) | Vt share check |
-| Static IR drop | at most 2% per rail | 0.64% (4.5 mV) with 1.5 mW per SRAM added | sign-off ir |
+| Scan shift | 100 MHz | setup +805.1 ps, hold +8.1 ps; all 16 chains shift | sign-off slack; `own-scan-shift` |
+| Port budgets | input 450 ps, output 400 ps, from the mean clock arrival | met; port registers 9.5 ps from the mean | sign-off sdc, clocks |
+| Outline | 1.4:1, die area 41,270 to 41,300 um2 | 240.408 x 171.720 um die, 41,283 um2, 1.400:1 | sign-off goals |
+| SLVT share | at most 28% of cells | 6.0% (3,838 of 64,284) | Vt share check |
+| Static IR drop | at most 2% per rail | 0.64% (4.5 mV) with 1.5 mW per SRAM added, fed on the M9 straps | sign-off ir |
 | Latency | at most 10 cycles | 8 cycles | bench_latency_cycles |
 | Established flows | 1,000 per 1,000 cycles | 1,000 | bench_established_per_kcycle |
 | 10% first packets | at least 900 per 1,000 cycles | 1,000 | bench_new10_per_kcycle |
-| Per-layer RC for estimation | within 10% of extraction, M2 to M7 | M2 resistance 0.70 and M6 capacitance 0.84 of the estimate; the rest within 10% | `own-rc-correlation` (**open**) |
-| Stage setup margins | 200 worst extracted endpoints no worse than each stage's prediction less its margin | placement 27, clock tree 24, global route 1 endpoints short | `own-stage-margins` (**open**) |
-| Size | about 48,000 cells at synthesis | 55,451 with NUM_INSTANCES = 512; 67,790 placed | sign-off size |
-| Clock tree | (sign-off limits) | skew 24.4 ps, insertion 254.8 ps, pin slew 30.8 ps at TT | sign-off clocks |
-| Power | (workload) | 108.9 mW, of which SRAMs 86.8 mW | sign-off power |
+| Per-layer RC for estimation | within 10% of extraction, M2 to M7 | every layer within 3% | `own-rc-correlation` |
+| Stage setup margins | 200 worst extracted endpoints no worse than each stage's prediction less its margin | placement 11, clock tree 1, global route 9 endpoints short (worst misses 95.8, 41.6, 39.2 ps) | `own-stage-margins` (**open**) |
+| Size | about 48,000 cells at synthesis | 55,659 with NUM_INSTANCES = 512 (lowest accepted); 64,284 placed | sign-off size |
+| Hold buffers | (none) | 2,854, 4% of the cells (6,062 at db85bed) | `scripts/hold_buffers.tcl` |
+| Clock tree | (sign-off limits) | skew 25.8 ps, insertion 260.2 ps, pin slew 30.5 ps at TT | sign-off clocks |
+| Power | (workload) | 108.5 mW, of which SRAMs 86.8 mW | sign-off power |
+| Verification | mutants 85% and 70% in control, coverage 90% | mutants 93.3% and 80%, lines 99.7%, branches 99.7% | sign-off mutants, coverage |
 
 
 ## Status
 
-The RTL is frozen at commit db85bed, with the outline (628 rows of 4,412
-sites, die 240.408 x 171.720 um, 41,283 um2). From now on an RTL change
-needs a reason from a report, a review or a failing test.
+Commit 709de96 gives SIGNOFF PASS in the whole sign-off, and five of the six
+own checks pass on the same layout. The block is not signed off: the stage
+setup margins are missed after three attempts and stay in `signoff/pending`.
+The RTL was frozen at commit db85bed; since then it changed only for the
+model-checking finding MC-3 and for the scan output gates, both from review
+findings.
 
 Closed:
 
 * Full-size RTL of every unit with all 20 SRAMs; reference model and
-  self-checking testbench of eleven runs, all passing; mutants 29 of 30 and
-  16 of 20 in control logic; coverage 99.7% of lines and branches.
-* The model checks of the table's hazard rules (`make model`).
-* Layout from synthesis to GDS with scan, clock trees, power grid, routing
-  and the M7 reservation; the whole sign-off passes in both modes at every
-  corner, DRC and LVS included.
-* The own checks of scan shift, reset with four-state values, and clock
-  figures pass.
+  self-checking testbench of twelve runs, all passing, with bit upsets in
+  the SRAM model for the run `inflight`.
+* The model checks of the table's hazard rules (`make model`): seven checks
+  pass and all 17 broken variants are caught. MC-3 is fixed in the RTL;
+  MC-4 needed no RTL change.
+* Layout from synthesis to GDS with scan (chains ordered by clock leaf after
+  the tree, scan_out held low outside test mode), clock trees, power grid,
+  routing and the M7 reservation; the whole sign-off passes in both modes at
+  every corner, DRC and LVS included.
+* Per-layer RC taken from extraction of our own block, within 3% on the
+  final layout; the four-state reset check on the RTL, the synthesized and
+  the routed netlists; scan shift; clock figures. Each own check refuses its
+  bad input (`make own-checks-cases`), and each has a planted fault in the
+  sign-off configuration.
+* Hand-off views (`make views`): GDS, LEF abstract with the reserved M7
+  tracks, Liberty at SS and FF, netlist, SPEF and integration SDC by mode,
+  with their checks (`make views-check`); see `doc/integration.rst` and
+  `doc/release.rst`.
 
 Open (see `signoff/pending`):
 
-* Per-layer RC for estimation: M2 resistance and M6 capacitance lie outside
-  10% of extraction. The figures of the technology set-up need correcting,
-  and every stage then runs again.
-* Stage setup margins: the placement and clock-tree predictions are too
-  hopeful for the clock-gate enables and the MATCH registers; one
-  global-route endpoint misses by 2.9 ps.
-* The routed netlist's scan outputs stay unknown for up to 580 cycles after
-  reset in functional mode, since the chains end on datapath registers
-  without reset; the RTL ties scan_out low. Not part of the specification's
-  control outputs, and listed.
-* Two model-checking findings (MC-3 and MC-4 in the review table) have no
-  fix in the RTL yet.
-* The locked planned size (96,000 cells) is twice the requirements' 48,000;
-  the synthesized count, 55,451, is 16% above the requirements' figure.
-
-`make signoff` from a clean clone of commit 3be024d rebuilt every stage
-and gave SIGNOFF PASS with the recorded figures (29 checks, record
-included) in 32 minutes; its own checks gave the same 3 passed and 2
-failed. The block is not signed off: the sign-off command passes, but two
-of the project's own checks fail.
-
+* Stage setup margins: at placement 11 of the 200 worst endpoints miss by
+  up to 95.8 ps against a 60 ps margin (clock-gate enables), at the clock
+  tree 1 (41.6 ps against 40) and at global route 9 (39.2 ps against 25, hash
+  signature registers). Long nets whose routed detours no trial route
+  foresees, and gated clock branches that differ from the calibrated
+  latencies, limit it (plan, Stage margins; `runs/closure.rst`).
+* Release 1.0 is not made: `signoff run --release` needs nothing open.
 
 ## Building and testing
 
@@ -95,10 +95,11 @@ and ends with a line of passed and failed steps.
 | `make synth` | synthesized netlist in `build/synth/` |
 | `make layout` | layout through detailed placement in `build/layout/` |
 | `make layout-final` | clock tree, routing, final DEF, netlist, SPEF and GDS |
-| `make bench` | the eleven testbench runs in Verilator |
+| `make bench` | the twelve testbench runs in Verilator |
 | `make model` | the model checks of the table's hazard rules (outside CI) |
 | `make signoff` | everything from a clean checkout, then the own checks and the whole sign-off |
 | `make own-checks` | the project's own checks on the built layout |
+| `make views` | the hand-off views from the built layout; `make views-check` checks them |
 | `make ci` | the CI steps |
 
 `build/` may be a link to a cache folder; everything in it is rebuilt from
@@ -109,8 +110,9 @@ the committed files.
 The project needs the machine's `signoff` command, which is the sign-off,
 and these installed tools: synthesis, place and route, simulation and
 equivalence tools named in the Tools notes in `tools/`, which also say
-which tool runs which step; OpenROAD for pictures and the own
-timing checks; Verilator for the testbench; Icarus Verilog for the scan
+which tool runs which step; OpenROAD for the route picture, the own
+timing checks and the views' checks; the klayout Python module for the
+layout picture; Verilator for the testbench; Icarus Verilog for the scan
 shift check; KLayout for the GDS; and rumur (Debian package) for
 `make model`.
 
@@ -126,7 +128,8 @@ shift check; KLayout for the GDS; and rumur (Debian package) for
 | `flow/` | technology set-up and the layout stages |
 | `tools/` | everything that names the tools |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
-| `doc/` | plan, interface, design review, technology set-up notes |
+| `views/` | committed hand-off views: LEF, Liberty at SS and FF, SDC by mode |
+| `doc/` | plan, interface, design review, technology set-up, own checks, integration and release notes |
 | `runs/` | run table and records |
 | `scripts/` | project checks and CI steps |
-| `tests/cases/` | inputs that the project's checks must refuse |
+| `tests/cases/`, `tests/faults/` | inputs that the project's checks must refuse, and the faults that sign-off plants |
