@@ -43,11 +43,12 @@ clean:
 	rm -rf build/*
 
 # WHOLE SIGN-OFF
-# Rebuilds every stage from the committed files, then runs the project's own
-# checks and the whole sign-off. Both always run; the target fails if either
+# Rebuilds every stage and the hand-off views from the committed files, then
+# runs the project's own checks and the whole sign-off, which compares the
+# views with the committed ones. Both always run; the target fails if either
 # fails. Outside CI.
 .PHONY: signoff
-signoff: layout-final
+signoff: layout-final views
 	own=0; $(MAKE) -k own-checks || own=1; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/slb; status=$$?; \
 	test $$own -eq 0 -a $$status -eq 0
