@@ -11,8 +11,8 @@ comes in on M9 straps over the whole block.
 .. image:: layout.png
    :width: 100%
 
-Figures below come from the whole sign-off of commit db85bed (see Whole
-sign-off passed) where no other run is named. The port functions, formats
+Figures below come from the whole sign-off of commit 709de96 (see Closure
+of the own checks) where no other run is named. The port functions, formats
 and operations are in the Interface of the load balancer slice.
 
 Ports and budgets
@@ -51,7 +51,7 @@ minimum delay outside is 0 for every port. The sign-off holds the block to
 these budgets with every input driven by a BUFx2_ASAP7_75t_R and every
 output loaded with 10 fF, so a weaker driver or a larger load at the chip
 must be timed again. The port registers stood
-within 10.5 ps of the mean arrival.
+within 9.5 ps of the mean arrival.
 
 ==========================================  =====  ========  ===========
 Ports                                       Dir    Clock     Outside
@@ -85,7 +85,7 @@ clk_ts      6,400 ps    the chip's time base,        the time base and its reset
 
 Both clocks are timed with 30 ps of setup and 8 ps of hold uncertainty and
 5% OCV on cells and nets. The SRAM carries 10%. The tree of clk_core had
-254.8 ps of insertion and 24.4 ps of skew at TT. The chip should balance the
+260.2 ps of insertion and 25.8 ps of skew at TT. The chip should balance the
 block's clock pin as a leaf with that insertion. The Liberty models time
 every port from the block's clock pin, so they hold the insertion at each
 corner.
@@ -122,28 +122,28 @@ Scan
 ----
 
 The block has 16 scan chains, chain k from scan_in[k] to scan_out[k]. The
-own checks on the routed block of commit db85bed (see Own checks, Results)
-counted 10,463 scan flops:
+own checks on the routed block of commit 709de96 (see Own checks, Results)
+counted 10,481 scan flops:
 
 =========  ========  =================================
 Chains     Clock     Flops
 =========  ========  =================================
-0 to 14    clk_core  12 chains of 696 and 3 of 695
+0 to 14    clk_core  11 chains of 697 and 4 of 696
 15         clk_ts    26
 =========  ========  =================================
 
 The reset synchronisers stay out of the chains. Scan shift needs test_mode
 and scan_en high, capture test_mode high and scan_en low, and functional
-operation both low. scan_en also opens every clock gate. Each scan flop
+operation both low. scan_en also opens every clock gate. The test program
+must change scan_en only while both clocks stand still: no setup from
+scan_en is timed, in the flow or at sign-off. Each scan flop
 passes its inverted output, and a chain of odd length ends in an inverter,
 so scan_out repeats scan_in after as many cycles as the chain has flops.
 The flop order of each chain is written to ``build/layout/scan_chains.txt``
 by the clock-tree stage, which reorders the chains by clock leaf.
 
 Each chain end passes through an AND gate with test_mode, so scan_out is
-held low while test_mode is low. The gate is new in the RTL after commit
-db85bed. The routed netlist of that commit has no gate, and its scan_out[0]
-to [7] stay unknown for up to 580 cycles after reset in functional mode.
+held low while test_mode is low, from reset on.
 
 Routing over the block
 ----------------------
@@ -171,7 +171,7 @@ Power
 The supply pins are the M9 straps, VDD and VSS in turn, 0.8 um wide with one
 pair every 2.688 um across the whole die. Each strap is a pin along its
 whole length, and the chip's grid should join every strap. The block drew
-108.9 mW with the workload, of which the SRAMs took 86.8 mW.
+108.5 mW with the workload, of which the SRAMs took 86.8 mW.
 
 Static drop adds up over the levels, from the bumps through the chip's grid
 to the block's M9 pins and on through the block to the cells, and the limit

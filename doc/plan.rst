@@ -14,7 +14,8 @@ specification: units, pipeline, memories, hazard rules, clocking, test,
 floorplan and the budgets behind them.
 
 The block is one flat hardened level, ``slb``, in ASAP7 at 1.0 GHz, with
-about 48,000 cells at synthesis and 20 SRAM macros of 256 x 64 bits. With
+about 56,000 cells at synthesis (the requirements estimated 48,000, see
+Size) and 20 SRAM macros of 256 x 64 bits. With
 that size a flat run fits the machine, and a partition would only add
 budgets and an IR-drop split. Flat timing across a hierarchy therefore does
 not apply.
@@ -371,18 +372,21 @@ top level                                      0       57
 total with module borders                      10,467  58,435  47,000
 =============================================  ======  ======  ======
 
-The flat counts come from the whole sign-off of commit db85bed (see Whole
-sign-off passed), which the clean build of commit 3be024d reproduced.
+The flat counts come from the whole sign-off of commit 709de96 (see Closure
+of the own checks). The unit count above is of commit db85bed's RTL, before
+the MC-3 fix (14 registers) and the scan output gates.
 
 ===================================  ======  ===============================
 Count                                Cells   Run
 ===================================  ======  ===============================
-synthesis, flat netlist              55,451  whole sign-off, commit db85bed
-placed and routed                    67,790  whole sign-off, commit db85bed
+synthesis, flat netlist              55,659  whole sign-off, commit 709de96
+placed and routed                    64,284  whole sign-off, commit 709de96
 ===================================  ======  ===============================
 
 Both counts leave out the 20 SRAMs, and the placed count also leaves out
-tap, fill and decap cells. Layout adds 12,339 cells to the flat netlist.
+tap, fill and decap cells. Layout adds 8,625 cells to the flat netlist,
+2,854 of them hold buffers (6,062 at commit db85bed, before the chains were
+ordered by clock leaf).
 
 The planned size is corrected to these measured counts from the
 requirements' estimate of about 48,000 cells at synthesis. NUM_INSTANCES is
