@@ -1,31 +1,39 @@
 Whole build and sign-off from a clean checkout
 ==============================================
 
-We ran ``make signoff`` in a fresh clone of commit 3be024d, with an empty
-HOME and a build folder of its own. It rebuilt the technology set-up,
-synthesis and every layout stage to GDS, ran the project's own checks and
-then the whole sign-off, in 32 minutes on the shared machine (295 CPU
-minutes).
+We ran ``make signoff`` in a fresh clone of commit a533024, with a build
+folder of its own. It rebuilt the technology set-up, synthesis, every layout
+stage to GDS and the hand-off views, ran the project's own checks and then
+the whole sign-off, in 30 minutes on the shared machine (284 CPU minutes),
+while a CI run went on beside it.
 
-The sign-off reproduced the recorded figures exactly, so its record check
-passed too::
+The sign-off reproduced the figures recorded on commit 709de96 exactly, so
+its record check passed too, and the rebuilt views equal the committed
+ones::
 
-    PASS  record       33 of 33 items passed, 0 s
-    SIGNOFF PASS slb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  rebuilt      5 of 5 items passed, 2 s
+    PASS  record       34 of 34 items passed, 0 s
+    SIGNOFF PASS slb: 31 passed; not applicable: frozen, antenna, levels
 
 The own checks gave the same result as on the working build::
 
-    own-scan-shift: passed in 175 s
-    own-reset-xcheck: passed in 1 s
-    own-rc-correlation: FAILED in 86 s
-    own-stage-margins: FAILED in 102 s
-    own-clock-check: passed in 1 s
-    own checks: 3 passed, 2 failed
+    own-scan-shift: passed in 133 s
+    own-reset-xcheck: passed in 2 s
+    own-reset-xcheck-final: passed in 2 s
+    own-rc-correlation: passed in 59 s
+    own-stage-margins: FAILED in 78 s
+    own-clock-check: passed in 0 s
+    own checks: 5 passed, 1 failed
 
-The target therefore ended with an error, as it must while own checks
-fail. Setup +116.2 ps at SS, hold +7.5 ps at FF, 55,451 synthesized and
-67,790 placed cells, 108.9 mW.
+The target therefore ended with an error, as it must while an own check
+fails. The stage margins gave the same spread (placement 95.8 / 60.8 ps,
+clock tree 41.6 / 25.4, global route 39.2 / 23.3, worst and 95th
+percentile). Setup +91.8 ps at SS, hold +8.1 ps at FF, 55,659 synthesized
+and 64,284 placed cells, 108.5 mW.
 
-The later commits of this session change the floorplan script (the outline
-is now held to the frozen figures, which write the same floorplan), the
-documents and the README only.
+``make views`` in the same clone wrote LEF, Liberty and SDC views equal byte
+for byte to those committed in ``views/``, and a netlist and SPEF equal to
+those of the main checkout's build. The GDS had the same size and differed
+only in the time stamps of its library and cells.
+
+The commits after a533024 change the documents and run records only.

@@ -82,3 +82,21 @@ standard-cell area without SRAMs.
      - 0 router, 0 deck
      - 67,790 placed / 8,877
      - Whole build and sign-off from a clean checkout
+   * - whole sign-off, commit 709de96 (closure)
+     - whole sign-off: PASS, 30 checks; own checks 5 of 6
+     - +91.8
+     - 0
+     - +8.1
+     - 0
+     - 0 router, 0 deck
+     - 64,284 placed / 8,535
+     - Closure of the own checks
+   * - make signoff, clean clone of commit a533024
+     - whole build, views and sign-off: PASS, 31 checks; own checks 5 of 6
+     - +91.8
+     - 0
+     - +8.1
+     - 0
+     - 0 router, 0 deck
+     - 64,284 placed / 8,535
+     - Whole build and sign-off from a clean checkout

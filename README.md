@@ -82,6 +82,11 @@ Open (see `signoff/pending`):
   latencies, limit it (plan, Stage margins; `runs/closure.rst`).
 * Release 1.0 is not made: `signoff run --release` needs nothing open.
 
+`make signoff` in a clean clone of commit a533024 rebuilt every stage and
+the views in 30 minutes and gave SIGNOFF PASS with the recorded figures (31
+checks, record and rebuilt views included); its own checks gave the same 5
+passed and 1 failed (`runs/make_signoff_clean.rst`).
+
 ## Building and testing
 
 The test command is `make ci`; `.ci/run` installs what it needs and calls
