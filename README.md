@@ -15,8 +15,9 @@ Vsetin-SLB plan and the Interface of the load balancer slice, both in
 
 Figures come from the whole sign-off run ``signoff run signoff/slb.toml
 --record`` on commit 709de96 (SIGNOFF PASS, 30 checks passed; figures in
-`runs/signoff.csv`, worst paths in `runs/signoff_paths.rst`), and from the
-project's own checks (`make own-checks`) on the same layout. Timing is at
+`runs/signoff.csv`, worst paths in the run record Worst paths of the
+sign-off run), and from the project's own checks (`make own-checks`) on the
+same layout. Timing is at
 SS 0.63 V 100 C with 5% OCV for setup and at FF for hold; the SRAM has a
 typical-only timing view, so paths through it are estimates with 10% derate.
 
@@ -69,8 +70,8 @@ Closed:
   sign-off configuration.
 * Hand-off views (`make views`): GDS, LEF abstract with the reserved M7
   tracks, Liberty at SS and FF, netlist, SPEF and integration SDC by mode,
-  with their checks (`make views-check`); see `doc/integration.rst` and
-  `doc/release.rst`.
+  with their checks (`make views-check`); see Integration of the load
+  balancer slice and Release of the load balancer slice in `doc/`.
 
 Open (see `signoff/pending`):
 
@@ -79,13 +80,15 @@ Open (see `signoff/pending`):
   tree 1 (41.6 ps against 40) and at global route 9 (39.2 ps against 25, hash
   signature registers). Long nets whose routed detours no trial route
   foresees, and gated clock branches that differ from the calibrated
-  latencies, limit it (plan, Stage margins; `runs/closure.rst`).
+  latencies, limit it (Vsetin-SLB plan, Stage margins; run record Closure
+  of the own checks).
 * Release 1.0 is not made: `signoff run --release` needs nothing open.
 
 `make signoff` in a clean clone of commit a533024 rebuilt every stage and
 the views in 30 minutes and gave SIGNOFF PASS with the recorded figures (31
 checks, record and rebuilt views included); its own checks gave the same 5
-passed and 1 failed (`runs/make_signoff_clean.rst`).
+passed and 1 failed (run record Whole build and sign-off from a clean
+checkout).
 
 ## Building and testing
 
