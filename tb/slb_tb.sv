@@ -131,6 +131,7 @@ module slb_tb;
   longint     ready_low_streak = 0;
   longint     longest_ready_low = 0;
   longint     max_latency = 0;
+  longint     ready_low_at[$];         // edges with in_ready low, cleared by the test that reads it
   longint     status_seen[8];
   longint     last_output_cycle = 0;
 
@@ -342,6 +343,7 @@ module slb_tb;
     if (!in_core_reset && !in_clear) begin
       if (in_ready !== 1'b1) begin
         ready_low_since_clear++;
+        ready_low_at.push_back(cycle);
         ready_low_streak++;
         if (ready_low_streak > longest_ready_low) begin
           longest_ready_low = ready_low_streak;
@@ -2711,6 +2713,95 @@ module slb_tb;
     read_all_counters();
   endtask
 
+  // WRITES ON A HAMMERED BANK
+
+  // A write that waits for a bank read by a lookup every cycle makes IN
+  // insert one bubble once it has waited 16 cycles. The entry is made at the
+  // edge that ends DECIDE and in_ready is a register, so in_ready is low at
+  // the 18th edge after the DECIDE cycle. The write takes the bank cycle
+  // that the bubble leaves free at ISSUE.
+  localparam int WRITE_BUBBLE_WAIT = 18;
+
+  task automatic expect_one_bubble(longint decided, longint last, string what);
+    longint waited[$];
+    string  list = "";
+    foreach (ready_low_at[i]) begin
+      if (ready_low_at[i] > decided && ready_low_at[i] <= last) begin
+        waited.push_back(ready_low_at[i] - decided);
+        list = {list, $sformatf(" %0d", ready_low_at[i] - decided)};
+      end
+    end
+    if (waited.size() == 0) begin
+      fail($sformatf("%s: no bubble within %0d cycles of its DECIDE", what, last - decided));
+    end else if (waited.size() != 1 || waited[0] != WRITE_BUBBLE_WAIT) begin
+      fail($sformatf("%s: bubbles at%s cycles after its DECIDE, expected one at %0d", what, list,
+                     WRITE_BUBBLE_WAIT));
+    end
+  endtask
+
+  // A learn into the hammered bank is matched as PENDING until its write
+  // has issued and the entry has lingered three cycles, then hits
+  task automatic learn_on_hammered_bank(int bank);
+    bit [107:0] key = find_key(0, -1, bank, -1, 1'b1);
+    int         first;
+    int         later[$];
+    longint     decided;
+    longint     written_by;
+    ready_low_at.delete();
+    first = send_flow(key, 1'b1);
+    for (int i = 0; i < 20; i++) begin
+      tick(2);
+      later.push_back(send_flow(key, 1'b1));
+    end
+    wait_for(later[$]);
+    decided = accepted_at[first] + 6;
+    expect_one_bubble(decided, delivered_at[later[$]], "learn on a hammered bank");
+    written_by = decided + WRITE_BUBBLE_WAIT + 1;
+    foreach (later[i]) begin
+      if (accepted_at[later[i]] <= decided + 16 && result_status[later[i]] != STATUS_PENDING ||
+          accepted_at[later[i]] >= written_by && result_status[later[i]] != STATUS_HIT) begin
+        fail($sformatf("learn on a hammered bank: %s %0d cycles after its DECIDE",
+                       status_name(result_status[later[i]]), accepted_at[later[i]] - decided));
+      end
+    end
+  endtask
+
+  // A raw write into the hammered bank stays queued while a learn elsewhere
+  // is decided. Lookups must keep finding the queued word as the newest of
+  // its way until the write issues. The first lookup follows four cycles
+  // behind the write, so that its overlay comes after the write's DECIDE.
+  task automatic raw_write_on_hammered_bank(int bank, int other_bank);
+    bit [107:0] key = find_key(0, -1, bank, -1, 1'b1);
+    bit [107:0] newcomer = find_key(0, -1, other_bank, -1, 1'b1);
+    flow_id_t   id = model.id_of(key);
+    bit [10:0]  bound = 11'((model.ring_instance_of(key) + 2) % model.num_instances);
+    int         raw;
+    int         later[$];
+    longint     decided;
+    ready_low_at.delete();
+    raw = send(config_descriptor(OP_TABLE_WRITE_RAW, {4'b0, 2'd1, model.set_of(key)},
+                                 entry_encode(id[35:0], bound, 10'(core_time))), 1'b1);
+    void'(send_flow(newcomer));
+    tick(2);
+    for (int i = 0; i < 20; i++) begin
+      tick(2);
+      later.push_back(send_flow(key, 1'b1));
+    end
+    wait_for(later[$]);
+    if (response[raw][7:4] != RESULT_OK) begin
+      fail($sformatf("raw write on a hammered bank answered %0d", response[raw][7:4]));
+    end
+    decided = accepted_at[raw] + 6;
+    expect_one_bubble(decided, delivered_at[later[$]], "raw write on a hammered bank");
+    foreach (later[i]) begin
+      if (result_status[later[i]] != STATUS_HIT || result_instance[later[i]] != bound) begin
+        fail($sformatf("flow written raw on a hammered bank: %s on %0d %0d cycles after the write's DECIDE",
+                       status_name(result_status[later[i]]), result_instance[later[i]],
+                       accepted_at[later[i]] - decided));
+      end
+    end
+  endtask
+
   // ONE FLOW AT LINE RATE
 
   task automatic test_linerate();
@@ -2725,7 +2816,10 @@ module slb_tb;
     pool.delete();
     pool.push_back(flow);
     traffic_on = 1'b1;
-    tick(100);
+    tick(10);
+    learn_on_hammered_bank(0);
+    raw_write_on_hammered_bank(0, 1);
+    tick(10);
     for (int block = 0; block < 20; block++) begin
       outputs_before = outputs_total;
       tick(1000);
