@@ -306,3 +306,18 @@ the design does now. The final run is the layout of commit 709de96.
        connects the chain end to it. Equivalence of the placed and final
        netlists now holds test_mode at 0 and compares scan_out.
      - ``own-reset-xcheck-final``; ``make equiv-layout``
+   * - CL-5
+     - A lookup accepted two cycles after a raw table write to its set has
+       its ECC cycle in the write's DECIDE cycle. It misses the queued raw
+       word and learns the flow again into another way, so the set holds
+       the signature twice. The reference model expects a HIT on the raw
+       word.
+     - minor
+     - Open, found by a bench probe while the mutant checks were
+       sharpened. The overlay forwards refreshes and scrubs made in ECC or
+       MATCH but not raw writes, which software owns. The fix (forward raw
+       writes too, or state the two-cycle rule in the interface) is not
+       made, and the models leave raw writes out.
+     - none; run ``linerate`` starts its probes four cycles after the raw
+       write and does not cover it
+

@@ -10,7 +10,9 @@ load balancer slice.
 
 Release 1.0 has not been made. ``signoff run signoff/slb.toml --release``
 needs nothing open, and the stage setup margins are open (see Known
-limits). The entries below come from the build of a clean clone of commit
+limits). On commit 8934cf8 the release run passed every check but the
+faults, where the stage-margin fault could not be shown because its check
+fails without it (SIGNOFF FAIL, 30 passed). The entries below come from the build of a clean clone of commit
 a533024 with ``make signoff``, which rebuilt every stage and the views and
 ran the own checks and the whole sign-off. They are the candidate for the
 release and are taken from that run and from nowhere else.

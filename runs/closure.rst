@@ -142,3 +142,44 @@ second packet leaves LEARNED and the flow is held in two ways) and passes
 after it. Its MC-4 part passes on both, because the RTL already closes that
 hazard; it fails on two broken copies of the RTL. ``make model`` passes its
 seven checks, and its faults mode catches all 17 broken variants.
+
+Mutants
+-------
+
+The whole sign-off of commit 709de96 and the release run below left six
+mutants alive (2 of 30 over all modules, 4 of 20 in control logic, 93.3% and
+80% against bars of 85% and 70%). Four were killable, and run ``linerate``
+now kills them in the simulator: the wait counts of the pending-insert
+entries and of the update queue that never advance, a bubble requested as
+soon as a write waits, and the newest flag cleared on every queued entry.
+It learns a flow and writes a raw word into a bank read every cycle, and
+checks one bubble 18 cycles after DECIDE, PENDING up to 16 cycles and HIT
+from 19. Two stay alive as equivalent at the ports: an SRAM enabled every
+cycle (extra reads whose data nobody takes) and test_mode stuck low at a
+scan output gate (the RTL ties the chain end low). Sign-off's mutant and
+coverage checks were run again on the new bench (Bench after the mutant
+checks, below).
+
+While writing that check, a probe found that a lookup two cycles behind a
+raw table write to its set learns the flow a second time (design review,
+CL-5). It is listed open; the new check starts its probes four cycles after
+the raw write.
+
+Release run
+-----------
+
+``signoff run signoff/slb.toml --release`` on commit 8934cf8 planted all 13
+faults. Twelve were caught: the two reset faults that every sign-off plants,
+and ten of the eleven release faults (scan input stuck, routed-netlist
+reset, RC of M4, clock figure, open supply, turned SRAM, and the four view
+faults). The stage-margin fault could not be
+shown, because its check fails without the fault, so the run ended::
+
+    ERROR faults       12 of 13 items passed, 415 s
+            error stage_record_optimistic: the command fails without the fault
+    PASS  record       34 of 34 items passed, 0 s
+    SIGNOFF FAIL slb (not signed off): 30 passed; failed: faults; not applicable: frozen, antenna, levels
+
+Every other check passed at the release bars. Release 1.0 waits on the stage
+margins.
+

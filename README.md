@@ -82,7 +82,12 @@ Open (see `signoff/pending`):
   foresees, and gated clock branches that differ from the calibrated
   latencies, limit it (Vsetin-SLB plan, Stage margins; run record Closure
   of the own checks).
-* Release 1.0 is not made: `signoff run --release` needs nothing open.
+* Release 1.0 is not made: `signoff run --release` needs nothing open. On
+  commit 8934cf8 it passed every check but the faults, where the
+  stage-margin fault cannot be shown while its check fails (12 of 13 faults
+  caught).
+* A lookup two cycles behind a raw table write to its set learns the flow a
+  second time (design review, CL-5), found by a bench probe and not fixed.
 
 `make signoff` in a clean clone of commit a533024 rebuilt every stage and
 the views in 30 minutes and gave SIGNOFF PASS with the recorded figures (31
