@@ -2770,17 +2770,22 @@ module slb_tb;
   // is decided. Lookups must keep finding the queued word as the newest of
   // its way until the write issues. The first lookup follows four cycles
   // behind the write, so that its overlay comes after the write's DECIDE.
-  task automatic raw_write_on_hammered_bank(int bank, int other_bank);
+  // The word carries the core time read back from the established flow's
+  // entry, because the time base's restart after reset can give the design
+  // one tick more than the bench counts, and a stale word would be refreshed.
+  task automatic raw_write_on_hammered_bank(int bank, int other_bank, bit [107:0] established);
     bit [107:0] key = find_key(0, -1, bank, -1, 1'b1);
     bit [107:0] newcomer = find_key(0, -1, other_bank, -1, 1'b1);
     flow_id_t   id = model.id_of(key);
     bit [10:0]  bound = 11'((model.ring_instance_of(key) + 2) % model.num_instances);
+    int         now;
     int         raw;
     int         later[$];
     longint     decided;
+    last_seen_of(established, now);
     ready_low_at.delete();
     raw = send(config_descriptor(OP_TABLE_WRITE_RAW, {4'b0, 2'd1, model.set_of(key)},
-                                 entry_encode(id[35:0], bound, 10'(core_time))), 1'b1);
+                                 entry_encode(id[35:0], bound, 10'(now))), 1'b1);
     void'(send_flow(newcomer));
     tick(2);
     for (int i = 0; i < 20; i++) begin
@@ -2818,7 +2823,7 @@ module slb_tb;
     traffic_on = 1'b1;
     tick(10);
     learn_on_hammered_bank(0);
-    raw_write_on_hammered_bank(0, 1);
+    raw_write_on_hammered_bank(0, 1, flow);
     tick(10);
     for (int block = 0; block < 20; block++) begin
       outputs_before = outputs_total;
