@@ -341,9 +341,14 @@ their cause, the first only in part. What remains:
 * Long nets into the SRAM pin channels, to the ports and from the hash
   signature registers are routed with detours that the trial and global
   routes do not foresee, by up to 50 ps.
-* The gated branches of the tree come out up to 40 ps away from the
-  calibrated latencies, since the tree is rebuilt on each placement, so
-  some clock-gate enables still miss at placement.
+* The tree builder moves every clock gate towards its registers (by a
+  median of 38 um and up to 106 um in x plus y on the final run) and
+  sizes it from ICGx1 up to ICGx5, so the enable's wire, pin load and
+  setup time at placement are not those of the built tree. The gated
+  branches also come out up to 40 ps away from the calibrated latencies,
+  since the tree is rebuilt on each placement. Some clock-gate enables therefore still miss
+  at placement. Placing and sizing the gates as the tree builder will
+  before the placement repair is not tried yet.
 * A trial global route of the same database differs by up to 12 ps between
   sessions, so the re-timing of the clock tree stage strays from its record.
 

@@ -77,6 +77,17 @@ detours no trial route foresees, clock-gate branches that come out up to
 12 ps between sessions. The margins of the plan stand (60, 40 and 25 ps),
 and the item stays open (signoff/pending, stage_margins).
 
+After the three attempts, a comparison of the placed and the built tree
+showed one more cause of the placement misses. The tree builder moves all
+65 clock gates towards their registers (a median of 38 um, up to 106 um,
+in x plus y) and sizes each one from ICGx1 up to ICGx5. On the worst endpoint
+(``u_table.u_update_queue.g_entry[9].u_gate.u_icg/ENA``) the gate moved
+46 um and became an ICGx3, the enable net's load grew from 0.4 to 7.2 fF,
+its slew from 24 to 122 ps and the gate's setup time from 61.7 to 86.9 ps,
+and the gate is clocked 37 ps earlier than its calibrated latency. Placement
+predicted 191.0 ps and the routed block has 95.2 ps. Placing and sizing the
+gates as the tree builder will before the placement repair is not tried.
+
 Two layouts of the second attempt failed at global route: one on a single
 gcell edge over capacity in the band's centre (cured by placement density
 0.60 and 25% of M3 for the detailed router), and one on scan_en paths whose
@@ -148,22 +159,62 @@ Mutants
 
 The whole sign-off of commit 709de96 and the release run below left six
 mutants alive (2 of 30 over all modules, 4 of 20 in control logic, 93.3% and
-80% against bars of 85% and 70%). Four were killable, and run ``linerate``
-now kills them in the simulator: the wait counts of the pending-insert
-entries and of the update queue that never advance, a bubble requested as
-soon as a write waits, and the newest flag cleared on every queued entry.
-It learns a flow and writes a raw word into a bank read every cycle, and
-checks one bubble 18 cycles after DECIDE, PENDING up to 16 cycles and HIT
-from 19. Two stay alive as equivalent at the ports: an SRAM enabled every
+80% against bars of 85% and 70%). Two change no port: an SRAM enabled every
 cycle (extra reads whose data nobody takes) and test_mode stuck low at a
-scan output gate (the RTL ties the chain end low). Sign-off's mutant and
-coverage checks were run again on the new bench (Bench after the mutant
-checks, below).
+scan output gate (the RTL ties the chain end low).
+
+The other four sit in the wait logic of the pending-insert table and the
+update queue. Commit 035a137 sharpened run ``linerate`` for them: it learns
+a flow and writes a raw word into a bank read every cycle, and checks one
+bubble 18 cycles after DECIDE, PENDING up to 16 cycles and HIT from 19. On
+copies of the RTL with the change made in every entry, the run fails for
+each of the four. Sign-off's mutant check, run again on the new bench,
+still lists all four, because sign-off mutates one unrolled entry of a
+loop: the wait count of pending-insert entry 6 and of update-queue entry 7
+that never advance, the bubble request of update-queue entry 3 raised as
+soon as it waits, and the newest flag of update-queue entry 9 cleared on
+every DECIDE write. Both tables allocate their lowest free entry, and the
+run's writes take entry 0. Entry 3 and above of the update queue is taken
+only with four entries in use, and entry 6 of the pending table only with
+six, when the occupancy bubbles already stop admission and free the
+hammered bank. No run reaches these entries with a write that waits, and
+the four stay listed as survivors.
 
 While writing that check, a probe found that a lookup two cycles behind a
 raw table write to its set learns the flow a second time (design review,
 CL-5). It is listed open; the new check starts its probes four cycles after
 the raw write.
+
+Bench from an all-ones start
+----------------------------
+
+The sharpened run ``linerate`` passed on the RTL from a start of zeros, but
+failed from a start of all ones, which sign-off's gate-level runs also use
+(``+verilator+rand+reset+1``)::
+
+    ERROR cycle 666: raw write on a hammered bank: bubbles at 18 22 cycles after its DECIDE, expected one at 18
+
+The time base's count holds its power-up value through reset and restarts
+from zero after it, which can give the core time one extra tick (Interface
+of the load balancer slice, rst_ts_n alone). From all ones the core time was
+1 where the bench counts 0. The raw word carried the bench's time, so the
+first lookup found it stale and queued a refresh, which waited 16 cycles on
+the hammered bank and asked for the second bubble. Commit 58ca951 writes the
+raw word with the last-seen time read back from the established flow's
+entry. The run then passes from zeros, all ones and random starts, and
+copies of the RTL with the wait count stuck in every update-queue entry
+still fail it.
+
+The whole sign-off ``signoff run signoff/slb.toml --record`` on commit
+58ca951, on the same layout, gave SIGNOFF PASS with 30 checks passed,
+gatesim 24 of 24 runs included. Its figures equal the recorded ones, and its
+worst paths equal the excerpts of the 709de96 run::
+
+    PASS  gatesim      24 of 24 items passed, 840 s
+    PASS  mutants      2 of 2 items passed, 1405 s
+    SIGNOFF PASS slb: 30 passed; not applicable: frozen, antenna, levels, record
+
+Mutants stand at 28 of 30 and 16 of 20, with the same six survivors.
 
 Release run
 -----------

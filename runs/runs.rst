@@ -100,3 +100,21 @@ standard-cell area without SRAMs.
      - 0 router, 0 deck
      - 64,284 placed / 8,535
      - Whole build and sign-off from a clean checkout
+   * - release run, commit 8934cf8
+     - whole sign-off with faults at release: FAIL (faults, 12 of 13)
+     - +91.8
+     - 0
+     - +8.1
+     - 0
+     - 0 router, 0 deck
+     - 64,284 placed / 8,535
+     - Closure of the own checks
+   * - whole sign-off, commit 58ca951 (bench from an all-ones start)
+     - whole sign-off: PASS, 30 checks; own checks 5 of 6
+     - +91.8
+     - 0
+     - +8.1
+     - 0
+     - 0 router, 0 deck
+     - 64,284 placed / 8,535
+     - Closure of the own checks

@@ -17,7 +17,8 @@ Figures come from the whole sign-off run ``signoff run signoff/slb.toml
 --record`` on commit 709de96 (SIGNOFF PASS, 30 checks passed; figures in
 `runs/signoff.csv`, worst paths in the run record Worst paths of the
 sign-off run), and from the project's own checks (`make own-checks`) on the
-same layout. Timing is at
+same layout. The same run on commit 58ca951, after a bench change, gave the
+same layout, figures and worst paths. Timing is at
 SS 0.63 V 100 C with 5% OCV for setup and at FF for hold; the SRAM has a
 typical-only timing view, so paths through it are estimates with 10% derate.
 
@@ -44,8 +45,8 @@ typical-only timing view, so paths through it are estimates with 10% derate.
 
 ## Status
 
-Commit 709de96 gives SIGNOFF PASS in the whole sign-off, and five of the six
-own checks pass on the same layout. The block is not signed off: the stage
+Commits 709de96 and 58ca951 give SIGNOFF PASS in the whole sign-off, and
+five of the six own checks pass on the same layout. The block is not signed off: the stage
 setup margins are missed after three attempts and stay in `signoff/pending`.
 The RTL was frozen at commit db85bed; since then it changed only for the
 model-checking finding MC-3 and for the scan output gates, both from review
@@ -79,8 +80,9 @@ Open (see `signoff/pending`):
   up to 95.8 ps against a 60 ps margin (clock-gate enables), at the clock
   tree 1 (41.6 ps against 40) and at global route 9 (39.2 ps against 25, hash
   signature registers). Long nets whose routed detours no trial route
-  foresees, and gated clock branches that differ from the calibrated
-  latencies, limit it (Vsetin-SLB plan, Stage margins; run record Closure
+  foresees, clock gates that the tree builder moves and resizes after
+  placement, and gated clock branches that differ from the calibrated
+  latencies limit it (Vsetin-SLB plan, Stage margins; run record Closure
   of the own checks).
 * Release 1.0 is not made: `signoff run --release` needs nothing open. On
   commit 8934cf8 it passed every check but the faults, where the
@@ -88,6 +90,11 @@ Open (see `signoff/pending`):
   caught).
 * A lookup two cycles behind a raw table write to its set learns the flow a
   second time (design review, CL-5), found by a bench probe and not fixed.
+* Four mutants in the wait logic of the pending-insert table (entry 6) and
+  the update queue (entries 3, 7 and 9) survive. Run `linerate` fails on
+  them when they are made in every entry, but its writes take entry 0, and
+  no run makes a write wait in those entries (run record Closure of the own
+  checks, Mutants).
 
 `make signoff` in a clean clone of commit a533024 rebuilt every stage and
 the views in 30 minutes and gave SIGNOFF PASS with the recorded figures (31
