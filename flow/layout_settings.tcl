@@ -65,3 +65,6 @@ set place_density 0.60             ;# 0.62 left a gcell edge over capacity mid-b
 set place_setup_margin 60          ;# ps, the placement stage's margin against extracted slack
 set place_pad_left 1
 set place_pad_right 1
+
+# REPAIR
+set max_data_slew 150              ;# ps, half the library's limit

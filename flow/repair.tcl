@@ -1,6 +1,13 @@
 source [file join [file dirname [info script]] layout_setup.tcl]
 
 load_stage scan_stitch
+set block [ord::get_db_block]
+
+# EDGES
+# Long wires behind small drivers reached the SRAM pins with edges near 280 ps,
+# and their routed delay came out up to 25 ps over the global route's. The repairs
+# keep data edges under half the library's limit, which buffers such nets.
+set_max_transition $max_data_slew [current_design]
 
 # PORT BUFFERS
 # Sign-off wants a buffer between every switching port and the logic. Clock inputs
@@ -10,9 +17,38 @@ load_stage scan_stitch
 # 110 ps that placement had not seen.
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
 
-# The port buffers, chain output cells and scan enable buffers stand where they
-# were put, so they are legalised before the repairs time their wires.
+# CLOCK GATES
+# Global placement leaves each clock gate beside its enable logic, since the gated
+# clock net is ideal, and the tree builder then moved every gate towards its
+# registers (by up to 106 um) and sized it up to ICGx5, so the enable wires and pins
+# that placement had repaired were not those of the routed block. The gates are
+# therefore put where a trial tree put them and sized as it sized them, and
+# dont_touch keeps them so through the tree.
+set plan [open $layout_dir/gate_plan.tsv]
+gets $plan
+set gate_count 0
+while {[gets $plan line] >= 0} {
+  lassign [split $line \t] name master x y
+  set gate [$block findInst $name]
+  $gate swapMaster [[ord::get_db] findMaster $master]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  set_dont_touch [get_cells [$gate getName]]
+  incr gate_count
+}
+close $plan
+if {$gate_count != [llength [find_insts ICGx* .*]]} {
+  error "the gate plan holds $gate_count of [llength [find_insts ICGx* .*]] clock gates"
+}
+puts "clock gates placed and sized from the trial tree: $gate_count"
+
+# The port buffers, chain output cells, scan enable buffers and clock gates stand
+# where they were put, so they are legalised before the repairs time their wires.
+# The gates then stay firm, since later legalising moved them by up to 0.5 um.
 detailed_placement
+foreach gate [find_insts ICGx* .*] {
+  $gate setPlacementStatus FIRM
+}
 estimate_parasitics -placement
 
 # ELECTRICAL REPAIR

@@ -4,6 +4,11 @@ source [file join [file dirname [info script]] .. flow corners.tcl]
 # Times a saved stage as the stage itself timed it, and writes the setup slack of
 # every endpoint, worst corner of each. The stages' own records keep only their
 # 200 worst endpoints.
+#
+# The constraints are read on the wires that the stage had when it read them,
+# since the port budgets take their reference register from the mean clock arrival
+# on those wires. Read on bare clock nets, the clock tree stage came out up to
+# 12 ps from its own record.
 set stage $::env(STAGE_NAME)
 set out $::env(STAGE_SLACK_OUT)
 
@@ -14,6 +19,7 @@ switch $stage {
   }
   clock_tree {
     load_corners clock_tree
+    estimate_parasitics -placement
     read_tree_constraints
     trial_route_parasitics
   }
