@@ -9,7 +9,7 @@ LAYOUT_DIR ?= build/layout
 PYTHON_EXE ?= python3
 ROUTE_THREADS ?= 8
 
-LAYOUT_STAGES := floorplan scan_swap pins taps grid place_global scan_stitch repair detail_place \
+LAYOUT_STAGES := floorplan scan_swap pins taps grid place_global scan_stitch gate_plan repair detail_place \
   clock_tree global_route detail_route
 LAYOUT_COMMON := flow/layout_setup.tcl flow/layout_settings.tcl flow/pre_cts_latency.tcl \
   $(TECH_DIR)/lefs.txt $(TECH_DIR)/libs_slow.txt $(TECH_DIR)/dont_use.txt \
@@ -55,7 +55,11 @@ $(LAYOUT_DIR)/place_global.odb: flow/place_global.tcl $(LAYOUT_DIR)/grid.odb $(L
 $(LAYOUT_DIR)/scan_stitch.odb: flow/scan_stitch.tcl $(LAYOUT_DIR)/place_global.odb $(LAYOUT_COMMON)
 	$(call layout_run,scan_stitch)
 
-$(LAYOUT_DIR)/repair.odb: flow/repair.tcl $(LAYOUT_DIR)/scan_stitch.odb $(LAYOUT_COMMON)
+# Where a trial tree puts the clock gates, and their sizes.
+$(LAYOUT_DIR)/gate_plan.tsv: flow/gate_plan.tcl flow/build_tree.tcl flow/corners.tcl $(LAYOUT_DIR)/scan_stitch.odb $(LAYOUT_COMMON)
+	$(call layout_run,gate_plan)
+
+$(LAYOUT_DIR)/repair.odb: flow/repair.tcl $(LAYOUT_DIR)/scan_stitch.odb $(LAYOUT_DIR)/gate_plan.tsv $(LAYOUT_COMMON)
 	$(call layout_run,repair)
 
 $(LAYOUT_DIR)/detail_place.odb: flow/detail_place.tcl $(LAYOUT_DIR)/repair.odb $(LAYOUT_COMMON)
@@ -64,7 +68,7 @@ $(LAYOUT_DIR)/detail_place.odb: flow/detail_place.tcl $(LAYOUT_DIR)/repair.odb $
 # CLOCK TREE, ROUTING AND FINAL VIEWS
 ROUTE_COMMON := $(LAYOUT_COMMON) flow/corners.tcl
 
-$(LAYOUT_DIR)/clock_tree.odb: flow/clock_tree.tcl flow/scan_order.tcl flow/report_clock.tcl flow/route_layers.tcl $(LAYOUT_DIR)/detail_place.odb \
+$(LAYOUT_DIR)/clock_tree.odb: flow/clock_tree.tcl flow/build_tree.tcl flow/scan_order.tcl flow/report_clock.tcl flow/route_layers.tcl $(LAYOUT_DIR)/detail_place.odb \
   $(ROUTE_COMMON)
 	$(call layout_run,clock_tree)
 
@@ -203,3 +207,27 @@ place-checks-case: $(LAYOUT_DIR)/scan_stitch.odb flow/check_place.tcl tests/case
 	$(call place_case,open_supply,$(PLACE_CHECK_DIR)/open_supply.odb,$(LAYOUT_DIR)/layout.sdc,supply pin)
 	$(call place_case,moved_sram,$(PLACE_CHECK_DIR)/moved_sram.odb,$(LAYOUT_DIR)/layout.sdc,macro)
 	$(call place_case,open_scan_in,$(PLACE_CHECK_DIR)/open_scan_in.odb,$(LAYOUT_DIR)/layout.sdc,unconstrained endpoint)
+
+# Clock gates of the placement record against the routed block: move and size change.
+.PHONY: layout-gate-moves
+layout-gate-moves: $(LAYOUT_DIR)/detail_place.odb $(LAYOUT_DIR)/final.odb
+	@for stage in detail_place final; do \
+	  $(layout_env) GATES_DB=$(LAYOUT_DIR)/$$stage.odb GATES_OUT=$(LAYOUT_DIR)/gates_$$stage.tsv \
+	    $(LAYOUT_TOOL) -exit scripts/clock_gates.tcl > $(LAYOUT_DIR)/logs/gates_$$stage.log 2>&1 \
+	    || { tail -n 20 $(LAYOUT_DIR)/logs/gates_$$stage.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/clock_gate_moves.py --placed $(LAYOUT_DIR)/gates_detail_place.tsv \
+	  --routed $(LAYOUT_DIR)/gates_final.tsv --out $(LAYOUT_DIR)/gate_moves.tsv
+
+# Wire of the nets on the 200 worst extracted paths, as routed and as globally routed.
+.PHONY: layout-route-nets
+layout-route-nets: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef $(LAYOUT_DIR)/global_route.odb
+	@for stage in final global_route; do \
+	  $(layout_env) ROUTE_NETS_STAGE=$$stage ROUTE_NETS_LIST=$(LAYOUT_DIR)/route_nets_paths.tsv \
+	    ROUTE_NETS_OUT=$(LAYOUT_DIR)/route_nets_$$stage.txt \
+	    $(LAYOUT_TOOL) -exit scripts/route_nets.tcl > $(LAYOUT_DIR)/logs/route_nets_$$stage.log 2>&1 \
+	    || { tail -n 20 $(LAYOUT_DIR)/logs/route_nets_$$stage.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/route_nets.py --paths $(LAYOUT_DIR)/route_nets_paths.tsv \
+	  --routed $(LAYOUT_DIR)/route_nets_final.txt --global-route $(LAYOUT_DIR)/route_nets_global_route.txt \
+	  --layer-rc $(TECH_DIR)/layer_rc.tcl | tee $(LAYOUT_DIR)/route_nets.txt
