@@ -5,9 +5,6 @@ load_corners clock_tree
 estimate_parasitics -placement
 read_tree_constraints
 
-# EDGES
-set_max_transition $max_data_slew [current_design]
-
 source [file join [file dirname [info script]] route_layers.tcl]
 
 # GLOBAL ROUTE

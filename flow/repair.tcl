@@ -6,7 +6,10 @@ set block [ord::get_db_block]
 # EDGES
 # Long wires behind small drivers reached the SRAM pins with edges near 280 ps,
 # and their routed delay came out up to 25 ps over the global route's. The repairs
-# keep data edges under half the library's limit, which buffers such nets.
+# up to the clock tree keep data edges under half the library's limit, which
+# buffers such nets. At global route the limit made chains of slew buffers on
+# nets that the clock tree stage had timed, which cost them up to 85 ps, so that
+# stage keeps the library's limit.
 set_max_transition $max_data_slew [current_design]
 
 # PORT BUFFERS
