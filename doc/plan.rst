@@ -306,54 +306,48 @@ worst endpoints of the routed block: that slack must be no worse than the
 stage's prediction less its margin. Each stage writes its prediction after
 all of its repairs.
 
+* A trial tree on the stitched placement places and sizes every clock
+  gate before the placement repair. The gates are then kept (dont_touch,
+  firm) through the tree, so placement repairs the enable wires and pins
+  that the routed block has.
 * Placement times ideal clocks, but the clock gates and SRAM clock pins
-  take the latencies that a built tree gave them against the mean register
-  arrival, and the setup uncertainty carries the median slack that the
-  built tree took from the 200 worst endpoints (25.5 ps, by skew and the
-  derate on the clock paths). Both come from ``flow/pre_cts_latency.tcl``,
-  written by ``make clock-latency`` from the calibration run below. The
-  port buffers are in place before the first repair.
+  take the latencies that a tree built on the placed gates gave them
+  against the mean register arrival, and the setup uncertainty carries the
+  median slack that the built tree took from the 200 worst endpoints
+  (35.6 ps, by skew and the derate on the clock paths). Both come from
+  ``flow/pre_cts_latency.tcl``, written by ``make clock-latency`` from the
+  routed block of commit 57cc246. The port buffers are in place before the
+  first repair.
+* Up to the clock tree, repairs keep data edges under 150 ps, half the
+  library's limit, so that long wires behind small drivers are buffered
+  while placement can still respond.
 * Placement and the clock tree write their prediction on the wires of a
-  trial global route with the real route's layer adjustments.
+  trial global route with the real route's layer adjustments. A stage
+  timed again in a new session gives its record exactly.
 * After placement, setup repair changes only failing paths, and hold
   repair keeps the stage's setup margin in hand.
 
-The calibration run is the layout built by the flow of commit b5210a3 on the
-RTL of commit 4ba6b67. The final run is the layout of commit 709de96. The
-spread is the prediction less the extracted slack, over the 200 worst
-endpoints: the worst endpoint and the 95th percentile, in ps.
+The margins come from the calibration run, the layout of commit 27ce0d4 on
+the RTL of commit 861e56f. Each is the worst miss over the 200 endpoints
+(the prediction less the extracted slack) plus the repeat spread of the
+stage, rounded up to 5 ps, and no more than 8%, 5% and 3% of the period
+for placement, clock tree and global route. The repeat spread is how far
+the stage timed again strays from its own record.
 
-===============  ========  ===============  ===============  ========
-Stage            Margin    Calibration run  Final run        Short
-===============  ========  ===============  ===============  ========
-placement        60 ps     80.5 / 56.8      95.8 / 60.8      11
-clock tree       40 ps     106.6 / 37.0     41.6 / 25.4      1
-global route     25 ps     51.1 / 37.0      39.2 / 23.3      9
-===============  ========  ===============  ===============  ========
+===============  ========  ===============  ========  ==========
+Stage            Margin    Worst / 95th     Repeat    Calibrated
+===============  ========  ===============  ========  ==========
+placement        55 ps     53.5 / 19.9      0.00      55
+clock tree       40 ps     37.8 / 9.0       0.00      40
+global route     30 ps     38.3 / 7.9       0.51      40, held at 30
+===============  ========  ===============  ========  ==========
 
-The final run still has endpoints short of their margin, so the check fails
-and the item stays open. At commit db85bed the worst misses were 195.6,
-98.7 and 27.9 ps. The placement misses on clock-gate enables came from
-ideal clocks, the clock-tree misses from hold buffers and area sizing at
-global route on paths that the tree stage had recorded. Both were cut at
-their cause, the first only in part. What remains:
-
-* Long nets into the SRAM pin channels, to the ports and from the hash
-  signature registers are routed with detours that the trial and global
-  routes do not foresee, by up to 50 ps.
-* The tree builder moves every clock gate towards its registers (by a
-  median of 38 um and up to 106 um in x plus y on the final run) and
-  sizes it from ICGx1 up to ICGx5, so the enable's wire, pin load and
-  setup time at placement are not those of the built tree. The gated
-  branches also come out up to 40 ps away from the calibrated latencies,
-  since the tree is rebuilt on each placement. Some clock-gate enables therefore still miss
-  at placement. Placing and sizing the gates as the tree builder will
-  before the placement repair is not tried yet.
-* A trial global route of the same database differs by up to 12 ps between
-  sessions, so the re-timing of the clock tree stage strays from its record.
-
-We kept the margins. Raising them to the final spread would take placement
-to about 100 ps, a tenth of the period, and would hide the causes above.
+The global route's calibrated figure is above its bound of 30 ps, so a
+layout like the calibration run misses it by up to 9 ps. The misses there
+are spread along the paths into the SRAM write data and to the hash
+signature registers, a few picoseconds on each net, where the routed wires
+take more vias and more coupling than the global routes (run record
+Closure of the own checks, Long nets).
 
 Size
 ----

@@ -38,7 +38,7 @@ report_stage_timing
 # and routed wires took up to 11 ps of hold from what the global routes foretold,
 # most at the scan inputs behind the egress clock gates, so hold keeps 15 ps in hand.
 # Hold padding keeps the setup margin. The changed nets are routed again at the end.
-set route_setup_margin 25          ;# ps
+set route_setup_margin 30          ;# ps
 set route_hold_margin 20           ;# ps
 global_route -start_incremental
 repair_design

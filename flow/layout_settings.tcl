@@ -62,7 +62,7 @@ set scan_out_inverter INVx2_ASAP7_75t_R
 
 # PLACEMENT
 set place_density 0.60             ;# 0.62 left a gcell edge over capacity mid-band
-set place_setup_margin 60          ;# ps, the placement stage's margin against extracted slack
+set place_setup_margin 55          ;# ps, the placement stage's margin against extracted slack
 set place_pad_left 1
 set place_pad_right 1
 
