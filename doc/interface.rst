@@ -348,8 +348,16 @@ Requests that meet on one set, way, ring word or instance resolve as below.
   reached the SRAM see the new slot; earlier ones see the old one. The
   order of those in between is free.
 * A raw table write and traffic: it is queued like a refresh and takes
-  effect when it reaches the SRAM; lookups see it through the overlay from
-  the cycle after its DECIDE.
+  effect when it reaches the SRAM. Lookups accepted after it bind from the
+  raw word as from a table entry (see Binding), corrected where it has a
+  single error and empty where it has a double error. A lookup accepted
+  one or two cycles after the write has read its set before the write and
+  differs as follows:
+
+  - a hit on the raw word makes no refresh,
+  - the entry that the write replaces can still give a hit,
+  - a learn or rebind that it makes can take the written way, and then
+    replaces the raw word.
 * A key change: only with traffic stopped, followed by a FLUSH.
 
 Bubbles

@@ -149,7 +149,7 @@ Profiles
 
 Checked in one run, the whole model does not finish in five minutes. An
 earlier version with three flows and every event was stopped after 18
-million states and 323 seconds. The script therefore checks it in six
+million states and 323 seconds. The script therefore checks it in seven
 profiles that share its code and differ only in the events they allow. Every
 profile contains all ordinary traffic, and the sweeper runs in every profile.
 
@@ -162,6 +162,8 @@ binding      2      one ring write
 health       2      one removal with its ring walk
 errors       2      two bit flips into one way that holds an entry
 flush        2      one flush
+raw          2      two raw table writes, each of a flow's word or an
+                    empty word
 ===========  =====  ======================================================
 
 Bubbles only add empty cycles, and the environment can already leave any
@@ -176,7 +178,8 @@ Left out:
   sweep read may go ahead of a queued write that has not yet waited two
   cycles, in any cycle,
 * the output stage, the output buffer and back-pressure,
-* raw table writes and table reads from configuration,
+* table reads from configuration, and raw table writes of words with
+  errors,
 * the re-addition of a removed instance, and a removal combined with a ring
   write, errors or a flush in one run,
 * more than one configuration descriptor in flight, and a second flush,
@@ -279,7 +282,7 @@ Decisions made while writing the models
 Findings
 --------
 
-Each of the four findings has a switch in the models, named ``FIX_...``.
+Each of the five findings has a switch in the models, named ``FIX_...``.
 Set to false, the switch gives the rule as first planned, and
 ``run_models.sh faults`` shows the counterexample. The RTL implements the
 rules below. Where it chose a cheaper rule than the one first proposed, the
@@ -378,6 +381,33 @@ The flush empties those still queued, and the clear overwrites those that
 have issued. (``FIX_FLUSH_DROPS_READS`` in the pipeline model, where it now
 covers the sweeper only, and ``FIX_FLUSH_DROPS_SWEEP`` in the message
 model.)
+
+Lookup right behind a raw write
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A TABLE_WRITE_RAW is allocated at its DECIDE, which is the ECC or MATCH
+cycle of the two descriptors accepted right behind it. Their overlay cannot
+show the queued word. A packet of the written flow among them misses,
+learns the flow into another way, and the set holds it twice. The match at
+DECIDE covered refreshes and scrubs only. Rule: a raw write of a flow is
+matched in the same way, and the packet leaves HIT with the written
+instance and makes no refresh. (``FIX_MATCH_RAW_WRITES``, pipeline model,
+raw profile.)
+
+The RTL corrects the raw word with the way 0 decoder in the write's own ECC
+cycle and carries it to DECIDE, so a single error is matched corrected, and
+a word with a double error or no instance holds no flow. The model writes
+clean words and empty words only.
+
+In the raw profile software writes a flow only where the table does not
+hold it and while no lookup of that flow is ahead of the write, and the
+write sets the flow's binding to the written instance. The two descriptors
+behind the write keep the rest of their read. A hit on the entry that the
+write replaces is exempt from the binding check, as is every decision on a
+read taken before the entry died. A learn or rebind of another flow may take
+the written way and replace the raw word. The Interface of the load
+balancer slice allows both (Concurrent requests), and the model does not
+flag them.
 
 Release time
 ~~~~~~~~~~~~
@@ -569,6 +599,21 @@ Each new flow takes way 0 of its row, some of them while the sweeper holds a
 scrub for that word. Expected: after the drain, way 0 of every row holds its
 new flow, and each new flow's next packet leaves HIT.
 
+hazard_lookup_behind_raw_write
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the finding "Lookup right behind a raw write". S is empty, X is a new
+flow of S and Y a healthy instance that X's ring slot does not name.
+
+* edge 0: TABLE_WRITE_RAW of X on Y into way 1 of S. Its DECIDE is in
+  cycle 6.
+* edge 2: X. Its ECC is in cycle 6.
+
+Expected: X leaves HIT on Y, and after the drain TABLE_READ shows X in way 1
+only. Repeat with X at edges 1, 3 and 4, and with a single-bit error in the
+raw word. Before the fix X left LEARNED at edges 1 and 2, and S then held X
+twice.
+
 Broken variants
 ---------------
 
@@ -615,6 +660,7 @@ plan_pipeline_ring_health        FIX_RING_HEALTH_BYPASS, health   bound to an un
 plan_pipeline_restore            FIX_MATCH_RESTORING_WRITES,      a flow never has two entries               1,141,113
                                  errors
 plan_pipeline_flush              FIX_FLUSH_DROPS_READS, flush     eviction lands on a live entry             167,185
+plan_pipeline_raw_write          FIX_MATCH_RAW_WRITES, raw        binding changed while the entry lives      6,171
 ===============================  ===============================  =========================================  =========
 
 The rebind finding needs a third flow to hold the other way, so its run uses
@@ -629,25 +675,29 @@ Results
 -------
 
 We ran ``formal/run_models.sh`` and ``formal/run_models.sh faults`` on the
-shared build machine (15 cores, 4 threads for each verifier) with the
-models as they follow the RTL: the restoring-write match, a sweeper that
-does not hold its actions, and no descriptor behind a FLUSH. Both exited
-with status 0, and every broken variant above was caught.
+build machine (15 cores, 4 threads for each verifier) with the models as
+they follow the RTL: the restoring-write match with raw writes, a sweeper
+that does not hold its actions, and no descriptor behind a FLUSH. The
+models were those of commit 861e56f with the raw profile added (Design
+review, CL-5). Both exited with status 0, and all 18 broken variants above
+were caught.
 
 =================  ==========  ==========
 Run                States      Seconds
 =================  ==========  ==========
-messages           9,555,018   131
-pipeline_traffic   701,794     26
-pipeline_drain     821,243     24
-pipeline_binding   1,246,856   30
-pipeline_health    1,783,242   44
-pipeline_errors    2,410,960   61
+messages           9,555,018   112
+pipeline_traffic   701,794     23
+pipeline_drain     821,243     23
+pipeline_binding   1,246,856   32
+pipeline_health    1,783,242   48
+pipeline_errors    2,410,960   56
 pipeline_flush     438,950     10
+pipeline_raw       4,662,767   126
 =================  ==========  ==========
 
-The whole check took about 8 minutes and the faults about 4. The pipeline
-model's six verifiers took 195 s together.
+The first six pipeline profiles explore the same states as before the raw
+writes were added. The whole check took about 9 minutes and the faults
+about 4. The pipeline model's seven verifiers took 318 s together.
 
 We also ran every pipeline profile with the release time at one cycle, and
 the traffic profile at two cycles (pass) and at zero (fail, "learn

@@ -37,7 +37,7 @@ ISSUE   2      SRAM address, enable and write data for the lookup bank and the r
                accesses to the SRAMs that the lookup leaves free
 READ    3      SRAM access; the lookup bank's 256 bits and the ring word captured
 ECC     4      SEC-DED correction of four ways and the ring slot; overlay of the
-               newest queued word of each way
+               newest queued word of each way; correction of a raw table write's word
 MATCH   5      signature compare, hit way, age, victim rank; health of the ring's instance
 DECIDE  6      health of the hit instance; pending-insert compare and forward;
                binding and status; learn, rebind and refresh allocation;
@@ -120,10 +120,13 @@ Hazard rules
 * A pending-insert match on set index and signature wins over a table hit.
   Entries made while a descriptor is between ISSUE and DECIDE are matched at
   DECIDE, the one made in the same cycle included.
-* A refresh or scrub of the same set and signature made in a descriptor's
-  ECC or MATCH cycle, and still the newest write of its way, is bound at
-  DECIDE like a table hit on that way. It can restore an entry that a bit
-  upset hid from the descriptor's read.
+* A refresh, scrub or raw write of the same set and signature made in a
+  descriptor's ECC or MATCH cycle, and still the newest write of its way,
+  is bound at DECIDE like a table hit on that way. It can restore an entry
+  that a bit upset hid from the descriptor's read, and it keeps a lookup
+  right behind a raw write from learning the written flow a second time.
+  The raw word is corrected by the way 0 decoder in its own ECC cycle. A
+  raw word with a double error or no instance holds no flow.
 * A later learn or rebind to the same way replaces a queued write. A write
   worked out from an earlier read (refresh, eviction, scrub) is dropped when
   any write to the same way was made after that read, and never replaces a

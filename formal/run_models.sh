@@ -13,13 +13,14 @@ done
 # PROFILES OF THE PIPELINE MODEL
 
 # The profiles share the model's code and differ only in the events they
-# allow, so that all six are checked within five minutes.
-traffic="FLOWS=3 BUBBLES=false ERROR_FLIPS=0 RING_WRITES=0 REMOVALS=0 ADDITIONS=0 FLUSHES=0"
-drain="FLOWS=3 BUBBLES=true ERROR_FLIPS=0 RING_WRITES=0 REMOVALS=0 ADDITIONS=0 FLUSHES=0"
-binding="FLOWS=2 BUBBLES=false ERROR_FLIPS=0 RING_WRITES=1 REMOVALS=0 ADDITIONS=0 FLUSHES=0"
-health="FLOWS=2 BUBBLES=false ERROR_FLIPS=0 RING_WRITES=0 REMOVALS=1 ADDITIONS=0 FLUSHES=0"
-errors="FLOWS=2 BUBBLES=false ERROR_FLIPS=2 RING_WRITES=0 REMOVALS=0 ADDITIONS=0 FLUSHES=0"
-flush="FLOWS=2 BUBBLES=false ERROR_FLIPS=0 RING_WRITES=0 REMOVALS=0 ADDITIONS=0 FLUSHES=1"
+# allow, so that each is checked within five minutes.
+traffic="FLOWS=3 BUBBLES=false ERROR_FLIPS=0 RING_WRITES=0 REMOVALS=0 ADDITIONS=0 FLUSHES=0 RAW_WRITES=0"
+drain="FLOWS=3 BUBBLES=true ERROR_FLIPS=0 RING_WRITES=0 REMOVALS=0 ADDITIONS=0 FLUSHES=0 RAW_WRITES=0"
+binding="FLOWS=2 BUBBLES=false ERROR_FLIPS=0 RING_WRITES=1 REMOVALS=0 ADDITIONS=0 FLUSHES=0 RAW_WRITES=0"
+health="FLOWS=2 BUBBLES=false ERROR_FLIPS=0 RING_WRITES=0 REMOVALS=1 ADDITIONS=0 FLUSHES=0 RAW_WRITES=0"
+errors="FLOWS=2 BUBBLES=false ERROR_FLIPS=2 RING_WRITES=0 REMOVALS=0 ADDITIONS=0 FLUSHES=0 RAW_WRITES=0"
+flush="FLOWS=2 BUBBLES=false ERROR_FLIPS=0 RING_WRITES=0 REMOVALS=0 ADDITIONS=0 FLUSHES=1 RAW_WRITES=0"
+raw="FLOWS=2 BUBBLES=false ERROR_FLIPS=0 RING_WRITES=0 REMOVALS=0 ADDITIONS=0 FLUSHES=0 RAW_WRITES=2"
 
 # RUNS
 
@@ -45,7 +46,8 @@ plan_pipeline_ring_health table_pipeline $health FIX_RING_HEALTH_BYPASS=false
 plan_pipeline_restore table_pipeline $errors FIX_MATCH_RESTORING_WRITES=false
 plan_pipeline_flush table_pipeline $flush FIX_FLUSH_DROPS_READS=false
 fault_pipeline_slip table_pipeline $flush SLIP_BEHIND_FLUSH=true
-fault_pipeline_sweep_waits table_pipeline $errors SWEEP_WAITS=true"
+fault_pipeline_sweep_waits table_pipeline $errors SWEEP_WAITS=true
+plan_pipeline_raw_write table_pipeline $raw FIX_MATCH_RAW_WRITES=false"
 else
   mode=check
   symmetry=""
@@ -55,7 +57,8 @@ pipeline_drain table_pipeline $drain
 pipeline_binding table_pipeline $binding
 pipeline_health table_pipeline $health
 pipeline_errors table_pipeline $errors
-pipeline_flush table_pipeline $flush"
+pipeline_flush table_pipeline $flush
+pipeline_raw table_pipeline $raw"
 fi
 
 # BUILD

@@ -17,6 +17,7 @@ const
   REMOVALS: 0;
   ADDITIONS: 0;
   FLUSHES: 0;
+  RAW_WRITES: 0;
   BUBBLES: false;             -- false leaves every empty cycle to the environment
   AGE_IDLE: 2;                -- 0 seen now, 1 at most half the timeout, 2 above
 
@@ -39,6 +40,7 @@ const
   FIX_FLUSH_DROPS_READS: true;
   FIX_RING_HEALTH_BYPASS: true;
   FIX_MATCH_RESTORING_WRITES: true;
+  FIX_MATCH_RAW_WRITES: true;
 
   LIST_SIZE: PENDING_SIZE + UPDATE_SIZE;
   NONE: LIST_SIZE;
@@ -62,7 +64,7 @@ type
     parity: Parity;
   end;
 
-  WriteKind: enum { LEARN, REBIND, REFRESH, EVICT, SCRUB };
+  WriteKind: enum { LEARN, REBIND, REFRESH, EVICT, SCRUB, RAW };
   Index: 0..LIST_SIZE - 1;
   Count: 0..LIST_SIZE;
 
@@ -83,13 +85,14 @@ type
 
   Kind: enum { EMPTY, LOOKUP, CONFIG };
   Input: enum { NO_INPUT, LOOKUP_INPUT, CONFIG_INPUT, FLUSH_INPUT };
-  Op: enum { REMOVE, ADD, RING_WRITE, FLUSH };
+  Op: enum { REMOVE, ADD, RING_WRITE, FLUSH, TABLE_WRITE, TABLE_EMPTY };
 
   Descriptor: record
     kind: Kind;
-    flow: Flow;               -- lookup, or the slot's flow for a ring write
+    flow: Flow;               -- lookup, or the flow of a ring write or raw table write
     op: Op;
     target: Instance;
+    way: Way;                 -- raw table write
     shadowed: array[Way] of boolean;  -- a write landed during READ
     shadow: array[Way] of Cell;       -- the word the SRAM returned
   end;
@@ -99,6 +102,7 @@ type
     flow: Flow;
     op: Op;
     target: Instance;
+    way: Way;
     ring: Instance;
     ringHealthy: boolean;
     hit: boolean;
@@ -158,6 +162,7 @@ var
   removals: 0..REMOVALS;
   additions: 0..ADDITIONS;
   flushes: 0..FLUSHES;
+  rawWrites: 0..RAW_WRITES;
   flipped: Way;               -- both flips go to one way
   tickedBusy: boolean;
 
@@ -308,16 +313,21 @@ begin
   return found;
 end;
 
--- A refresh or scrub that will rewrite its flow's entry, newest on its way.
--- Only one made since the read is looked for, because the overlay shows an
--- older one.
+-- A refresh, scrub or raw write that will rewrite its flow's entry, newest
+-- on its way. Only one made since the read is looked for, because the
+-- overlay shows an older one.
+function Restores(k: WriteKind): boolean;
+begin
+  return k = REFRESH | k = SCRUB | (k = RAW & FIX_MATCH_RAW_WRITES);
+end;
+
 function NewestRestore(r: Result): Count;
 var found: Count;
 begin
   found := NONE;
   for k: Index do
     if k < count then
-      if (list[k].kind = REFRESH | list[k].kind = SCRUB) & Holds(list[k].word, r.flow) then
+      if Restores(list[k].kind) & Holds(list[k].word, r.flow) then
         found := k;
       endif;
     endif;
@@ -371,8 +381,9 @@ begin
   endif;
   if d.kind = CONFIG then
     r.op := d.op;
-    if d.op != FLUSH then r.target := d.target; endif;
-    if d.op = RING_WRITE then r.flow := d.flow; endif;
+    if d.op != FLUSH & d.op != TABLE_EMPTY then r.target := d.target; endif;
+    if d.op = RING_WRITE | d.op = TABLE_WRITE then r.flow := d.flow; endif;
+    if d.op = TABLE_WRITE | d.op = TABLE_EMPTY then r.way := d.way; endif;
     return;
   endif;
 
@@ -538,7 +549,7 @@ var c: Cell;
 begin
   c := sram[list[k].way];
   switch list[k].kind
-  case LEARN, REBIND:
+  case LEARN, REBIND, RAW:
   case REFRESH:
     if !c.word.valid | !SameEntry(c.word, list[k].word) then
       error "refresh lands on a different entry";
@@ -688,6 +699,7 @@ begin
 end;
 
 procedure DecideConfig(r: Result);
+var word: Word;
 begin
   switch r.op
   case REMOVE:
@@ -713,6 +725,18 @@ begin
     if !walking then healthy[r.target] := true; endif;
   case RING_WRITE:
     if !walking then ring[r.flow] := r.target; endif;
+  case TABLE_WRITE, TABLE_EMPTY:
+    if UpdateUsed() < UPDATE_KEEP then
+      if r.op = TABLE_WRITE then
+        MakeWord(word, r.flow, r.target);
+        bound[r.flow].valid := true;
+        bound[r.flow].inst := r.target;
+      else
+        EmptyWord(word);
+      endif;
+      Append(RAW, r.way, word, word, CLEAN);
+      Written(r.way, RAW, word);
+    endif;
   case FLUSH:
     undefine list;
     count := 0;
@@ -965,8 +989,9 @@ begin
     ecc.flow := detail.flow;
   elsif read.kind = CONFIG & isundefined(read.op) then
     ecc.op := detail.op;
-    ecc.target := detail.target;
-    if detail.op = RING_WRITE then ecc.flow := detail.flow; endif;
+    if detail.op != TABLE_EMPTY then ecc.target := detail.target; endif;
+    if detail.op = RING_WRITE | detail.op = TABLE_WRITE then ecc.flow := detail.flow; endif;
+    if detail.op = TABLE_WRITE | detail.op = TABLE_EMPTY then ecc.way := detail.way; endif;
   endif;
   read := issue;
   if read.kind = LOOKUP then
@@ -1046,6 +1071,7 @@ begin
   removals := REMOVALS;
   additions := ADDITIONS;
   flushes := FLUSHES;
+  rawWrites := RAW_WRITES;
   undefine flipped;
   tickedBusy := false;
   starve := 0;
@@ -1074,12 +1100,36 @@ begin
     return Admit();
   case CONFIG_INPUT:
     return Admit() & !ConfigInFlight()
-         & (removals > 0 | ringWrites > 0
+         & (removals > 0 | ringWrites > 0 | rawWrites > 0
             | (additions > 0 & exists x: Instance do !healthy[x] endexists));
   case FLUSH_INPUT:
     return Admit() & !ConfigInFlight() & flushes > 0;
   endswitch;
   return false;
+end;
+
+-- Software writes a flow only where the table does not hold it, and only
+-- while no lookup of the flow ahead of the write can learn it first.
+function RawWritable(f: Flow): boolean;
+var v: array[Way] of Word;
+begin
+  Current(v);
+  if Holds(v[0], f) | Holds(v[1], f) then
+    return false;
+  endif;
+  if exists k: Index do k < count & Holds(list[k].word, f) endexists then
+    return false;
+  endif;
+  if ecc.kind = LOOKUP then
+    if ecc.flow = f then return false; endif;
+  endif;
+  if match.kind = LOOKUP then
+    if match.flow = f then return false; endif;
+  endif;
+  if decide.kind = LOOKUP then
+    if decide.flow = f then return false; endif;
+  endif;
+  return true;
 end;
 
 function Reaching(): Kind;
@@ -1149,6 +1199,36 @@ ruleset first: boolean; input: Input do
       d.op := RING_WRITE;
       d.flow := f;
       d.target := x;
+      Clock(input, d, first);
+    end;
+  end;
+
+  ruleset f: Flow; x: Instance; w: Way do
+    rule "cycle, a raw table write reaches ECC"
+      Reaching() = CONFIG & rawWrites > 0 & healthy[x] & RawWritable(f) & Offered(input) & Overtake(first)
+    ==>
+    var d: Descriptor;
+    begin
+      rawWrites := rawWrites - 1;
+      ClearDescriptor(d);
+      d.op := TABLE_WRITE;
+      d.flow := f;
+      d.target := x;
+      d.way := w;
+      Clock(input, d, first);
+    end;
+  end;
+
+  ruleset w: Way do
+    rule "cycle, a raw empty word reaches ECC"
+      Reaching() = CONFIG & rawWrites > 0 & Offered(input) & Overtake(first)
+    ==>
+    var d: Descriptor;
+    begin
+      rawWrites := rawWrites - 1;
+      ClearDescriptor(d);
+      d.op := TABLE_EMPTY;
+      d.way := w;
       Clock(input, d, first);
     end;
   end;

@@ -60,6 +60,9 @@ module slb #(
   logic [7:0]   s2_slot;
   logic [3:0]   s2_chain;
 
+  logic         s4_table_write;
+  logic [63:0]  s4_cfg_data;
+
   logic         s6_valid;
   logic         s6_cfg_valid;
   logic [3:0]   s6_cfg_op;
@@ -179,6 +182,8 @@ module slb #(
     .s2_table_read  (s2_table_read),
     .s2_ring_read   (s2_ring_read),
     .s2_way         (s2_way),
+    .s4_table_write (s4_table_write),
+    .s4_cfg_data    (s4_cfg_data),
     .s6_valid       (s6_valid),
     .s6_cfg_valid   (s6_cfg_valid),
     .s6_cfg_op      (s6_cfg_op),
@@ -201,6 +206,8 @@ module slb #(
     .s2_row                (s2_row),
     .s2_signature          (s2_signature),
     .s2_way                (s2_way),
+    .s4_table_write        (s4_table_write),
+    .s4_cfg_data           (s4_cfg_data),
     .core_time             (core_time),
     .timeout               (timeout),
     .s6_ring_instance      (s6_ring_instance),

@@ -1,5 +1,7 @@
 // Descriptor delay line from HASH to OUT.
-module slb_payload (
+module slb_payload
+  import slb_pkg::*;
+(
   input  logic         clk,
   input  logic         rst,
   input  logic         test_enable,
@@ -22,6 +24,10 @@ module slb_payload (
   output logic         s2_table_read,
   output logic         s2_ring_read,
   output logic [1:0]   s2_way,
+
+  // ECC STAGE (cycle 4)
+  output logic         s4_table_write,       // TABLE_WRITE_RAW
+  output logic [63:0]  s4_cfg_data,
 
   // DECIDE STAGE (cycle 6)
   output logic         s6_valid,
@@ -95,6 +101,15 @@ module slb_payload (
     end
   end
 
+  // RAW TABLE WRITE IN ECC
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s4_table_write <= 1'b0;
+    end else begin
+      s4_table_write <= stage_config[3] & (stage_data[3][3:0] == OP_TABLE_WRITE_RAW);
+    end
+  end
+
   // TAPS
   assign s1_valid = stage_valid[1];
   assign s1_config = stage_config[1];
@@ -102,6 +117,8 @@ module slb_payload (
 
   assign s2_valid = stage_valid[2];
   assign s2_way = stage_data[2][27:26];
+
+  assign s4_cfg_data = stage_data[4][95:32];
 
   assign s6_valid = stage_valid[6];
   assign s6_cfg_valid = stage_config[6];

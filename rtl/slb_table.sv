@@ -15,6 +15,10 @@ module slb_table
   input  logic [35:0]  s2_signature,
   input  logic [1:0]   s2_way,
 
+  // RAW TABLE WRITE IN ECC (cycle 4)
+  input  logic         s4_table_write,
+  input  logic [63:0]  s4_cfg_data,
+
   // PARAMETERS
   input  logic [9:0]   core_time,
   input  logic [9:0]   timeout,
@@ -173,7 +177,7 @@ module slb_table
   logic [PENDING_ENTRIES-1:0]               decide_pending_entry;
   logic [63:0]                              decide_word;
   logic [63:0]                              decide_written_word;
-  logic                                     decide_refresh;
+  logic                                     decide_restoring;  // a refresh, or a raw write of a flow
   logic                                     sweep_scrub;
 
   // READ (cycle 3)
@@ -206,6 +210,7 @@ module slb_table
   // MATCH (cycle 5)
   logic                                     s5_lookup;
   logic                                     s5_table_read;
+  logic                                     s5_table_write;
   logic [9:0]                               s5_set;
   logic [35:0]                              s5_signature;
   logic [3:0][56:0]                         s5_data;
@@ -232,8 +237,9 @@ module slb_table
 
   // DECIDE (cycle 6)
   logic                                     s6_lookup;
+  logic                                     s6_raw_flow;       // TABLE_WRITE_RAW of a word that holds a flow
   logic [9:0]                               s6_set;
-  logic [63:0]                              s6_word;           // hit entry without last-seen, or a TABLE_READ word
+  logic [63:0]                              s6_word;           // hit entry without last-seen, or a TABLE_READ or raw write word
   logic [6:0]                               s6_signature_code;
   logic                                     s6_hit;
   logic [1:0]                               s6_hit_way;
@@ -594,7 +600,7 @@ module slb_table
   end
 
   assign decide_word = decide_replace ? decide_learn_word : decide_queue_word;
-  assign decide_refresh = s6_lookup && decide_queue_allocate;
+  assign decide_restoring = (s6_lookup || s6_raw_flow) && decide_queue_allocate;
   assign sweep_scrub = sweep_allocate && sweep_word[46:36] != INSTANCE_NONE;
 
   always_ff @(posedge clk) begin
@@ -660,10 +666,13 @@ module slb_table
 
   // ECC
   // DECIDE's write of the last cycle goes before the newest queued word,
-  // which goes before the SRAM's.
+  // which goes before the SRAM's. A raw table write has its word corrected
+  // by the way 0 decoder, for DECIDE to forward.
   always_comb begin
     for (int w = 0; w < 4; w++) begin
-      if (s4_from_decide[w]) begin
+      if (w == 0 && s4_table_write) begin
+        checked_word[w] = s4_cfg_data;
+      end else if (s4_from_decide[w]) begin
         checked_word[w] = decide_written_word;
       end else if (s4_overlay_hit[w]) begin
         checked_word[w] = s4_overlay_word[w];
@@ -689,8 +698,9 @@ module slb_table
   // A refresh or scrub worked out from an older read can bring back an entry
   // that a double error has hidden from this read, so the newest one of this
   // flow made since the overlay is followed to DECIDE and bound like a table
-  // hit. Any other write to its way ends it. Of the two writes of a cycle,
-  // the sweeper's is the older.
+  // hit. A raw write of the flow is followed the same way, or the lookup
+  // would learn the flow again into a second way. Any other write to its way
+  // ends it. Of the two writes of a cycle, the sweeper's is the older.
   always_comb begin
     ecc_restore = 1'b0;
     ecc_restore_way = 2'd0;
@@ -701,7 +711,7 @@ module slb_table
       ecc_restore_instance = sweep_word[46:36];
     end
     if (decide_supersede && s4_set == decide_write_set) begin
-      if (decide_refresh && s4_signature == s6_word[35:0]) begin
+      if (decide_restoring && s4_signature == s6_word[35:0]) begin
         ecc_restore = 1'b1;
         ecc_restore_way = decide_write_way;
         ecc_restore_instance = s6_word[46:36];
@@ -719,9 +729,11 @@ module slb_table
     if (rst) begin
       s5_lookup <= 1'b0;
       s5_table_read <= 1'b0;
+      s5_table_write <= 1'b0;
     end else begin
       s5_lookup <= s4_lookup;
       s5_table_read <= s4_table_read;
+      s5_table_write <= s4_table_write;
     end
   end
 
@@ -803,7 +815,7 @@ module slb_table
       end
     end
     if (decide_supersede && s5_set == decide_write_set) begin
-      if (decide_refresh && match_decide_flow) begin
+      if (decide_restoring && match_decide_flow) begin
         match_restore = 1'b1;
         match_restore_way = decide_write_way;
         match_restore_instance = s6_word[46:36];
@@ -816,17 +828,20 @@ module slb_table
   always_ff @(posedge clk) begin
     if (rst) begin
       s6_lookup <= 1'b0;
+      s6_raw_flow <= 1'b0;
     end else begin
       s6_lookup <= s5_lookup;
+      s6_raw_flow <= s5_table_write && !s5_double[0] && s5_data[0][46:36] != INSTANCE_NONE;
     end
   end
 
   // A restoring write counts as a hit that is never refreshed, because its
-  // way has been written since the read. Its check bits are not needed.
+  // way has been written since the read. Its check bits are not needed. A
+  // raw table write carries its corrected word to DECIDE.
   always_ff @(posedge clk) begin
     s6_set <= s5_set;
     s6_word[56:47] <= s5_data[0][56:47];
-    if (s5_table_read) begin
+    if (s5_table_read || s5_table_write) begin
       s6_word[63:57] <= s5_check;
       s6_word[46:0] <= s5_data[0][46:0];
     end else begin
