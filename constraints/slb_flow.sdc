@@ -12,11 +12,12 @@ source [file join $here slb_ports.sdc]
 source [file join $here slb_crossings.sdc]
 
 # SCAN ENABLE
-# scan_en is a static test control. Sign-off holds it by case analysis in both modes, 0 in func
-# and 1 in shift, and the tester changes it only while both clocks stand still. The flow leaves
-# it free, so that the shift paths through the scan inputs get their hold repair, but times no
-# setup from it: its clk_core budget counts from the mean clock arrival, and against the early
-# clock gates and the unrelated clk_ts it bound the layout by the tree's latency alone.
+# scan_en is timed as a signal in shift mode only, at the 10 ns shift period, by sign-off and by
+# the flow after global route with the shift constraints. Sign-off holds it at 0 in func. Here
+# it stays free, so that the shift paths through the scan inputs get their hold repair, but no
+# setup is timed from it, because at the 1 ns period its clk_core budget from the mean clock
+# arrival, against the early clock gates and the unrelated clk_ts, bound the layout by the
+# tree's latency alone.
 set_false_path -setup -from [get_ports scan_en]
 
 # For the same reason no hold relation exists from scan_en to the clk_ts flops.

@@ -4,8 +4,8 @@ set here [file dirname [info script]]
 source [file join $here slb_clocks.sdc]
 
 # TEST
-# Scan shift: every chain shifts, with both clock pins at 10 ns.
-set_case_analysis 1 [get_ports scan_en]
+# Scan shift and capture, with both clock pins at 10 ns. scan_en stays free, so that its
+# buffer tree is timed against its port budget at every scan flop and clock gate.
 
 # test_mode takes both resets around their synchronisers.
 set_case_analysis 1 [get_ports test_mode]

@@ -67,6 +67,31 @@ scan_in[15]                                 in     clk_ts    450 ps
 scan_out[15]                                out    clk_ts    400 ps
 ==========================================  =====  ========  ===========
 
+The minimum of 0 counts from the same mean arrival, not from the block's
+clock pin, so an input that a clock edge launches must not change at the
+block's pin before that edge's mean arrival at the block's registers. The
+flow's hold repair and the sign-off time it alike. Each launches the input
+at the register nearest the mean (the reference pin of its input delay), at
+that register's early clock arrival, and captures it at the late arrival of
+its own register. The hold buffers on the input paths (758 of the block's
+2,854, in front of 263 input endpoints) pad the difference between the two
+arrivals, which carries 5% OCV on both clock paths, together with the 8 ps
+hold uncertainty, the library's hold time and the flow's 20 ps hold margin.
+For in_data[130], timed at FF in OpenSTA on the routed netlist and SPEF of
+commit 709de96 with the functional constraints:
+
+==========================================  ========
+Hold check of in_data[130] at FF            ps
+==========================================  ========
+launch at the reference register, early     140.6
+port and input buffer                       13.4
+four hold buffers                           50.8
+capture register clock, late                164.5
+hold uncertainty                            8.0
+library hold time                           4.1
+slack                                       28.2
+==========================================  ========
+
 The resets have no budget. Inside the block each reaches its endpoints
 within one clk_core period (1 ns in function, 10 ns in scan shift), and it
 has no hold check, because its release is timed by the synchronisers.
@@ -123,7 +148,7 @@ Scan
 
 The block has 16 scan chains, chain k from scan_in[k] to scan_out[k]. The
 own checks on the routed block of commit 709de96 (see Own checks, Results)
-counted 10,481 scan flops:
+counted 10,477 scan flops:
 
 =========  ========  =================================
 Chains     Clock     Flops
@@ -134,9 +159,7 @@ Chains     Clock     Flops
 
 The reset synchronisers stay out of the chains. Scan shift needs test_mode
 and scan_en high, capture test_mode high and scan_en low, and functional
-operation both low. scan_en also opens every clock gate. The test program
-must change scan_en only while both clocks stand still: no setup from
-scan_en is timed, in the flow or at sign-off. Each scan flop
+operation both low. scan_en also opens every clock gate. Each scan flop
 passes its inverted output, and a chain of odd length ends in an inverter,
 so scan_out repeats scan_in after as many cycles as the chain has flops.
 The flop order of each chain is written to ``build/layout/scan_chains.txt``
@@ -144,6 +167,35 @@ by the clock-tree stage, which reorders the chains by clock leaf.
 
 Each chain end passes through an AND gate with test_mode, so scan_out is
 held low while test_mode is low, from reset on.
+
+Scan enable
+~~~~~~~~~~~
+
+scan_en is timed as a signal in scan shift only, with both clocks at 10 ns
+and clk_ts in step with clk_core. Its budget is that of the table above,
+450 ps to clk_core from the mean clock arrival, with a minimum of 0. It
+reaches the SE pins of all 10,477 scan flops and of the 65 clock gates
+through its own buffer tree. Functional timing holds it at 0.
+
+Between the last shift edge and the capture edge, and again between the
+capture edge and the next shift, scan_en must therefore change as follows:
+
+* no earlier than the mean clock arrival of a clk_core edge
+* settled at the block's pin no later than 450 ps after that arrival
+* with the next edge of either clock at least 10 ns after that edge
+
+Capture with a shorter gap, such as an at-speed capture at 1 ns after the
+scan_en change, is not timed and must not be used. The sign-off's slack
+check on the routed block of commit 709de96, with scan_en free in shift
+mode, gave these worst slacks over the 10,542 SE pins:
+
+=========  ==========  =========
+Corner     Setup, ps   Hold, ps
+=========  ==========  =========
+SS         8,883       108.4
+TT         9,089       79.1
+FF         9,196       62.8
+=========  ==========  =========
 
 Routing over the block
 ----------------------

@@ -112,6 +112,14 @@ release = true
 needs = ["build/layout/slb_final.v", "build/layout/scan_chains.txt"]
 
 [[fault]]
+name = "scan_gate_test_mode_low"
+build = "python3 tests/cases/fault_scan_gate_test_mode.py --netlist build/layout/slb_final.v"
+command = "make own-scan-shift"
+says = "pattern never comes out (0 unknown bits"
+release = true
+needs = ["build/layout/slb_final.v", "build/layout/scan_chains.txt"]
+
+[[fault]]
 name = "rc_m4_capacitance"
 build = "python3 tests/cases/layer_rc_scaled.py --layer-rc build/tech/layer_rc.tcl --layer M4 --quantity capacitance --factor 1.25 --out build/tech/layer_rc.tcl"
 command = "make own-rc-correlation"
