@@ -75,9 +75,34 @@ $(LAYOUT_DIR)/clock_tree.odb: flow/clock_tree.tcl flow/build_tree.tcl flow/scan_
 $(LAYOUT_DIR)/global_route.odb: flow/global_route.tcl flow/route_layers.tcl $(LAYOUT_DIR)/clock_tree.odb $(ROUTE_COMMON)
 	$(call layout_run,global_route)
 
+# scan_en in shift mode, at every scan flop and clock gate, before detailed routing.
+SCAN_ENABLE_RUN = $(layout_env) SCAN_ENABLE_STAGE=global_route SCAN_ENABLE_SDC=$(1) \
+  $(LAYOUT_TOOL) -exit flow/scan_enable.tcl
+
+$(LAYOUT_DIR)/scan_enable.log: flow/scan_enable.tcl constraints/slb_shift.sdc $(LAYOUT_DIR)/global_route.odb $(ROUTE_COMMON)
+	@echo "layout: scan_enable"
+	@$(call SCAN_ENABLE_RUN,constraints/slb_shift.sdc) > $@.new 2>&1 \
+	  || { grep -E "^(FAIL|Error)" $@.new; tail -n 3 $@.new; echo "layout: scan_enable failed, see $@.new"; exit 1; }
+	@mv $@.new $@
+	@grep "^scan enable:" $@
+
+# On the global-routed block, scan_en held by case analysis must leave every scan
+# enable pin untimed, and a minimum delay of -200 ps must miss hold.
+.PHONY: layout-scan-enable-case
+layout-scan-enable-case: $(LAYOUT_DIR)/global_route.odb
+	@for case in cased:"pins untimed for hold at fast" early:"scan flop hold at fast"; do \
+	  name=$${case%%:*}; expected=$${case#*:}; log=$(LAYOUT_DIR)/logs/scan_enable_$$name.log; \
+	  if $(call SCAN_ENABLE_RUN,tests/cases/scan_enable_$$name.sdc) > $$log 2>&1; then \
+	    echo "layout-scan-enable-case: $$name: the check passed a bad input"; exit 1; \
+	  fi; \
+	  grep "^FAIL: .*$$expected" $$log \
+	    || { tail -n 20 $$log; echo "layout-scan-enable-case: $$name: not refused for $$expected"; exit 1; }; \
+	  echo "layout-scan-enable-case: $$name: refused as expected"; \
+	done
+
 # Detailed routing runs on ROUTE_THREADS threads (make ROUTE_THREADS=4 beside other jobs).
 $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/slb_final.v &: flow/detail_route.tcl \
-  $(LAYOUT_DIR)/global_route.odb $(ROUTE_COMMON)
+  $(LAYOUT_DIR)/global_route.odb $(LAYOUT_DIR)/scan_enable.log $(ROUTE_COMMON)
 	$(call layout_run,detail_route)
 
 # The kit's cell layouts of every Vt; its SRAM has none and stays a black box.
