@@ -1043,6 +1043,135 @@ module slb_tb;
     end
   endtask
 
+  // SRAM ENABLES
+
+  int         sweep_reads_seen = 0;       // most sweep reads of one marked set
+  int         ring_reads_beyond = 0;      // most ring word reads beyond its lookups
+
+  // The macro model counts the reads of one watched word at one row. Three
+  // ways of row 0 in a bank hold the same marked word, an empty entry that
+  // no lookup can hit, and the fourth holds a flow. A lookup of that flow
+  // or a sweep read of the set reads all four ways together, so the count
+  // grows by three for each. The sweeper reads a row once in a pass of 256
+  // reads of its bank, which bounds its share. A way read alone, or read in
+  // a cycle that reads no set, breaks the multiple of three or the bound.
+  task automatic watch_table_set(int bank, int flow_way, int lookups);
+    bit [9:0]   set_index = {2'(bank), 8'd0};
+    bit [107:0] key = flow_in_set(set_index, 0);
+    flow_id_t   id = model.id_of(key);
+    bit [63:0]  marked = entry_encode(36'({$urandom(), $urandom()}), NO_INSTANCE, '0);
+    bit [63:0]  read_data;
+    longint     started;
+    longint     window;
+    int         reads;
+    int         lowest;
+    int         highest;
+    set_taken[set_index] = 1'b1;
+    for (int w = 0; w < 4; w++) begin
+      if (w != flow_way) begin
+        configure_ok(OP_TABLE_WRITE_RAW, {4'b0, 2'(w), set_index}, marked, read_data);
+      end
+    end
+    configure_ok(OP_TABLE_WRITE_RAW, {4'b0, 2'(flow_way), set_index},
+                 entry_encode(id[35:0], model.ring_instance_of(key), 10'(core_time)), read_data);
+    tick(50);
+
+    upset_requests::watch_row = 8'd0;
+    upset_requests::watch_word = marked;
+    upset_requests::watch_reads = 0;
+    upset_requests::watch_on = 1'b1;
+    started = cycle;
+    for (int i = 0; i < lookups; i++) begin
+      void'(send_flow(key));
+      idle(9);
+    end
+    drain();
+    upset_requests::watch_on = 1'b0;
+    window = cycle - started;
+    reads = upset_requests::watch_reads;
+    lowest = 3 * lookups;
+    highest = 3 * (lookups + int'(window / 256) + 1);
+    if ((reads - lowest) / 3 > sweep_reads_seen) begin
+      sweep_reads_seen = (reads - lowest) / 3;
+    end
+    if (reads % 3 != 0 || reads < lowest || reads > highest) begin
+      fail({$sformatf("bank %0d: %0d reads of its marked ways in %0d cycles with %0d lookups, ", bank, reads, window,
+                      lookups), $sformatf("expected a multiple of three from %0d to %0d", lowest, highest)});
+    end
+  endtask
+
+  // A ring word of four slots naming one instance marks each ring SRAM, and
+  // a flow whose slot lies in that word is looked up. Every lookup reads its
+  // ring word, so the count is at least the number of lookups. The scrubber
+  // reads ring words too, at a rate that the specification leaves open, so
+  // the count has no upper bound here.
+  task automatic watch_ring_word(int sram, int lookups);
+    int         chain = sram;
+    bit [5:0]   word = {2'(sram), 4'(sram + 1)};
+    bit [10:0]  named = 11'(100 + sram);
+    bit [63:0]  data = '0;
+    bit [63:0]  stored = '0;
+    bit [63:0]  read_data;
+    bit [107:0] key = '0;
+    bit         found = 1'b0;
+    for (int attempt = 0; attempt < 400000 && !found; attempt++) begin
+      bit [7:0] slot;
+      key = random_key(chain);
+      slot = model.slot_of(key);
+      found = slot[7:2] == word && set_load[model.set_of(key)] == 0 && !id_taken.exists(model.id_of(key));
+    end
+    if (!found) begin
+      fail($sformatf("no flow found in ring word %0d of chain %0d", word, chain));
+      return;
+    end
+    id_taken[model.id_of(key)] = 1'b1;
+    set_load[model.set_of(key)]++;
+    for (int k = 0; k < 4; k++) begin
+      data[16 * k +: 11] = named;
+      stored[16 * k +: 16] = slot_encode(named);
+    end
+    configure_ok(OP_RING_WRITE, 16'({4'(chain), word}), data, read_data);
+    tick(int'(RING_SETTLE));
+    learn_one(key);
+
+    upset_requests::watch_row = {4'(chain), word[3:0]};
+    upset_requests::watch_word = stored;
+    upset_requests::watch_reads = 0;
+    upset_requests::watch_on = 1'b1;
+    for (int i = 0; i < lookups; i++) begin
+      void'(send_flow(key));
+      idle(9);
+    end
+    drain();
+    upset_requests::watch_on = 1'b0;
+    if (upset_requests::watch_reads - lookups > ring_reads_beyond) begin
+      ring_reads_beyond = upset_requests::watch_reads - lookups;
+    end
+    if (upset_requests::watch_reads < lookups) begin
+      fail($sformatf("ring SRAM %0d: %0d reads of the marked word with %0d lookups of its slots", sram,
+                     upset_requests::watch_reads, lookups));
+    end
+  endtask
+
+  // Every way of every bank is marked once, with the flow in way 0 and then in way 3
+  task automatic sram_enables();
+    for (int bank = 0; bank < 4; bank++) begin
+      watch_table_set(bank, 0, 20);
+      watch_table_set(bank, 3, 20);
+    end
+    for (int sram = 0; sram < 4; sram++) begin
+      watch_ring_word(sram, 20);
+    end
+    $display("FIGURE sram_sweep_reads_of_marked_set %0d", sweep_reads_seen);
+    $display("FIGURE sram_ring_reads_beyond_lookups %0d", ring_reads_beyond);
+  endtask
+
+  task automatic test_srams();
+    watchdog_limit = 20000;
+    start(16'h000F);
+    sram_enables();
+  endtask
+
   // NEW FLOWS MEETING IN ONE SET
 
   bit [107:0] fillers[4][$];
@@ -1094,6 +1223,7 @@ module slb_tb;
   task automatic test_collide();
     watchdog_limit = 60000;
     start(16'h000F);
+    sram_enables();
     make_fillers();
 
     // One new flow back to back
@@ -2767,9 +2897,9 @@ module slb_tb;
   endtask
 
   // A raw write into the hammered bank stays queued while a learn elsewhere
-  // is decided. Lookups must keep finding the queued word as the newest of
-  // its way until the write issues. The first lookup follows four cycles
-  // behind the write, so that its overlay comes after the write's DECIDE.
+  // is decided. Lookups must find the raw word from the cycle after the
+  // write, and keep finding it as the newest of its way until the write
+  // issues. The first four follow one to four cycles behind the write.
   // The word carries the core time read back from the established flow's
   // entry, because the time base's restart after reset can give the design
   // one tick more than the bench counts, and a stale word would be refreshed.
@@ -2786,9 +2916,12 @@ module slb_tb;
     ready_low_at.delete();
     raw = send(config_descriptor(OP_TABLE_WRITE_RAW, {4'b0, 2'd1, model.set_of(key)},
                                  entry_encode(id[35:0], bound, 10'(now))), 1'b1);
+    for (int i = 0; i < 4; i++) begin
+      later.push_back(send_flow(key, 1'b1));
+    end
     void'(send_flow(newcomer));
-    tick(2);
-    for (int i = 0; i < 20; i++) begin
+    tick(6);
+    for (int i = 0; i < 16; i++) begin
       tick(2);
       later.push_back(send_flow(key, 1'b1));
     end
@@ -2807,6 +2940,241 @@ module slb_tb;
     end
   endtask
 
+  // HIGH ENTRIES ON A HAMMERED BANK
+
+  // Both write tables take their lowest free entry, so a write reaches a high
+  // entry only while every lower one is held. The cases below leave such a
+  // write waiting for bank 0 once the occupancy bubbles have stopped, so that
+  // only its own wait can bring it to the SRAM. They depend on exact spacing:
+  // each descriptor must be accepted in the cycle after the one before it.
+  function automatic void expect_back_to_back(int ids[$], string what);
+    foreach (ids[i]) begin
+      if (i > 0 && accepted_at[ids[i]] != accepted_at[ids[0]] + i) begin
+        fail($sformatf("%s: descriptor %0d of the series accepted %0d cycles after the first", what, i,
+                       accepted_at[ids[i]] - accepted_at[ids[0]]));
+        return;
+      end
+    end
+  endfunction
+
+  // Six learns hold pending-insert entries 0 to 5 when a seventh new flow of
+  // bank 0 is decided. The learns into banks 1 to 3 issue at once and leave
+  // the table within two cycles of that DECIDE. The two bubbles of the full
+  // table go to the older learns into bank 0, so the seventh learn then
+  // waits in entry 6 behind lookups alone.
+  task automatic seventh_learn_on_hammered_bank(bit [107:0] established);
+    int         banks[8] = '{0, 0, 1, 2, 3, -1, 0, 0};
+    bit [107:0] keys[8];
+    int         series[$];
+    int         later[$];
+    longint     decided;
+    longint     written = -1;
+    foreach (banks[i]) begin
+      keys[i] = banks[i] < 0 ? established : find_key(0, -1, banks[i], -1, 1'b1);
+      series.push_back(send_flow(keys[i], 1'b1));
+    end
+    for (int i = 0; i < 30; i++) begin
+      void'(send_flow(established));
+      later.push_back(send_flow(keys[7], 1'b1));
+    end
+    wait_for(later[$]);
+
+    expect_back_to_back(series, "seventh learn on a hammered bank");
+    foreach (banks[i]) begin
+      if (banks[i] >= 0 && result_status[series[i]] != STATUS_LEARNED) begin
+        fail($sformatf("new flow %0d of the seventh-learn series left %s", i, status_name(result_status[series[i]])));
+      end
+    end
+    decided = accepted_at[series[7]] + 6;
+    foreach (later[i]) begin
+      if (written < 0 && result_status[later[i]] == STATUS_HIT) begin
+        written = accepted_at[later[i]] - decided;
+      end
+      if (accepted_at[later[i]] - decided > 32 && result_status[later[i]] != STATUS_HIT) begin
+        fail($sformatf("seventh learn on a hammered bank: %s %0d cycles after its DECIDE",
+                       status_name(result_status[later[i]]), accepted_at[later[i]] - decided));
+      end
+    end
+    $display("FIGURE seventh_learn_hit_after_cycles %0d", written);
+  endtask
+
+  // Raw writes into banks 1 to 3 hold update-queue entries 0 to 2 when a raw
+  // write into bank 0 is decided, and the first of them is freed in the next
+  // cycle. The write into bank 0 then waits in entry 3 with never more than
+  // three entries in use, so it asks for one bubble, 16 cycles on, and IN
+  // inserts no other.
+  task automatic fourth_raw_write_on_hammered_bank(bit [107:0] established);
+    int         banks[6] = '{1, 2, 3, -1, -1, 0};
+    bit [107:0] key;
+    bit [10:0]  bound;
+    int         series[$];
+    int         later[$];
+    int         now;
+    longint     decided;
+    last_seen_of(established, now);
+    ready_low_at.delete();
+    foreach (banks[i]) begin
+      if (banks[i] < 0) begin
+        series.push_back(send_flow(established, 1'b1));
+      end else begin
+        flow_id_t id;
+        key = flow_in_set(fresh_set(banks[i]), 0);
+        id = model.id_of(key);
+        bound = 11'((model.ring_instance_of(key) + 2) % model.num_instances);
+        series.push_back(send(config_descriptor(OP_TABLE_WRITE_RAW, {4'b0, 2'd1, model.set_of(key)},
+                                                  entry_encode(id[35:0], bound, 10'(now))), 1'b1));
+      end
+    end
+    tick(8);
+    for (int i = 0; i < 16; i++) begin
+      tick(2);
+      later.push_back(send_flow(key, 1'b1));
+    end
+    wait_for(later[$]);
+
+    expect_back_to_back(series, "fourth raw write on a hammered bank");
+    foreach (banks[i]) begin
+      if (banks[i] >= 0 && response[series[i]][7:4] != RESULT_OK) begin
+        fail($sformatf("raw write %0d ahead of lookups answered %0d", i, response[series[i]][7:4]));
+      end
+    end
+    decided = accepted_at[series[5]] + 6;
+    expect_one_bubble(decided, delivered_at[later[$]], "fourth raw write on a hammered bank");
+    foreach (later[i]) begin
+      if (result_status[later[i]] != STATUS_HIT || result_instance[later[i]] != bound) begin
+        fail($sformatf("flow of the fourth raw write: %s on %0d %0d cycles after its DECIDE",
+                       status_name(result_status[later[i]]), result_instance[later[i]],
+                       accepted_at[later[i]] - decided));
+      end
+    end
+  endtask
+
+  // Twelve flows of bank 0, written raw with a last-seen older than half the
+  // timeout, are hit back to back. Their refreshes take update-queue entries
+  // up to 11 while the queue is busy and wait there for the bubbles. None may
+  // be dropped, and each must land with the new last-seen.
+  task automatic old_refresh_burst_on_hammered_bank(bit [107:0] established);
+    bit [107:0] keys[$];
+    int         ids[$];
+    int         now;
+    longint     dropped_before;
+    longint     dropped_after;
+    bit [63:0]  read_data;
+    last_seen_of(established, now);
+    for (int i = 0; i < 12; i++) begin
+      bit [107:0] key = flow_in_set(fresh_set(0), 0);
+      flow_id_t   id = model.id_of(key);
+      configure_ok(OP_TABLE_WRITE_RAW, {4'b0, 2'd0, model.set_of(key)},
+                   entry_encode(id[35:0], model.ring_instance_of(key), 10'(now - model.timeout * 2 / 3)), read_data);
+      keys.push_back(key);
+    end
+    tick(100);
+    read_counter(COUNTER_DROPPED, dropped_before);
+    foreach (keys[i]) begin
+      ids.push_back(send_flow(keys[i], 1'b1));
+    end
+    wait_for(ids[$]);
+    tick(100);
+    foreach (ids[i]) begin
+      expect_status(ids[i], STATUS_HIT, "flow of an old refresh burst on a hammered bank");
+    end
+    read_counter(COUNTER_DROPPED, dropped_after);
+    if (dropped_after != dropped_before) begin
+      fail($sformatf("%0d refreshes older than half the timeout dropped on a hammered bank",
+                     dropped_after - dropped_before));
+    end
+    foreach (keys[i]) begin
+      int last_seen;
+      last_seen_of(keys[i], last_seen);
+      if (last_seen != now) begin
+        fail($sformatf("flow %0d of an old refresh burst on a hammered bank has last-seen %0d, expected %0d", i,
+                       last_seen, now));
+      end
+    end
+  endtask
+
+  task automatic high_entries_on_hammered_bank(bit [107:0] established);
+    tick(100);
+    seventh_learn_on_hammered_bank(established);
+    tick(100);
+    fourth_raw_write_on_hammered_bank(established);
+    tick(100);
+    old_refresh_burst_on_hammered_bank(established);
+    tick(100);
+  endtask
+
+  task automatic test_entries();
+    bit [107:0] flow;
+    watchdog_limit = 20000;
+    start(16'h0001);
+    flow = find_key(0, -1, 0, -1, 1'b1);
+    learn_one(flow);
+    pool.delete();
+    pool.push_back(flow);
+    traffic_on = 1'b1;
+    high_entries_on_hammered_bank(flow);
+  endtask
+
+  // LOOKUPS RIGHT BEHIND A RAW WRITE
+
+  // A lookup accepted one to four cycles behind a raw write to its set reads
+  // the set before the raw word is queued, at the latest in the write's
+  // DECIDE cycle. It must hit the raw word all the same and never learn the
+  // flow a second time. The word goes to way 2, so a second learn would take
+  // way 0 and show as a duplicate signature.
+  task automatic raw_write_then_lookup(int behind, int bank, bit [107:0] spacer, int now);
+    bit [107:0] key = flow_in_set(fresh_set(bank), 0);
+    flow_id_t   id = model.id_of(key);
+    bit [10:0]  bound = 11'((model.ring_instance_of(key) + 2) % model.num_instances);
+    int         raw;
+    int         lookups[$];
+    raw = send(config_descriptor(OP_TABLE_WRITE_RAW, {4'b0, 2'd2, model.set_of(key)},
+                                 entry_encode(id[35:0], bound, 10'(now))), 1'b1);
+    for (int i = 1; i < behind; i++) begin
+      void'(send_flow(spacer));
+    end
+    lookups.push_back(send_flow(key, 1'b1));
+    idle(12);
+    lookups.push_back(send_flow(key, 1'b1));
+    drain();
+
+    if (accepted_at[lookups[0]] - accepted_at[raw] != behind) begin
+      fail($sformatf("lookup meant for %0d cycles behind a raw write was accepted %0d behind", behind,
+                     accepted_at[lookups[0]] - accepted_at[raw]));
+    end
+    if (response[raw][7:4] != RESULT_OK) begin
+      fail($sformatf("raw write ahead of a lookup answered %0d", response[raw][7:4]));
+    end
+    foreach (lookups[i]) begin
+      if (result_status[lookups[i]] != STATUS_HIT || result_instance[lookups[i]] != bound) begin
+        fail($sformatf("lookup %0d cycles behind a raw write to its set (bank %0d): %s on %0d, expected HIT on %0d",
+                       accepted_at[lookups[i]] - accepted_at[raw], bank, status_name(result_status[lookups[i]]),
+                       result_instance[lookups[i]], bound));
+      end
+    end
+    audit(model.set_of(key));
+  endtask
+
+  // The spacer is an established flow, so that its hits queue nothing
+  task automatic raw_write_probes(bit [107:0] spacer);
+    int now;
+    last_seen_of(spacer, now);
+    for (int round = 0; round < 2; round++) begin
+      for (int behind = 1; behind <= 4; behind++) begin
+        raw_write_then_lookup(behind, 2 * round, spacer, now);
+      end
+    end
+  endtask
+
+  task automatic test_rawprobe();
+    bit [107:0] spacer;
+    watchdog_limit = 20000;
+    start(16'h0001);
+    spacer = find_key(0, -1, 0, -1, 1'b1);
+    learn_one(spacer);
+    raw_write_probes(spacer);
+  endtask
+
   // ONE FLOW AT LINE RATE
 
   task automatic test_linerate();
@@ -2817,6 +3185,7 @@ module slb_tb;
     start(16'h0001);
     flow = find_key(0, -1, 0, -1, 1'b1);
     learn_one(flow);
+    raw_write_probes(flow);
 
     pool.delete();
     pool.push_back(flow);
@@ -2824,7 +3193,7 @@ module slb_tb;
     tick(10);
     learn_on_hammered_bank(0);
     raw_write_on_hammered_bank(0, 1, flow);
-    tick(10);
+    high_entries_on_hammered_bank(flow);
     for (int block = 0; block < 20; block++) begin
       outputs_before = outputs_total;
       tick(1000);
@@ -2930,6 +3299,9 @@ module slb_tb;
       "upset":        test_upset();
       "flushrace":    test_flushrace();
       "inflight":     test_inflight();
+      "rawprobe":     test_rawprobe();
+      "entries":      test_entries();
+      "srams":        test_srams();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     drain();
