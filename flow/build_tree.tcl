@@ -46,7 +46,10 @@ detailed_placement
 # CLOCK TREES
 # LVT buffers only. They give a shorter insertion than RVT, so less of the tree is
 # exposed to the 5% derate, and they do not count against the SLVT share.
-# The wide root drives the trunk from the south pin into the band.
+# The wide root drives the trunk from the south pin into the band. The tree is
+# built for skew alone: timed against the data paths, the builder put weaker
+# buffers at the top of the trunk and came out 48 ps longer than its trial on the
+# same gates (insertion 331 ps on the layout of commit 66be19a), with no less skew.
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root_buffer BUFx16f_ASAP7_75t_L
 set cts_max_skew 20                ;# ps, leaves room for routing inside the 50 ps port bound
@@ -56,5 +59,5 @@ set cts_cluster_diameter 30        ;# um
 
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-  -max_skew $cts_max_skew -max_slew $cts_max_slew -no_inverters -apply_ndr none
+  -max_skew $cts_max_skew -max_slew $cts_max_slew -no_inverters -apply_ndr none -no_timing
 report_cts
