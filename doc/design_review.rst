@@ -311,13 +311,103 @@ the design does now. The final run is the layout of commit 709de96.
        its ECC cycle in the write's DECIDE cycle. It misses the queued raw
        word and learns the flow again into another way, so the set holds
        the signature twice. The reference model expects a HIT on the raw
-       word.
+       word. A lookup one cycle behind fails the same way.
      - minor
-     - Open, found by a bench probe while the mutant checks were
-       sharpened. The overlay forwards refreshes and scrubs made in ECC or
-       MATCH but not raw writes, which software owns. The fix (forward raw
-       writes too, or state the two-cycle rule in the interface) is not
-       made, and the models leave raw writes out.
-     - none; run ``linerate`` starts its probes four cycles after the raw
-       write and does not cover it
+     - Fixed. The raw word passes the way 0 decoder in the write's own ECC
+       cycle and reaches DECIDE corrected. There a raw write of a flow is
+       matched by the descriptors in ECC and MATCH like a refresh or scrub,
+       and bound as a table hit on its way that makes no refresh. A word
+       with a double error or no instance holds no flow. A lookup one or
+       two cycles behind still reads the rest of the set from before the
+       write, as the Interface of the load balancer slice now states
+       (Concurrent requests).
+     - run ``linerate``, part ``rawprobe``: a lookup 1, 2, 3 and 4 cycles
+       behind a raw write to its set, in banks 0 and 2, must HIT the raw
+       word with the signature held once (65 errors on the RTL before the
+       fix); pipeline model, raw profile, with the variant
+       plan_pipeline_raw_write
+   * - CL-6
+     - The tree builder moved all 65 clock gates after placement (median
+       38 um, up to 106 um) and sized them from ICGx1 up to ICGx5, so
+       placement repaired enable wires and pins that the routed block did
+       not have (worst placement miss 95.8 ps, on a gate enable).
+     - minor
+     - A trial tree on the stitched placement gives each gate its place
+       and size before the placement repair, and the gates stay
+       dont_touch and firm through the tree. The pre-tree latencies are
+       calibrated again from a tree built on the placed gates.
+     - ``make layout-gate-moves``: no gate moved or resized between
+       placement and the routed block; ``own-stage-margins``
+   * - CL-7
+     - Nets into the SRAM pin channels and to the hash signature registers
+       came out of the detailed router slower than their global routes, up
+       to 60 ps over a path. Nets over 100 um took five times their global
+       route's vias and part of their length down on M2 and M4, and long
+       wires behind small gates reached the SRAM pins with 280 ps edges.
+     - minor
+     - The repairs up to the clock tree keep data edges under 150 ps. A cut
+       at 60 um of wire instead matched the later stages within their
+       margins but cost 90 ps of routed slack, because setup repair took
+       the buffers out and the next stage put them back, so it is not
+       kept. The route-net table (``make layout-route-nets``) compares
+       each net's routed and global wire.
+     - ``own-stage-margins`` (global route within 30 ps on the final run);
+       run record Closure of the own checks, Long nets
+   * - CL-8
+     - The clock tree stage timed again in a new session strayed up to
+       12.1 ps from its own record.
+     - minor
+     - The re-timing read the constraints before any wire was estimated, so
+       the port budgets took their reference register from bare clock nets.
+       It now reads them on the placement's wires, as the stage does, and
+       gives the record exactly. Sessions repeat to the last digit.
+     - ``own-stage-margins`` (re-timing agrees 0.00 ps at placement and
+       clock tree)
+   * - CL-9
+     - The stage margins were set by hand (60, 40 and 25 ps) and missed.
+     - minor
+     - Each margin is the calibration run's worst miss plus the stage's
+       repeat spread, rounded up to 5 ps and bounded by 8, 5 and 3% of the
+       period: 55, 40 and 30 ps (Vsetin-SLB plan, Stage margins).
+     - ``own-stage-margins`` on the final run, which the calibration did
+       not see
+   * - CL-10
+     - Mutants in the wait logic survived in entries that no run filled
+       (pending-insert entry 6, update-queue entries 3, 7 and 9), an SRAM
+       enabled in every cycle changed no port, and test_mode stuck low at
+       a scan output gate has no effect in the RTL, which has no chains.
+     - minor
+     - Directed cases make a write wait in pending-insert entry 6 and in
+       update-queue entry 3 and send twelve old refreshes back to back;
+       the macro model counts the reads of a marked word in every SRAM.
+       These catch the entry-6 wait count, the entry-3 bubble and the SRAM
+       enable. No input was found that leaves update-queue entry 7 or 9
+       waiting outside the busy bubbles, so those two stay open until a
+       model check shows them unreachable. The scan output gate is
+       covered at gate level by a release fault that ties test_mode low at
+       the gate of chain 3, which the scan shift check refuses.
+     - run ``linerate``, part ``entries``; run ``collide``, part ``srams``;
+       fault scan_gate_test_mode_low with ``own-scan-shift``
+   * - CL-11
+     - 758 hold buffers sat on input-port paths with a reported hold skew
+       near 172 ps, while the port budgets count from the mean clock
+       arrival.
+     - minor
+     - None needed. The flow and sign-off both launch an input at the
+       reference register's early arrival; on in_data[130] the clock
+       difference is 24 ps and the buffers pad it with the uncertainty, the
+       library's hold time and the 20 ps margin. The 172 ps figure is the
+       report's, which takes a port launch as ideal. The integration notes
+       state the minimum input delay and its reference.
+     - sign-off hold at FF; Integration of the load balancer slice, Ports
+   * - CL-12
+     - scan_en had a 450 ps budget that nothing timed: sign-off held it by
+       case analysis in both modes, and the flow false-pathed its setup.
+     - minor
+     - Shift mode times scan_en as a signal at all scan flops and clock
+       gates (test_mode stays cased), at sign-off and in the flow after
+       global route, which refuses scan_en held constant or changing
+       200 ps early. The integration notes say what capture needs of it.
+     - sign-off slack in shift mode; ``flow/scan_enable.tcl`` and
+       ``make layout-scan-enable-case``
 

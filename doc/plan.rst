@@ -205,7 +205,9 @@ the flops and the SRAM clock pins together. Clock gates (slb_clock_gate on
 the library's ICG cell, test enable = scan_en) serve the payload stages,
 the output buffer, the pending-insert table, the update queue, the health
 bits, the key and parameters, and the counters. Every gate's enable
-includes the core reset.
+includes the core reset. Each gate stands where a trial tree on the
+stitched placement put it, at the size that tree gave it, from the
+placement repair on.
 
 clk_ts serves only the time base and its reset synchroniser. The only
 crossings are the Gray count (two-stage synchroniser) and the resets.
@@ -222,7 +224,8 @@ Test
 
 Full scan with 16 chains: 15 on clk_core, balanced within one flop, and
 one on clk_ts. No chain ends on a synchroniser's first stage. The modes are
-``func`` and ``shift`` (scan_en and test_mode high, both clocks at 10 ns).
+``func`` and ``shift`` (test_mode high, both clocks at 10 ns). Shift mode
+times scan_en as a signal at every scan flop and clock gate.
 Scan flops are swapped in after the floorplan and the chains stitched by
 location after the first global placement.
 
@@ -317,40 +320,58 @@ all of its repairs.
   take the latencies that a tree built on the placed gates gave them
   against the mean register arrival, and the setup uncertainty carries the
   median slack that the built tree took from the 200 worst endpoints
-  (35.6 ps, by skew and the derate on the clock paths). Both come from
+  (34.2 ps, by skew and the derate on the clock paths). Both come from
   ``flow/pre_cts_latency.tcl``, written by ``make clock-latency`` from the
-  routed block of commit 57cc246. The port buffers are in place before the
+  routed block of commit d1a1e10. The port buffers are in place before the
   first repair.
+* The tree is built for skew alone, in the trial and at the clock tree
+  stage, so the trunk that the trial foresees is the one that is built.
 * Up to the clock tree, repairs keep data edges under 150 ps, half the
   library's limit, so that long wires behind small drivers are buffered
   while placement can still respond.
 * Placement and the clock tree write their prediction on the wires of a
-  trial global route with the real route's layer adjustments. A stage
-  timed again in a new session gives its record exactly.
+  trial global route with the real route's layer adjustments. Timed
+  again in a new session, either stage gives its record exactly.
 * After placement, setup repair changes only failing paths, and hold
   repair keeps the stage's setup margin in hand.
 
-The margins come from the calibration run, the layout of commit 27ce0d4 on
-the RTL of commit 861e56f. Each is the worst miss over the 200 endpoints
-(the prediction less the extracted slack) plus the repeat spread of the
-stage, rounded up to 5 ps, and no more than 8%, 5% and 3% of the period
-for placement, clock tree and global route. The repeat spread is how far
-the stage timed again strays from its own record.
+The margins come from the calibration run, the layout built by the flow of
+commit 6a0af05 on the RTL of commit 861e56f, before the CL-5 change. Each
+is the worst miss over the 200 endpoints (the prediction less the extracted
+slack) plus the stage's repeat spread, rounded up to 5 ps, and no more than
+8%, 5% and 3% of the period for placement, clock tree and global route.
+The repeat spread is how far the stage timed again strays from its own
+record. The repairs keep 55, 40 and 30 ps in hand, as set from an earlier
+calibration (commit 27ce0d4). The final run is the layout of commit
+6a0af05 with the CL-5 RTL, which the calibration did not see.
 
-===============  ========  ===============  ========  ==========
-Stage            Margin    Worst / 95th     Repeat    Calibrated
-===============  ========  ===============  ========  ==========
-placement        55 ps     53.5 / 19.9      0.00      55
-clock tree       40 ps     37.8 / 9.0       0.00      40
-global route     30 ps     38.3 / 7.9       0.51      40, held at 30
-===============  ========  ===============  ========  ==========
+===============  ========  ===============  ========  ===============  =====
+Stage            Margin    Calibration      Repeat    Final run        Short
+===============  ========  ===============  ========  ===============  =====
+placement        65 ps     63.4 / 29.6      0.00      79.2 / 49.1      7
+clock tree       35 ps     34.8 / 26.6      0.00      43.2 / 27.9      6
+global route     30 ps     34.9 / 26.7      1.30      43.2 / 28.0      8
+===============  ========  ===============  ========  ===============  =====
 
-The global route's calibrated figure is above its bound of 30 ps, so a
-layout like the calibration run misses it by up to 9 ps. The misses there
-are spread along the paths into the SRAM write data and to the hash
-signature registers, a few picoseconds on each net, where the routed wires
-take more vias and more coupling than the global routes (run record
-Closure of the own checks, Long nets).
+Figures are the worst and the 95th-percentile miss in ps. The global
+route's calibrated figure is 40 ps, over its bound of 30, so the bound
+stands. The final run misses at every stage, so the item stays open.
+
+The layouts of this attempt differ from each other by more than the
+margins. On seven layouts of the same flow with small changes the worst
+placement miss ranged from 42.8 to 98.5 ps and the global-route miss from
+27.0 to 55.3 ps, and one of them passed at every stage against the margins
+then in force (55, 40 and 30 ps). The global route timed again in a new
+session strays up to 6.33 ps from its record on the final run, against
+0.00 at placement and clock tree. What limits it:
+
+* Paths into the SRAM write data and address pins, and to the hash
+  signature and age registers, gather a few picoseconds on each net where
+  the routed wires take more vias and more coupling than the global routes
+  (run record Closure of the own checks, Long nets).
+* Placement still times ideal clocks with calibrated latencies, and a gated
+  branch of the built tree can land 20 to 40 ps from its calibrated
+  latency on another placement.
 
 Size
 ----
