@@ -33,8 +33,8 @@ Check                  Measures                             Bound
                        estimate's per-um figures times
                        the routed length on that layer
 ``stage_margins.py``   setup slack of the 200 worst         no worse than each stage's prediction
-                       endpoints on extracted wires         less its margin (placement 60 ps,
-                       against each stage's prediction      clock tree 40, global route 25)
+                       endpoints on extracted wires         less its margin (placement 65 ps,
+                       against each stage's prediction      clock tree 35, global route 30)
 ``clock_check.py``     skew, insertion, port registers      see Clock figures
                        and SRAM clock pins against the
                        mean, clock pin slew
@@ -72,6 +72,17 @@ The bad inputs are two copies of the netlist made by
 ``tests/cases/scan_chain_fault.py``. One leaves the scan input of the middle
 flop of chain 3 open, the other swaps two neighbours in that chain by their
 scan inputs.
+
+The release faults add a copy in which test_mode is tied low at the scan
+output gate of chain 3 (``tests/cases/fault_scan_gate_test_mode.py``), so
+that chain's pattern never comes out.
+
+scan_en is not simulated here. The flow times it in shift mode after global
+route (``flow/scan_enable.tcl``), at every scan flop and clock gate for
+setup and hold at both corners, and fails on a negative slack or on a scan
+enable pin that no path from scan_en reaches. Its bad inputs are scan_en
+held by case analysis and scan_en changing 200 ps before the mean clock
+arrival (``make layout-scan-enable-case``).
 
 Reset and unknown outputs
 -------------------------
@@ -173,28 +184,28 @@ The bad input is the same report with the port registers of clk_core at SS
 Results
 -------
 
-The run below is on the routed block of commit 709de96, with 10,481 scan
-flops in 11 chains of 697, 4 of 696 and 1 of 26 on clk_ts.
+The run below is on the routed block of commit 6a0af05, with 10,480 scan
+flops in 14 chains of 697, 1 of 696 and 1 of 26 on clk_ts.
 
 =================  =======  ==================================================
 Check              Result   Figures
 =================  =======  ==================================================
 scan shift         pass     every chain out after its length, as sent, every
                             flop right
-reset, RTL         pass     in_ready high 260 cycles after release, 80
-                            descriptors in and out, 0 unknown outputs
+reset, RTL         pass     0 unknown control outputs after both resets
 reset, netlist     pass     the same on the synthesized netlist
 reset, routed      pass     the same on the routed netlist, scan_out never high
-per-layer RC       pass     every layer within 3% (runs, Closure of the own
-                            checks)
-stage margins      FAIL     placement 11, clock tree 1 and global route 9 of
+per-layer RC       pass     every layer within 10%, M6 capacitance at 1.093
+                            of the estimate (Technology set-up)
+stage margins      FAIL     placement 7, clock tree 6 and global route 8 of
                             the 200 worst endpoints short of the margin
 clock figures      pass     16 figures within bounds
 =================  =======  ==================================================
 
-``make own-checks-cases`` refused every bad input (6 of 6). The stage-margin
-check also prints each stage's spread, the worst miss and the 95th
-percentile, which the plan's margin table records.
+The stage-margin check also prints each stage's spread, the worst miss and
+the 95th percentile, which the plan's margin table records. On the layout
+of commit 709de96 ``make own-checks-cases`` refused every bad input (6 of
+6); it was not run again on this layout.
 
 Hold buffers
 ------------
@@ -204,7 +215,10 @@ the fast corner with the flow's constraints. It takes the cells that hold
 repair names ``hold<N>`` and classes each by where its chain of hold buffers
 ends: a scan input, an SRAM input, a functional pin, or the chain starts at
 an input port. For each class it gives the hold-check skew of the worst path
-(capture less launch arrival, uncertainty and reconvergence included). It is
+(capture less launch arrival, uncertainty and reconvergence included). For
+a path from an input port the timer takes the launch as ideal, so that
+figure is the capture arrival plus the uncertainty, not the difference that
+the hold check pads (Integration of the load balancer slice, Ports). It is
 a report for the run records, not a pass or fail check::
 
     HOLD_DEF=build/layout/final.def HOLD_LEFS=build/tech/lefs.txt \
@@ -232,7 +246,8 @@ Not checked
 * The per-layer RC check leaves vias out. Ground and coupling capacitance
   are judged together.
 * The stage check compares the SS corner in the functional mode only. For
-  endpoints missing from a record the prediction is the re-timed stage, and
-  the clock tree stage is re-timed up to 12.1 ps from its own record.
+  endpoints missing from a record the prediction is the re-timed stage. The
+  placement and clock tree stages are re-timed exactly, the global route
+  stage up to 6.33 ps from its own record on the final run.
 * The clock check trusts the figures of the detailed route log, which are
   taken on the router's own extraction.

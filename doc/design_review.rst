@@ -251,7 +251,8 @@ Closure
 
 The first whole sign-off passed on the layout of commit db85bed, but four of
 the project's own findings stood open. Each is listed with what the flow or
-the design does now. The final run is the layout of commit 709de96.
+the design does now. For rows CL-1 to CL-4 the final run is the layout of
+commit 709de96; for CL-5 on it is the layout of commit 6a0af05.
 
 .. list-table::
    :header-rows: 1
@@ -282,8 +283,9 @@ the design does now. The final run is the layout of commit 709de96.
        SRAM clock pins and its median clock penalty; port buffers go in
        before the first repair; later repairs touch only failing paths and
        hold padding keeps the setup margin; placement and the tree record
-       their prediction on a trial global route. Worst misses now 95.8,
-       41.6 and 39.2 ps. Open after three attempts.
+       their prediction on a trial global route. Worst misses 95.8, 41.6
+       and 39.2 ps after three attempts; the fourth (CL-6 to CL-9) left
+       79.2, 43.2 and 43.2 ps on the final run. Open.
      - ``own-stage-margins`` (plan, Stage margins; pending row
        stage_margins)
    * - CL-3

@@ -11,8 +11,9 @@ comes in on M9 straps over the whole block.
 .. image:: layout.png
    :width: 100%
 
-Figures below come from the whole sign-off of commit 709de96 (see Closure
-of the own checks) where no other run is named. The port functions, formats
+Figures below come from the whole sign-off of commit 86189bd, on the
+layout built by the flow of commit 6a0af05 (see Closure of the own checks),
+where no other run is named. The port functions, formats
 and operations are in the Interface of the load balancer slice.
 
 Ports and budgets
@@ -110,7 +111,7 @@ clk_ts      6,400 ps    the chip's time base,        the time base and its reset
 
 Both clocks are timed with 30 ps of setup and 8 ps of hold uncertainty and
 5% OCV on cells and nets. The SRAM carries 10%. The tree of clk_core had
-260.2 ps of insertion and 25.8 ps of skew at TT. The chip should balance the
+211.0 ps of insertion and 23.7 ps of skew at TT. The chip should balance the
 block's clock pin as a leaf with that insertion. The Liberty models time
 every port from the block's clock pin, so they hold the insertion at each
 corner.
@@ -147,13 +148,13 @@ Scan
 ----
 
 The block has 16 scan chains, chain k from scan_in[k] to scan_out[k]. The
-own checks on the routed block of commit 709de96 (see Own checks, Results)
-counted 10,477 scan flops:
+own checks on the routed block of commit 6a0af05 (see Own checks, Results)
+counted 10,480 scan flops:
 
 =========  ========  =================================
 Chains     Clock     Flops
 =========  ========  =================================
-0 to 14    clk_core  11 chains of 697 and 4 of 696
+0 to 14    clk_core  14 chains of 697 and 1 of 696
 15         clk_ts    26
 =========  ========  =================================
 
@@ -174,7 +175,7 @@ Scan enable
 scan_en is timed as a signal in scan shift only, with both clocks at 10 ns
 and clk_ts in step with clk_core. Its budget is that of the table above,
 450 ps to clk_core from the mean clock arrival, with a minimum of 0. It
-reaches the SE pins of all 10,477 scan flops and of the 65 clock gates
+reaches the SE pins of all 10,480 scan flops and of the 65 clock gates
 through its own buffer tree. Functional timing holds it at 0.
 
 Between the last shift edge and the capture edge, and again between the
@@ -185,17 +186,20 @@ capture edge and the next shift, scan_en must therefore change as follows:
 * with the next edge of either clock at least 10 ns after that edge
 
 Capture with a shorter gap, such as an at-speed capture at 1 ns after the
-scan_en change, is not timed and must not be used. The sign-off's slack
-check on the routed block of commit 709de96, with scan_en free in shift
-mode, gave these worst slacks over the 10,542 SE pins:
+scan_en change, is not timed and must not be used. The flow's timing of
+scan_en in shift mode on the global-routed block of commit 6a0af05 gave
+these worst slacks over the 10,545 SE pins (``flow/scan_enable.tcl``):
 
 =========  ==========  =========
 Corner     Setup, ps   Hold, ps
 =========  ==========  =========
-SS         8,883       108.4
-TT         9,089       79.1
-FF         9,196       62.8
+SS         8,533.5     88.7
+FF         9,003.3     44.3
 =========  ==========  =========
+
+On the routed block of commit 709de96 sign-off's slack check in shift mode
+gave 8,883 and 108.4 ps at SS, 9,089 and 79.1 ps at TT, and 9,196 and
+62.8 ps at FF.
 
 Routing over the block
 ----------------------

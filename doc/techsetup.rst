@@ -158,18 +158,24 @@ The own check ``rc_correlation.py`` compares these values with OpenRCX
 extraction of the routed block, layer by layer, as extracted R and C over
 the estimate times the routed length. It must hold on the run that signs
 off, not only on the run that the values came from. On the final layout
-(commit 709de96) every layer lies within 3% of the estimate:
+(commit 6a0af05) every layer lies within 10% of the estimate, and all but
+the M6 capacitance within 3%:
 
 =====  ==========  ========  ========
 Layer  Length um   R ratio   C ratio
 =====  ==========  ========  ========
-M2     87,855      1.002     0.989
-M3     129,963     0.997     0.974
-M4     150,770     1.000     0.974
-M5     100,058     0.999     0.971
-M6     102,882     1.000     1.021
-M7     51,113      1.000     0.984
+M2     94,760      1.000     1.012
+M3     143,004     0.994     0.969
+M4     168,513     0.997     1.027
+M5     121,312     0.994     1.028
+M6     85,961      0.999     1.093
+M7     31,771      1.002     0.981
 =====  ==========  ========  ========
+
+On the layout of commit 709de96 every layer lay within 3%. The final layout
+has 16% less M6 and 38% less M7 than that one, and its M6 carries 9.3%
+more capacitance per um than the figure taken from the earlier block. Why
+was not looked into, and the figures were not taken again.
 
 With the platform's fitted figures, the layout of commit db85bed gave an M2
 resistance of 0.696 and an M6 capacitance of 0.841 of the estimate, and M3
@@ -177,7 +183,22 @@ and M4 resistance of 0.907 and 0.910.
 
 The stage margins in the plan (Stage margins) are the other half of what
 this set-up hands on: they say how far each stage's prediction on these
-values strayed from extracted slack on this block.
+values strayed from extracted slack on this block. They come from a
+calibration run (the flow of commit 6a0af05 on the RTL before the CL-5
+change) and are checked on the final run of commit 6a0af05:
+
+===============  ======  =====================  =================
+Stage            Margin  Calibration worst, ps  Final run worst, ps
+===============  ======  =====================  =================
+placement        65 ps   63.4                   79.2
+clock tree       35 ps   34.8                   43.2
+global route     30 ps   34.9 (bound 30)        43.2
+===============  ======  =====================  =================
+
+Each margin is the calibration's worst miss plus its repeat spread, rounded
+up to 5 ps and bounded by 8, 5 and 3% of the period. The final run misses
+them, so a block that reuses them should expect misses of that size on
+layouts that the calibration did not see.
 
 For another block
 -----------------

@@ -7,7 +7,8 @@ unknown after reset, and two model-checking findings had no RTL fix. This
 record covers the runs that closed them, and the one that did not close.
 Figures of the final run come from the layout of commit 709de96, with
 ``make own-checks`` and the whole sign-off (Whole sign-off of the closure,
-below) on that layout.
+below) on that layout. The fourth attempt, at the end, has its own
+calibration and final runs (commit 6a0af05).
 
 Per-layer RC
 ------------
@@ -234,3 +235,229 @@ shown, because its check fails without the fault, so the run ended::
 Every other check passed at the release bars. Release 1.0 waits on the stage
 margins.
 
+
+Fourth attempt
+--------------
+
+This attempt went after the causes that the third one left: the clock gates
+that the tree builder moved, the long nets that the routes detour, and the
+re-timing that strayed from its record. Each layout below was judged with
+``own-stage-margins`` against the margins then in force, and with the worst
+setup slack of the routed block at SS. Misses are the worst over the 200
+worst endpoints, in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Placement
+     - Clock tree
+     - Global route
+     - Routed setup
+   * - commit 709de96 (third attempt)
+     - 95.8
+     - 41.6
+     - 39.2
+     - +91.8
+   * - gates at the centre of their registers, sized by count
+     - 82.2
+     - 54.6
+     - 54.6
+     - +52.7, insertion 334 ps
+   * - gates where a trial tree puts them
+     - 59.4
+     - 70.7
+     - 70.9
+     - +106.3
+   * - the same with wires cut at 60 um
+     - 251.6
+     - 0.6
+     - 9.6
+     - +14.7
+   * - latencies from a tree on placed gates, no cut
+     - 45.5
+     - 60.6
+     - 60.5
+     - +93.2
+   * - data edges under 150 ps at every stage
+     - 42.8
+     - 39.7
+     - 32.0
+     - +82.3
+   * - edges at the library's limit at global route (commit 27ce0d4)
+     - 53.5
+     - 37.8
+     - 38.3
+     - +78.4
+   * - the CL-5 RTL (commit 66be19a)
+     - 98.5
+     - 55.4
+     - 55.3
+     - +80.9, insertion 331 ps
+   * - tree built for skew alone (commit d1a1e10)
+     - 54.5
+     - 27.0
+     - 27.0
+     - +103.3
+   * - calibration run: flow of commit 6a0af05, RTL of 861e56f
+     - 63.4
+     - 34.8
+     - 34.9
+     - +80.9
+   * - final run: commit 6a0af05
+     - 79.2
+     - 43.2
+     - 43.2
+     - +93.0
+
+Clock gates
+~~~~~~~~~~~
+
+Global placement left each gate beside its enable logic, since the gated
+clock net is ideal, and the tree builder then moved it to its registers and
+sized it for its load. Put at the centre of their registers and sized by
+their count, the gates were kept (dont_touch), but the tree came out at
+334 ps of insertion, over the 300 ps bound, because the builder could no
+longer choose their place. A trial tree on the stitched placement
+(``flow/gate_plan.tcl``) now gives each gate its place and size, the repair
+stage puts them there, and they stay firm through the tree.
+``make layout-gate-moves`` compares the placement record with the routed
+block::
+
+    clock gates: 65, moved 0 (median 0.0 um, most 0.0 um at u_table.u_update_queue.g_entry\[9\].u_gate.u_icg), resized 0
+
+Before, the gates stayed dont_touch but not firm, and the legalizer moved up
+to five of them by at most 0.5 um. The latencies of the stages before the
+tree were calibrated again, from the routed block of commit d1a1e10.
+
+Timed against the data paths, the builder put a BUFx8 at the top of the
+trunk at the band's north edge on the layout of commit 66be19a, and the tree
+came out 48 ps longer than its trial on the same gates (331 ps of insertion).
+Built for skew alone, as the trial also is now, the same layout had 289 ps,
+skew 26.8 ps and 22 ps more setup slack.
+
+Repeatable re-timing
+~~~~~~~~~~~~~~~~~~~~
+
+The clock tree stage writes its record after reading the constraints on
+the placement's wires. Its re-timing read them on bare clock nets, so the
+port budgets took another register as their reference, and the two differed
+by up to 12.1 ps (out_data[185]). With the same order both agree to the
+last digit, and two sessions of the re-timing give the same file. The global
+route stage records in the session that routed it and is re-timed from its
+saved routes, which strays by 0.3 to 6.3 ps over these layouts.
+
+Long nets
+~~~~~~~~~
+
+``make layout-route-nets`` takes the nets on the worst path of each of the
+200 worst extracted endpoints and measures them as globally routed and as
+routed. On the final run (1,175 nets):
+
+=====  ===============  =========  =====
+Layer  Global route um  Routed um  Ratio
+=====  ===============  =========  =====
+M2     2,506            1,961      0.78
+M3     3,609            2,401      0.67
+M4     5,829            5,657      0.97
+M5     2,342            2,063      0.88
+M6     5,011            4,282      0.85
+M7     359              857        2.39
+vias   12,038           17,857     1.48
+=====  ===============  =========  =====
+
+The routed nets are no longer than their routes, but they carry half as many
+vias again, and on the first layouts of this attempt nets over 100 um took
+five times their global route's vias and moved part of their length from M6
+down to M2 and M4, which doubled the resistance of some. Long wires behind
+small gates reached the SRAM write data pins with 280 ps edges, where
+their routed delay came out 25 ps over the global route's.
+
+Cutting every wire at 60 um brought the clock-tree and global-route stages
+within their margins, but setup repair at each stage took the cut buffers
+out and the next stage put them back, and the routed block kept only
+14.7 ps of setup slack. At 120 um the misses hardly moved. Keeping data
+edges under 150 ps up to the clock tree buffers the weak long nets instead,
+and took the misses from about 60 to 40 and 32 ps. At global route the same
+limit made chains of slew buffers on nets that the clock tree stage had
+timed (up to 85 ps on a hash signature path), so that stage keeps the
+library's limit.
+
+What is left is spread along the paths. On the final run the extracted M6
+capacitance also came out 9.3% over the estimate per um (3% or less on
+every other layer), so the estimates before routing take M6 wires as
+lighter than they are. On the SRAM write data path of the
+calibration layout the routed delay was 32 ps over the global route's in
+small steps over a dozen nets. On the final run the placement miss is a
+hold buffer that the clock tree stage put at the output of
+u_table.s6_word[44], which feeds both a short and a long path, and took
+88 ps from the age registers' path while keeping its 40 ps setup margin.
+
+Margins
+~~~~~~~
+
+The calibration run and the margins it gives are in the plan (Stage
+margins): 65, 35 and 30 ps, the last held at its bound. On the final run
+7, 6 and 8 endpoints miss them, and the layouts of one flow spread by more
+than the margins, so the item stays open after four attempts.
+
+Port hold buffers and scan_en
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 758 hold buffers from input ports are not spurious. The flow and
+sign-off both count the minimum input delay from the early arrival at the
+reference register, and the buffers pad the 24 ps between that and the
+capture register's late arrival on in_data[130], with the uncertainty, the
+library's hold time and the 20 ps margin. The "172 ps" of the hold-buffer
+table above is the report's own skew, which takes a port launch as ideal
+(Integration of the load balancer slice, Ports).
+
+Shift mode now times scan_en as a signal. The flow times it after global
+route with the shift constraints (``flow/scan_enable.tcl``), and refuses
+scan_en held by case analysis and scan_en 200 ps early
+(``make layout-scan-enable-case``)::
+
+    scan enable: pass on global_route, 10545 scan enable pins timed from scan_en for setup and hold at slow and fast
+    layout-scan-enable-case: cased: refused as expected
+    FAIL: scan flop hold at fast: -155.7 ps at u_ring.s7_cfg_data[62]$_DFF_P_/SE
+    layout-scan-enable-case: early: refused as expected
+
+CL-5 and the mutants
+~~~~~~~~~~~~~~~~~~~~
+
+Part ``rawprobe`` of run ``linerate`` sends a lookup exactly 1, 2, 3 and 4
+cycles behind a raw table write to its set in banks 0 and 2. On the RTL of
+commit 861e56f the lookups one and two cycles behind fail::
+
+    ERROR cycle 692: lookup 1 cycles behind a raw write to its set (bank 0): LEARNED on 326, expected HIT on 328
+    ERROR cycle 732: table audit set 6: way 0 signature 0f0500b73 names instance 326, flow is bound to 328; signature 0f0500b73 in ways 0 and 2;
+
+With the fix of commit 3b8a106 all twelve runs pass from zeros and from all
+ones. Part ``entries`` makes a write wait in pending-insert entry 6 and in
+update-queue entry 3 and sends twelve old refreshes back to back, and part
+``srams`` of run ``collide`` counts the reads of a marked word in every SRAM.
+The function sign-off on the CL-5 RTL with this bench gave 29 of 30 and 17
+of 20 mutants, with these changes to the survivors:
+
+=====  ====================================================  =================
+Draw   Change                                                Verdict
+=====  ====================================================  =================
+23     pending-insert wait count never advances (entry 6)    caught, linerate
+101    update-queue bubble as soon as it waits (entry 3)     caught, linerate
+99     bank 0 way 3 SRAM enabled every cycle                 caught, collide
+107    update-queue wait count never advances                survived
+109    update-queue newest flag cleared on every DECIDE      survived
+96     update-queue entry 5 wait count advances while free   survived
+20     test_mode stuck at 0 at a scan output gate            survived
+=====  ====================================================  =================
+
+No input was found that leaves update-queue entry 7 or 9 waiting outside
+the busy bubbles, in directed cases or in three random searches of 100,000
+sequences on a cycle model. That is not a proof, and the two stay listed.
+Mutant 96 was proved equivalent in the previous draw; this draw's proof did
+not finish. A miter of the queue against its mutant, run outside the
+project with the formal tools of the machine, passed by induction at depth
+3, and its files are not kept, so the figure counts it as a survivor.
+Mutant 20 has no effect without chains, and the release fault
+scan_gate_test_mode_low plants it in the routed netlist, where
+``own-scan-shift`` refuses it.
