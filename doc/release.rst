@@ -8,37 +8,36 @@ bits, built from the RTL, constraints and flow of the commit below. How the
 block is connected, clocked, reset, tested and fed is in Integration of the
 load balancer slice.
 
-Release 1.0 has not been made. ``signoff run signoff/slb.toml --release``
-needs nothing open, and the stage setup margins are open (see Known
-limits). On commit 8934cf8 the release run passed every check but the
-faults, where the stage-margin fault could not be shown because its check
-fails without it (SIGNOFF FAIL, 30 passed). The entries below come from the build of a clean clone of commit
-a533024 with ``make signoff``, which rebuilt every stage and the views and
-ran the own checks and the whole sign-off. They are the candidate for the
-release and are taken from that run and from nowhere else.
+This is release 1.0. The block is not signed off. The whole sign-off passes
+(SIGNOFF PASS, 30 checks), but one project limit stays open: the stage
+setup margins (see Known limits). ``signoff run signoff/slb.toml --release``
+on commit 8906cfc therefore ended SIGNOFF FAIL on its faults check alone,
+because the stage-margin fault cannot be shown while its check fails
+without it (13 of 14 faults caught). Every other check passed at the
+release bars, the record included (37 of 37 figures).
 
 Source
 ------
 
 =======================  =============================================
-Commit                   a533024 (layout inputs as at 6f2c3a4)
-Build                    ``make signoff``, which builds the layout and
-                         the views
-Views checked            ``make views-check``: pass in the main
-                         checkout on the same layout
-Sign-off                 whole run: SIGNOFF PASS (runs, Whole build
-                         and sign-off of the closure); no release run
+Commit                   8906cfc, layout inputs as at 6a0af05
+Build                    ``make signoff`` in a clean clone, which builds
+                         the layout and the views (runs, Whole build and
+                         sign-off from a clean checkout)
+Views checked            ``make views-check``: pass on the same layout
+Sign-off                 whole run on commit 86189bd: SIGNOFF PASS;
+                         release run on commit 8906cfc: SIGNOFF FAIL,
+                         faults 13 of 14
 =======================  =============================================
 
 Views
 -----
 
-Sizes and SHA-256 come from ``build/views/manifest.txt`` of that run. The
-text views are also committed in ``views/`` and equal the files listed
-here; the netlist and SPEF were the same in the main checkout's build. The
-GDS differs between builds only in the time stamps of its library and
-cells, so its checksum changes from build to build while its size does
-not.
+Sizes and SHA-256 come from ``build/views/manifest.txt`` of the build of
+commit 86189bd. The text views are also committed in ``views/`` and equal
+the files listed here. The GDS differs between builds only in the time
+stamps of its library and cells, so its checksum changes from build to
+build while its size does not.
 
 .. list-table::
    :header-rows: 1
@@ -50,36 +49,36 @@ not.
      - SHA-256
    * - GDS
      - slb.gds
-     - 129,492,500
-     - ``2ee0a0fcc7a8e190bb7bdcf867b41fe2c7732f02767fb0f4e080446cdd578f84``
+     - 128,929,410
+     - ``34e3eaca041e59322b991545bfb42bb859c8f9ec48d317d030bb74be7533a0ae``
    * - LEF abstract
      - slb.lef
-     - 142,221
-     - ``a4cd468f6bf002368e7887106e1dba26deae74aa7c2828ca964b18c4bb2076f5``
+     - 142,112
+     - ``417b1e5ed7f633a2a17af0a4a0fe2613cf2c92592b030422227556aa6041adfa``
    * - Liberty, SS
      - slb_ss.lib
-     - 1,633,761
-     - ``e5d0ccb70a62b8e566edbd52390e2b1bf775ee2aeb8be1d0393012eb62f9bbad``
+     - 1,630,566
+     - ``eab669b842f0ad8b4cdd751827a799b6934752e1ee3f73ec7692c56e7a5a64b4``
    * - Liberty, FF
      - slb_ff.lib
-     - 1,678,006
-     - ``7e0ad67f53f109805bb3a1a7cc92195ce97b7c4cf24c65983d46b5a848008fa9``
+     - 1,629,490
+     - ``77330956e75dd832f75785055b2e850047ad6b154fb7f3b318b129c5196e0ae1``
    * - netlist
      - slb.v
-     - 7,925,981
-     - ``f617ff6b1ea0d81eb90d7d96424f9162a9243cc662b82754a554a4baa6b7bc41``
+     - 8,210,688
+     - ``f09f721fbba4e5260f6549e14eaeb731b5cb78118a67ceeee844ee36b690673c``
    * - SPEF
      - slb.spef
-     - 95,506,497
-     - ``b6cb8461020c5792e8a22283a342304e8013bfa27ee5b9d0a33dc491efe1bc82``
+     - 98,711,116
+     - ``bff0bfa9847836af70d00c853ed0fb60ba945e8e5e09e77125920542d36dfc4e``
    * - SDC, function
      - slb_func.sdc
-     - 250,350
-     - ``f203fe78ea45a40f3e567aff73e50ed59149b7ebe330dba1d0195f1b47f0ad20``
+     - 250,346
+     - ``ab7d43fa9f69119f9f7c4c51186336ab8016fe990c07520008430d98062c7b85``
    * - SDC, scan shift
      - slb_shift.sdc
-     - 250,373
-     - ``3c09a103f6b36f9d5612daade1c8428c9fa438f50ce44371e921c74ee8270750``
+     - 250,255
+     - ``b481e3534d4d5500e236cc75cae44e49d2fb247617ddb289f4c5a2d75ee892c1``
 
 Figures
 -------
@@ -89,30 +88,40 @@ Figures
    :widths: 50 50
 
    * - Figure
-     - Clean build
+     - Whole sign-off, commit 86189bd
    * - setup slack, SS, function and shift
-     - +91.8 ps and +805.1 ps
+     - +106.4 ps and +816.4 ps
    * - hold slack, FF, function and shift
-     - +8.1 ps in both
+     - +14.8 ps in both
+   * - clock tree of clk_core
+     - insertion 211.0 ps and skew 23.7 ps at TT, 289.5 ps at SS
    * - static IR drop, worst rail
      - 0.64% (4.5 mV)
    * - power with the workload
-     - 108.5 mW, of which the SRAMs 86.8 mW
+     - 109.5 mW, of which the SRAMs 86.9 mW
    * - synthesized and placed cells
-     - 55,659 and 64,284
+     - 55,316 and 67,990
 
 Known limits
 ------------
 
+* The stage setup margins are open. Against margins of 65, 35 and 30 ps
+  calibrated on another layout of the same flow, 7, 6 and 8 of the 200
+  worst endpoints miss (by up to 79.2, 43.2 and 43.2 ps). The technology
+  set-up's margin table is released with its measured spread, not as met
+  margins (Vsetin-SLB plan, Stage margins).
+* Two mutants of the update queue's wait logic (entries 7 and 9) survive
+  the mutant check. No input was found that reaches them, and no proof
+  shows that none does.
+* A lookup one or two cycles behind a raw table write reads the rest of its
+  set from before the write (Interface of the load balancer slice,
+  Concurrent requests).
 * Paths through the SRAMs rest on the macro's typical-only timing view with
   10% derate, at both corners.
 * There is one RC corner. Both Liberty models and the SPEF come from one
-  extraction of the routed block.
+  extraction of the routed block. On this layout the extracted M6
+  capacitance is 9.3% over the estimate that the stages before routing use.
 * Each Liberty model is written in a session of its own. With both corners
   loaded, the fast model took the slow corner's clock-to-output.
 * The block's drop was analysed with every M9 strap fed along its whole
   length. A feed at bump pitch only was not analysed.
-* Open at this build: the stage setup margins (placement 11, clock tree 1
-  and global route 9 of the 200 worst endpoints short of their margin),
-  so the technology set-up's margin table is released with its measured
-  spread and not as met margins.

@@ -461,3 +461,26 @@ project with the formal tools of the machine, passed by induction at depth
 Mutant 20 has no effect without chains, and the release fault
 scan_gate_test_mode_low plants it in the routed netlist, where
 ``own-scan-shift`` refuses it.
+
+Sign-off and release
+~~~~~~~~~~~~~~~~~~~~
+
+The whole sign-off ``signoff run signoff/slb.toml --record`` on commit
+86189bd, on the layout of commit 6a0af05, passed with gate-level runs and
+mutants on the new bench::
+
+    PASS  gatesim      24 of 24 items passed, 773 s
+    PASS  mutants      2 of 2 items passed, 1012 s
+    SIGNOFF PASS slb: 30 passed; not applicable: frozen, antenna, levels, record
+
+The release run ``signoff run signoff/slb.toml --release`` on commit
+8906cfc planted 14 faults and caught 13, the new scan output gate fault
+included. The stage-margin fault again could not be shown::
+
+    ERROR faults       13 of 14 items passed, 304 s
+            error stage_record_optimistic: the command fails without the fault
+    PASS  record       37 of 37 items passed, 0 s
+    SIGNOFF FAIL slb (not signed off): 30 passed; failed: faults; not applicable: frozen, antenna, levels
+
+Release 1.0 is made on that commit with the stage margins open (Release of
+the load balancer slice).

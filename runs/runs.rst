@@ -118,3 +118,30 @@ standard-cell area without SRAMs.
      - 0 router, 0 deck
      - 64,284 placed / 8,535
      - Closure of the own checks
+   * - calibration run, flow of commit 6a0af05 on the RTL of 861e56f
+     - GDS; own stage margins and clock check (stage figures)
+     - +80.9
+     - 0
+     - +4.3
+     - 0
+     - 0 router
+     - 
+     - Closure of the own checks, Fourth attempt
+   * - whole sign-off, commit 86189bd (layout of 6a0af05, CL-5 RTL)
+     - whole sign-off: PASS, 30 checks; own checks 5 of 6
+     - +106.4
+     - 0
+     - +14.8
+     - 0
+     - 0 router, 0 deck
+     - 67,990 placed / 8,992
+     - Closure of the own checks, Fourth attempt
+   * - release run, commit 8906cfc
+     - whole sign-off with faults at release: FAIL (faults, 13 of 14)
+     - +106.4
+     - 0
+     - +14.8
+     - 0
+     - 0 router, 0 deck
+     - 67,990 placed / 8,992
+     - Closure of the own checks, Fourth attempt

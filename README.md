@@ -14,57 +14,67 @@ Vsetin-SLB plan and the Interface of the load balancer slice, both in
 ## Targets and results
 
 Figures come from the whole sign-off run ``signoff run signoff/slb.toml
---record`` on commit 709de96 (SIGNOFF PASS, 30 checks passed; figures in
-`runs/signoff.csv`, worst paths in the run record Worst paths of the
-sign-off run), and from the project's own checks (`make own-checks`) on the
-same layout. The same run on commit 58ca951, after a bench change, gave the
-same layout, figures and worst paths. Timing is at
-SS 0.63 V 100 C with 5% OCV for setup and at FF for hold; the SRAM has a
-typical-only timing view, so paths through it are estimates with 10% derate.
+--record`` on commit 86189bd, whose layout is built by the flow of commit
+6a0af05 (SIGNOFF PASS, 30 checks passed; figures in `runs/signoff.csv`,
+worst paths in the run record Worst paths of the sign-off run), and from
+the project's own checks (`make own-checks`) on the same layout. Timing is
+at SS 0.63 V 100 C with 5% OCV for setup and at FF for hold; the SRAM has a
+typical-only timing view, so paths through it are estimates with 10%
+derate.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| clk_core | 1.0 GHz, 30 ps setup and 8 ps hold uncertainty | setup +91.8 ps (SS), hold +8.1 ps (FF), both modes | sign-off slack |
+| clk_core | 1.0 GHz, 30 ps setup and 8 ps hold uncertainty | setup +106.4 ps (SS), hold +14.8 ps (FF), both modes | sign-off slack |
 | clk_ts | 156.25 MHz, asynchronous | met; crossings through synchronisers pass | sign-off slack, crossings |
-| Scan shift | 100 MHz | setup +805.1 ps, hold +8.1 ps; all 16 chains shift | sign-off slack; `own-scan-shift` |
-| Port budgets | input 450 ps, output 400 ps, from the mean clock arrival | met; port registers 9.5 ps from the mean | sign-off sdc, clocks |
+| Scan shift | 100 MHz | setup +816.4 ps, hold +14.8 ps; all 16 chains shift; scan_en timed in shift mode | sign-off slack; `own-scan-shift` |
+| Port budgets | input 450 ps, output 400 ps, from the mean clock arrival | met; port registers 11.1 ps from the mean | sign-off sdc, clocks |
 | Outline | 1.4:1, die area 41,270 to 41,300 um2 | 240.408 x 171.720 um die, 41,283 um2, 1.400:1 | sign-off goals |
-| SLVT share | at most 28% of cells | 6.0% (3,838 of 64,284) | Vt share check |
+| SLVT share | at most 28% of cells | 5.6% (3,832 of 67,990) | Vt share check |
 | Static IR drop | at most 2% per rail | 0.64% (4.5 mV) with 1.5 mW per SRAM added, fed on the M9 straps | sign-off ir |
 | Latency | at most 10 cycles | 8 cycles | bench_latency_cycles |
 | Established flows | 1,000 per 1,000 cycles | 1,000 | bench_established_per_kcycle |
 | 10% first packets | at least 900 per 1,000 cycles | 1,000 | bench_new10_per_kcycle |
-| Per-layer RC for estimation | within 10% of extraction, M2 to M7 | every layer within 3% | `own-rc-correlation` |
-| Stage setup margins | 200 worst extracted endpoints no worse than each stage's prediction less its margin | placement 11, clock tree 1, global route 9 endpoints short (worst misses 95.8, 41.6, 39.2 ps) | `own-stage-margins` (**open**) |
-| Size | about 48,000 cells at synthesis | 55,659 with NUM_INSTANCES = 512 (lowest accepted); 64,284 placed | sign-off size |
-| Hold buffers | (none) | 2,854, 4% of the cells (6,062 at db85bed) | `scripts/hold_buffers.tcl` |
-| Clock tree | (sign-off limits) | skew 25.8 ps, insertion 260.2 ps, pin slew 30.5 ps at TT | sign-off clocks |
-| Power | (workload) | 108.5 mW, of which SRAMs 86.8 mW | sign-off power |
-| Verification | mutants 85% and 70% in control, coverage 90% | mutants 93.3% and 80%, lines 99.7%, branches 99.7% | sign-off mutants, coverage |
+| Per-layer RC for estimation | within 10% of extraction, M2 to M7 | every layer within 10%; M6 capacitance 1.093, the rest within 3% | `own-rc-correlation` |
+| Stage setup margins | 200 worst extracted endpoints no worse than each stage's prediction less its calibrated margin (65, 35, 30 ps) | placement 7, clock tree 6, global route 8 endpoints short (worst misses 79.2, 43.2, 43.2 ps) | `own-stage-margins` (**open**) |
+| Clock gates | (plan) placed and sized before the placement repair | none moved or resized between placement and the routed block | `make layout-gate-moves` |
+| Size | about 48,000 cells at synthesis | 55,316 with NUM_INSTANCES = 512 (lowest accepted); 67,990 placed | sign-off size |
+| Hold buffers | (none) | 3,017, 4.4% of the cells | `scripts/hold_buffers.tcl` |
+| Clock tree | (sign-off limits) | skew 23.7 ps, insertion 211.0 ps, pin slew 31.7 ps at TT; insertion 289.5 ps at SS | sign-off clocks; `own-clock-check` |
+| Power | (workload) | 109.5 mW, of which SRAMs 86.9 mW | sign-off power |
+| Verification | mutants 85% and 70% in control, coverage 90% | mutants 96.7% and 85%, lines 99.7%, branches 99.7% | sign-off mutants, coverage |
 
 
 ## Status
 
-Commits 709de96 and 58ca951 give SIGNOFF PASS in the whole sign-off, and
-five of the six own checks pass on the same layout. The block is not signed off: the stage
-setup margins are missed after three attempts and stay in `signoff/pending`.
-The RTL was frozen at commit db85bed; since then it changed only for the
-model-checking finding MC-3 and for the scan output gates, both from review
-findings.
+Release 1.0, made on commit 8906cfc (layout inputs as at 6a0af05); see
+Release of the load balancer slice in `doc/`. The block is not signed off.
+The whole sign-off of commit 86189bd passes (SIGNOFF PASS, 30 checks), and
+five of the six own checks pass on the same layout, but the stage setup
+margins are missed after four attempts and stay in `signoff/pending`. The
+release run ``signoff run signoff/slb.toml --release`` on commit 8906cfc
+passed every check but the faults, where the stage-margin fault cannot be
+shown while its check fails (13 of 14 faults caught; SIGNOFF FAIL). The
+RTL was frozen at commit db85bed; since then it changed only for review
+findings: MC-3, the scan output gates and CL-5.
 
 Closed:
 
 * Full-size RTL of every unit with all 20 SRAMs; reference model and
-  self-checking testbench of twelve runs, all passing, with bit upsets in
-  the SRAM model for the run `inflight`.
-* The model checks of the table's hazard rules (`make model`): seven checks
-  pass and all 17 broken variants are caught. MC-3 is fixed in the RTL;
-  MC-4 needed no RTL change.
+  self-checking testbench of twelve runs, all passing from zeros and from
+  all ones, with probes right behind raw table writes, directed fills of
+  the write tables' high entries and read counts of every SRAM.
+* A lookup one or two cycles behind a raw table write no longer learns the
+  flow a second time (design review, CL-5); the model checks of the table's
+  hazard rules (`make model`) cover raw writes: eight checks pass and all
+  18 broken variants are caught.
 * Layout from synthesis to GDS with scan (chains ordered by clock leaf after
-  the tree, scan_out held low outside test mode), clock trees, power grid,
-  routing and the M7 reservation; the whole sign-off passes in both modes at
-  every corner, DRC and LVS included.
-* Per-layer RC taken from extraction of our own block, within 3% on the
+  the tree, scan_out held low outside test mode), clock gates placed and
+  sized by a trial tree before the placement repair and kept through the
+  tree, clock trees built for skew alone, power grid, routing and the M7
+  reservation; the whole sign-off passes in both modes at every corner,
+  DRC and LVS included. scan_en is timed in shift mode, in the flow and at
+  sign-off.
+* Per-layer RC taken from extraction of our own block, within 10% on the
   final layout; the four-state reset check on the RTL, the synthesized and
   the routed netlists; scan shift; clock figures. Each own check refuses its
   bad input (`make own-checks-cases`), and each has a planted fault in the
@@ -76,31 +86,21 @@ Closed:
 
 Open (see `signoff/pending`):
 
-* Stage setup margins: at placement 11 of the 200 worst endpoints miss by
-  up to 95.8 ps against a 60 ps margin (clock-gate enables), at the clock
-  tree 1 (41.6 ps against 40) and at global route 9 (39.2 ps against 25, hash
-  signature registers). Long nets whose routed detours no trial route
-  foresees, clock gates that the tree builder moves and resizes after
-  placement, and gated clock branches that differ from the calibrated
-  latencies limit it (Vsetin-SLB plan, Stage margins; run record Closure
-  of the own checks).
-* Release 1.0 is not made: `signoff run --release` needs nothing open. On
-  commit 8934cf8 it passed every check but the faults, where the
-  stage-margin fault cannot be shown while its check fails (12 of 13 faults
-  caught).
-* A lookup two cycles behind a raw table write to its set learns the flow a
-  second time (design review, CL-5), found by a bench probe and not fixed.
-* Four mutants in the wait logic of the pending-insert table (entry 6) and
-  the update queue (entries 3, 7 and 9) survive. Run `linerate` fails on
-  them when they are made in every entry, but its writes take entry 0, and
-  no run makes a write wait in those entries (run record Closure of the own
-  checks, Mutants).
-
-`make signoff` in a clean clone of commit a533024 rebuilt every stage and
-the views in 30 minutes and gave SIGNOFF PASS with the recorded figures (31
-checks, record and rebuilt views included); its own checks gave the same 5
-passed and 1 failed (run record Whole build and sign-off from a clean
-checkout).
+* Stage setup margins: calibrated at 65, 35 and 30 ps on a layout of the
+  same flow before the CL-5 change, they are missed on the final layout by
+  7, 6 and 8 of the 200 worst endpoints (worst misses 79.2, 43.2 and
+  43.2 ps). Layouts of one flow spread by more than the margins. Nets into
+  the SRAM write data pins gather a few picoseconds each where the routed
+  wires take more vias and coupling than the global routes, and a hold
+  buffer at a shared driver took 88 ps from the age registers' path after
+  placement (Vsetin-SLB plan, Stage margins; run record Closure of the own
+  checks, Fourth attempt).
+* Mutants 107 and 109 of the update queue (wait count and newest flag,
+  entries 7 and 9) survive: no input was found that leaves those entries
+  waiting outside the busy bubbles, and no proof shows that none does.
+  Mutant 96 was proved equivalent only outside the project, and test_mode
+  stuck low at a scan output gate (20) has no effect without chains; it is
+  covered by a release fault at gate level.
 
 ## Building and testing
 
