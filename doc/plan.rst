@@ -395,21 +395,25 @@ top level                                      0       57
 total with module borders                      10,467  58,435  47,000
 =============================================  ======  ======  ======
 
-The flat counts come from the whole sign-off of commit 709de96 (see Closure
-of the own checks). The unit count above is of commit db85bed's RTL, before
-the MC-3 fix (14 registers) and the scan output gates.
+The flat counts come from the whole sign-off of commit 86189bd, on the
+layout of commit 6a0af05 (see Closure of the own checks). The unit count
+above is of commit db85bed's RTL, before the MC-3 fix (14 registers), the
+scan output gates and the CL-5 fix (3 registers).
 
 ===================================  ======  ===============================
 Count                                Cells   Run
 ===================================  ======  ===============================
-synthesis, flat netlist              55,659  whole sign-off, commit 709de96
-placed and routed                    64,284  whole sign-off, commit 709de96
+synthesis, flat netlist              55,316  whole sign-off, commit 86189bd
+placed and routed                    67,990  whole sign-off, commit 86189bd
 ===================================  ======  ===============================
 
 Both counts leave out the 20 SRAMs, and the placed count also leaves out
-tap, fill and decap cells. Layout adds 8,625 cells to the flat netlist,
-2,854 of them hold buffers (6,062 at commit db85bed, before the chains were
-ordered by clock leaf).
+tap, fill and decap cells. Layout adds 12,674 cells to the flat netlist,
+3,017 of them hold buffers (6,062 at commit db85bed, before the chains were
+ordered by clock leaf). The rest are port buffers, the clock trees and the
+repairs' buffers, among them those that keep data edges under 150 ps; they
+were not counted apart. At commit
+709de96 the counts were 55,659 and 64,284.
 
 The planned size is corrected to these measured counts from the
 requirements' estimate of about 48,000 cells at synthesis. NUM_INSTANCES is

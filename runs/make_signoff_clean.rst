@@ -37,3 +37,34 @@ those of the main checkout's build. The GDS had the same size and differed
 only in the time stamps of its library and cells.
 
 The commits after a533024 change the documents and run records only.
+
+Release 1.0
+-----------
+
+We ran ``make signoff`` again in a fresh clone of commit 8906cfc, outside
+the project's working folder, with a build folder of its own. It rebuilt
+the technology set-up, synthesis, every layout stage to GDS and the
+hand-off views, ran the own checks and the whole sign-off, in 28 minutes
+while a CI run went on beside it. The sign-off reproduced the recorded
+figures of commit 86189bd, and the rebuilt views equal the committed ones::
+
+    PASS  rebuilt      5 of 5 items passed, 2 s
+    PASS  record       37 of 37 items passed, 0 s
+    SIGNOFF PASS slb: 30 passed; not applicable: lock, frozen, antenna, levels
+
+The lock check did not apply there, because the clone stood outside the
+folder that holds the locked limits; it passed in the whole sign-off of the
+working checkout. The own checks gave the same result as on the working
+build, the stage margins with the same spread (placement 79.2 / 49.1 ps,
+clock tree 43.2 / 27.9, global route 43.2 / 28.0), so the target ended with
+an error::
+
+    own-scan-shift: passed in 126 s
+    own-stage-margins: FAILED in 75 s
+    own-clock-check: passed in 1 s
+    own checks: 5 passed, 1 failed
+
+The views' manifest equals that of the working build in every size and
+checksum but the GDS's, whose time stamps differ. Setup +93.0 ps and hold
++15.3 ps by the router's extraction, as in the working build.
+

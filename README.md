@@ -102,6 +102,12 @@ Open (see `signoff/pending`):
   stuck low at a scan output gate (20) has no effect without chains; it is
   covered by a release fault at gate level.
 
+`make signoff` in a clean clone of commit 8906cfc rebuilt every stage and
+the views in 28 minutes and gave SIGNOFF PASS with the recorded figures
+(record and rebuilt views included) and the committed views; its own checks
+gave the same 5 passed and 1 failed (run record Whole build and sign-off
+from a clean checkout, Release 1.0).
+
 ## Building and testing
 
 The test command is `make ci`; `.ci/run` installs what it needs and calls
