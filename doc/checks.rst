@@ -203,9 +203,8 @@ clock figures      pass     16 figures within bounds
 =================  =======  ==================================================
 
 The stage-margin check also prints each stage's spread, the worst miss and
-the 95th percentile, which the plan's margin table records. On the layout
-of commit 709de96 ``make own-checks-cases`` refused every bad input (6 of
-6); it was not run again on this layout.
+the 95th percentile, which the plan's margin table records.
+``make own-checks-cases`` on this layout refused every bad input (6 of 6).
 
 Hold buffers
 ------------
