@@ -67,7 +67,11 @@ for index in top.called_cells():
 if empty:
     sys.exit(f"stream_gds: no layout for {len(empty)} cells: {', '.join(sorted(empty)[:10])}")
 
+# Zero time stamps, so that the same DEF always streams to the same bytes.
 instances = sum(1 for _ in top.each_inst())
-layout.write(args.out)
+save = db.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+layout.write(args.out, save)
 print(f"stream_gds: {args.out}, top {design}, {instances} instances, {len(list(top.called_cells()))} cells")
 print(f"stream_gds: black boxes without layout: {', '.join(sorted(black_boxes)) or 'none'}")
