@@ -42,7 +42,7 @@ set cts_setup_margin 40            ;# ps
 set cts_hold_margin 20             ;# ps
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100 -few_cells
-repair_timing -hold -hold_margin $cts_hold_margin -setup_margin $cts_setup_margin
+repair_hold_keeping_setup $cts_setup_margin $cts_hold_margin
 repair_design
 
 detailed_placement

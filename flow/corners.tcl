@@ -79,3 +79,116 @@ proc read_extracted {name} {
   write_spef $::layout_dir/$name.spef
   read_spef $::layout_dir/$name.spef
 }
+
+# HOLD REPAIR THAT KEEPS SETUP
+# The hold repair judges the setup slack of a driver's hold-critical loads by the
+# best of them, so a buffer at a shared driver can slow a long path that shares
+# the net (88 ps on an age register path). Buffers that cost any path more than
+# hold_setup_loss of setup slack, where that path keeps less than
+# hold_setup_watch, are taken out, their driver nets are held, and the repair
+# runs again, which then pads the branch behind the shared net.
+proc endpoint_slacks {{kind slack_max}} {
+  set slacks [dict create]
+  foreach pin [sta::endpoints] {
+    set slack [get_property $pin $kind]
+    if {[string is double -strict $slack] && $slack < 1e29} {
+      dict set slacks [get_full_name $pin] $slack
+    }
+  }
+  return $slacks
+}
+
+proc setup_losses {before} {
+  set losses {}
+  dict for {endpoint slack} [endpoint_slacks] {
+    if {[dict exists $before $endpoint]} {
+      set loss [expr {[dict get $before $endpoint] - $slack}]
+      if {$loss > 0.005} {
+        lappend losses [list $endpoint $loss $slack]
+      }
+    }
+  }
+  return [lsort -real -decreasing -index 1 $losses]
+}
+
+proc repair_hold_keeping_setup {setup_margin hold_margin} {
+  set before [endpoint_slacks]
+
+  # Endpoints that need hold padding pay for it themselves, which the repair
+  # bounds by the setup margin. Only the others are watched.
+  set padded [dict create]
+  dict for {endpoint slack} [endpoint_slacks slack_min] {
+    if {$slack < $hold_margin} {
+      dict set padded $endpoint 1
+    }
+  }
+  set old_cells [dict create]
+  foreach cell [get_cells *] {
+    dict set old_cells [get_full_name $cell] 1
+  }
+  set held_nets {}
+  set taken_back 0
+  for {set round 1} {$round <= 4} {incr round} {
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+    set losses [setup_losses $before]
+    set culprits [dict create]
+    foreach item $losses {
+      lassign $item endpoint loss slack
+      if {$loss <= $::hold_setup_loss} {
+        break
+      }
+      if {$slack >= $::hold_setup_watch || [dict exists $padded $endpoint]} {
+        continue
+      }
+      set path [find_timing_paths -to [get_pins $endpoint] -path_delay max]
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port]} {
+          continue
+        }
+        set cell [get_full_name [get_cells -of_objects $pin]]
+        if {![dict exists $old_cells $cell] && [string match hold* $cell]} {
+          dict set culprits $cell 1
+        }
+      }
+    }
+    if {[dict size $culprits] == 0} {
+      break
+    }
+    set nets {}
+    foreach cell [dict keys $culprits] {
+      lappend nets [get_full_name [get_nets -of_objects [get_pins $cell/A]]]
+    }
+    puts [format "hold repair round %d: %d buffers cost setup past %.0f ps, taken out" \
+      $round [dict size $culprits] $::hold_setup_loss]
+    remove_buffers {*}[dict keys $culprits]
+    incr taken_back [dict size $culprits]
+    foreach net $nets {
+      set net [get_nets -quiet $net]
+      if {$net ne ""} {
+        set_dont_touch $net
+        lappend held_nets $net
+      }
+    }
+  }
+  # A hold miss that only the shared driver can pad is padded there after all.
+  foreach net $held_nets {
+    unset_dont_touch $net
+  }
+  if {$taken_back > 0} {
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+  }
+  set losses [setup_losses $before]
+  set worst [lindex $losses 0]
+  set watched {}
+  foreach item $losses {
+    if {[lindex $item 2] < $::hold_setup_watch && ![dict exists $padded [lindex $item 0]]} {
+      set watched $item
+      break
+    }
+  }
+  puts [format "hold repair setup loss: %.1f ps worst at %s (padded for hold: %s)" \
+    [lindex $worst 1] [lindex $worst 0] [expr {[dict exists $padded [lindex $worst 0]] ? "yes" : "no"}]]
+  puts [format "hold repair setup loss on watched paths: %.1f ps worst at %s, %.1f ps left; %d buffers taken back" \
+    [lindex $watched 1] [lindex $watched 0] [lindex $watched 2] $taken_back]
+}

@@ -43,7 +43,7 @@ set route_hold_margin 20           ;# ps
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -few_cells
-repair_timing -hold -hold_margin $route_hold_margin -setup_margin $route_setup_margin
+repair_hold_keeping_setup $route_setup_margin $route_hold_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $congestion_report

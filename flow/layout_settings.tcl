@@ -62,9 +62,12 @@ set scan_out_inverter INVx2_ASAP7_75t_R
 
 # PLACEMENT
 set place_density 0.60             ;# 0.62 left a gcell edge over capacity mid-band
+set place_seed 1                   ;# the placer's default; calibration draws take others (PLACE_SEED)
 set place_setup_margin 55          ;# ps, the placement stage's margin against extracted slack
 set place_pad_left 1
 set place_pad_right 1
 
 # REPAIR
 set max_data_slew 150              ;# ps, half the library's limit
+set hold_setup_loss 10             ;# ps, the most a hold buffer may take from a watched path
+set hold_setup_watch 300           ;# ps, paths with less setup slack are watched

@@ -95,7 +95,7 @@ def main():
         # 95th percentile, misses counted positive.
         misses = sorted(record.get(endpoint, retimed.get(endpoint)) - extracted[endpoint] for endpoint in worst)
         percentile = misses[min(len(misses) - 1, int(round(0.95 * (len(misses) - 1))))]
-        spreads.append((name, margin, misses[-1], percentile, len(shortfalls)))
+        spreads.append((name, margin, misses[-1], percentile, len(shortfalls), agreement))
         print(f"{name:<14}{margin:>7.0f}{len(record):>8}{agreement:>8.2f}{len(worst):>9}{len(shortfalls):>7}   "
               f"{deepest[0]:+.2f} at {deepest[1]}")
         for difference, endpoint, predicted, source in shortfalls:
@@ -105,13 +105,13 @@ def main():
                                    f"({source}), {past:.2f} ps past the margin{note}"))
 
     print(f"{'stage':<14}{'margin':>7}{'worst miss':>12}{'95th pct':>10}   ps, prediction less extracted slack")
-    for name, margin, worst_miss, percentile, short in spreads:
+    for name, margin, worst_miss, percentile, short, agreement in spreads:
         print(f"{name:<14}{margin:>7.0f}{worst_miss:>12.1f}{percentile:>10.1f}")
     if args.table:
         with open(args.table, "w") as file:
-            file.write("stage\tmargin_ps\tworst_miss_ps\tp95_miss_ps\tendpoints_short\n")
-            for name, margin, worst_miss, percentile, short in spreads:
-                file.write(f"{name}\t{margin:.0f}\t{worst_miss:.1f}\t{percentile:.1f}\t{short}\n")
+            file.write("stage\tmargin_ps\tworst_miss_ps\tp95_miss_ps\tendpoints_short\trepeat_ps\n")
+            for name, margin, worst_miss, percentile, short, agreement in spreads:
+                file.write(f"{name}\t{margin:.0f}\t{worst_miss:.1f}\t{percentile:.1f}\t{short}\t{agreement:.2f}\n")
 
     for name in dict.fromkeys(stage for stage, _ in failures):
         lines = [text for stage, text in failures if stage == name]

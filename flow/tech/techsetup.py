@@ -279,18 +279,18 @@ def rules_layer_rc(platform):
 
 
 # Per-layer totals of OpenRCX extraction (the platform's rcx_patterns.rules, no
-# merging of segments) over the routed block of commit db85bed, from
+# merging of segments) over the routed block of commit e5dfbbd, from
 # 'make rc-extraction' (build/checks/rc/extracted.tsv of that run): resistance in
 # ohm, ground plus coupling capacitance in fF, and routed length in um. Each
-# layer's estimate is its total over its length. The platform's fitted figures
-# missed these by up to 30% (M2 resistance) and 16% (M6 capacitance).
+# layer's estimate is its total over its length. The first set, from commit
+# db85bed, left M6 capacitance 9.3% under the later block's.
 EXTRACTED_RC = {
-    "M2": (92965.7, 2.99225e6, 9729.8 + 5924.88),
-    "M3": (126667.0, 4.1719e6, 10103.7 + 8937.43),
-    "M4": (157727.0, 2.91477e6, 10428.7 + 17023.0),
-    "M5": (97765.2, 1.89566e6, 6895.89 + 9070.0),
-    "M6": (102232.0, 1.23972e6, 8347.4 + 6792.6),
-    "M7": (48752.9, 622470.0, 3951.92 + 3852.43),
+    "M2": (94759.6, 3.04948e+06, 10005 + 6150.86),
+    "M3": (143004, 4.68106e+06, 11154.1 + 9673.82),
+    "M4": (168513, 3.10621e+06, 10968.1 + 19156.7),
+    "M5": (121312, 2.33894e+06, 7731.9 + 12625.1),
+    "M6": (85961.4, 1.04107e+06, 6895.05 + 7022.68),
+    "M7": (31771.1, 406339, 2879.34 + 2110.01),
 }
 
 
