@@ -202,6 +202,16 @@ MARGIN_ARGUMENTS = --plan doc/plan.rst --extracted $(EXTRACTED_SLACK) \
 own-stage-margins: place-record stage-slack
 	$(PYTHON) scripts/stage_margins.py $(MARGIN_ARGUMENTS)
 
+# Each stage's worst and 95th-percentile miss, and how far its re-timing strays,
+# whether or not the margins hold: the figures of a calibration draw.
+MARGIN_TABLE ?= $(MARGIN_DIR)/margins.tsv
+.PHONY: stage-margin-table
+stage-margin-table: place-record stage-slack
+	@rm -f $(MARGIN_TABLE)
+	@$(PYTHON) scripts/stage_margins.py $(MARGIN_ARGUMENTS) --table $(MARGIN_TABLE) > $(MARGIN_TABLE:.tsv=.log) 2>&1 || true
+	@test -s $(MARGIN_TABLE) || { tail -n 5 $(MARGIN_TABLE:.tsv=.log); echo "stage-margin-table: no figures written"; exit 1; }
+	@cat $(MARGIN_TABLE)
+
 # A stage whose prediction equals the extracted slack must pass. The same stage
 # with one endpoint's prediction raised by 40 ps must fail on that endpoint alone.
 own-stage-margins-case: stage-slack

@@ -8,6 +8,7 @@ LAYOUT_SDC ?= $(SYNTH_DIR)/slb_synth.sdc
 LAYOUT_DIR ?= build/layout
 PYTHON_EXE ?= python3
 ROUTE_THREADS ?= 8
+PLACE_SEED ?=
 
 LAYOUT_STAGES := floorplan scan_swap pins taps grid place_global scan_stitch gate_plan repair detail_place \
   clock_tree global_route detail_route
@@ -16,7 +17,7 @@ LAYOUT_COMMON := flow/layout_setup.tcl flow/layout_settings.tcl flow/pre_cts_lat
   $(TECH_DIR)/layer_rc.tcl $(TECH_DIR)/m7_reserve.tcl
 
 layout_env = PLATFORM_DIR=$(PLATFORM_DIR) TECH_DIR=$(TECH_DIR) LAYOUT_DIR=$(LAYOUT_DIR) \
-  SYNTH_NETLIST=$(SYNTH_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) ROUTE_THREADS=$(ROUTE_THREADS)
+  SYNTH_NETLIST=$(SYNTH_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) ROUTE_THREADS=$(ROUTE_THREADS) PLACE_SEED=$(PLACE_SEED)
 
 # One stage: its script, a log, and a failure that shows the log's end.
 define layout_run
@@ -256,3 +257,16 @@ layout-route-nets: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef $(LAYOUT_DIR
 	$(PYTHON) scripts/route_nets.py --paths $(LAYOUT_DIR)/route_nets_paths.tsv \
 	  --routed $(LAYOUT_DIR)/route_nets_final.txt --global-route $(LAYOUT_DIR)/route_nets_global_route.txt \
 	  --layer-rc $(TECH_DIR)/layer_rc.tcl | tee $(LAYOUT_DIR)/route_nets.txt
+
+# CALIBRATION DRAWS
+# make layout-draw SEED=N builds the whole layout with placement seed N in a folder
+# of its own and writes its stage-margin figures there (draw_margins.tsv).
+DRAW_DIR = build/draws/seed_$(SEED)
+
+.PHONY: layout-draw
+layout-draw:
+	@test -n "$(SEED)" || { echo "layout-draw: give SEED"; exit 1; }
+	@mkdir -p $(DRAW_DIR)
+	$(MAKE) --no-print-directory LAYOUT_DIR=$(DRAW_DIR) PLACE_SEED=$(SEED) $(DRAW_DIR)/final.odb
+	$(MAKE) --no-print-directory LAYOUT_DIR=$(DRAW_DIR) CHECK_DIR=$(DRAW_DIR)/checks \
+	  MARGIN_TABLE=$(DRAW_DIR)/draw_margins.tsv stage-margin-table
