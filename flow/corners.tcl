@@ -100,11 +100,13 @@ proc endpoint_slacks {{kind slack_max}} {
 
 proc setup_losses {before} {
   set losses {}
-  dict for {endpoint slack} [endpoint_slacks] {
-    if {[dict exists $before $endpoint]} {
+  foreach pin [sta::endpoints] {
+    set endpoint [get_full_name $pin]
+    set slack [get_property $pin slack_max]
+    if {[dict exists $before $endpoint] && [string is double -strict $slack] && $slack < 1e29} {
       set loss [expr {[dict get $before $endpoint] - $slack}]
       if {$loss > 0.005} {
-        lappend losses [list $endpoint $loss $slack]
+        lappend losses [list $endpoint $loss $slack $pin]
       }
     }
   }
@@ -133,20 +135,20 @@ proc repair_hold_keeping_setup {setup_margin hold_margin} {
     set losses [setup_losses $before]
     set culprits [dict create]
     foreach item $losses {
-      lassign $item endpoint loss slack
+      lassign $item endpoint loss slack pin
       if {$loss <= $::hold_setup_loss} {
         break
       }
       if {$slack >= $::hold_setup_watch || [dict exists $padded $endpoint]} {
         continue
       }
-      set path [find_timing_paths -to [get_pins $endpoint] -path_delay max]
+      set path [find_timing_paths -to $pin -path_delay max]
       foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        if {[get_property $pin is_port]} {
+        set point_pin [get_property $point pin]
+        if {[get_property $point_pin is_port]} {
           continue
         }
-        set cell [get_full_name [get_cells -of_objects $pin]]
+        set cell [get_full_name [get_cells -of_objects $point_pin]]
         if {![dict exists $old_cells $cell] && [string match hold* $cell]} {
           dict set culprits $cell 1
         }
@@ -186,6 +188,12 @@ proc repair_hold_keeping_setup {setup_margin hold_margin} {
       set watched $item
       break
     }
+  }
+  if {$worst eq ""} {
+    set worst [list none 0.0 0.0]
+  }
+  if {$watched eq ""} {
+    set watched [list none 0.0 0.0]
   }
   puts [format "hold repair setup loss: %.1f ps worst at %s (padded for hold: %s)" \
     [lindex $worst 1] [lindex $worst 0] [expr {[dict exists $padded [lindex $worst 0]] ? "yes" : "no"}]]
