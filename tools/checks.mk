@@ -249,3 +249,20 @@ own-clock-check-case:
 	  && grep -q "^clk_core slow .*port registers from the mean .*FAIL$$" $(CASE_DIR)/clock.log \
 	  || { cat $(CASE_DIR)/clock.log; echo "own-clock-check-case: not refused for the port offset alone"; exit 1; }
 	@echo "own-clock-check-case: refused as expected"
+
+# STAGE PATHS
+# The 200 worst extracted endpoints' paths as the clock tree and global route
+# stages timed them and as routed, and the split of each stage's miss.
+.PHONY: stage-paths
+stage-paths: stage-slack
+	@sort -t "$$(printf '\t')" -k2,2g $(EXTRACTED_SLACK) | grep -v "^endpoint" | head -n 200 > $(MARGIN_DIR)/paths_endpoints.tsv
+	@for stage in final clock_tree global_route; do \
+	  PLATFORM_DIR=$(PLATFORM_DIR) TECH_DIR=$(TECH_DIR) LAYOUT_DIR=$(LAYOUT_DIR) STAGE_NAME=$$stage \
+	    STAGE_PATHS_LIST=$(MARGIN_DIR)/paths_endpoints.tsv STAGE_PATHS_OUT=$(MARGIN_DIR)/paths_$$stage.tsv \
+	    $(LAYOUT_TOOL) -exit scripts/stage_paths.tcl > $(MARGIN_DIR)/paths_$$stage.log 2>&1 \
+	    || { tail -n 20 $(MARGIN_DIR)/paths_$$stage.log; exit 1; }; \
+	done
+	@for stage in clock_tree global_route; do \
+	  $(PYTHON) scripts/stage_paths.py --name "$$stage" --stage $(MARGIN_DIR)/paths_$$stage.tsv \
+	    --routed $(MARGIN_DIR)/paths_final.tsv || exit 1; \
+	done
