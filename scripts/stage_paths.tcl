@@ -36,6 +36,9 @@ while {[gets $list line] >= 0} {
   }
   set pin [get_pins -quiet $name]
   if {$pin eq ""} {
+    set pin [get_ports -quiet $name]
+  }
+  if {$pin eq ""} {
     error "endpoint $name not found on stage $stage"
   }
   set path [find_timing_paths -to $pin -path_delay max]
