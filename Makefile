@@ -12,7 +12,7 @@ include tools/sim.mk
 include tools/checks.mk
 include flow/views.mk
 
-.PHONY: all model bench signoff-function signoff-early ci ci-commands clean
+.PHONY: all model bench signoff-function signoff-early ci ci-commands clean stage-margin-draws
 
 all: layout
 
@@ -30,6 +30,16 @@ signoff-function:
 
 signoff-early: $(LAYOUT_DIR)/detail_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/detail_place.def --out build/signoff/early
+
+# STAGE MARGINS FROM CALIBRATION DRAWS
+# Each draw is built by make layout-draw SEED=N. Seeds 6 and 10 stopped at global
+# route and give no figures.
+DRAW_SEEDS ?= 2 3 4 5 7 8 9 11
+FINAL_SEED := $(shell awk '$$1 == "set" && $$2 == "place_seed" {print $$3}' flow/layout_settings.tcl)
+
+stage-margin-draws:
+	$(PYTHON) scripts/stage_margin_draws.py $(foreach seed,$(DRAW_SEEDS),--draw $(seed) build/draws/seed_$(seed)/draw_margins.tsv) \
+	  --final-seed $(FINAL_SEED) --out runs/stage_margin_draws.tsv
 
 # CONTINUOUS INTEGRATION
 ci:

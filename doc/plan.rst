@@ -335,43 +335,76 @@ all of its repairs.
 * After placement, setup repair changes only failing paths, and hold
   repair keeps the stage's setup margin in hand.
 
-The margins come from the calibration run, the layout built by the flow of
-commit 6a0af05 on the RTL of commit 861e56f, before the CL-5 change. Each
-is the worst miss over the 200 endpoints (the prediction less the extracted
-slack) plus the stage's repeat spread, rounded up to 5 ps, and no more than
-8%, 5% and 3% of the period for placement, clock tree and global route.
-The repeat spread is how far the stage timed again strays from its own
-record. The repairs keep 55, 40 and 30 ps in hand, as set from an earlier
-calibration (commit 27ce0d4). The final run is the layout of commit
-6a0af05 with the CL-5 RTL, which the calibration did not see.
+The margins come from eight calibration draws: the flow of commit 5a5c0f6
+on the same RTL, each draw with another placement seed (``make layout-draw
+SEED=N``), none of them the final layout's seed 1, which is the placer's
+default and was set in ``flow/layout_settings.tcl`` before any draw was
+built. Each margin is the larger of the worst miss over all draws and the
+draws' mean worst miss plus three standard deviations, plus the stage's
+repeat spread, rounded up to 5 ps. The repeat spread is how far the stage
+timed again strays from its own record, the largest over the draws. Two
+further draws (seeds 6 and 10) stopped at global route with one or two
+gcell edges a track over capacity after the repair, and give no figures.
+``make stage-margin-draws`` writes the table of the draws
+(``runs/stage_margin_draws.tsv``).
 
-===============  ========  ===============  ========  ===============  =====
-Stage            Margin    Calibration      Repeat    Final run        Short
-===============  ========  ===============  ========  ===============  =====
-placement        65 ps     63.4 / 29.6      0.00      79.2 / 49.1      7
-clock tree       35 ps     34.8 / 26.6      0.00      43.2 / 27.9      6
-global route     30 ps     34.9 / 26.7      1.30      43.2 / 28.0      8
-===============  ========  ===============  ========  ===============  =====
+===============  ========  ======  =====  =====  ========  ======  =============
+Stage            Margin    Share   Worst  Mean   SD        Repeat  Final layout
+===============  ========  ======  =====  =====  ========  ======  =============
+placement        135 ps    13.5%   108.8  71.0   20.6      0.00    69.7 / 40.7
+clock tree       60 ps     6.0%    49.1   39.2   5.8       0.00    56.0 / 40.8
+global route     80 ps     8.0%    49.1   39.2   5.8       21.51   56.0 / 40.8
+===============  ========  ======  =====  =====  ========  ======  =============
 
-Figures are the worst and the 95th-percentile miss in ps. The global
-route's calibrated figure is 40 ps, over its bound of 30, so the bound
-stands. The final run misses at every stage, so the item stays open.
+Worst, Mean and SD are over the draws' worst misses in ps. The final layout
+column gives its worst and 95th-percentile miss. The global route's repeat
+spread comes from seed 7, whose global route timed again strayed 21.51 ps
+from its record, against 1.1 to 3.8 ps on the other draws and 1.81 ps on
+the final layout.
 
-The layouts of this attempt differ from each other by more than the
-margins. On seven layouts of the same flow with small changes the worst
-placement miss ranged from 42.8 to 98.5 ps and the global-route miss from
-27.0 to 55.3 ps, and one of them passed at every stage against the margins
-then in force (55, 40 and 30 ps). The global route timed again in a new
-session strays up to 6.33 ps from its record on the final run, against
-0.00 at placement and clock tree. What limits it:
+========  =====================  =====================  =====================
+Seed      Placement              Clock tree             Global route
+========  =====================  =====================  =====================
+2         85.3 / 36.3            39.3 / 26.2            39.5 / 26.2
+3         64.2 / 17.3            28.9 / 7.2             28.9 / 7.2
+4         108.8 / 24.4           34.7 / 19.9            34.8 / 19.3
+5         75.9 / 45.8            41.2 / 23.4            41.1 / 23.4
+7         42.9 / 23.5            40.7 / 17.7            40.6 / 17.3
+8         77.1 / 41.4            41.4 / 27.3            41.4 / 27.3
+9         60.8 / 31.5            38.2 / 26.7            38.4 / 25.9
+11        52.6 / 33.2            49.1 / 32.1            49.1 / 32.1
+========  =====================  =====================  =====================
 
-* Paths into the SRAM write data and address pins, and to the hash
-  signature and age registers, gather a few picoseconds on each net where
-  the routed wires take more vias and more coupling than the global routes
-  (run record Closure of the own checks, Long nets).
-* Placement still times ideal clocks with calibrated latencies, and a gated
-  branch of the built tree can land 20 to 40 ps from its calibrated
-  latency on another placement.
+Each pair is the worst and the 95th-percentile miss of a draw in ps.
+
+The repairs keep 55, 40 and 30 ps of setup slack in hand at placement, clock
+tree and global route. These were set before the draws and not changed after
+them. They lie above the 95th-percentile misses of the layout of commit
+e5dfbbd (49.1, 28.6 and 28.6 ps), the figures on which the two causes below
+were measured, so most endpoints keep their prediction on the routed block.
+The released margins bound the worst endpoint instead and are larger: a
+stage may predict up to its margin more than the routed block gives, and
+the routed block still met setup by 110.5 ps at SS on the final layout.
+
+Two causes were cut before the draws:
+
+* Hold repair judged the setup slack of a driver's hold-critical loads by
+  the best of them, so a buffer at a driver shared by a short and a long
+  path could slow the long one (88 ps on an age register path). Hold
+  buffers that take more than 10 ps from an endpoint with less than 300 ps
+  of setup slack, other than the padded endpoint's own, are now taken out
+  and their driver nets held while the repair runs again, so the branch
+  behind the shared net is padded instead.
+* The per-layer estimates were retaken from the routed block of commit
+  e5dfbbd, whose M6 capacitance came out 9.3% over the earlier figure. The
+  mean miss at global route went from 17.0 ps pessimistic to 1.0 ps.
+
+What still limits the margins is scatter, not bias. The worst misses lie on
+nets in the SRAM pin channels and into the overlay and egress head
+registers, whose extracted capacitance comes out 10 to 20% over their
+global routes, and the clock reaches every register 20 to 45 ps earlier on
+extracted wires than any estimate says, which launch and capture mostly
+cancel (run record Closure of the own checks, Fifth attempt).
 
 Size
 ----

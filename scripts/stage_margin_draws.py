@@ -69,6 +69,7 @@ def main():
         results.append((stage, max(worst), mean, deviation, spread, margin))
 
     with open(args.out, "w") as file:
+        file.write("# Written by scripts/stage_margin_draws.py from the stage-margin tables of the draws\n")
         file.write("seed\t" + "\t".join(f"{stage} worst\t{stage} p95" for stage in STAGES) + "\n")
         for seed, table in draws:
             file.write(seed + "\t" + "\t".join(f"{table[stage]['worst']:.1f}\t{table[stage]['p95']:.1f}"
