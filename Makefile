@@ -12,13 +12,25 @@ include tools/sim.mk
 include tools/checks.mk
 include flow/views.mk
 
-.PHONY: all model bench signoff-function signoff-early ci ci-commands clean stage-margin-draws
+.PHONY: all model mutant-proofs mutant-proofs-case bench signoff-function signoff-early ci ci-commands clean stage-margin-draws
 
 all: layout
 
 # MODEL CHECKING (outside CI)
 model:
 	bash formal/run_models.sh
+
+# FORMAL CHECKS OF THE UPDATE QUEUE'S SURVIVING MUTANTS (outside CI)
+# Each mutant against the queue, from reset, under slb_table's input rules
+# (formal/mutants/uq_miter.sv). Fails when a check is undecided or cannot
+# run. The case target runs mutant 101, which the bench kills, and fails
+# unless the check finds its trace.
+MUTANT_DIR ?= build/mutants
+mutant-proofs:
+	MUTANT_DIR=$(MUTANT_DIR) bash formal/mutants/run_mutants.sh 96 107 109
+
+mutant-proofs-case:
+	MUTANT_DIR=$(MUTANT_DIR)/case bash formal/mutants/run_mutants.sh --expect-trace 101
 
 # TESTBENCH IN VERILATOR
 bench:
