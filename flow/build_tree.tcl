@@ -57,7 +57,12 @@ set cts_max_slew 50                ;# ps at the slow corner, for 60 ps at the ty
 set cts_cluster_size 24
 set cts_cluster_diameter 30        ;# um
 
+# Clock nets run sparser than signals and carry less capacitance per um. With the
+# signal figures the builder took trunk wire as too slow and left the branches
+# behind clock gates 20 to 25 ps late once routed.
+set_wire_rc -signal -resistance [lindex $::clock_wire_rc 0] -capacitance [lindex $::clock_wire_rc 1]
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
   -max_skew $cts_max_skew -max_slew $cts_max_slew -no_inverters -apply_ndr none -no_timing
+set_wire_rc -signal -resistance [lindex $::signal_wire_rc 0] -capacitance [lindex $::signal_wire_rc 1]
 report_cts

@@ -200,3 +200,15 @@ proc repair_hold_keeping_setup {setup_margin hold_margin} {
   puts [format "hold repair setup loss on watched paths: %.1f ps worst at %s, %.1f ps left; %d buffers taken back" \
     [lindex $watched 1] [lindex $watched 0] [lindex $watched 2] $taken_back]
 }
+
+# ARRIVAL AT A CLOCK PIN
+# Midway between the early and the late rising edge, less the edge's own time.
+proc clock_arrival {pin clock corner} {
+  sta::with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
+  set head "([get_name $clock] ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    return ""
+  }
+  return [expr {($early + $late) / 2 - [sta::time_sta_ui [lindex [$clock waveform] 0]]}]
+}

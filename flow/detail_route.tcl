@@ -71,5 +71,3 @@ read_extracted final
 report_design_area
 report_clock_skew -digits 1
 report_stage_timing
-source [file join [file dirname [info script]] report_clock.tcl]
-write_slack_record detail_route 0

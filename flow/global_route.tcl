@@ -46,6 +46,13 @@ repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -few_cell
 repair_hold_keeping_setup $route_setup_margin $route_hold_margin
 detailed_placement
 check_placement -verbose
+# The route keeps the first route's congestion markers, and an incremental route
+# that makes none writes those old ones to its report: clear them first.
+set route_markers [[ord::get_db_block] findMarkerCategory "Global route"]
+if {$route_markers ne "NULL"} {
+  odb::dbMarkerCategory_destroy $route_markers
+}
+file delete -force $congestion_report
 global_route -end_incremental -congestion_report_file $congestion_report
 refuse_congestion "after repair" 0
 estimate_parasitics -global_routing

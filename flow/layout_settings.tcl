@@ -71,3 +71,8 @@ set place_pad_right 1
 set max_data_slew 150              ;# ps, half the library's limit
 set hold_setup_loss 10             ;# ps, the most a hold buffer may take from a watched path
 set hold_setup_watch 300           ;# ps, paths with less setup slack are watched
+
+# CLOCK TRIM
+set clock_trim_skew 24             ;# ps, register skew at SS that the trim aims under
+set clock_trim_insertion 285       ;# ps, mean register arrival at SS above which the trunk goes SLVT
+set clock_trim_trunk_levels 3      ;# buffer levels from the clock port

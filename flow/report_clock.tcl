@@ -23,18 +23,6 @@ if {[ord::get_db_block] eq "NULL"} {
   read_tree_constraints
 }
 
-# ARRIVAL AT A CLOCK PIN
-# Midway between the early and the late rising edge, less the edge's own time.
-proc clock_arrival {pin clock corner} {
-  sta::with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
-  set head "([get_name $clock] ^) r "
-  set at [string first $head $text]
-  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
-    return ""
-  }
-  return [expr {($early + $late) / 2 - [sta::time_sta_ui [lindex [$clock waveform] 0]]}]
-}
-
 # PORT REGISTERS
 # Registers that take data from an input or drive an output. Clock ports, ports held
 # by case analysis and the scan enable, which only shift mode times, are left out.

@@ -138,7 +138,7 @@ needs = ["build/layout/detail_place.odb", "build/layout/clock_tree.odb", "build/
 
 [[fault]]
 name = "clock_sram_offset"
-build = "python3 tests/cases/fault_clock_figure.py --log build/layout/logs/detail_route.log --kind macro_clock --clock clk_core --corner slow --figure offset_max_ps --value 55.0"
+build = "python3 tests/cases/fault_clock_figure.py --log build/layout/logs/clock_trim.log --kind macro_clock --clock clk_core --corner slow --figure offset_max_ps --value 55.0"
 command = "make own-clock-check"
 says = "SRAM clock pins from the mean       55.0    30.0  FAIL"
 release = true

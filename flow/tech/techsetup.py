@@ -13,7 +13,6 @@ LIBRARY_GROUPS = ("AO", "INVBUF", "OA", "SIMPLE", "SEQ")
 SLVT_MAX_SHARE = 0.28
 ROUTING_LAYERS = ("M2", "M3", "M4", "M5", "M6", "M7")
 SIGNAL_LAYERS = ("M2", "M3", "M4", "M5", "M6", "M7")
-CLOCK_LAYERS = ("M5",)
 ROUTING_VIAS = ("V1", "V2", "V3", "V4", "V5", "V6")
 M7_RESERVE_EVERY = 3
 M7_RESERVE_FIRST = 1
@@ -294,6 +293,13 @@ EXTRACTED_RC = {
 }
 
 
+# Clock nets alone, from the same kind of extraction over the routed block of
+# commit 185e107: routed length in um, resistance in ohm, capacitance in fF. They
+# run sparser than signals, and a fifth of their length lies on M2 and M3 near the
+# register pins, so they carry 17% less capacitance per um than the signal mix.
+EXTRACTED_CLOCK_RC = (42052.0, 885132.0, 5734.4)
+
+
 def extracted_layer_rc():
     layers = {}
     for name in ROUTING_LAYERS:
@@ -319,13 +325,15 @@ def write_layer_rc(out, platform):
     for name in ROUTING_VIAS:
         lines.append(f"set_layer_rc -via {name} -resistance {vias[name]['resistance']:.3E}")
     signal = [weighted(layers, SIGNAL_LAYERS, key) for key in ("resistance", "capacitance")]
-    clock = [weighted(layers, CLOCK_LAYERS, key) for key in ("resistance", "capacitance")]
+    length, ohms, farads = EXTRACTED_CLOCK_RC
+    clock = [ohms / length / 1000.0, farads / length]
     lines += ["", "# WIRES",
               f"# Signals take {', '.join(SIGNAL_LAYERS)} weighted by their routed length, which is where",
-              f"# signal wires run. The clock is routed from M4 up with its trunks on {', '.join(CLOCK_LAYERS)},",
-              "# so it takes that layer and not the kit's clock figure, which is near M2's.",
+              "# signal wires run. The estimates give clock nets the signal figures, so the",
+              "# tree builder takes the clock's own figures as signal ones while it runs.",
               f"set_wire_rc -signal -resistance {signal[0]:.5E} -capacitance {signal[1]:.5E}",
-              f"set_wire_rc -clock -resistance {clock[0]:.5E} -capacitance {clock[1]:.5E}"]
+              f"set ::signal_wire_rc {{{signal[0]:.5E} {signal[1]:.5E}}}",
+              f"set ::clock_wire_rc {{{clock[0]:.5E} {clock[1]:.5E}}}"]
     (out / "layer_rc.tcl").write_text("\n".join(lines) + "\n")
     with open(out / "layer_rc_check.txt", "w") as stream:
         stream.write("layer\tresistance\tfitted_resistance\trules_resistance\tcapacitance\tfitted_capacitance\trules_capacitance_dense\n")
