@@ -231,8 +231,8 @@ own-stage-margins-case: stage-slack
 	@echo "own-stage-margins-case: refused as expected"
 
 # CLOCK FIGURES
-# The final stage's figures are those that the detailed route stage prints.
-CLOCK_FIGURES ?= $(LAYOUT_DIR)/logs/detail_route.log
+# The final figures are those that the clock trim prints after the detailed route.
+CLOCK_FIGURES ?= $(LAYOUT_DIR)/logs/clock_trim.log
 
 own-clock-check:
 	$(call need_files,$(CLOCK_FIGURES))

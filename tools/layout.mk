@@ -11,7 +11,7 @@ ROUTE_THREADS ?= 8
 PLACE_SEED ?=
 
 LAYOUT_STAGES := floorplan scan_swap pins taps grid place_global scan_stitch gate_plan repair detail_place \
-  clock_tree global_route detail_route
+  clock_tree global_route detail_route clock_trim
 LAYOUT_COMMON := flow/layout_setup.tcl flow/layout_settings.tcl flow/pre_cts_latency.tcl \
   $(TECH_DIR)/lefs.txt $(TECH_DIR)/libs_slow.txt $(TECH_DIR)/dont_use.txt \
   $(TECH_DIR)/layer_rc.tcl $(TECH_DIR)/m7_reserve.tcl
@@ -102,9 +102,11 @@ layout-scan-enable-case: $(LAYOUT_DIR)/global_route.odb
 	done
 
 # Detailed routing runs on ROUTE_THREADS threads (make ROUTE_THREADS=4 beside other jobs).
-$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/slb_final.v &: flow/detail_route.tcl \
-  $(LAYOUT_DIR)/global_route.odb $(LAYOUT_DIR)/scan_enable.log $(ROUTE_COMMON)
+# The clock trim then swaps clock buffer flavours on the routed block in place.
+$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/slb_final.v &: flow/detail_route.tcl flow/clock_trim.tcl \
+  flow/report_clock.tcl $(LAYOUT_DIR)/global_route.odb $(LAYOUT_DIR)/scan_enable.log $(ROUTE_COMMON)
 	$(call layout_run,detail_route)
+	$(call layout_run,clock_trim)
 
 # The kit's cell layouts of every Vt; its SRAM has none and stays a black box.
 CELL_GDS = $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)
