@@ -53,7 +53,7 @@ for {set round 0} {$round <= 3} {incr round} {
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   set low [tcl::mathfunc::min {*}$times]
   set high [tcl::mathfunc::max {*}$times]
-  puts [format "clock trim round %d: skew %.1f ps (%.1f to %.1f, mean %.1f), %d buffers swapped so far" \
+  puts [format "skew trim round %d: skew %.1f ps (%.1f to %.1f, mean %.1f), %d buffers swapped so far" \
     $round [expr {$high - $low}] $low $high $mean $trim_swaps]
   if {$high - $low <= $clock_trim_skew || $round == 3} {
     break
@@ -121,7 +121,7 @@ if {$mean > $clock_trim_insertion} {
   incr trim_swaps $trunk_swaps
   lassign [trim_arrivals $trim_clock] leaves times
   set new_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  puts [format "clock trim trunk: mean %.1f ps over %.0f, %d of %d trunk buffers to SLVT, mean now %.1f ps, skew %.1f ps" \
+  puts [format "skew trim trunk: mean %.1f ps over %.0f, %d of %d trunk buffers to SLVT, mean now %.1f ps, skew %.1f ps" \
     $mean $clock_trim_insertion $trunk_swaps [llength $trunk_cells] $new_mean \
     [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
 }
