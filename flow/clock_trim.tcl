@@ -7,14 +7,13 @@ read_tree_constraints
 
 # CLOCK SKEW TRIM
 # On the routed and extracted block, a leaf buffer whose registers come out far
-# from the mean arrival at the slow corner takes the same buffer in another Vt:
-# SLVT where they are late, RVT where they are early. The flavours share their
-# layout and pins, so no wire changes and the extracted wires stay valid. The
-# tree builder leaves the branches behind clock gates up to 25 ps late once
-# routed, which no setting of the builder moved.
+# from the mean arrival at the slow corner takes the same buffer one Vt faster
+# (RVT, LVT, SLVT) where they are late and one slower where they are early. The
+# flavours share their layout and pins, so no wire changes and the extracted
+# wires stay valid. The tree builder leaves the branches behind clock gates up
+# to 25 ps late once routed, which no setting of the builder moved.
 set trim_clock [get_clocks clk_core]
-set trim_faster {_ASAP7_75t_L _ASAP7_75t_SL}
-set trim_slower {_ASAP7_75t_L _ASAP7_75t_R}
+set trim_flavours {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_SL}
 
 proc trim_arrivals {clock} {
   set leaves [dict create]
@@ -48,50 +47,10 @@ proc trim_master {name} {
 }
 
 set trim_swaps 0
-for {set round 0} {$round <= 3} {incr round} {
-  lassign [trim_arrivals $trim_clock] leaves times
-  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  set low [tcl::mathfunc::min {*}$times]
-  set high [tcl::mathfunc::max {*}$times]
-  puts [format "skew trim round %d: skew %.1f ps (%.1f to %.1f, mean %.1f), %d buffers swapped so far" \
-    $round [expr {$high - $low}] $low $high $mean $trim_swaps]
-  if {$high - $low <= $clock_trim_skew || $round == 3} {
-    break
-  }
-
-  # Leaves whose latest register lies past half the aim above the mean go faster,
-  # those whose earliest lies as far below it go slower.
-  set changes {}
-  dict for {leaf leaf_times} $leaves {
-    set master [get_property [get_cells $leaf] ref_name]
-    if {![string match BUF* $master]} {
-      continue
-    }
-    if {[tcl::mathfunc::max {*}$leaf_times] - $mean > $clock_trim_skew / 2.0} {
-      set swap $trim_faster
-    } elseif {$mean - [tcl::mathfunc::min {*}$leaf_times] > $clock_trim_skew / 2.0} {
-      set swap $trim_slower
-    } else {
-      continue
-    }
-    lassign $swap from to
-    if {[string match *$from $master]} {
-      lappend changes [list $leaf [string range $master 0 end-[string length $from]]$to]
-    }
-  }
-  if {[llength $changes] == 0} {
-    break
-  }
-  foreach change $changes {
-    lassign $change leaf master
-    replace_cell [get_cells $leaf] [trim_master $master]
-  }
-  incr trim_swaps [llength $changes]
-}
 
 # INSERTION
-# Where the registers' mean arrival is still over clock_trim_insertion, the top
-# levels of the tree, which every register shares, take SLVT as well.
+# Where the registers' mean arrival is over clock_trim_insertion, the top levels
+# of the tree take SLVT first, and the leaves are trimmed after.
 set trunk_cells {}
 set level_nets [get_nets -of_objects [get_ports [get_full_name [get_property $trim_clock sources]]]]
 for {set level 0} {$level < $clock_trim_trunk_levels} {incr level} {
@@ -124,6 +83,52 @@ if {$mean > $clock_trim_insertion} {
   puts [format "skew trim trunk: mean %.1f ps over %.0f, %d of %d trunk buffers to SLVT, mean now %.1f ps, skew %.1f ps" \
     $mean $clock_trim_insertion $trunk_swaps [llength $trunk_cells] $new_mean \
     [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
+}
+
+for {set round 0} {$round <= 3} {incr round} {
+  lassign [trim_arrivals $trim_clock] leaves times
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set low [tcl::mathfunc::min {*}$times]
+  set high [tcl::mathfunc::max {*}$times]
+  puts [format "skew trim round %d: skew %.1f ps (%.1f to %.1f, mean %.1f), %d buffers swapped so far" \
+    $round [expr {$high - $low}] $low $high $mean $trim_swaps]
+  if {$high - $low <= $clock_trim_skew || $round == 3} {
+    break
+  }
+
+  # Leaves whose latest register lies past half the aim above the mean go faster,
+  # those whose earliest lies as far below it go slower.
+  set changes {}
+  dict for {leaf leaf_times} $leaves {
+    set master [get_property [get_cells $leaf] ref_name]
+    if {![string match BUF* $master]} {
+      continue
+    }
+    if {[tcl::mathfunc::max {*}$leaf_times] - $mean > $clock_trim_skew / 2.0} {
+      set step 1
+    } elseif {$mean - [tcl::mathfunc::min {*}$leaf_times] > $clock_trim_skew / 2.0} {
+      set step -1
+    } else {
+      continue
+    }
+    set flavour [string range $master [string last _ASAP7 $master] end]
+    set index [lsearch -exact $trim_flavours $flavour]
+    if {$index >= 0} {
+      incr index $step
+    }
+    if {$index >= 0 && $index < [llength $trim_flavours]} {
+      set base [string range $master 0 end-[string length $flavour]]
+      lappend changes [list $leaf $base[lindex $trim_flavours $index]]
+    }
+  }
+  if {[llength $changes] == 0} {
+    break
+  }
+  foreach change $changes {
+    lassign $change leaf master
+    replace_cell [get_cells $leaf] [trim_master $master]
+  }
+  incr trim_swaps [llength $changes]
 }
 
 # FINAL VIEWS
