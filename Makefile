@@ -44,9 +44,9 @@ signoff-early: $(LAYOUT_DIR)/detail_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/detail_place.def --out build/signoff/early
 
 # STAGE MARGINS FROM CALIBRATION DRAWS
-# Each draw is built by make layout-draw SEED=N. Seeds 6 and 10 stopped at global
+# Each draw is built by make layout-draw SEED=N. Seeds 6, 10 and 11 stopped at global
 # route and give no figures.
-DRAW_SEEDS ?= 2 3 4 5 7 8 9 11
+DRAW_SEEDS ?= 2 3 4 5 7 8 9 12 13 14 15
 FINAL_SEED := $(shell awk '$$1 == "set" && $$2 == "place_seed" {print $$3}' flow/layout_settings.tcl)
 
 stage-margin-draws:

@@ -723,3 +723,101 @@ together make the run ``inflight``, turn the last two findings' cases into
 stimulus and pass on the RTL. We did not
 check the other bench cases against the testbench, and their cycle numbers
 follow the plan's timing.
+
+Surviving mutants of the update queue
+-------------------------------------
+
+Three mutants of ``rtl/slb_update_queue.sv`` in sign-off's mutation draw
+survive the bench. We check each one against the queue itself, from reset,
+under the rules by which ``slb_table`` drives the queue. A proof makes the
+mutant equivalent. A trace is a run of the queue's ports on which the mutant
+differs, which a bench case then has to reach from the block's ports.
+
+``make mutant-proofs`` applies ``tests/cases/mutant_uq_N.patch`` to a copy
+of the queue for N = 96, 107 and 109, renames the copy's module, and runs
+``formal/mutants/uq_miter.sv`` on the pair with SBY in prove mode, one
+``abc pdr`` run a mutant with a limit of 900 s, three at once. It prints a
+line a mutant with the result, the engine, the depth of a trace and the
+time, and writes each trace as a cycle table. It exits non-zero when a
+check cannot run or ends undecided. ``make mutant-proofs-case`` runs
+mutant 101, which the bench kills (run ``linerate``), and fails unless the
+check finds its trace. The tools are Yosys 0.69 with its built-in
+``read_slang``, SBY 0.68 and the ABC of that Yosys.
+
+=======  ==========================================  =====
+Mutant   Change                                      Entry
+=======  ==========================================  =====
+96       entry_waiting stuck at 1 as the condition   5
+         of the wait count's increment
+107      the wait count's increment is 0             7
+109      entry_newest cleared on every DECIDE        9
+         write, not only one to its set and way
+101      wait_bubble raised at any wait count        3
+         (the check's bad input)
+=======  ==========================================  =====
+
+The miter holds the queue and the mutant side by side on the same inputs.
+Registers without reset start at any value, independently in the two
+copies. From the second cycle on it asserts that both show the same
+allocate_index, entry_valid, entry_waiting, busy and wait_bubble, and, for
+each valid entry, the same entry_newest, entry_overdue, entry_set,
+entry_way and entry_word, which is every output of the queue where the
+table reads it. The entry registers sit behind clock gates, which the
+gate cell's simulation model and ``formalff -declockgate`` turn into
+registers on clk with the gate's enable, so that one step is one cycle.
+
+The inputs are free except for these rules, each kept by the table:
+
+====  ==============================================  ========================================
+Rule  Assumption                                      Where the table keeps it
+====  ==============================================  ========================================
+R1    rst high in the first cycle, free later         Interface, Resets
+R2    test_enable low                                 Interface, Scan shift
+R3    issue only to waiting entries                   ``slb_table.sv``, bank write candidates
+R4    replace only with supersede                     ``slb_decide.sv``
+R5    supersede without replace is an allocation      ``slb_decide.sv``, ``slb_table.sv``
+      with allocate_newest high and the write's set
+      and way
+R6    allocate_newest low only with a supersede of    ``slb_table.sv``
+      the allocated set and way
+R7    an allocation while busy is DECIDE's refresh    ``slb_table.sv`` and ``slb_sweeper.sv``
+                                                      (the sweeper and raw writes wait for a
+                                                      queue that is not busy)
+====  ==============================================  ========================================
+
+There is no rule that allocation waits while the queue is busy: DECIDE
+queues the refresh of an entry older than half the timeout whatever the
+occupancy (Interface, an older refresh is never dropped). With that rule,
+entries 5, 7 and 9 could never be used and all three mutants would pass for
+the wrong reason. In every state some input meets all the rules, so no
+proof is vacuous.
+
+=======  ==================  =======  =================  =====
+Mutant   Result              Engine   Depth              Time
+=======  ==================  =======  =================  =====
+96       proved equivalent   pdr      unbounded          274 s
+107      trace               pdr      29 (shortest 24)   144 s
+109      trace               pdr      12 (shortest 12)   40 s
+101      trace (case)        pdr      7 (shortest 5)     18 s
+=======  ==================  =======  =================  =====
+
+Depth is the cycle of the failing assertion, reset being cycle 0. PDR's
+trace length changes from run to run; the shortest depths come from BMC
+runs of the same job with yices, which is too slow for the target (it did
+not reach depth 40 on mutant 96 in 600 s). Mutant 96 is also proved with
+rules R3 to R7 taken away: the wait count only matters while the entry
+waits, and an entry starts waiting only through an allocation, which
+clears the count. It is equivalent and leaves the survivor list.
+
+The traces of 107 and 109 fill the queue with refreshes while it is busy
+(entry 7 needs seven entries valid, entry 9 nine). In 107 entry 7 then
+waits 16 cycles and the queue raises wait_bubble, which the mutant never
+does. In 109 the mutant clears entry 9's newest flag with no write to its
+way, so a lookup of that way would miss the overlay and read the older SRAM
+word. The queue-level rules do not say when a bank is free, so the traces
+hold writes back longer than the table may, and in the trace of 107 busy
+is still high when the bubble differs, which the table would hide. At the
+block's ports a difference needs entry 7 still waiting 16 cycles after its
+allocation with at most three entries in use (107), or a lookup of entry
+9's own flow while it waits, which shows only through occupancy: a second
+refresh queued, a bubble if it makes four entries (109).

@@ -209,6 +209,15 @@ includes the core reset. Each gate stands where a trial tree on the
 stitched placement put it, at the size that tree gave it, from the
 placement repair on.
 
+The tree builder takes the clock nets' own wire figures from extraction
+(0.136 fF and 21.0 ohm per um) in place of the signal mix. After detailed
+routing a trim swaps the top three buffer levels to SLVT where the mean
+register insertion at SS is over 285 ps, then moves each leaf buffer whose
+registers lie more than 12 ps from the mean one Vt step faster or slower
+(``flow/clock_trim.tcl``). The flavours share their layout, so the routed
+wires stay as they are. The aim is a register skew under 24 ps, against the
+bound of 30 ps in the clock figures check.
+
 clk_ts serves only the time base and its reset synchroniser. The only
 crossings are the Gray count (two-stage synchroniser) and the resets.
 
@@ -335,44 +344,50 @@ all of its repairs.
 * After placement, setup repair changes only failing paths, and hold
   repair keeps the stage's setup margin in hand.
 
-The margins come from eight calibration draws: the flow of commit 5a5c0f6
+The margins come from eleven calibration draws: the flow of commit 23fdbe0
 on the same RTL, each draw with another placement seed (``make layout-draw
-SEED=N``), none of them the final layout's seed 1, which is the placer's
-default and was set in ``flow/layout_settings.tcl`` before any draw was
-built. Each margin is the larger of the worst miss over all draws and the
-draws' mean worst miss plus three standard deviations, plus the stage's
-repeat spread, rounded up to 5 ps. The repeat spread is how far the stage
-timed again strays from its own record, the largest over the draws. Two
-further draws (seeds 6 and 10) stopped at global route with one or two
-gcell edges a track over capacity after the repair, and give no figures.
-``make stage-margin-draws`` writes the table of the draws
+SEED=N``, seeds 2 to 15), none of them the final layout's seed 1, which is
+the placer's default and was set in ``flow/layout_settings.tcl`` before any
+draw was built. Each margin is the larger of the worst miss over all draws
+and the draws' mean worst miss plus three standard deviations, plus the
+stage's repeat spread, rounded up to 5 ps. The repeat spread is how far the
+stage timed again strays from its own record, the largest over the draws.
+Seeds 6, 10 and 11 stopped at global route with one or two gcell edges a
+track over capacity after the repair, and give no figures. ``make
+stage-margin-draws`` writes the table of the draws
 (``runs/stage_margin_draws.tsv``).
 
 ===============  ========  ======  =====  =====  ========  ======  =============
 Stage            Margin    Share   Worst  Mean   SD        Repeat  Final layout
 ===============  ========  ======  =====  =====  ========  ======  =============
-placement        135 ps    13.5%   108.8  71.0   20.6      0.00    69.7 / 40.7
-clock tree       60 ps     6.0%    49.1   39.2   5.8       0.00    56.0 / 40.8
-global route     80 ps     8.0%    49.1   39.2   5.8       21.51   56.0 / 40.8
+placement        110 ps    11.0%   82.4   54.1   17.4      0.00    59.3 / 46.9
+clock tree       70 ps     7.0%    51.9   41.9   8.4       0.00    61.4 / 45.9
+global route     100 ps    10.0%   52.7   42.0   8.5       27.70   61.3 / 46.0
 ===============  ========  ======  =====  =====  ========  ======  =============
 
 Worst, Mean and SD are over the draws' worst misses in ps. The final layout
 column gives its worst and 95th-percentile miss. The global route's repeat
-spread comes from seed 7, whose global route timed again strayed 21.51 ps
-from its record, against 1.1 to 3.8 ps on the other draws and 1.81 ps on
-the final layout.
+spread comes from seed 4, whose global route timed again gave 27.70 ps more
+slack than its record on output ports, against 0.7 to 12.2 ps on the other
+draws and 2.01 ps on the final layout. The port budgets count from the
+register nearest the mean clock arrival, and two sessions can pick two such
+registers whose clock paths share different lengths of the trunk with the
+launching register.
 
 ========  =====================  =====================  =====================
 Seed      Placement              Clock tree             Global route
 ========  =====================  =====================  =====================
-2         85.3 / 36.3            39.3 / 26.2            39.5 / 26.2
-3         64.2 / 17.3            28.9 / 7.2             28.9 / 7.2
-4         108.8 / 24.4           34.7 / 19.9            34.8 / 19.3
-5         75.9 / 45.8            41.2 / 23.4            41.1 / 23.4
-7         42.9 / 23.5            40.7 / 17.7            40.6 / 17.3
-8         77.1 / 41.4            41.4 / 27.3            41.4 / 27.3
-9         60.8 / 31.5            38.2 / 26.7            38.4 / 25.9
-11        52.6 / 33.2            49.1 / 32.1            49.1 / 32.1
+2         30.4 / 18.7            32.7 / 27.2            32.7 / 27.2
+3         45.4 / 27.3            35.8 / 26.5            36.0 / 26.5
+4         61.4 / 17.3            41.9 / 11.6            41.9 / 11.6
+5         82.4 / 42.4            46.9 / 28.5            46.9 / 28.7
+7         47.8 / 29.2            48.4 / 28.8            48.4 / 28.8
+8         60.6 / 24.5            43.1 / 19.1            43.1 / 19.0
+9         75.0 / 30.3            46.7 / 21.1            46.8 / 21.0
+12        60.6 / 38.6            49.7 / 34.4            49.7 / 34.2
+13        23.4 / 9.8             23.8 / 4.5             23.6 / 4.5
+14        58.2 / 28.8            40.4 / 16.2            40.6 / 16.2
+15        49.6 / 38.6            51.9 / 35.8            52.7 / 35.7
 ========  =====================  =====================  =====================
 
 Each pair is the worst and the 95th-percentile miss of a draw in ps.
@@ -380,13 +395,13 @@ Each pair is the worst and the 95th-percentile miss of a draw in ps.
 The repairs keep 55, 40 and 30 ps of setup slack in hand at placement, clock
 tree and global route. These were set before the draws and not changed after
 them. They lie above the 95th-percentile misses of the layout of commit
-e5dfbbd (49.1, 28.6 and 28.6 ps), the figures on which the two causes below
-were measured, so most endpoints keep their prediction on the routed block.
-The released margins bound the worst endpoint instead and are larger: a
-stage may predict up to its margin more than the routed block gives, and
-the routed block still met setup by 110.5 ps at SS on the final layout.
+e5dfbbd (49.1, 28.6 and 28.6 ps), the figures on which the causes below were
+measured, so most endpoints keep their prediction on the routed block. The
+released margins bound the worst endpoint instead and are larger: a stage
+may predict up to its margin more than the routed block gives, and the
+routed block still met setup by 106.8 ps at SS on the final layout.
 
-Two causes were cut before the draws:
+Three changes went in before the draws:
 
 * Hold repair judged the setup slack of a driver's hold-critical loads by
   the best of them, so a buffer at a driver shared by a short and a long
@@ -396,15 +411,21 @@ Two causes were cut before the draws:
   and their driver nets held while the repair runs again, so the branch
   behind the shared net is padded instead.
 * The per-layer estimates were retaken from the routed block of commit
-  e5dfbbd, whose M6 capacitance came out 9.3% over the earlier figure. The
-  mean miss at global route went from 17.0 ps pessimistic to 1.0 ps.
+  e5dfbbd, whose M6 capacitance came out 9.3% over the earlier figure.
+  Timed again on the final layout with the old and the new values, the
+  global route's worst miss goes from 64.5 to 61.3 ps and its mean from
+  2.7 to -0.7 ps.
+* The clock tree is built with the clock nets' own wire figures, and a
+  stage after detailed routing trims the register skew by buffer flavour
+  (Resets and clocks). The trim changes the clock after the stages that
+  predict.
 
 What still limits the margins is scatter, not bias. The worst misses lie on
 nets in the SRAM pin channels and into the overlay and egress head
 registers, whose extracted capacitance comes out 10 to 20% over their
-global routes, and the clock reaches every register 20 to 45 ps earlier on
-extracted wires than any estimate says, which launch and capture mostly
-cancel (run record Closure of the own checks, Fifth attempt).
+global routes, and every stage sees the clock 20 to 55 ps later than the
+routed block has it, which launch and capture mostly cancel (run record
+Closure of the own checks, Fifth attempt).
 
 Size
 ----

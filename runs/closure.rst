@@ -484,3 +484,153 @@ included. The stage-margin fault again could not be shown::
 
 Release 1.0 is made on that commit with the stage margins open (Release of
 the load balancer slice).
+
+Fifth attempt
+-------------
+
+Release 1.0 missed its stage margins on one layout, and the seven layouts of
+the fourth attempt spread by more than those misses. This attempt first cut
+two causes found on the final run of that release, the routes' bias and the
+hold repair at shared drivers, then calibrated the margins over placement
+draws (plan, Stage margins). On the way the draws showed that the register
+skew passed its 30 ps bound on almost no layout, and that was fixed before
+the draws that set the margins. Every figure below is at SS on extracted
+wires unless said otherwise.
+
+Global route against routed wire
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make stage-paths`` takes the worst path to each of the 200 worst
+extracted endpoints as the clock tree and global route stages timed it and
+as routed, and splits each miss into the capture clock, the launch (clock
+and clock-to-output), and the data path's cell and wire arcs. On the final
+run of Release 1.0 (commit e5dfbbd, rebuilt) the global route stage's
+misses were:
+
+=========================  ==============  ===============================
+Part, ps                   All 200 paths   14 paths missed by over 20 ps
+=========================  ==============  ===============================
+miss                       -17.0 (sd 20.5)  37.4
+capture clock              +22.5            +26.5
+launch and clock-to-Q      -27.4            -21.4
+data cell arcs             -10.7            +18.7
+data wire arcs             -1.4             +13.6
+=========================  ==============  ===============================
+
+Capture counts positive where the stage expected a later capture edge, the
+others where the routed path is slower. So on average the stage was
+17 ps pessimistic, and the worst misses were scatter on a few paths, not a
+bias. What each effect adds:
+
+* Vias. The kit's LEF gives its cut layers no resistance, and extraction
+  puts about 0.6 ohm on a via, against the 8 to 17 ohm a via that the
+  estimates carry. The routed nets' 1.48 times as many vias add next to
+  nothing, and the estimate's via resistance is pessimism, which we kept.
+* Coupling. The worst paths run into the SRAM write-data pins and the
+  overlay and egress head registers, where the extracted capacitance of a
+  net came out 10 to 20% over its global route. The cell arcs that drive
+  them are slower by that load (+18.7 ps) and the wires by their RC
+  (+13.6 ps).
+* Layer changes. Per layer, the final run's extraction differed from the
+  estimate by 3% or less except M6 (9.3% more capacitance). We retook all
+  six layers from that run. Timed again on one layout, the final one of
+  this attempt, the old and new values give these global route misses:
+
+  ============  =====  ====  =====
+  Layer values  Worst  P95   Mean
+  ============  =====  ====  =====
+  db85bed       64.5   50.6  +2.7
+  e5dfbbd       61.3   46.0  -0.7
+  ============  =====  ====  =====
+
+* Clock. Every stage sees the clock 20 to 55 ps later than the routed block
+  has it, because the estimates give clock nets the signal mix's figures
+  (0.165 fF/um), while routed clock nets carry 0.136 fF/um. Launch and
+  capture cancel on most paths; SRAM captures keep 10 to 16 ps of it.
+  ``set_wire_rc -clock`` leaves every estimate unchanged in this router, so
+  no stage can take the clock's own figure for its timing.
+
+What is left is scatter at a few channels, which the margins cover. On the
+final layout of this attempt the global route misses by 61.6 ps at worst,
+46.1 ps at the 95th percentile and 0.0 ps on average.
+
+Hold repair at shared drivers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router's hold repair judges a driver's hold-critical loads by the best
+setup slack among them, so a buffer at a driver shared by a short and a long
+path slowed the long one: 88 ps from an age register path at
+u_table.s6_word[44] on the final run of Release 1.0. The repair now measures
+every endpoint's setup slack before and after, takes out each new hold
+buffer that costs more than 10 ps on a path with under 300 ps of slack,
+other than the padded endpoint's own, holds its driver net and repairs
+again, so that the branch behind the shared net is padded. After four
+rounds a miss that only the shared driver can pad is padded there. Largest
+setup loss made by hold repair, in ps, where "own" is a padded endpoint's
+loss to its own padding and "other" a loss on any other path:
+
+=====================================  ============  ==============
+Layout and stage                       Own           Other
+=====================================  ============  ==============
+e5dfbbd placement, clock tree, before  133.3         76.1
+same placement, clock tree, after      133.3         56.9 (26 taken back)
+e5dfbbd placement, global route,       -             43.0
+before
+final layout, clock tree               145.1         35.0 (14 taken back)
+final layout, global route             60.6          53.3 (36 taken back)
+=====================================  ============  ==============
+
+Every "other" loss after the change leaves at least 222 ps of setup slack
+on its path, and s6_word[44] drives no hold buffer on the final layout. The
+block has 3,441 hold buffers, against 3,017 before.
+
+Clock skew
+~~~~~~~~~~
+
+The first draws of this attempt failed the 30 ps register skew bound of
+``own-clock-check`` on every layout (30.1 to 45.8 ps; 38.3 ps on seed 1),
+and the old flow gave 37.1 ps on seed 2: the 23.7 ps of Release 1.0 was one
+of its better layouts. The latest registers sat behind the update queue's
+clock gates, the earliest on leaves near the trunk. The tree builder's
+``-max_skew`` (20, 10, 5 or 0.010) changed nothing, and the router's own
+routed-tree repair made the skew worse (its measure 57.4 to 61.4 and
+63.1 ps) and was undone. Two changes fixed it:
+
+* The tree is built with the clock nets' own wire figures (0.136 fF/um,
+  21.0 ohm/um from extraction of clock nets alone) in place of the signal
+  mix, so the builder no longer takes trunk wire as slower than it is. Raw
+  skew on seeds 1, 2 and 3: 38.3, 32.5 and 45.8 ps before, 29.3, 27.0 and
+  33.4 ps after.
+* A stage after detailed routing (``flow/clock_trim.tcl``) swaps the trunk
+  to SLVT where the mean insertion is over 285 ps, then moves leaf buffers
+  whose registers lie more than 12 ps from the mean one Vt faster or slower.
+  The flavours share their layout, so no wire changes. Setup and hold stay
+  as they were (seed 1: +106.8 and +15.0 ps).
+
+On the final layout the skew is 23.0 ps (28.8 before the leaf step) and the
+mean insertion 277.9 ps (297.9 before the trunk step). On the eleven draws
+below it is 23.3 to 27.2 ps (27.0 to 39.7 before the leaf step), and
+insertion 265.1 to 293.8 ps; without the trunk step two draws (316.2 and
+313.5 ps) would have broken the 300 ps bound.
+
+Calibration draws
+~~~~~~~~~~~~~~~~~
+
+Seeds 2 to 15 were started with the flow of commit 23fdbe0 (``make
+layout-draw SEED=N``), after the final layout's seed 1 was set. Seeds 6, 10
+and 11 stopped at global route, where one or two gcell edges stayed a track
+over capacity after the repair, and the flow refuses to route them. The
+margins and every draw's figures are in the plan (Stage margins) and in
+``runs/stage_margin_draws.tsv``.
+
+Two draws (seeds 4 and 7) show the global route stage timed again up to
+27.7 ps from its record, all on output ports. The port budgets count from
+the register nearest the mean clock arrival, and the stage's session and a
+new session picked two registers a picosecond apart whose clock paths share
+different lengths of the trunk with the launching registers, so the
+pessimism removal differs by 28 ps. The repeat spread of the global route
+margin carries it.
+
+An incremental global route that makes no congestion markers wrote the
+first route's markers to its report again (GRT-1279), which stopped one
+clean layout; they are now cleared before the route after repair.
