@@ -120,7 +120,7 @@ the platform's values. Units are those of the Liberty files (kilohm and fF
 per um).
 
 The method is the one the own check ``rc_correlation.py`` uses. OpenRCX
-extracts the routed block of commit db85bed with the platform's rules
+extracts the routed block of commit e5dfbbd with the platform's rules
 (``rcx_patterns.rules``), one RC segment per wire shape, so that every
 resistance and capacitance belongs to one layer. For each layer we sum the
 resistance, the ground and coupling capacitance and the routed length, and
@@ -130,20 +130,27 @@ source run.
 =====  ==========  ================  ===========  =================
 Layer  Length um   R (kilohm/um)     C (fF/um)    Platform's R, C
 =====  ==========  ================  ===========  =================
-M2     92,966      0.03219           0.1684       0.04623, 0.1845
-M3     126,667     0.03294           0.1503       0.03633, 0.1540
-M4     157,727     0.01848           0.1740       0.02031, 0.1894
-M5     97,765      0.01939           0.1633       0.01930, 0.1716
-M6     102,232     0.01213           0.1481       0.01186, 0.1761
-M7     48,753      0.01277           0.1601       0.01253, 0.1470
+M2     94,760      0.03218           0.1705       0.04623, 0.1845
+M3     143,004     0.03273           0.1456       0.03633, 0.1540
+M4     168,513     0.01843           0.1788       0.02031, 0.1894
+M5     121,312     0.01928           0.1678       0.01930, 0.1716
+M6     85,961      0.01211           0.1619       0.01186, 0.1761
+M7     31,771      0.01279           0.1570       0.01253, 0.1470
 =====  ==========  ================  ===========  =================
 
+The first set came from the routed block of commit db85bed. On the final
+run of Release 1.0 its M6 capacitance came out 9.3% low and the rest within
+3%, and the values above replaced it.
+
 For ``set_wire_rc`` we take, for signals, M2 to M7 weighted by their routed
-length (0.0221 kilohm/um, 0.1614 fF/um), since a placed net's estimate has
-no layer of its own. For the clock we take M5, since the tree is routed from
-M4 up with its trunks on M5 and M6. The platform's own clock figure
-(0.051 kilohm/um) is close to its M2 and overstates the tree's delay by
-about a third.
+length (0.0227 kilohm/um, 0.1648 fF/um), since a placed net's estimate has
+no layer of its own. The router's estimates give clock nets these signal
+figures too, whatever ``set_wire_rc -clock`` says. Clock nets alone,
+extracted on the routed block of commit 185e107 (42,052 um, a fifth of it on
+M2 and M3 at the register pins), carry 0.0210 kilohm/um and 0.1364 fF/um,
+17% less capacitance than the signal mix because they run sparser. The
+tree builder runs with these as its signal figures (``clock_wire_rc`` in
+``layer_rc.tcl``), and the signal figures come back after it.
 
 ``layer_rc_check.txt`` lists each layer's figures beside the platform's
 fitted values and the extraction rules' values for a minimum-width wire with
@@ -158,24 +165,24 @@ The own check ``rc_correlation.py`` compares these values with OpenRCX
 extraction of the routed block, layer by layer, as extracted R and C over
 the estimate times the routed length. It must hold on the run that signs
 off, not only on the run that the values came from. On the final layout
-(commit 6a0af05) every layer lies within 10% of the estimate, and all but
-the M6 capacitance within 3%:
+(commit 23fdbe0, Release 1.1) every layer lies within 10% of the
+estimate, and all but
+the M5 capacitance within 3%:
 
 =====  ==========  ========  ========
 Layer  Length um   R ratio   C ratio
 =====  ==========  ========  ========
-M2     94,760      1.000     1.012
-M3     143,004     0.994     0.969
-M4     168,513     0.997     1.027
-M5     121,312     0.994     1.028
-M6     85,961      0.999     1.093
-M7     31,771      1.002     0.981
+M2     100,214     0.998     1.009
+M3     146,702     1.001     1.004
+M4     157,282     1.004     0.974
+M5     113,069     1.005     0.969
+M6     98,904      1.006     1.011
+M7     50,981      1.001     1.011
 =====  ==========  ========  ========
 
-On the layout of commit 709de96 every layer lay within 3%. The final layout
-has 16% less M6 and 38% less M7 than that one, and its M6 carries 9.3%
-more capacitance per um than the figure taken from the earlier block. Why
-was not looked into, and the figures were not taken again.
+The final run of Release 1.0 (commit 6a0af05) had M6 capacitance at 1.093 of
+the values then in use, which came from an earlier block with 16% less M6
+wire in the band.
 
 With the platform's fitted figures, the layout of commit db85bed gave an M2
 resistance of 0.696 and an M6 capacitance of 0.841 of the estimate, and M3
@@ -183,22 +190,25 @@ and M4 resistance of 0.907 and 0.910.
 
 The stage margins in the plan (Stage margins) are the other half of what
 this set-up hands on: they say how far each stage's prediction on these
-values strayed from extracted slack on this block. They come from a
-calibration run (the flow of commit 6a0af05 on the RTL before the CL-5
-change) and are checked on the final run of commit 6a0af05:
+values strayed from extracted slack on this block. They come from eleven
+placement draws of the flow of commit 23fdbe0 and are checked on the final
+layout, whose seed no draw used:
 
-===============  ======  =====================  =================
-Stage            Margin  Calibration worst, ps  Final run worst, ps
-===============  ======  =====================  =================
-placement        65 ps   63.4                   79.2
-clock tree       35 ps   34.8                   43.2
-global route     30 ps   34.9 (bound 30)        43.2
-===============  ======  =====================  =================
+===============  =============  ==============  ==============  ===================
+Stage            Margin         Draws, worst    Draws, mean+3sd  Final layout worst
+===============  =============  ==============  ==============  ===================
+placement        110 ps (11%)   82.4 ps         106.3 ps        59.3 ps
+clock tree       70 ps (7%)     51.9 ps         67.1 ps         61.4 ps
+global route     100 ps (10%)   52.7 ps         67.6 ps         61.3 ps
+===============  =============  ==============  ==============  ===================
 
-Each margin is the calibration's worst miss plus its repeat spread, rounded
-up to 5 ps and bounded by 8, 5 and 3% of the period. The final run misses
-them, so a block that reuses them should expect misses of that size on
-layouts that the calibration did not see.
+Each margin is the larger of the draws' worst miss and their mean worst
+miss plus three standard deviations, plus the stage's repeat spread (27.7 ps
+at global route, from port budgets that count from the register nearest the
+mean clock arrival), rounded up to 5 ps. The plan gives every draw's seed
+and figures. A block that reuses them should expect misses of this size:
+one layout's misses say little, since the worst placement miss ranged from
+23.4 to 82.4 ps over the draws.
 
 For another block
 -----------------
