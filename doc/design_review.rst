@@ -494,8 +494,9 @@ calibration draws of the same flow.
        the table's input rules, proves 96 equivalent and finds traces for
        107 and 109 at the queue's ports (Model checking of the table's
        hazard rules, Surviving mutants of the update queue). No bench case
-       reaches those traces from the block's ports yet, so 107 and 109 stay
-       listed survivors.
+       reaches those traces from the block's ports: directed sequences and
+       a search of about 9,000 found entry 7 issued after at most 7 of the
+       15 cycles its bubble needs. 107 and 109 stay listed survivors.
      - ``make mutant-proofs`` (abc pdr, 900 s limit); ``make
        mutant-proofs-case`` refuses mutant 101
    * - CL-19

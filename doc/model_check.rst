@@ -821,3 +821,17 @@ block's ports a difference needs entry 7 still waiting 16 cycles after its
 allocation with at most three entries in use (107), or a lookup of entry
 9's own flow while it waits, which shows only through occupancy: a second
 refresh queued, a bubble if it makes four entries (109).
+
+No bench case reaches either. Admission closes two cycles after the fourth
+queue entry is taken, so at most eight descriptors follow the one that
+made it, and every cycle without lookups leaves bank 0 free to take a queued
+write. In a directed sequence of seven old refreshes, four learns and the
+refresh that lands in entry 7, entry 7 issued after 7 cycles, not 15; with
+five learns that refresh came too late and took entry 0. A search of about
+9,000 such sequences at the ports (old refreshes in each bank, learns and
+lookups of established flows, not kept in the project) found none that
+keeps entry 7 waiting until its bubble, and entry 9 issued inside the
+admission gap before any lookup could see it. That is no proof: the check
+above leaves the bank's write slots free, and a check that holds the
+table's write scheduling would be needed to show the traces unreachable.
+Mutants 107 and 109 stay listed survivors.
