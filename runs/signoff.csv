@@ -21,16 +21,16 @@ slb,bench_time_base_reset_ticks,0
 slb,bench_walk_cycles_config,4250
 slb,bench_walk_cycles_full_load,4225
 slb,bench_walk_cycles_line_rate,6930
-slb,cell_area_um2,8991.81
+slb,cell_area_um2,9046.48
 slb,core_area_um2,19426.7
 slb,die_area_um2,41282.9
 slb,excepted_endpoints,3338
 slb,exceptions,7
-slb,hold_slack_ns,0.014809
+slb,hold_slack_ns,0.013039
 slb,max_delays_ns,11
 slb,period_ns,1
-slb,power_mw,109.512
-slb,setup_slack_ns,0.106412
-slb,synth_cells,55316
+slb,power_mw,109.369
+slb,setup_slack_ns,0.118419
+slb,synth_cells,55816
 slb,timed_endpoints,56119
-slb,wire_length_um,645327
+slb,wire_length_um,667157
