@@ -8,36 +8,32 @@ bits, built from the RTL, constraints and flow of the commit below. How the
 block is connected, clocked, reset, tested and fed is in Integration of the
 load balancer slice.
 
-This is release 1.0. The block is not signed off. The whole sign-off passes
-(SIGNOFF PASS, 30 checks), but one project limit stays open: the stage
-setup margins (see Known limits). ``signoff run signoff/slb.toml --release``
-on commit 8906cfc therefore ended SIGNOFF FAIL on its faults check alone,
-because the stage-margin fault cannot be shown while its check fails
-without it (13 of 14 faults caught). Every other check passed at the
-release bars, the record included (37 of 37 figures).
+This is release 1.1. The block is signed off. ``signoff run signoff/slb.toml
+--release`` on commit e88166a passed every check at the release bars
+(SIGNOFF PASS, 31 checks), with all 14 planted faults caught, the record at
+37 of 37 figures and an empty pending list.
 
 Source
 ------
 
 =======================  =============================================
-Commit                   8906cfc, layout inputs as at 6a0af05
+Commit                   e88166a, layout inputs as at 23fdbe0
 Build                    ``make signoff`` in a clean clone, which builds
-                         the layout and the views (runs, Whole build and
-                         sign-off from a clean checkout)
+                         the layout and the views (runs, Make signoff
+                         from a clean clone)
 Views checked            ``make views-check``: pass on the same layout
-Sign-off                 whole run on commit 86189bd: SIGNOFF PASS;
-                         release run on commit 8906cfc: SIGNOFF FAIL,
-                         faults 13 of 14
+Sign-off                 whole run on commit b3e60b8: SIGNOFF PASS;
+                         release run on commit e88166a: SIGNOFF PASS,
+                         faults 14 of 14, record 37 of 37
 =======================  =============================================
 
 Views
 -----
 
 Sizes and SHA-256 come from ``build/views/manifest.txt`` of the build of
-commit 86189bd. The text views are also committed in ``views/`` and equal
-the files listed here. The GDS differs between builds only in the time
-stamps of its library and cells, so its checksum changes from build to
-build while its size does not.
+commit 23fdbe0. The text views are also committed in ``views/`` and equal
+the files listed here. The GDS is written with zero time stamps, so a build
+from the same DEF gives the same bytes.
 
 .. list-table::
    :header-rows: 1
@@ -49,36 +45,63 @@ build while its size does not.
      - SHA-256
    * - GDS
      - slb.gds
-     - 128,929,410
-     - ``34e3eaca041e59322b991545bfb42bb859c8f9ec48d317d030bb74be7533a0ae``
+     - 136,156,080
+     - ``d41d960c72ac5de187fbaf9f5f1d83451572e1f041ae407c68e3b851a8e991e9``
    * - LEF abstract
      - slb.lef
-     - 142,112
-     - ``417b1e5ed7f633a2a17af0a4a0fe2613cf2c92592b030422227556aa6041adfa``
+     - 142,074
+     - ``be7fd1b07ae5ef060112faefcc0929b2baab545bd8318689a5f31147045b8123``
    * - Liberty, SS
      - slb_ss.lib
-     - 1,630,566
-     - ``eab669b842f0ad8b4cdd751827a799b6934752e1ee3f73ec7692c56e7a5a64b4``
+     - 1,562,901
+     - ``5d54e7c7f322ac63e6bff9dd189fff7eb41703995d20098ba8f172601f425e6d``
    * - Liberty, FF
      - slb_ff.lib
-     - 1,629,490
-     - ``77330956e75dd832f75785055b2e850047ad6b154fb7f3b318b129c5196e0ae1``
+     - 1,572,743
+     - ``40b29a15f4bd96c82f94e9e628640d0cdc38b4a6e3e716095b1574a360f9bffa``
    * - netlist
      - slb.v
-     - 8,210,688
-     - ``f09f721fbba4e5260f6549e14eaeb731b5cb78118a67ceeee844ee36b690673c``
+     - 8,359,127
+     - ``8606d36d7da1df730c4ab7558c37cecdcfa2d4784a18301e68cb62c0d2d02f07``
    * - SPEF
      - slb.spef
-     - 98,711,116
-     - ``bff0bfa9847836af70d00c853ed0fb60ba945e8e5e09e77125920542d36dfc4e``
+     - 102,692,693
+     - ``146950c80f6e130e6a36a5c0833562c7da4a703c65e77ee17ddf0f69f02d3efc``
    * - SDC, function
      - slb_func.sdc
-     - 250,346
-     - ``ab7d43fa9f69119f9f7c4c51186336ab8016fe990c07520008430d98062c7b85``
+     - 259,326
+     - ``fd9a3f0d715ede7e8edc3ecc74865a702d51faf577357ed31f7cd4f4ef7c1569``
    * - SDC, scan shift
      - slb_shift.sdc
-     - 250,255
-     - ``b481e3534d4d5500e236cc75cae44e49d2fb247617ddb289f4c5a2d75ee892c1``
+     - 259,235
+     - ``21e3c0a7844834b60d7a44dd5cc45a69223ac2499dc084c5e55330299f0ba005``
+
+Changes from release 1.0
+------------------------
+
+Release 1.0 was made on commit 8906cfc. Figures of both come from their
+whole sign-off runs and own checks.
+
+=====================================  ==========================  ==========================
+Figure                                 1.0                         1.1
+=====================================  ==========================  ==========================
+setup slack, SS                        +106.4 ps                   +118.4 ps
+hold slack, FF                         +14.8 ps                    +13.0 ps
+power with the workload                109.5 mW                    109.4 mW
+synthesized and placed cells           55,316 and 67,990           55,816 and 69,611
+hold buffers                           3,017                       3,441
+SLVT share                             5.6%                        6.6%
+register skew and mean insertion, SS   not checked (23.7 ps at TT)  23.0 ps and 277.9 ps
+stage margins (placement, clock        65, 35, 30 ps, missed by    110, 70, 100 ps, met
+tree, global route)                    up to 79.2, 43.2, 43.2 ps   (worst 59.3, 61.4, 61.3 ps)
+=====================================  ==========================  ==========================
+
+What changed in the flow: hold repair keeps setup on paths that share a
+hold buffer's net; the per-layer estimates were retaken from the routed
+block; the placement seed is a setting; the clock tree is built on the
+clock nets' own wire figures and a stage after routing trims the register
+skew by buffer flavour; the stage margins come from eleven placement draws
+(Vsetin-SLB plan, Stage margins). The RTL is that of release 1.0.
 
 Figures
 -------
@@ -88,39 +111,38 @@ Figures
    :widths: 50 50
 
    * - Figure
-     - Whole sign-off, commit 86189bd
-   * - setup slack, SS, function and shift
-     - +106.4 ps and +816.4 ps
-   * - hold slack, FF, function and shift
-     - +14.8 ps in both
+     - Whole sign-off, commit b3e60b8
+   * - setup slack, SS, function
+     - +118.4 ps
+   * - hold slack, FF
+     - +13.0 ps
    * - clock tree of clk_core
-     - insertion 211.0 ps and skew 23.7 ps at TT, 289.5 ps at SS
+     - mean insertion 276.8 ps at SS and 204.4 ps at TT; port registers
+       within 10.7 ps of the mean at SS
    * - static IR drop, worst rail
      - 0.64% (4.5 mV)
    * - power with the workload
-     - 109.5 mW, of which the SRAMs 86.9 mW
+     - 109.4 mW, of which the SRAMs 86.9 mW
    * - synthesized and placed cells
-     - 55,316 and 67,990
+     - 55,816 and 69,611
 
 Known limits
 ------------
 
-* The stage setup margins are open. Against margins of 65, 35 and 30 ps
-  calibrated on another layout of the same flow, 7, 6 and 8 of the 200
-  worst endpoints miss (by up to 79.2, 43.2 and 43.2 ps). The technology
-  set-up's margin table is released with its measured spread, not as met
-  margins (Vsetin-SLB plan, Stage margins).
-* Two mutants of the update queue's wait logic (entries 7 and 9) survive
-  the mutant check. No input was found that reaches them, and no proof
-  shows that none does.
+* Two mutants of the update queue (107 and 109) survive. A formal check of
+  the queue finds where each differs, and no bench case reaches that from
+  the block's ports (Model checking of the table's hazard rules, Surviving
+  mutants of the update queue).
+* Three of fourteen placement seeds of the flow stop at global route with
+  one or two gcell edges a track over capacity. The released layout has
+  none.
 * A lookup one or two cycles behind a raw table write reads the rest of its
   set from before the write (Interface of the load balancer slice,
   Concurrent requests).
 * Paths through the SRAMs rest on the macro's typical-only timing view with
   10% derate, at both corners.
 * There is one RC corner. Both Liberty models and the SPEF come from one
-  extraction of the routed block. On this layout the extracted M6
-  capacitance is 9.3% over the estimate that the stages before routing use.
+  extraction of the routed block.
 * Each Liberty model is written in a session of its own. With both corners
   loaded, the fast model took the slow corner's clock-to-output.
 * The block's drop was analysed with every M9 strap fed along its whole

@@ -634,3 +634,39 @@ margin carries it.
 An incremental global route that makes no congestion markers wrote the
 first route's markers to its report again (GRT-1279), which stopped one
 clean layout; they are now cleared before the route after repair.
+
+Sign-off and release
+~~~~~~~~~~~~~~~~~~~~
+
+The whole sign-off ``signoff run signoff/slb.toml --record`` on commit
+b3e60b8, on the final layout (flow of commit 23fdbe0, seed 1), passed and
+wrote the figures in ``runs/signoff.csv``: setup +118.4 ps at SS, hold
++13.0 ps at FF, 55,816 synthesized and 69,611 placed cells, 109.37 mW. All
+six own checks passed on the same layout, the stage margins with worst
+misses of 59.3, 61.4 and 61.3 ps against 110, 70 and 100 ps.
+
+The release run ``signoff run signoff/slb.toml --release`` on commit
+e88166a ran on the layout rebuilt by ``make signoff`` in the working
+checkout (983 s; the same figures, all six own checks passing, and the GDS
+SHA-256 ``d41d960c…`` of the release notes). It took 887 s::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  rebuilt      5 of 5 items passed, 1 s
+    PASS  mutants      2 of 2 items passed, 705 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       14 of 14 items passed, 175 s
+    PASS  record       37 of 37 items passed, 0 s
+    SIGNOFF PASS slb: 31 passed; not applicable: frozen, antenna, levels
+
+With ``signoff/pending`` empty, the block is signed off. The planted fault
+``stage_record_optimistic`` raises the clock tree stage's record by 50 ps;
+with the new margins the stage-margin check refuses it::
+
+    FAIL: clock tree: timed again, the stage is up to 50.00 ps from its record
+    stage margins: FAIL, 1 failure
+
+It is caught by the part of the check that times the saved stage again and
+compares it with the record. The margin table is taken from the stage timed
+again, so under the fault it still gave the clock tree a worst miss of
+61.4 ps (95th percentile 48.4 ps), within its 70 ps: an optimistic record
+shows as its difference from the new timing, not as a larger miss.

@@ -68,3 +68,38 @@ The views' manifest equals that of the working build in every size and
 checksum but the GDS's, whose time stamps differ. Setup +93.0 ps and hold
 +15.3 ps by the router's extraction, as in the working build.
 
+
+Release 1.1
+-----------
+
+``make signoff`` ran in a fresh clone of commit e88166a, outside the
+project's working folder, with an empty build folder of its own and nothing
+else running on the machine. It rebuilt the technology set-up, synthesis,
+every layout stage to GDS and the hand-off views, ran the own checks and the
+whole sign-off, in 18 minutes (1,064 s). The sign-off reproduced the figures
+recorded on commit b3e60b8, and the rebuilt views equal the committed ones::
+
+    PASS  rebuilt      5 of 5 items passed, 1 s
+    PASS  record       37 of 37 items passed, 0 s
+    SIGNOFF PASS slb: 30 passed; not applicable: lock, frozen, antenna, levels
+
+As for release 1.0, the lock check does not apply outside the working
+folder; it passed in the release run of the working checkout. Setup
++118.4 ps at SS, hold +13.0 ps at FF, 55,816 synthesized cells, 109.37 mW.
+All six own checks passed, with the same figures as on the working build::
+
+    stage          margin  worst miss  95th pct   ps, prediction less extracted slack
+    placement         110        59.3      46.9
+    clock tree         70        61.4      45.9
+    global route      100        61.3      46.0
+    own checks: 6 passed, 0 failed
+
+``make views`` afterwards had nothing left to do, since ``make signoff``
+builds the views. Every size and SHA-256 of the clone's
+``build/views/manifest.txt`` equals those in Release of the load balancer
+slice, the GDS included
+(``d41d960c72ac5de187fbaf9f5f1d83451572e1f041ae407c68e3b851a8e991e9``, now
+written with zero time stamps), and the clone's ``views/`` equal the
+committed files byte for byte.
+
+The commits after e88166a change the documents and run records only.

@@ -145,3 +145,41 @@ standard-cell area without SRAMs.
      - 0 router, 0 deck
      - 67,990 placed / 8,992
      - Closure of the own checks, Fourth attempt
+   * - calibration draws, flow of commit 23fdbe0, seeds 2 to 15
+     - GDS on 11 seeds; seeds 6, 10 and 11 stopped at global route
+       (one or two edges over); own stage margins
+     - 
+     - 
+     - 
+     - 0 on 11 seeds
+     - 0 router
+     - 
+     - Closure of the own checks, Fifth attempt
+   * - whole sign-off, commit b3e60b8 (layout of 23fdbe0, seed 1)
+     - whole sign-off: PASS, 30 checks; own checks 6 of 6
+     - +118.4
+     - 0
+     - +13.0
+     - 0
+     - 0 router, 0 deck
+     - 69,611 placed / 9,047
+     - Closure of the own checks, Fifth attempt
+   * - release run, commit e88166a
+     - whole sign-off with faults at release: PASS, 31 checks
+       (faults 14 of 14, record 37 of 37)
+     - +118.4
+     - 0
+     - +13.0
+     - 0
+     - 0 router, 0 deck
+     - 69,611 placed / 9,047
+     - Closure of the own checks, Fifth attempt
+   * - ``make signoff``, clean clone of commit e88166a
+     - whole build and sign-off: PASS, 30 checks; own checks 6 of 6
+     - +118.4
+     - 0
+     - +13.0
+     - 0
+     - 0 router, 0 deck
+     - 69,611 placed / 9,047
+     - Whole build and sign-off from a clean checkout, Release 1.1
