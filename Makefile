@@ -53,6 +53,32 @@ stage-margin-draws:
 	$(PYTHON) scripts/stage_margin_draws.py $(foreach seed,$(DRAW_SEEDS),--draw $(seed) build/draws/seed_$(seed)/draw_margins.tsv) \
 	  --final-seed $(FINAL_SEED) --out runs/stage_margin_draws.tsv
 
+# ECO 1 (INSTANCE DRAIN)
+# Release 1.1's RTL, bench and model stay as they are. The ECO's changes are
+# the patches in eco/, applied to a copy under build/eco1/src; a patch that no
+# longer applies exactly fails the build.
+ECO_DIR := build/eco1
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := eco/rtl.patch eco/bench.patch
+ECO_BASE_FILES := $(wildcard rtl/*.sv sim/*.sv model/*.sv tb/*.sv tb/files.f)
+
+$(ECO_SRC)/applied: $(ECO_PATCHES) $(ECO_BASE_FILES)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl sim model tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -p1 -d $(ECO_SRC) --forward --batch --fuzz=0 --no-backup-if-mismatch < $$patch \
+	    || { echo "FAIL: $$patch does not apply to release 1.1"; exit 1; }; \
+	done
+	touch $@
+
+.PHONY: eco-src eco-bench
+eco-src: $(ECO_SRC)/applied
+
+# The patched bench on the patched RTL
+eco-bench: $(ECO_SRC)/applied
+	BENCH_ROOT=$(ECO_SRC) BENCH_DESIGN=eco/design.json BENCH_OUT=$(ECO_DIR)/bench bash scripts/run_bench.sh
+
 # CONTINUOUS INTEGRATION
 ci:
 	bash scripts/ci.sh

@@ -7,6 +7,21 @@ forwarding stage with that instance ID. This note gives everything that is
 seen at the ports and in the programmable state, fully enough to verify
 from. Numbers that verification needs are given here once.
 
+This note describes release 1.2, which is release 1.1 with ECO 1 (instance
+drain). Release 1.1 differs only as follows.
+
+=================================  =============================================  ===========================================
+Item                               Release 1.1                                    Release 1.2
+=================================  =============================================  ===========================================
+operation 0xF                      unknown code, ERROR                            HEALTH_DRAIN: stops new flows to an
+                                                                                  instance and keeps its bound flows
+walk rule (both walk kinds)        a slot counts as healthy when its instance     ... and the instance is not the walked one
+                                   is healthy                                     (no change for a removal)
+STATUS_READ after a walk           no walk from the cycle after the walk's last   a walk for one more cycle, so that the
+                                   write was granted                              descriptor behind the read sees that write
+counter 16                         removal walks                                  removal and drain walks
+=================================  =============================================  ===========================================
+
 Ports
 -----
 
@@ -84,9 +99,18 @@ in_ready is low (a bubble) in these cases only:
   FLUSH until its clear ends,
 * the core is in reset.
 
-With established flows, out_ready high and the sweep on schedule, the
-slice accepts one descriptor every cycle. With 10% first packets at full
-offered load it accepts at least 900 in 1,000 cycles.
+With established flows, out_ready high, the sweep on schedule and no ring
+walk running, the slice accepts one descriptor every cycle. With 10% first
+packets at full offered load it accepts at least 900 in 1,000 cycles.
+
+A ring walk (after HEALTH_REMOVE or HEALTH_DRAIN) lowers that. With one flow
+at line rate whose lookups read one ring SRAM every cycle, each walk access
+to that SRAM waits 16 cycles and makes IN insert a bubble, so the slice
+accepts about 16 descriptors in 17 cycles (about 940 per 1,000) for as long
+as the walk runs, about 13,000 cycles. Lookups spread over the four ring
+SRAMs leave the walk free cycles and see few or no bubbles. Each
+configuration descriptor in DECIDE holds the walk for one cycle, so dense
+STATUS_READ polling lengthens the walk.
 
 Output status
 -------------
@@ -217,6 +241,7 @@ Code   Operation        Address and data
 0x0    NOP              none; OK
 0x1    HEALTH_ADD       address 10:0 instance; sets its bit
 0x2    HEALTH_REMOVE    address 10:0 instance; clears its bit and starts the ring walk
+                        (see Ring walk)
 0x3    HEALTH_READ      address 10:0 instance; data bit 0 is the health bit
 0x4    RING_WRITE       address 9:6 chain, 5:0 word; data holds four instances in bits
                         10:0, 26:16, 42:32, 58:48; check bits are added
@@ -233,23 +258,80 @@ Code   Operation        Address and data
 0xC    COUNTER_READ     address 4:0 counter (see Counters); data is its value
 0xD    FLUSH            empties the table, the pending-insert table and the update queue
 0xE    STATUS_READ      data bit 0 walk running, bit 1 clear running, bits 26:16 the
-                        instance of the running walk
+                        instance of the running walk (see Ring walk for when a walk
+                        shows)
+0xF    HEALTH_DRAIN     address 10:0 instance; keeps its bit set and starts the ring
+                        walk (see Ring walk); flows bound to it keep it
 =====  ===============  ==============================================================
 
 Result codes: 0 OK, 1 BUSY (not done, try again), 2 ERROR (not done,
-invalid). Any other operation code is answered ERROR, and so are KEY_WRITE
-to word 3, PARAM_WRITE to address 2 or 3, PARAM_READ of address 3 and
-COUNTER_READ of counters 17 to 31. Address bits above those listed are
+invalid). Every operation code is in use. KEY_WRITE to word 3, PARAM_WRITE
+to address 2 or 3, PARAM_READ of address 3 and COUNTER_READ of counters 17
+to 31 are answered ERROR. Address bits above those listed are
 ignored. Range checks of written values use all 64 data bits. A read fills
 bits 95:32 in every response, with 0 where the result is ERROR, and
-STATUS_READ gives 0 in bits 26:16 while no walk runs. HEALTH_ADD and
-HEALTH_REMOVE of an instance at or above NUM_INSTANCES are ERROR.
-HEALTH_ADD, HEALTH_REMOVE, RING_WRITE and RING_WRITE_RAW are BUSY while a
-walk runs, and RING_WRITE and RING_WRITE_RAW are also BUSY while an earlier
-ring write still waits for its SRAM. TABLE_WRITE_RAW is BUSY when four or
-more update-queue entries are in use. A removal of an instance that is
-already unhealthy is OK and starts no walk. PARAM_WRITE of a value out of
-range is ERROR and changes nothing.
+STATUS_READ gives 0 in bits 26:16 while it shows no walk. HEALTH_ADD,
+HEALTH_REMOVE and HEALTH_DRAIN of an instance at or above NUM_INSTANCES are
+ERROR. HEALTH_ADD, HEALTH_REMOVE, HEALTH_DRAIN, RING_WRITE and
+RING_WRITE_RAW are BUSY while a walk runs, and RING_WRITE and
+RING_WRITE_RAW are also BUSY while an earlier ring write still waits for
+its SRAM. TABLE_WRITE_RAW is BUSY when four or more update-queue entries are
+in use. A removal or a drain of an instance that is already unhealthy is OK
+and starts no walk. PARAM_WRITE of a value out of range is ERROR and
+changes nothing. ERROR and BUSY are checked in that order.
+
+Ring walk
+~~~~~~~~~
+
+An accepted HEALTH_REMOVE of a healthy instance, and an accepted
+HEALTH_DRAIN of a healthy instance, start a ring walk of that instance, the
+walked instance W. A removal clears W's health bit in the same cycle; a
+drain leaves it set. The walk visits the 16 chains in turn, and in each:
+
+1. The first pass reads the chain from slot 0 up and stops at the first
+   slot that counts as healthy for the walk. If it finds none, the chain is
+   left as it is and the walk goes on to the next chain.
+2. Otherwise the carry is loaded with that slot's instance, and the walk
+   reads the chain from slot 255 down to slot 0. A slot that counts as
+   healthy for the walk loads the carry with its instance. Each slot naming
+   W is rewritten with the carry, that is the nearest slot above it that
+   counts as healthy, wrapping round from slot 255 to the first pass's
+   slot.
+
+A slot counts as healthy for the walk when its instance is healthy and is
+not W. The rule holds in the first pass, in the carry and in the test for a
+chain with none. For a removal it is the rule of release 1.1, since W is
+already unhealthy. A slot with a double error names 0x7FF, which is never
+healthy.
+
+Consequences for a drain:
+
+* A chain in which no slot other than W's counts as healthy is left as it
+  is, as a removal leaves a chain with no healthy slot. W stays healthy, so
+  it still takes that chain's new flows.
+* In such a chain a later removal walk of another instance X can write W
+  into X's slots, because W is then the only healthy instance there. In
+  every other chain no slot names W after its drain walk, so no later
+  removal can copy W there.
+* Flows bound to W keep it: a table hit or a pending-insert match on W
+  leaves HIT or PENDING as before, until its entry ends (idle eviction,
+  replacement as the least recently seen way, FLUSH, core reset).
+* During the walk, a lookup whose ring slot still names W is bound to W
+  (LEARNED), because W is healthy.
+* A later RING_WRITE may name W again. HEALTH_REMOVE of W ends the drain:
+  it clears W's bit, walks the ring again and rebinds W's flows (see
+  Binding).
+
+STATUS_READ shows a walk (data bit 0 set, W in bits 26:16) from the
+cycle after the accepted removal or drain reaches DECIDE until one cycle
+after the walk ends, the walk ending in the cycle after its last ring write
+is granted. Every descriptor accepted after a STATUS_READ that shows no
+walk therefore reads the final ring: after a drain it is never bound to W
+by the ring, except in the chains above and through later ring writes.
+A removal, a drain or a ring write accepted in the cycle in which
+STATUS_READ still shows the ended walk is taken (it is not BUSY). Counter 16
+counts the walks of both kinds as they end. A core reset ends a walk: the
+ring is cleared to unprogrammed slots and every instance is healthy again.
 
 Parameters
 ~~~~~~~~~~
@@ -288,7 +370,7 @@ Address  Counts
 13       entries evicted as idle
 14       refreshes dropped on a full update queue
 15       bubbles inserted by background requests
-16       ring walks completed
+16       ring walks completed, removal and drain walks alike
 =======  ==============================================================
 
 Time and aging
@@ -341,9 +423,14 @@ Requests that meet on one set, way, ring word or instance resolve as below.
   the instance unhealthy. Descriptors ahead of it may leave HIT or PENDING
   on it.
 * A ring walk and configuration: ring writes and health changes are BUSY
-  while the walk runs. Lookups during a walk whose ring slot still names the
-  removed instance leave NO_HEALTHY; flows with a table hit on a healthy
+  while the walk runs. Lookups during a removal walk whose ring slot still
+  names the removed instance leave NO_HEALTHY; during a drain walk they leave
+  LEARNED on the drained instance. Flows with a table hit on a healthy
   instance leave HIT.
+* A drain and traffic: flows with a table entry or pending-insert entry on
+  the drained instance keep it, before, during and after the walk.
+  Descriptors accepted after a STATUS_READ that shows no walk are bound by
+  the final ring (see Ring walk).
 * A ring write and traffic: descriptors that reach ISSUE after the write has
   reached the SRAM see the new slot; earlier ones see the old one. The
   order of those in between is free.
@@ -369,7 +456,8 @@ free. Queued writes, ring walk accesses and ring configuration writes that
 have waited 16 cycles each make IN insert one bubble. A sweep read does so
 only when its bank's sweep has fallen 128 ticks behind. Ring scrub accesses
 never do. A walk takes about 4,100 cycles at full load and at most about
-13,000 with one flow reading one ring SRAM every cycle.
+13,000 with one flow reading one ring SRAM every cycle; that flow then gets
+a bubble every 17 cycles while the walk runs (see Throughput and latency).
 
 Resets
 ------

@@ -166,14 +166,29 @@ Ring and health
 ---------------
 
 The health engine holds one bit per instance. On a removal it clears the
-bit and walks every chain's ring. It first finds the first healthy slot
-from slot 0, then walks from slot 255 down to slot 0, one slot a cycle,
-carrying the nearest healthy instance above. A slot naming the removed
-instance is rewritten with that instance. A chain with no healthy slot is
-left as it is. Ring words are read and written in ring cycles that lookups
+bit and walks every chain's ring; on a drain (release 1.2) it keeps the bit
+set and walks the ring alike. In each chain the walk first finds the first
+slot from slot 0 that counts as healthy for the walk, then walks from slot
+255 down to slot 0, one slot a cycle, carrying the nearest such instance
+above. A slot counts as healthy for the walk when its instance is healthy
+and is not the walked instance, in the first pass, in the carry and in the
+test for a chain with none; for a removal that is the plain health bit,
+since the removed instance is already unhealthy. A slot naming the walked
+instance is rewritten with the carried instance. A chain with no such slot
+is left as it is, so a drained instance that is the only healthy one of a
+chain keeps that chain's slots, and a later removal of another instance
+there can copy it into the removed one's slots. STATUS_READ shows a walk
+until the cycle after it ends, so that the descriptor behind a read that
+shows none reads the walk's last ring write; a drained instance is healthy
+at MATCH, which a removed one is not. Ring words are read and written in ring cycles that lookups
 leave free, with the bubble rule. 16 chains of 256 slots give about 4,100
 cycles at full load; with one flow reading one ring SRAM every cycle the
-walk gets one cycle in 17 there, about 13,000 cycles.
+walk gets one cycle in 17 there, about 13,000 cycles, and that flow gets a
+bubble every 17 cycles while the walk runs, for a removal and a drain
+alike. The drain is an ECO on the routed block of release 1.1: a decode of
+operation 0xF into the walk start and the ring unit's result, one gate that
+takes the walked instance out of the walk's health read, and one gate that
+holds the status walk bit a cycle longer; no register is added.
 
 Adding an instance sets its bit and rewrites nothing. Between walks the
 scrubber reads ring words in free ring cycles, writes back corrected single

@@ -2,21 +2,30 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-runs=(workload new10 collide backpressure removal aging sweep errors resets config linerate inflight)
-out=build/bench
+# BENCH_ROOT is the folder that holds rtl/, sim/, model/ and tb/ (a patched copy
+# for ECO 1), BENCH_DESIGN the design file whose bench plusargs name the runs,
+# BENCH_OUT the output folder.
+root=${BENCH_ROOT:-.}
+design=${BENCH_DESIGN:-design.json}
+out=$(realpath -m "${BENCH_OUT:-build/bench}")
 mkdir -p "$out"
 
-if ! verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 4 --output-split-cfuncs 2000 \
-     -f tb/files.f --top-module slb_tb -Mdir "$out/obj" -o slb_tb > "$out/build.log" 2>&1; then
-  grep -m 20 '%Error' "$out/build.log" || tail -n 20 "$out/build.log"
-  echo "bench build failed, see $out/build.log"
+mapfile -t runs < <(python3 -c '
+import json, sys
+for entry in json.load(open(sys.argv[1]))["bench"]["plusargs"]:
+    if not entry.startswith("+test=") or " " in entry:
+        sys.exit(f"unexpected bench entry {entry!r}")
+    print(entry[len("+test="):])' "$design")
+if [ "${#runs[@]}" -eq 0 ]; then
+  echo "no bench runs in $design"
   exit 1
 fi
 
-listed=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["plusargs"]))' 2>/dev/null || true)
-wanted=$(printf '+test=%s ' "${runs[@]}")
-if [ "$listed" != "${wanted% }" ]; then
-  echo "note: design.json lists the runs '$listed', this script runs '${wanted% }'"
+if ! (cd "$root" && verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 4 --output-split-cfuncs 2000 \
+     -f tb/files.f --top-module slb_tb -Mdir "$out/obj" -o slb_tb) > "$out/build.log" 2>&1; then
+  grep -m 20 '%Error' "$out/build.log" || tail -n 20 "$out/build.log"
+  echo "bench build failed, see $out/build.log"
+  exit 1
 fi
 
 failed=0
