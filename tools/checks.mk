@@ -73,9 +73,11 @@ own-scan-shift-case:
 	done
 
 # RESET X CHECK
+XCHECK_RTL_DIR ?= rtl
+
 own-reset-xcheck:
 	$(call need_files,$(SYNTH_NETLIST))
-	bash scripts/reset_xcheck.sh --simulate "$(XCHECK_RTL)" --out $(CHECK_DIR)/xcheck/rtl
+	bash scripts/reset_xcheck.sh --simulate "$(XCHECK_RTL)" --rtl-dir $(XCHECK_RTL_DIR) --out $(CHECK_DIR)/xcheck/rtl
 	bash scripts/reset_xcheck.sh --simulate "$(XCHECK_NETLIST)" --netlist $(SYNTH_NETLIST) --out $(CHECK_DIR)/xcheck/synth
 
 # The routed netlist, with the chains stitched.
@@ -154,20 +156,22 @@ MARGIN_DIR = $(CHECK_DIR)/margins
 PLACE_RECORD_DIR = $(CHECK_DIR)/place
 EXTRACTED_SLACK = $(MARGIN_DIR)/extracted_slack.tsv
 MARGIN_STAGES = detail_place clock_tree global_route
+# The stages' databases and records, which for ECO 1 are release 1.1's
+STAGE_DIR ?= $(LAYOUT_DIR)
 LAYOUT_SCRIPTS = flow/layout_setup.tcl flow/layout_settings.tcl flow/pre_cts_latency.tcl flow/corners.tcl flow/route_layers.tcl $(TECH_DIR)/layer_rc.tcl \
   $(TECH_DIR)/libs_slow.txt $(TECH_DIR)/libs_fast.txt
-PLACE_INPUTS = $(LAYOUT_DIR)/detail_place.odb $(LAYOUT_DIR)/layout.sdc flow/report_place.tcl $(LAYOUT_SCRIPTS)
+PLACE_INPUTS = $(STAGE_DIR)/detail_place.odb $(STAGE_DIR)/layout.sdc flow/report_place.tcl $(LAYOUT_SCRIPTS)
 SLACK_INPUTS = $(LAYOUT_DIR)/slb_final.v $(LAYOUT_DIR)/final.spef $(TECH_DIR)/libs_slow.txt \
   $(wildcard constraints/*.sdc) scripts/extracted_slack.tcl
 
 # The placement record comes from the placement report, run in a folder of its
 # own beside links to the placed database and its constraints.
 place-record:
-	$(call need_files,$(LAYOUT_DIR)/detail_place.odb $(LAYOUT_DIR)/layout.sdc)
+	$(call need_files,$(STAGE_DIR)/detail_place.odb $(STAGE_DIR)/layout.sdc)
 	@mkdir -p $(PLACE_RECORD_DIR)
 	@if $(call stale,$(PLACE_RECORD_DIR)/slack_detail_place.tsv,$(PLACE_INPUTS)); then \
-	  ln -sf $(abspath $(LAYOUT_DIR))/detail_place.odb $(PLACE_RECORD_DIR)/detail_place.odb; \
-	  ln -sf $(abspath $(LAYOUT_DIR))/layout.sdc $(PLACE_RECORD_DIR)/layout.sdc; \
+	  ln -sf $(abspath $(STAGE_DIR))/detail_place.odb $(PLACE_RECORD_DIR)/detail_place.odb; \
+	  ln -sf $(abspath $(STAGE_DIR))/layout.sdc $(PLACE_RECORD_DIR)/layout.sdc; \
 	  PLATFORM_DIR=$(PLATFORM_DIR) TECH_DIR=$(TECH_DIR) LAYOUT_DIR=$(PLACE_RECORD_DIR) \
 	    $(LAYOUT_TOOL) -exit flow/report_place.tcl > $(PLACE_RECORD_DIR)/report_place.log 2>&1 \
 	    || { tail -n 20 $(PLACE_RECORD_DIR)/report_place.log; exit 1; }; \
@@ -175,12 +179,12 @@ place-record:
 	fi
 
 stage-slack:
-	$(call need_files,$(foreach stage,$(MARGIN_STAGES),$(LAYOUT_DIR)/$(stage).odb) $(LAYOUT_DIR)/slb_final.v $(LAYOUT_DIR)/final.spef)
+	$(call need_files,$(foreach stage,$(MARGIN_STAGES),$(STAGE_DIR)/$(stage).odb) $(LAYOUT_DIR)/slb_final.v $(LAYOUT_DIR)/final.spef)
 	@mkdir -p $(MARGIN_DIR)
 	@for stage in $(MARGIN_STAGES); do \
 	  out=$(MARGIN_DIR)/stage_$$stage.tsv; \
-	  if $(call stale,$$out,$(LAYOUT_DIR)/$$stage.odb $(LAYOUT_DIR)/layout.sdc scripts/stage_slack.tcl $(LAYOUT_SCRIPTS)); then \
-	    PLATFORM_DIR=$(PLATFORM_DIR) TECH_DIR=$(TECH_DIR) LAYOUT_DIR=$(LAYOUT_DIR) STAGE_NAME=$$stage STAGE_SLACK_OUT=$$out.new \
+	  if $(call stale,$$out,$(STAGE_DIR)/$$stage.odb $(STAGE_DIR)/layout.sdc scripts/stage_slack.tcl $(LAYOUT_SCRIPTS)); then \
+	    PLATFORM_DIR=$(PLATFORM_DIR) TECH_DIR=$(TECH_DIR) LAYOUT_DIR=$(STAGE_DIR) STAGE_NAME=$$stage STAGE_SLACK_OUT=$$out.new \
 	      $(LAYOUT_TOOL) -exit scripts/stage_slack.tcl > $(MARGIN_DIR)/stage_$$stage.log 2>&1 \
 	      || { tail -n 20 $(MARGIN_DIR)/stage_$$stage.log; exit 1; }; \
 	    mv $$out.new $$out; grep "^stage " $(MARGIN_DIR)/stage_$$stage.log; \
@@ -196,11 +200,13 @@ stage-slack:
 
 MARGIN_ARGUMENTS = --plan doc/plan.rst --extracted $(EXTRACTED_SLACK) \
   --stage placement $(PLACE_RECORD_DIR)/slack_detail_place.tsv $(MARGIN_DIR)/stage_detail_place.tsv \
-  --stage "clock tree" $(LAYOUT_DIR)/slack_clock_tree.tsv $(MARGIN_DIR)/stage_clock_tree.tsv \
-  --stage "global route" $(LAYOUT_DIR)/slack_global_route.tsv $(MARGIN_DIR)/stage_global_route.tsv
+  --stage "clock tree" $(STAGE_DIR)/slack_clock_tree.tsv $(MARGIN_DIR)/stage_clock_tree.tsv \
+  --stage "global route" $(STAGE_DIR)/slack_global_route.tsv $(MARGIN_DIR)/stage_global_route.tsv
+
+STAGE_MARGIN_FLAGS ?=
 
 own-stage-margins: place-record stage-slack
-	$(PYTHON) scripts/stage_margins.py $(MARGIN_ARGUMENTS)
+	$(PYTHON) scripts/stage_margins.py $(MARGIN_ARGUMENTS) $(STAGE_MARGIN_FLAGS)
 
 # Each stage's worst and 95th-percentile miss, and how far its re-timing strays,
 # whether or not the margins hold: the figures of a calibration draw.
