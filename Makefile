@@ -79,6 +79,8 @@ eco-src: $(ECO_SRC)/applied
 eco-bench: $(ECO_SRC)/applied
 	BENCH_ROOT=$(ECO_SRC) BENCH_DESIGN=eco/design.json BENCH_OUT=$(ECO_DIR)/bench bash scripts/run_bench.sh
 
+include tools/eco.mk
+
 # CONTINUOUS INTEGRATION
 ci:
 	bash scripts/ci.sh
@@ -91,12 +93,17 @@ clean:
 	rm -rf build/*
 
 # WHOLE SIGN-OFF
-# Rebuilds every stage and the hand-off views from the committed files, then
-# runs the project's own checks and the whole sign-off, which compares the
-# views with the committed ones. Both always run; the target fails if either
-# fails. Outside CI.
+# Rebuilds release 1.1 to GDS and its hand-off views from the committed files,
+# then ECO 1 on that routed block with its equivalence and views. The own checks
+# and the whole sign-off of both levels then run, one sign-off after the other,
+# and each compares its views with the committed ones. Everything runs; the
+# target fails if any part fails. Outside CI.
+ECO_SIGNOFF_CONFIG := signoff/slb_eco1.toml
+
 .PHONY: signoff
-signoff: layout-final views
-	own=0; $(MAKE) -k own-checks || own=1; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/slb; status=$$?; \
-	test $$own -eq 0 -a $$status -eq 0
+signoff: layout-final views eco-final eco-equiv views-eco
+	own=0; $(MAKE) -k own-checks || own=1; $(MAKE) -k own-checks-eco || own=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/slb; release=$$?; \
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --out build/signoff/slb_eco1; eco=$$?; \
+	echo "make signoff: own checks $$own, slb $$release, slb_eco1 $$eco (0 passes)"; \
+	test $$own -eq 0 -a $$release -eq 0 -a $$eco -eq 0

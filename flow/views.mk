@@ -17,7 +17,7 @@ views_label_ff = FF
 # while any of those has changes, and not HEAD. Sign-off compares the committed LEF
 # and constraints with fresh ones line by line, and a later commit of the views
 # themselves, or of unrelated files, must not make them differ.
-VIEWS_SOURCES = rtl constraints flow tools design.json $(wildcard scripts/views_*.py)
+VIEWS_SOURCES = rtl eco constraints flow tools design.json $(wildcard scripts/views_*.py)
 ifndef VIEWS_COMMIT
 VIEWS_COMMIT := $(shell git log -1 --format=%h -- $(VIEWS_SOURCES))$(shell \
   test -z "$$(git status --porcelain -- $(VIEWS_SOURCES))" || echo -dirty)

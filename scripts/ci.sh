@@ -24,9 +24,10 @@ step() {
 
 # A sign-off run passes only with one of its passing verdicts as the last line.
 signoff_step() {
-  local log=$1
-  shift
-  signoff run signoff/slb.toml "$@" > "$log" 2>&1
+  local config=$1
+  local log=$2
+  shift 2
+  signoff run "$config" "$@" > "$log" 2>&1
   local status=$?
   tail -n 40 "$log"
   local verdict
@@ -47,7 +48,7 @@ threads=8
 step "technology set-up and Vt check" make tech tech-test
 
 # FUNCTION
-step "sign-off lock, design, bench and mutants" signoff_step build/ci/function.log \
+step "sign-off lock, design, bench and mutants" signoff_step signoff/slb.toml build/ci/function.log \
   --only lock,design,bench,mutants --out build/ci/function
 
 # SYNTHESIS AND PLACEMENT
@@ -61,8 +62,16 @@ step "floorplan and scan targets" make layout-check layout-check-case
 step "equivalence of the placed netlist to the RTL" make equiv-layout EQUIV_THREADS=$threads
 
 # EARLY SIGN-OFF OF THE PLACED DESIGN
-step "early sign-off on the placed DEF" signoff_step build/ci/early.log \
+step "early sign-off on the placed DEF" signoff_step signoff/slb.toml build/ci/early.log \
   --early build/layout/scan_stitch.def --out build/ci/early
+
+# ECO 1 (INSTANCE DRAIN)
+step "ECO 1 patches apply to release 1.1" make eco-src
+step "ECO 1 sign-off lock, design, bench and mutants" signoff_step signoff/slb_eco1.toml build/ci/eco1_function.log \
+  --only lock,design,bench,mutants --out build/ci/eco1_function
+step "ECO 1 synthesis of the patched RTL" make eco-synth SYNTH_THREADS=$threads
+step "ECO 1 early sign-off on the patched synthesized netlist" signoff_step signoff/slb_eco1.toml build/ci/eco1_early.log \
+  --early build/eco1/synth/slb_synth.v --out build/ci/eco1_early
 
 echo "failed steps: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed in $SECONDS s"

@@ -52,10 +52,24 @@ def main():
     parser.add_argument("--extracted", required=True)
     parser.add_argument("--stage", nargs=3, action="append", required=True, metavar=("NAME", "RECORD", "RETIMED"))
     parser.add_argument("--table", help="writes each stage's margin and spread here")
+    parser.add_argument("--eco", action="store_true",
+                        help="the extracted block is an ECO of the stages' block: endpoints that no stage timed are listed, not refused")
     args = parser.parse_args()
 
     margins = read_margins(args.plan)
     extracted = read_slacks(args.extracted)
+
+    # An ECO can create endpoints that no stage timed. They have no prediction,
+    # so they are named here and left out of the worst endpoints.
+    if args.eco:
+        timed = set()
+        for name, record_path, retimed_path in args.stage:
+            timed.update(read_slacks(retimed_path))
+        unpredicted = sorted(endpoint for endpoint in extracted if endpoint not in timed)
+        print(f"endpoints created after the stages, without a stage prediction: {len(unpredicted)}")
+        for endpoint in unpredicted:
+            print(f"  no stage prediction: {endpoint} extracted {extracted[endpoint]:.2f} ps")
+            del extracted[endpoint]
     worst = sorted(extracted, key=lambda endpoint: (extracted[endpoint], endpoint))[:WORST]
     print(f"{len(extracted)} endpoints timed on extracted wires; the {len(worst)} worst from "
           f"{extracted[worst[0]]:.2f} to {extracted[worst[-1]]:.2f} ps")

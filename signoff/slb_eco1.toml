@@ -99,3 +99,68 @@ max = 10
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# HAND-OFF VIEWS OF RELEASE 1.2
+[[rebuilt]]
+committed = "views/eco1/*.lef"
+built = "build/eco1/views/*.lef"
+
+[[rebuilt]]
+committed = "views/eco1/*.lib"
+built = "build/eco1/views/*.lib"
+
+[[rebuilt]]
+committed = "views/eco1/*.sdc"
+built = "build/eco1/views/*.sdc"
+
+# FAULTS
+# The gate patch without its walk rule must fail the equivalence to the patched
+# RTL. The own checks must refuse their bad inputs on the ECO layout; those on
+# the routed block are planted only at a release.
+[[fault]]
+name = "eco_walk_rule_left_out"
+patch = "tests/faults/eco1_walk_rule_left_out.patch"
+build = "make -o build/layout/final.odb -o build/layout/scan_chains.txt eco-layout"
+fails = "equiv"
+needs = ["build/layout/final.odb", "build/layout/scan_chains.txt", "build/layout/layout.sdc",
+         "build/eco1/synth/slb_synth.v"]
+
+[[fault]]
+name = "eco_reset_final_queue_count"
+build = "python3 tests/cases/fault_reset_hold.py --netlist build/eco1/slb_final.v"
+command = "make own-eco-reset-xcheck-final"
+says = "unknown: out_status"
+release = true
+needs = ["build/eco1/slb_final.v"]
+
+[[fault]]
+name = "eco_scan_input_stuck"
+build = "python3 tests/cases/fault_scan_stuck.py --netlist build/eco1/slb_final.v"
+command = "make own-eco-scan-shift"
+says = "scan shift: FAIL, 1 of 16 chains"
+release = true
+needs = ["build/eco1/slb_final.v", "build/eco1/scan_chains.txt"]
+
+[[fault]]
+name = "eco_rc_m4_capacitance"
+build = "python3 tests/cases/layer_rc_scaled.py --layer-rc build/tech/layer_rc.tcl --layer M4 --quantity capacitance --factor 1.25 --out build/tech/layer_rc.tcl"
+command = "make own-eco-rc-correlation"
+says = "FAIL: M4 capacitance"
+release = true
+needs = ["build/eco1/final.def"]
+
+[[fault]]
+name = "eco_stage_record_optimistic"
+build = "python3 tests/cases/fault_stage_record.py --record build/layout/slack_clock_tree.tsv --add-ps 50"
+command = "make own-eco-stage-margins"
+says = "FAIL: clock tree: timed again"
+release = true
+needs = ["build/layout/detail_place.odb", "build/layout/clock_tree.odb", "build/layout/global_route.odb",
+         "build/eco1/slb_final.v", "build/eco1/final.spef"]
+
+[[fault]]
+name = "eco_clock_sram_offset"
+build = "python3 tests/cases/fault_clock_figure.py --log build/eco1/logs/eco_stage.log --kind macro_clock --clock clk_core --corner slow --figure offset_max_ps --value 55.0"
+command = "make own-eco-clock-check"
+says = "SRAM clock pins from the mean       55.0    30.0  FAIL"
+release = true
