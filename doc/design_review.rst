@@ -506,3 +506,92 @@ calibration draws of the same flow.
      - The GDS is streamed with zero time stamps; two streams of one DEF
        give one SHA-256.
      - run record Make signoff from a clean clone
+
+ECO 1 (instance drain)
+----------------------
+
+The ECO that adds HEALTH_DRAIN to the routed block of release 1.1 was
+reviewed before it was written, by working cases through the walk rule and
+the gate change. Rows E-1 to E-5 are that review's findings; the rows after
+them were found while the ECO was built and verified. Bench cases are those
+of the ECO's bench patch, run alone with ``+drain_case=N``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E-1
+     - Copying the changed registers' fan-in cones from a new synthesis
+       adds a second 512-to-1 select of the health bits (about 500 cells),
+       because every register that the drain changes depends on the walk's
+       health read, and the old select still feeds the removal and
+       HEALTH_READ.
+     - serious
+     - The logic patch is a script of named edits on the 1.1 netlist, each
+       net found from register pins and checked: ten cells added, none
+       removed, twelve pins moved. The walk rule is one AND2 at the health
+       read's range test, not a second select.
+     - goals cells_added and cells_removed of slb_eco1, set before the first
+       ECO route; ``make eco-equiv`` and sign-off's equiv and rtl of slb_eco1
+   * - E-2
+     - Targets taken from the patch alone leave no room for hold, slew or
+       resize repair, and the fallback register would need a clock leaf
+       that "clock tree unchanged" forbids, so the ECO could never pass.
+     - serious
+     - Functional cells (10 added, 0 removed) and a ceiling for repair (10
+       buffers, 10 resizes) are stated apart in slb_eco1 before the first
+       route. The patch needs no register, so the tree stays whole.
+     - [frozen] (placement, clock_tree, ports, pins, pin_order, outline,
+       M8, V8, M9) and goals of slb_eco1
+   * - E-3
+     - The walk's last word write waits behind lookups to its word. Once
+       granted, the walk ends, a STATUS_READ shows no walk, and the new flow
+       right behind it has already read the old slot naming the drained
+       instance, which is healthy, so it leaves LEARNED on it.
+     - minor
+     - STATUS_READ shows a walk until one cycle after the walk ends
+       (walk_running or event_walk_done), for both walk kinds. The
+       descriptor behind a read that shows no walk reads the final ring.
+     - bench cases 8 (drain) and 12 (removal), 232 read and flow pairs each
+   * - E-4
+     - Chain 7 holds D in slots 0 to 191 and unhealthy X above. The drain
+       keeps the chain, since no other instance is healthy there, and
+       HEALTH_ADD X then HEALTH_REMOVE X rewrites 192 to 255 with D.
+     - minor
+     - The specification states it for chains that a drain kept (Interface
+       of the load balancer slice, Ring walk).
+     - bench case 10
+   * - E-5
+     - With "not the walked instance" on the carry alone, the first pass
+       stops at D's lowest slot, the carry is not loaded, and D's slots
+       above 200 take the previous chain's leftover carry.
+     - minor
+     - The first pass, the carry and the empty-chain test all use "healthy
+       and not the walked instance": the walk's health read returns 0 for a
+       slot that names the walked instance.
+     - bench case 9; planted fault eco_walk_rule_left_out (equiv)
+   * - E-6
+     - In the 1.1 netlist the removal's pending-flag clear for the table
+       comes off the walk-start nets. A drain that only joined the walk
+       start would clear the flag of pending-insert entries on D, and
+       their flows would be rebound.
+     - serious
+     - The five table pins behind the walk start move to a removal-only
+       copy (a NOR2 and an OR2 with the drain decode).
+     - bench case 6; equivalence
+   * - E-7
+     - The line-rate drain case measured 885 descriptors per 1,000 cycles
+       during the walk, against the 16 in 17 that the plan and the first
+       text of the specification gave. A ring walk access that has waited
+       16 cycles holds its bubble request until it is granted, five cycles
+       at line rate; this is release 1.1's behaviour, for removals too.
+     - minor
+     - The specification states the five bubbles and about 885 per 1,000
+       cycles (Throughput and latency, Bubbles). The ring's bubble request
+       is not changed by the ECO.
+     - bench case 11 (figure drain_walk_per_kcycle), case 13 for a removal

@@ -105,12 +105,14 @@ packets at full offered load it accepts at least 900 in 1,000 cycles.
 
 A ring walk (after HEALTH_REMOVE or HEALTH_DRAIN) lowers that. With one flow
 at line rate whose lookups read one ring SRAM every cycle, each walk access
-to that SRAM waits 16 cycles and makes IN insert a bubble, so the slice
-accepts about 16 descriptors in 17 cycles (about 940 per 1,000) for as long
-as the walk runs, about 13,000 cycles. Lookups spread over the four ring
-SRAMs leave the walk free cycles and see few or no bubbles. Each
-configuration descriptor in DECIDE holds the walk for one cycle, so dense
-STATUS_READ polling lengthens the walk.
+to that SRAM waits 16 cycles, and IN then inserts a bubble in every cycle
+until the access is granted: five in a row, the time that the first hole
+takes to reach ISSUE. A chain's walk reads a quarter of its words from each
+ring SRAM, so the slice accepts about 885 descriptors per 1,000 cycles
+(within 4%) for as long as the walk runs, which is at most about 13,000
+cycles. Lookups spread over the four ring SRAMs leave the walk free cycles
+and see few or no bubbles. Each configuration descriptor in DECIDE holds the
+walk for one cycle, so dense STATUS_READ polling lengthens the walk.
 
 Output status
 -------------
@@ -452,12 +454,14 @@ Bubbles
 
 A background access (queued write, sweep read, ring walk access, ring
 configuration write) waits for a cycle that the lookup leaves its SRAM
-free. Queued writes, ring walk accesses and ring configuration writes that
-have waited 16 cycles each make IN insert one bubble. A sweep read does so
-only when its bank's sweep has fallen 128 ticks behind. Ring scrub accesses
-never do. A walk takes about 4,100 cycles at full load and at most about
-13,000 with one flow reading one ring SRAM every cycle; that flow then gets
-a bubble every 17 cycles while the walk runs (see Throughput and latency).
+free. A queued write that has waited 16 cycles makes IN insert one bubble.
+A ring walk access or ring configuration write that has waited 16 cycles
+makes IN insert a bubble in every cycle until it is granted, five at line
+rate. A sweep read asks for a bubble only when its bank's sweep has fallen
+128 ticks behind. Ring scrub accesses never do. A walk takes about 4,100
+cycles at full load and at most about 13,000 with one flow reading one ring
+SRAM every cycle; that flow then gets five bubbles for each walk access to
+its SRAM (see Throughput and latency).
 
 Resets
 ------

@@ -183,9 +183,10 @@ shows none reads the walk's last ring write; a drained instance is healthy
 at MATCH, which a removed one is not. Ring words are read and written in ring cycles that lookups
 leave free, with the bubble rule. 16 chains of 256 slots give about 4,100
 cycles at full load; with one flow reading one ring SRAM every cycle the
-walk gets one cycle in 17 there, about 13,000 cycles, and that flow gets a
-bubble every 17 cycles while the walk runs, for a removal and a drain
-alike. The drain is an ECO on the routed block of release 1.1: a decode of
+walk gets one cycle in 17 there, about 13,000 cycles. Each walk access
+that waits 16 cycles holds its bubble request until it is granted, so the
+flow gets five bubbles for it, about 885 descriptors per 1,000 cycles during
+the walk, for a removal and a drain alike. The drain is an ECO on the routed block of release 1.1: a decode of
 operation 0xF into the walk start and the ring unit's result, one gate that
 takes the walked instance out of the walk's health read, and one gate that
 holds the status walk bit a cycle longer; no register is added.
