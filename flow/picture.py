@@ -11,6 +11,9 @@ parser.add_argument("--lefs", required=True, help="file listing the LEFs, techno
 parser.add_argument("--out", required=True)
 parser.add_argument("--width", type=int, default=1200, help="picture width in pixels")
 parser.add_argument("--strap-pairs", type=int, default=4, help="M9 strap pairs drawn at the middle of the block")
+parser.add_argument("--title", default="slb after detailed placement", help="start of the caption")
+parser.add_argument("--mark", help="cells whose name matches this regular expression are drawn as large markers")
+parser.add_argument("--mark-label", default="marked cells", help="legend entry of the marked cells")
 args = parser.parse_args()
 
 TAP_CELLS = re.compile(r"^TAPCELL")
@@ -174,6 +177,8 @@ shapes("band").insert(band)
 logic_count = 0
 tap_count = 0
 macros = []
+marked = []
+mark_pattern = re.compile(args.mark) if args.mark else None
 for name, master, x, y, orient in components:
     width, height = sizes[master]
     if orient in ("E", "W", "FE", "FW"):
@@ -188,6 +193,16 @@ for name, master, x, y, orient in components:
     else:
         logic_count += 1
         shapes("cells").insert(box)
+        if mark_pattern and mark_pattern.search(name):
+            marked.append(box)
+
+# Marked cells are under a micron wide, so each is drawn as a square of fixed
+# pixel size on its centre.
+for box in marked:
+    centre = box.center()
+    shapes("marked").insert(db.DBox(centre.x - um(5), centre.y - um(5), centre.x + um(5), centre.y + um(5)))
+if mark_pattern and not marked:
+    sys.exit(f"picture: no cell matches {args.mark}")
 
 table_count = 0
 ring_count = 0
@@ -326,7 +341,7 @@ entries = [
         ("pin_clock", "clocks, south (long tick)"),
         ("pin_control", "resets and test, south"),
         ("pin_scan", f"scan chains, south ({south_layers})"),
-    ],
+    ] + ([("marked", f"{args.mark_label} ({len(marked)}), enlarged")] if marked else []),
     [
         ("m9_vdd", "M9 VDD strap"),
         ("m9_vss", "M9 VSS strap"),
@@ -377,7 +392,7 @@ shapes("scale").insert(db.DBox(legend_left, scale_y - um(1.5), legend_left + 50.
 text("legend_text", "50 um", legend_left + 50.0 + um(8), scale_y, 0, 1)
 caption_top = zoom_box.bottom - 2.2 * line_step
 caption = [
-    f"slb after detailed placement: die {die.width():.3f} x {die.height():.3f} um, {len(macros)} SRAMs, "
+    f"{args.title}: die {die.width():.3f} x {die.height():.3f} um, {len(macros)} SRAMs, "
     f"{logic_count:,} logic and {tap_count:,} tap cells",
     f"drawn by flow/picture.py from {args.def_file}",
 ]
@@ -406,6 +421,7 @@ styles = {
     "m7_track": (0xb0b0b0, 0xb0b0b0, 0, 1),
     "m7_reserved": (0xd7191c, 0xd7191c, 0, 1),
     "scale": (0x000000, 0x000000, 0, 1),
+    "marked": (0xe7298a, 0x67000d, 0, 1),
     "sram_text": (0xffffff, 0xffffff, 0, 0),
     "pin_text": (0x222222, 0x222222, 0, 0),
     "legend_text": (0x222222, 0x222222, 0, 0),

@@ -275,8 +275,10 @@ foreach first [input_loads $walk_accept_n] {
         }
       }
     } elseif {[all_match [reached_registers $out] {u_table.*}]} {
+      # This copy sits on the removal's long path to the table, in front of a
+      # 24 um buffer run, so it is a strong LVT gate.
       if {$table_remove_n eq ""} {
-        set table_remove_n [add_gate eco1_table_remove_n OR2x2_ASAP7_75t_R \
+        set table_remove_n [add_gate eco1_table_remove_n OR2x4_ASAP7_75t_L \
           [list A $walk_start_n B $drain_request]]
       }
       move_pin $iterm $table_remove_n
@@ -311,7 +313,9 @@ if {[llength $range_pin] != 1} {
   eco_fail "expected one range test on p0_instance bits 9 and 10, found [llength $range_pin]"
 }
 set removed_n [register_net u_ring.p0_removed QN]
-set walk_other [add_gate eco1_walk_other AND2x2_ASAP7_75t_R [list A $bit_10_n B $removed_n]]
+# The gate drives the 23 um that p0_instance[10] drove to the range test, and
+# p0_removed joins that path, so it is a strong LVT gate.
+set walk_other [add_gate eco1_walk_other AND2x4_ASAP7_75t_L [list A $bit_10_n B $removed_n]]
 move_pin [lindex $range_pin 0] $walk_other
 
 # CONFIGURATION UNIT
