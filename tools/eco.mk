@@ -39,10 +39,13 @@ $(ECO_OUTPUTS) &: flow/eco1/eco_stage.tcl flow/eco1/gate_patch.tcl flow/report_c
 
 eco-layout: $(ECO_OUTPUTS)
 
+# A sub-make with LAYOUT_DIR set to the ECO folder takes the layout rules' recipe.
+ifneq ($(LAYOUT_DIR),$(ECO_DIR))
 $(ECO_DIR)/final.gds: flow/stream_gds.py $(ECO_DIR)/final.def
 	$(PYTHON_EXE) flow/stream_gds.py --def $(ECO_DIR)/final.def --lefs $(TECH_DIR)/lefs.txt \
 	  --gds $(CELL_GDS) --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --out $@ \
 	  > $(ECO_DIR)/logs/stream_gds.log 2>&1 || { tail -20 $(ECO_DIR)/logs/stream_gds.log; exit 1; }
+endif
 
 eco-final: $(ECO_DIR)/final.gds
 
