@@ -27,7 +27,9 @@ eco-synth: $(ECO_SYNTH_NETLIST)
 
 # ECO STAGE
 # Starts from release 1.1's routed database, which make rebuilds from the frozen
-# RTL and scripts.
+# RTL and scripts. A sub-make whose LAYOUT_DIR is the ECO folder (own checks,
+# views) reads the ECO files as they stand and gets none of these rules.
+ifneq ($(LAYOUT_DIR),$(ECO_DIR))
 $(ECO_OUTPUTS) &: flow/eco1/eco_stage.tcl flow/eco1/gate_patch.tcl flow/report_clock.tcl \
   $(ECO_RELEASE_DIR)/final.odb $(ECO_RELEASE_DIR)/scan_chains.txt $(ROUTE_COMMON)
 	@mkdir -p $(ECO_DIR)/logs
@@ -39,12 +41,11 @@ $(ECO_OUTPUTS) &: flow/eco1/eco_stage.tcl flow/eco1/gate_patch.tcl flow/report_c
 
 eco-layout: $(ECO_OUTPUTS)
 
-# A sub-make with LAYOUT_DIR set to the ECO folder takes the layout rules' recipe.
-ifneq ($(LAYOUT_DIR),$(ECO_DIR))
 $(ECO_DIR)/final.gds: flow/stream_gds.py $(ECO_DIR)/final.def
 	$(PYTHON_EXE) flow/stream_gds.py --def $(ECO_DIR)/final.def --lefs $(TECH_DIR)/lefs.txt \
 	  --gds $(CELL_GDS) --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --out $@ \
 	  > $(ECO_DIR)/logs/stream_gds.log 2>&1 || { tail -20 $(ECO_DIR)/logs/stream_gds.log; exit 1; }
+
 endif
 
 eco-final: $(ECO_DIR)/final.gds
