@@ -79,6 +79,12 @@ eco-src: $(ECO_SRC)/applied
 eco-bench: $(ECO_SRC)/applied
 	BENCH_ROOT=$(ECO_SRC) BENCH_DESIGN=eco/design.json BENCH_OUT=$(ECO_DIR)/bench bash scripts/run_bench.sh
 
+# Picture of the ECO block with its new cells marked, committed as doc/eco1_layout.png
+.PHONY: eco-picture
+eco-picture: $(ECO_DIR)/final.def flow/picture.py
+	$(PYTHON_EXE) flow/picture.py --def $(ECO_DIR)/final.def --lefs $(TECH_DIR)/lefs.txt --out doc/eco1_layout.png \
+	  --title "slb after ECO 1" --mark '^eco1_' --mark-label "ECO 1 cells"
+
 include tools/eco.mk
 
 # CONTINUOUS INTEGRATION
