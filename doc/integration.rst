@@ -1,6 +1,12 @@
 Integration of the load balancer slice
 ======================================
 
+This note holds for release 1.1 and for release 1.2, which adds the drain
+operation by an ECO that moved no pin and changed nothing on M7 to M9. The
+views of release 1.2 are in ``views/eco1/``; its LEF and constraints equal
+those of release 1.1 apart from the source commit they name, and its timing
+models differ by at most 1.6 ps.
+
 The slice is one flat hardened block, ``slb``, in ASAP7: a die of 240.408 x
 171.720 um with 20 SRAMs in a north and a south row and the standard cells in
 the band between them. Descriptors enter on the west edge and leave on the

@@ -4,17 +4,130 @@ Release of the load balancer slice
 This release is the hardened block ``slb``, the flow-affinity service load
 balancer slice, with the views that the chip needs to place, wire, time and
 power it. The block is one flat level in ASAP7 with 20 SRAMs of 256 x 64
-bits, built from the RTL, constraints and flow of the commit below. How the
-block is connected, clocked, reset, tested and fed is in Integration of the
-load balancer slice.
+bits. How the block is connected, clocked, reset, tested and fed is in
+Integration of the load balancer slice.
 
-This is release 1.1. The block is signed off. ``signoff run signoff/slb.toml
---release`` on commit e88166a passed every check at the release bars
-(SIGNOFF PASS, 31 checks), with all 14 planted faults caught, the record at
-37 of 37 figures and an empty pending list.
+This is release 1.2: release 1.1 with ECO 1, which adds connection draining
+(HEALTH_DRAIN, operation 0xF; Interface of the load balancer slice, Ring
+walk). The ECO was made on release 1.1's routed block without rebuilding it:
+ten cells added, none removed, moved or resized, 27 nets rerouted. The block
+is signed off as level slb_eco1. ``signoff run signoff/slb_eco1.toml
+--release`` on commit d106c7a passed every check at the release bars
+(SIGNOFF PASS, 32 checks, faults 6 of 6, record 41 of 41), with an empty pending list. Level slb (release 1.1) still
+passes as it stands.
 
-Source
-------
+Release 1.2
+-----------
+
+=======================  =============================================
+Commit                   d106c7a; flow, patches and views as at
+                         35b3c64
+Build                    ``make signoff`` in a clean clone builds
+                         release 1.1 to GDS, then ECO 1, and signs off
+                         both levels (runs, Make signoff from a clean
+                         clone, Release 1.2)
+Sign-off                 record run on commit 35b3c64: SIGNOFF PASS,
+                         31 checks; release run on commit
+                         d106c7a: SIGNOFF PASS, 32 checks, faults 6 of 6, record 41 of 41
+Run record               runs, ECO 1: instance drain on the routed
+                         block
+=======================  =============================================
+
+Sizes and SHA-256 come from ``build/eco1/views/manifest.txt``, built by
+``make views-eco`` from the ECO block of commit 35b3c64. The text views are
+committed in ``views/eco1/`` and equal the files listed here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 16 36
+
+   * - View
+     - File
+     - Size (bytes)
+     - SHA-256
+   * - GDS
+     - slb.gds
+     - 136,184,730
+     - ``5bfc7633f17ccccfaeaf1bc7e1c23433abc20c64c155b6ba77c139e9008dfe71``
+   * - LEF abstract
+     - slb.lef
+     - 142,074
+     - ``e6f2f7ef50aa33c66f806f8eac46ed711f2ee8e5e33ae43dd783c0ca6c2b5cc0``
+   * - Liberty, SS
+     - slb_ss.lib
+     - 1,562,749
+     - ``63eff8502a7b9bc352775b9d3aba437eec45f349587949c3c771b1d21e4f6c15``
+   * - Liberty, FF
+     - slb_ff.lib
+     - 1,572,733
+     - ``7f9c940502ae782ec32f03f7d24526e137ec9955a86b49feeee2897dd03b09f2``
+   * - netlist
+     - slb.v
+     - 8,360,713
+     - ``069437776c3d3af870ccb28d32c5e10d00b57c0b1e070afc8a21039367cea05c``
+   * - SPEF
+     - slb.spef
+     - 102,708,076
+     - ``d97b3639851e32df870d37e19845bb384bae064e54c0a93b84529b5bee639999``
+   * - SDC, function
+     - slb_func.sdc
+     - 259,326
+     - ``e6fc900a30d99ed36bb0f84fc32bb1c823904ae14252b2b7abd9b7eff0b67256``
+   * - SDC, scan shift
+     - slb_shift.sdc
+     - 259,235
+     - ``952b25d874d026715d0942701b53bebdb8cd0632cf244b2c468cacb49d94cab3``
+
+The LEF abstract and the constraints equal release 1.1's apart from the
+source commit that they name, so the chip keeps its floorplan, pins and
+budgets. The Liberty models differ by at most 1.6 ps at SS and 0.5 ps at FF.
+
+Changes from release 1.1
+------------------------
+
+Figures of release 1.1 come from its record run on commit b3e60b8, those of
+release 1.2 from the record run of slb_eco1 on commit 35b3c64.
+
+=====================================  ==========================  ==========================
+Item                                   1.1                         1.2
+=====================================  ==========================  ==========================
+function                               HEALTH_REMOVE only stops    HEALTH_DRAIN stops new
+                                       new flows, and rebinds      flows and keeps bound ones;
+                                       the instance's flows        STATUS_READ shows a walk one
+                                                                   cycle longer
+cells added, removed, resized, moved   (release)                   10, 0, 0, 0
+placed cells                           69,611                      69,621
+nets rerouted                          (release)                   27 (18 with changed pins)
+setup slack, SS                        +118.4 ps                   +116.8 ps
+hold slack, FF                         +13.0 ps                    +13.0 ps
+power with the workload                109.4 mW                    109.4 mW
+static IR drop, worst rail             0.64% (4.5 mV)              0.64% (4.5 mV)
+clock tree                             skew 23.0 ps, insertion     unchanged
+                                       277.9 ps at SS
+stage margins, worst miss              59.3, 61.4, 61.3 ps         59.3, 61.4, 61.3 ps
+=====================================  ==========================  ==========================
+
+Known limits of release 1.2
+---------------------------
+
+* During a ring walk, a flow at line rate on one ring SRAM gets five bubbles
+  for each walk access to its SRAM, about 885 descriptors per 1,000 cycles
+  (design review E-7). Release 1.1 does the same for removals.
+* A drained instance that is the only healthy one of a chain keeps that
+  chain's slots, and a later removal there can copy it further (E-4).
+* The limits of release 1.1 below still hold.
+
+Release 1.1
+-----------
+
+Release 1.1 is the base of the ECO and is rebuilt exactly by make from its
+frozen RTL and flow (``make layout-final views``, then ``signoff run
+signoff/slb.toml``); its GDS has the same SHA-256 in every build. Its text
+views are committed in ``views/`` (renamed to the current source commit,
+content unchanged).
+
+Source of release 1.1
+~~~~~~~~~~~~~~~~~~~~~
 
 =======================  =============================================
 Commit                   e88166a, layout inputs as at 23fdbe0
@@ -27,8 +140,8 @@ Sign-off                 whole run on commit b3e60b8: SIGNOFF PASS;
                          faults 14 of 14, record 37 of 37
 =======================  =============================================
 
-Views
------
+Views of release 1.1
+~~~~~~~~~~~~~~~~~~~~
 
 Sizes and SHA-256 come from ``build/views/manifest.txt`` of the build of
 commit 23fdbe0. The text views are also committed in ``views/`` and equal
@@ -77,7 +190,7 @@ from the same DEF gives the same bytes.
      - ``21e3c0a7844834b60d7a44dd5cc45a69223ac2499dc084c5e55330299f0ba005``
 
 Changes from release 1.0
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.0 was made on commit 8906cfc. Figures of both come from their
 whole sign-off runs and own checks.
@@ -91,7 +204,7 @@ power with the workload                109.5 mW                    109.4 mW
 synthesized and placed cells           55,316 and 67,990           55,816 and 69,611
 hold buffers                           3,017                       3,441
 SLVT share                             5.6%                        6.6%
-register skew and mean insertion, SS   not checked (23.7 ps at TT)  23.0 ps and 277.9 ps
+register skew and mean insertion, SS   not checked (23.7 at TT)     23.0 ps and 277.9 ps
 stage margins (placement, clock        65, 35, 30 ps, missed by    110, 70, 100 ps, met
 tree, global route)                    up to 79.2, 43.2, 43.2 ps   (worst 59.3, 61.4, 61.3 ps)
 =====================================  ==========================  ==========================
@@ -103,8 +216,8 @@ clock nets' own wire figures and a stage after routing trims the register
 skew by buffer flavour; the stage margins come from eleven placement draws
 (Vsetin-SLB plan, Stage margins). The RTL is that of release 1.0.
 
-Figures
--------
+Figures of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -126,8 +239,8 @@ Figures
    * - synthesized and placed cells
      - 55,816 and 69,611
 
-Known limits
-------------
+Known limits of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * Two mutants of the update queue (107 and 109) survive. A formal check of
   the queue finds where each differs, and no bench case reaches that from

@@ -183,3 +183,22 @@ standard-cell area without SRAMs.
      - 0 router, 0 deck
      - 69,611 placed / 9,047
      - Whole build and sign-off from a clean checkout, Release 1.1
+   * - ECO 1 first route, flow of commit ee4120b
+     - ECO stage; sign-off logic, layout, decks, timing: PASS; own
+       stage margins FAIL at 4 endpoints
+     - +117.2
+     - 0
+     - +13.0
+     - 0
+     - 0 router, 0 deck
+     - 69,621 placed
+     - ECO 1: instance drain on the routed block, First route and the one change after it
+   * - ECO 1 record run, commit 35b3c64 (slb_eco1)
+     - whole sign-off: PASS, 31 checks; own checks on the ECO block 6 of 6
+     - +116.8
+     - 0
+     - +13.0
+     - 0
+     - 0 router, 0 deck
+     - 69,621 placed / 9,048
+     - ECO 1: instance drain on the routed block
