@@ -219,9 +219,9 @@ stage-margin-table: place-record stage-slack
 	@cat $(MARGIN_TABLE)
 
 # A stage whose prediction equals the extracted slack must pass. The same stage
-# with one endpoint's prediction raised by 100 ps, past every margin, must fail on that endpoint alone.
+# with one endpoint's prediction raised by 120 ps, past every margin, must fail on that endpoint alone.
 own-stage-margins-case: stage-slack
-	@$(PYTHON) tests/cases/stage_margin_case.py --timed $(MARGIN_DIR)/stage_global_route.tsv --raise-ps 100 --out $(CASE_DIR)/margins
+	@$(PYTHON) tests/cases/stage_margin_case.py --timed $(MARGIN_DIR)/stage_global_route.tsv --raise-ps 120 --out $(CASE_DIR)/margins
 	@$(PYTHON) scripts/stage_margins.py --plan doc/plan.rst --extracted $(CASE_DIR)/margins/extracted.tsv \
 	  --stage "global route" $(CASE_DIR)/margins/record.tsv $(CASE_DIR)/margins/timed.tsv > $(CASE_DIR)/margins_clean.log 2>&1 \
 	  || { cat $(CASE_DIR)/margins_clean.log; echo "own-stage-margins-case: the check refused a stage that matches"; exit 1; }

@@ -13,7 +13,9 @@ ECO_OUTPUTS := $(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/slb_final.v 
 
 # SYNTHESIS OF THE PATCHED RTL
 # The same script and constraints as release 1.1. Its netlist is the reference of
-# sign-off's equivalence, and its stages guide our own.
+# sign-off's equivalence, and its stages guide our own. The own checks' sub-make
+# names it as SYNTH_NETLIST and reads it as it stands.
+ifneq ($(SYNTH_NETLIST),$(ECO_SYNTH_NETLIST))
 $(ECO_SYNTH_NETLIST): $(ECO_SRC)/applied tools/synth.tcl $(wildcard constraints/*.sdc) $(TECH_OUTPUTS)
 	rm -rf $(ECO_SYNTH_NETLIST) $(ECO_SYNTH_DIR)/stages
 	mkdir -p $(ECO_SYNTH_DIR)
@@ -22,6 +24,8 @@ $(ECO_SYNTH_NETLIST): $(ECO_SRC)/applied tools/synth.tcl $(wildcard constraints/
 	  || { tail -n 30 $(ECO_SYNTH_DIR)/synth.log; rm -f $(ECO_SYNTH_NETLIST); exit 1; }
 	$(PYTHON) flow/tech/vt_share.py --policy $(TECH_DIR)/vt_policy.json --report $(ECO_SYNTH_DIR)/vt_share.txt \
 	  $(ECO_SYNTH_NETLIST) || { rm -f $(ECO_SYNTH_NETLIST); exit 1; }
+
+endif
 
 eco-synth: $(ECO_SYNTH_NETLIST)
 
