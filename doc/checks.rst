@@ -233,6 +233,20 @@ each mode and corner from a sign-off run's timing reports into
 ``runs/signoff_paths.rst``, and fails on a missing report or a slack line
 without its path.
 
+On the ECO block
+----------------
+
+``make own-checks-eco`` runs the same six checks on the block of ECO 1 in
+build/eco1: scan shift and the reset check on its netlist, the reset check
+on the patched RTL and its synthesis, the RC correlation on its DEF, the
+clock figures from the ECO stage's log, and the stage margins of its
+extracted slack against release 1.1's stage records and databases
+(``STAGE_DIR``). With ``--eco`` the stage check lists the endpoints that no
+stage timed, which an ECO can create, and leaves them out of the 200 worst;
+ECO 1 created none. Each check keeps its bad input
+(``make own-checks-eco-cases``), and the release faults of slb_eco1 plant one
+on the ECO block for each.
+
 Not checked
 -----------
 

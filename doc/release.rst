@@ -21,7 +21,7 @@ Release 1.2
 
 =======================  =============================================
 Commit                   d106c7a; flow, patches and views as at
-                         35b3c64
+                         35b3c64 (views renamed to 0371851)
 Build                    ``make signoff`` in a clean clone builds
                          release 1.1 to GDS, then ECO 1, and signs off
                          both levels (runs, Make signoff from a clean
@@ -34,8 +34,11 @@ Run record               runs, ECO 1: instance drain on the routed
 =======================  =============================================
 
 Sizes and SHA-256 come from ``build/eco1/views/manifest.txt``, built by
-``make views-eco`` from the ECO block of commit 35b3c64. The text views are
-committed in ``views/eco1/`` and equal the files listed here.
+``make views-eco`` from the ECO block of commit 35b3c64's flow, with the
+views naming source commit 0371851. That commit changed only the bad input
+of an own check, so the text views differ from those that the release run
+read (named 35b3c64) in that line alone. The text views are committed in
+``views/eco1/`` and equal the files listed here.
 
 .. list-table::
    :header-rows: 1
@@ -52,15 +55,15 @@ committed in ``views/eco1/`` and equal the files listed here.
    * - LEF abstract
      - slb.lef
      - 142,074
-     - ``e6f2f7ef50aa33c66f806f8eac46ed711f2ee8e5e33ae43dd783c0ca6c2b5cc0``
+     - ``27d16ce1f45bda875e81ffd4ba25285dd508f18b44ffb76435b06eb7b8d48df8``
    * - Liberty, SS
      - slb_ss.lib
      - 1,562,749
-     - ``63eff8502a7b9bc352775b9d3aba437eec45f349587949c3c771b1d21e4f6c15``
+     - ``ed6cc48266b508c4e13a86373dd0c65894664073a97181ebd97dce14635e6022``
    * - Liberty, FF
      - slb_ff.lib
      - 1,572,733
-     - ``7f9c940502ae782ec32f03f7d24526e137ec9955a86b49feeee2897dd03b09f2``
+     - ``4dcd0ce3379638a5a5a034245f5e844ba9de5a145fdb30ef491394d393d90fb0``
    * - netlist
      - slb.v
      - 8,360,713
@@ -72,11 +75,11 @@ committed in ``views/eco1/`` and equal the files listed here.
    * - SDC, function
      - slb_func.sdc
      - 259,326
-     - ``e6fc900a30d99ed36bb0f84fc32bb1c823904ae14252b2b7abd9b7eff0b67256``
+     - ``2561f6da5ae2c7b2a4e82d92a17d5222617d3c4384833b756535fdae5f0beb7c``
    * - SDC, scan shift
      - slb_shift.sdc
      - 259,235
-     - ``952b25d874d026715d0942701b53bebdb8cd0632cf244b2c468cacb49d94cab3``
+     - ``3fb957973a8508dad2bad936756cc30dcc94e668949979df980772087816823c``
 
 The LEF abstract and the constraints equal release 1.1's apart from the
 source commit that they name, so the chip keeps its floorplan, pins and
