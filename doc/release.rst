@@ -24,8 +24,8 @@ Commit                   d106c7a; flow, patches and views as at
                          35b3c64 (views renamed to 0371851)
 Build                    ``make signoff`` in a clean clone builds
                          release 1.1 to GDS, then ECO 1, and signs off
-                         both levels (runs, Make signoff from a clean
-                         clone, Release 1.2)
+                         both levels (runs, Whole build and sign-off
+                         from a clean checkout, Release 1.2)
 Sign-off                 record run on commit 35b3c64: SIGNOFF PASS,
                          31 checks; release run on commit
                          d106c7a: SIGNOFF PASS, 32 checks, faults 6 of 6, record 41 of 41

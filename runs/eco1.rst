@@ -204,3 +204,11 @@ SIGNOFF PASS, 31 checks passed, antenna, levels and record not applicable
 wrote the record). Power with the workload 109.4 mW, of which the SRAMs
 86.9 mW; static IR drop 0.64% (4.5 mV); DRC and LVS pass; 56,093
 synthesized cells of the patched RTL and 69,621 placed.
+
+``signoff run signoff/slb_eco1.toml --release`` on commit d106c7a (15 min):
+SIGNOFF PASS, 32 checks, with the six planted faults caught (the gate patch
+without its walk rule by equiv, and the five bad inputs of the own checks on
+the ECO block), the record at 41 of 41 figures and the lock at 2 of 2. A
+``make signoff`` in a clean clone of commit cf597ef rebuilt and signed off
+both levels with the same figures (runs, Whole build and sign-off from a
+clean checkout, Release 1.2).

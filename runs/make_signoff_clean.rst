@@ -103,3 +103,36 @@ written with zero time stamps), and the clone's ``views/`` equal the
 committed files byte for byte.
 
 The commits after e88166a change the documents and run records only.
+
+Release 1.2
+-----------
+
+``make signoff`` ran in a fresh clone of commit cf597ef, outside the
+project's working folder, with an empty build folder of its own. It rebuilt
+release 1.1 to GDS and its views, then ECO 1 (the patched copy, the patched
+RTL's synthesis, the ECO stage on release 1.1's routed block, its GDS, its
+equivalence to the patched RTL and its views), ran the own checks of both
+blocks and the whole sign-off of both levels, one after the other, in 40
+minutes (2,404 s; a CI dry run shared the machine for its first 11 minutes).
+Both sign-offs reproduced their records, and the rebuilt views equal the
+committed ones::
+
+    PASS  rebuilt      5 of 5 items passed
+    PASS  record       37 of 37 items passed
+    SIGNOFF PASS slb: 30 passed; not applicable: lock, frozen, antenna, levels
+    PASS  rebuilt      5 of 5 items passed
+    PASS  frozen       9 of 9 items passed
+    PASS  goals        10 of 10 items passed
+    PASS  faults       1 of 1 items passed
+    PASS  record       41 of 41 items passed
+    SIGNOFF PASS slb_eco1: 31 passed; not applicable: lock, antenna, levels
+    make signoff: own checks 0, slb 0, slb_eco1 0 (0 passes)
+
+The lock check does not apply outside the working folder; it passed in the
+release run of the working checkout. Level slb: setup +118.4 ps at SS, hold
++13.0 ps at FF, 55,816 synthesized cells. Level slb_eco1: setup +116.8 ps,
+hold +13.0 ps, 56,093 synthesized cells of the patched RTL, 10 cells added
+and 27 nets rerouted. The own checks passed 6 of 6 on each block. Both
+manifests equal those of the working build, so both GDS streams came out
+byte for byte (release 1.1 ``d41d960c…``, release 1.2 ``5bfc7633…``), and
+the clone's ``views/`` and ``views/eco1/`` equal the files that it built.

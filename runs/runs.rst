@@ -202,3 +202,23 @@ standard-cell area without SRAMs.
      - 0 router, 0 deck
      - 69,621 placed / 9,048
      - ECO 1: instance drain on the routed block
+   * - ECO 1 release run, commit d106c7a (slb_eco1)
+     - whole sign-off with faults at release: PASS, 32 checks (faults 6 of
+       6, record 41 of 41)
+     - +116.8
+     - 0
+     - +13.0
+     - 0
+     - 0 router, 0 deck
+     - 69,621 placed / 9,048
+     - ECO 1: instance drain on the routed block
+   * - ``make signoff``, clean clone of commit cf597ef (slb and slb_eco1)
+     - whole build and both sign-offs: PASS, 30 and 31 checks; own checks
+       6 of 6 on each block
+     - +118.4 / +116.8
+     - 0
+     - +13.0
+     - 0
+     - 0 router, 0 deck
+     - 69,611 / 69,621 placed
+     - Whole build and sign-off from a clean checkout, Release 1.2

@@ -93,6 +93,13 @@ Open, none of them a sign-off item:
 * Three of fourteen placement seeds stop at global route with one or two
   gcell edges a track over capacity (CL-16). The released layout has none.
 
+A build from a clean clone of commit cf597ef (`make signoff`, 40 minutes)
+built release 1.1 and ECO 1 and gave SIGNOFF PASS for both levels with the
+recorded figures, all six own checks passing on each block, and views equal
+to the committed ones, both GDS streams byte for byte (runs, Whole build and
+sign-off from a clean checkout, Release 1.2). The CI dry run on the same
+commit with an empty HOME passed 13 steps in 645 s.
+
 ### Rebuilding release 1.1 alone
 
 `make layout-final views` builds release 1.1 from `rtl/` and the flow to
