@@ -114,7 +114,7 @@ worst hold path through an ECO cell    (none)              +33.7 ps at FF
 =====================================  ==================  ==================
 
 The worst paths through the new cells, from the ECO stage's extracted
-timing (laypnr's own figures; sign-off's are within a few ps)::
+timing (the layout tool's own figures; sign-off's are within a few ps)::
 
     slow max  168.7  u_table.u_pending.entry_healthy[4]  through eco1_table_remove_n
     slow max  188.8  u_config.s7_own_error               through eco1_error_mask
