@@ -9,15 +9,19 @@ LAYOUT_DIR ?= build/layout
 PYTHON_EXE ?= python3
 ROUTE_THREADS ?= 8
 PLACE_SEED ?=
+# A speed grade's settings file and the files that it names
+LAYOUT_SETTINGS ?=
+LAYOUT_SETTINGS_INPUTS ?=
 
 LAYOUT_STAGES := floorplan scan_swap pins taps grid place_global scan_stitch gate_plan repair detail_place \
   clock_tree global_route detail_route clock_trim
 LAYOUT_COMMON := flow/layout_setup.tcl flow/layout_settings.tcl flow/pre_cts_latency.tcl \
   $(TECH_DIR)/lefs.txt $(TECH_DIR)/libs_slow.txt $(TECH_DIR)/dont_use.txt \
-  $(TECH_DIR)/layer_rc.tcl $(TECH_DIR)/m7_reserve.tcl
+  $(TECH_DIR)/layer_rc.tcl $(TECH_DIR)/m7_reserve.tcl $(LAYOUT_SETTINGS) $(LAYOUT_SETTINGS_INPUTS)
 
 layout_env = PLATFORM_DIR=$(PLATFORM_DIR) TECH_DIR=$(TECH_DIR) LAYOUT_DIR=$(LAYOUT_DIR) \
-  SYNTH_NETLIST=$(SYNTH_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) ROUTE_THREADS=$(ROUTE_THREADS) PLACE_SEED=$(PLACE_SEED)
+  SYNTH_NETLIST=$(SYNTH_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) ROUTE_THREADS=$(ROUTE_THREADS) PLACE_SEED=$(PLACE_SEED) \
+  LAYOUT_SETTINGS=$(LAYOUT_SETTINGS)
 
 # One stage: its script, a log, and a failure that shows the log's end.
 define layout_run

@@ -10,6 +10,9 @@ SYNTH_SOURCES = rtl/slb_pkg.sv $(filter-out rtl/slb_pkg.sv,$(sort $(wildcard rtl
 SYNTH_INPUTS = tools/synth.tcl $(SYNTH_SOURCES) $(wildcard constraints/*.sdc) $(TECH_OUTPUTS)
 
 # The netlist goes if the Vt share fails, so that make does not take it as built.
+# A sub-make that names another netlist (the ECO's, the speed grade's) reads it
+# as it stands.
+ifeq ($(SYNTH_NETLIST),build/synth/slb_synth.v)
 $(SYNTH_NETLIST) $(SYNTH_SDC) &: $(SYNTH_INPUTS)
 	rm -rf $(SYNTH_NETLIST) $(SYNTH_SDC) $(SYNTH_DIR)/stages
 	mkdir -p $(SYNTH_DIR)
@@ -19,6 +22,7 @@ $(SYNTH_NETLIST) $(SYNTH_SDC) &: $(SYNTH_INPUTS)
 	grep -E "FLOW-04[0-9]|PROOF-001" $(SYNTH_DIR)/synth.log
 	$(PYTHON) flow/tech/vt_share.py --policy $(TECH_DIR)/vt_policy.json --report $(SYNTH_DIR)/vt_share.txt $(SYNTH_NETLIST) \
 	  || { rm -f $(SYNTH_NETLIST); exit 1; }
+endif
 
 # Cell count by unit, from a second run that keeps every module.
 $(SYNTH_DIR)/units/units.txt: tools/synth_units.tcl $(SYNTH_INPUTS)

@@ -62,8 +62,20 @@ if {[llength $scan_gates] != 16} {
 }
 set_dont_touch $scan_gates
 
+# SPEED GRADE
+# A grade's settings file may set the effort and the clock latency to time against. With a
+# latency given, the port paths count from the clock as the layout's port budgets do, from
+# the mean arrival, rather than from the port with a tree added at the register.
+set synth_effort medium
+if {[info exists env(SYNTH_SETTINGS)] && $env(SYNTH_SETTINGS) ne ""} {
+    source $env(SYNTH_SETTINGS)
+}
+if {[info exists synth_clock_latency]} {
+    set_clock_latency $synth_clock_latency [get_clocks clk_core]
+}
+
 # SYNTHESIS
-synthesize -stages $out/stages
+synthesize -stages $out/stages -effort $synth_effort
 write_netlist $out/slb_synth.v
 
 # REPORTS
