@@ -86,6 +86,7 @@ eco-picture: $(ECO_DIR)/final.def flow/picture.py
 	  --title "slb after ECO 1" --mark '^eco1_' --mark-label "ECO 1 cells"
 
 include tools/eco.mk
+include tools/grade1200.mk
 
 # CONTINUOUS INTEGRATION
 ci:

@@ -1,6 +1,14 @@
 source [file join [file dirname [info script]] layout_settings.tcl]
 
+# A speed grade's own settings replace some of the above.
+if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
+  source $::env(LAYOUT_SETTINGS)
+}
+
 set flow_dir [file dirname [info script]]
+if {![info exists pre_cts_latency]} {
+  set pre_cts_latency [file join $flow_dir pre_cts_latency.tcl]
+}
 
 set tech_dir $::env(TECH_DIR)
 set layout_dir $::env(LAYOUT_DIR)
@@ -41,7 +49,7 @@ proc load_stage {previous} {
   read_libraries
   read_db $::layout_dir/$previous.odb
   read_sdc $::layout_dir/layout.sdc
-  source $::flow_dir/pre_cts_latency.tcl
+  source $::pre_cts_latency
   apply_settings
 }
 
