@@ -158,7 +158,12 @@ EXTRACTED_SLACK = $(MARGIN_DIR)/extracted_slack.tsv
 MARGIN_STAGES = detail_place clock_tree global_route
 # The stages' databases and records, which for ECO 1 are release 1.1's
 STAGE_DIR ?= $(LAYOUT_DIR)
+# A speed grade's functional constraints, margins, limits and settings
+FUNC_SDC ?= constraints/slb_func.sdc
+MARGIN_SECTION ?= Stage margins
+CLOCK_LIMITS ?= signoff/slb.limits.toml
 LAYOUT_SCRIPTS = flow/layout_setup.tcl flow/layout_settings.tcl flow/pre_cts_latency.tcl flow/corners.tcl flow/route_layers.tcl $(TECH_DIR)/layer_rc.tcl \
+  $(LAYOUT_SETTINGS) $(LAYOUT_SETTINGS_INPUTS) \
   $(TECH_DIR)/libs_slow.txt $(TECH_DIR)/libs_fast.txt
 PLACE_INPUTS = $(STAGE_DIR)/detail_place.odb $(STAGE_DIR)/layout.sdc flow/report_place.tcl $(LAYOUT_SCRIPTS)
 SLACK_INPUTS = $(LAYOUT_DIR)/slb_final.v $(LAYOUT_DIR)/final.spef $(TECH_DIR)/libs_slow.txt \
@@ -192,13 +197,13 @@ stage-slack:
 	done
 	@if $(call stale,$(EXTRACTED_SLACK),$(SLACK_INPUTS)); then \
 	  SLACK_LIBS=$(TECH_DIR)/libs_slow.txt SLACK_NETLIST=$(LAYOUT_DIR)/slb_final.v SLACK_SPEF=$(LAYOUT_DIR)/final.spef \
-	    SLACK_SDC=constraints/slb_func.sdc SLACK_OUT=$(EXTRACTED_SLACK).new \
+	    SLACK_SDC=$(FUNC_SDC) SLACK_OUT=$(EXTRACTED_SLACK).new \
 	    $(STA) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/extracted_slack.tcl > $(MARGIN_DIR)/sta.log 2>&1 \
 	    || { grep -v "^Warning" $(MARGIN_DIR)/sta.log | tail -n 20; exit 1; }; \
 	  mv $(EXTRACTED_SLACK).new $(EXTRACTED_SLACK); grep -E "^(worst slack|endpoints timed)" $(MARGIN_DIR)/sta.log; \
 	fi
 
-MARGIN_ARGUMENTS = --plan doc/plan.rst --extracted $(EXTRACTED_SLACK) \
+MARGIN_ARGUMENTS = --plan doc/plan.rst --section "$(MARGIN_SECTION)" --extracted $(EXTRACTED_SLACK) \
   --stage placement $(PLACE_RECORD_DIR)/slack_detail_place.tsv $(MARGIN_DIR)/stage_detail_place.tsv \
   --stage "clock tree" $(STAGE_DIR)/slack_clock_tree.tsv $(MARGIN_DIR)/stage_clock_tree.tsv \
   --stage "global route" $(STAGE_DIR)/slack_global_route.tsv $(MARGIN_DIR)/stage_global_route.tsv
@@ -222,10 +227,10 @@ stage-margin-table: place-record stage-slack
 # with one endpoint's prediction raised by 120 ps, past every margin, must fail on that endpoint alone.
 own-stage-margins-case: stage-slack
 	@$(PYTHON) tests/cases/stage_margin_case.py --timed $(MARGIN_DIR)/stage_global_route.tsv --raise-ps 120 --out $(CASE_DIR)/margins
-	@$(PYTHON) scripts/stage_margins.py --plan doc/plan.rst --extracted $(CASE_DIR)/margins/extracted.tsv \
+	@$(PYTHON) scripts/stage_margins.py --plan doc/plan.rst --section "$(MARGIN_SECTION)" --extracted $(CASE_DIR)/margins/extracted.tsv \
 	  --stage "global route" $(CASE_DIR)/margins/record.tsv $(CASE_DIR)/margins/timed.tsv > $(CASE_DIR)/margins_clean.log 2>&1 \
 	  || { cat $(CASE_DIR)/margins_clean.log; echo "own-stage-margins-case: the check refused a stage that matches"; exit 1; }
-	@if $(PYTHON) scripts/stage_margins.py --plan doc/plan.rst --extracted $(CASE_DIR)/margins/extracted.tsv \
+	@if $(PYTHON) scripts/stage_margins.py --plan doc/plan.rst --section "$(MARGIN_SECTION)" --extracted $(CASE_DIR)/margins/extracted.tsv \
 	    --stage "global route" $(CASE_DIR)/margins/record_doctored.tsv $(CASE_DIR)/margins/timed_doctored.tsv \
 	    > $(CASE_DIR)/margins_doctored.log 2>&1; then \
 	  echo "own-stage-margins-case: the check passed a bad input"; exit 1; \
@@ -242,7 +247,7 @@ CLOCK_FIGURES ?= $(LAYOUT_DIR)/logs/clock_trim.log
 
 own-clock-check:
 	$(call need_files,$(CLOCK_FIGURES))
-	$(PYTHON) scripts/clock_check.py --figures $(CLOCK_FIGURES) --limits signoff/slb.limits.toml
+	$(PYTHON) scripts/clock_check.py --figures $(CLOCK_FIGURES) --limits $(CLOCK_LIMITS)
 
 own-clock-check-case:
 	@mkdir -p $(CASE_DIR)

@@ -32,7 +32,8 @@ g1200-synth: $(G1200_SYNTH_NETLIST)
 # as it stands.
 G1200_LAYOUT_VARIABLES = LAYOUT_DIR=$(G1200_LAYOUT_DIR) SYNTH_NETLIST=$(G1200_SYNTH_NETLIST) \
   LAYOUT_SDC=$(G1200_SYNTH_DIR)/slb_synth.sdc LAYOUT_SETTINGS=$(G1200_SETTINGS) \
-  LAYOUT_SETTINGS_INPUTS="$(G1200_SETTINGS_INPUTS)"
+  LAYOUT_SETTINGS_INPUTS="$(G1200_SETTINGS_INPUTS)" FUNC_SDC=constraints/slb_1200_func.sdc \
+  MARGIN_SECTION="Stage margins at 1.2 GHz" CLOCK_LIMITS=signoff/slb_1200.limits.toml
 
 g1200-place: $(G1200_SYNTH_NETLIST)
 	$(MAKE) --no-print-directory $(G1200_LAYOUT_VARIABLES) layout
@@ -43,6 +44,41 @@ g1200-layout: $(G1200_SYNTH_NETLIST)
 g1200-final: $(G1200_SYNTH_NETLIST)
 	$(MAKE) --no-print-directory $(G1200_LAYOUT_VARIABLES) layout-final
 
+# The grade's clock latencies before the tree, from its routed block
+g1200-clock-latency:
+	$(MAKE) --no-print-directory $(G1200_LAYOUT_VARIABLES) CLOCK_LATENCY_FILE=flow/grade1200_latency.tcl clock-latency
+
 # One layout target of the grade: make g1200-do TARGET=layout-global_route
 g1200-do:
 	$(MAKE) --no-print-directory $(G1200_LAYOUT_VARIABLES) $(TARGET)
+
+# CALIBRATION DRAWS
+# make g1200-draw SEED=N builds the grade's layout with placement seed N under
+# build/g1200/draws and writes its stage-margin figures there.
+g1200-draw: $(G1200_SYNTH_NETLIST)
+	$(MAKE) --no-print-directory $(G1200_LAYOUT_VARIABLES) DRAW_ROOT=$(G1200_DIR)/draws layout-draw
+
+# OWN CHECKS OF THE GRADE
+# Scan shift, the reset check on the patched RTL, its synthesis and the grade's
+# netlist, the RC correlation, the stage margins against the grade's own records
+# and margins, the clock figures, and the SLVT share of the routed block.
+G1200_CHECK_VARIABLES = $(G1200_LAYOUT_VARIABLES) CHECK_DIR=$(G1200_DIR)/checks XCHECK_RTL_DIR=$(ECO_SRC)/rtl
+
+.PHONY: own-checks-g1200 own-checks-g1200-cases own-g1200-vt-share
+own-checks-g1200: $(ECO_SRC)/applied
+	@status=0; $(MAKE) --no-print-directory $(G1200_CHECK_VARIABLES) own-checks || status=1; \
+	  $(MAKE) --no-print-directory own-g1200-vt-share || status=1; \
+	  echo "own checks of the 1.2 GHz grade: $$( [ $$status = 0 ] && echo pass || echo FAIL)"; test $$status -eq 0
+
+own-checks-g1200-cases: $(ECO_SRC)/applied
+	$(MAKE) --no-print-directory $(G1200_CHECK_VARIABLES) own-checks-cases
+
+own-g1200-vt-share:
+	@test -f $(G1200_LAYOUT_DIR)/final.def || { echo "$@: missing $(G1200_LAYOUT_DIR)/final.def"; exit 1; }
+	@mkdir -p $(G1200_DIR)/checks
+	$(PYTHON) flow/tech/vt_share.py --policy $(TECH_DIR)/vt_policy.json --report $(G1200_DIR)/checks/vt_share.txt \
+	  $(G1200_LAYOUT_DIR)/final.def
+
+# One own check on the grade's layout, for the planted faults
+own-g1200-%: $(ECO_SRC)/applied
+	$(MAKE) --no-print-directory $(G1200_CHECK_VARIABLES) own-$*

@@ -169,9 +169,10 @@ layout-clock-report: $(LAYOUT_DIR)/$(CLOCK_REPORT_STAGE).odb
 # from the routed block with its extracted wires. The file is committed; run this
 # after a change to the tree and commit the result with the run it came from.
 .PHONY: clock-latency
+CLOCK_LATENCY_FILE ?= flow/pre_cts_latency.tcl
 clock-latency:
 	@test -f $(LAYOUT_DIR)/final.odb -a -f $(LAYOUT_DIR)/final.spef || { echo "clock-latency: build the routed block first"; exit 1; }
-	$(layout_env) CALIBRATE_OUT=flow/pre_cts_latency.tcl CALIBRATE_COMMIT=$$(git describe --always --dirty) \
+	$(layout_env) CALIBRATE_OUT=$(CLOCK_LATENCY_FILE) CALIBRATE_COMMIT=$$(git describe --always --dirty) \
 	  $(LAYOUT_TOOL) -exit flow/calibrate_latency.tcl > $(LAYOUT_DIR)/logs/calibrate_latency.log 2>&1 \
 	  || { tail -n 20 $(LAYOUT_DIR)/logs/calibrate_latency.log; exit 1; }
 	tail -n 2 $(LAYOUT_DIR)/logs/calibrate_latency.log
@@ -267,7 +268,8 @@ layout-route-nets: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef $(LAYOUT_DIR
 # CALIBRATION DRAWS
 # make layout-draw SEED=N builds the whole layout with placement seed N in a folder
 # of its own and writes its stage-margin figures there (draw_margins.tsv).
-DRAW_DIR = build/draws/seed_$(SEED)
+DRAW_ROOT ?= build/draws
+DRAW_DIR = $(DRAW_ROOT)/seed_$(SEED)
 
 .PHONY: layout-draw
 layout-draw:

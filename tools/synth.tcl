@@ -73,6 +73,9 @@ if {[info exists env(SYNTH_SETTINGS)] && $env(SYNTH_SETTINGS) ne ""} {
 if {[info exists synth_clock_latency]} {
     set_clock_latency $synth_clock_latency [get_clocks clk_core]
 }
+if {[info exists synth_latency_file]} {
+    source $synth_latency_file
+}
 
 # SYNTHESIS
 synthesize -stages $out/stages -effort $synth_effort
