@@ -87,6 +87,7 @@ eco-picture: $(ECO_DIR)/final.def flow/picture.py
 
 include tools/eco.mk
 include tools/grade1200.mk
+include tools/grade1200_views.mk
 
 # CONTINUOUS INTEGRATION
 ci:

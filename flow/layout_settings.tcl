@@ -69,6 +69,9 @@ set place_pad_right 1
 
 # REPAIR
 set max_data_slew 150              ;# ps, half the library's limit
+set keep_port_nets 0               ;# 1: no repair on the wire from a port to its buffer
+set port_gate_names {}             ;# clock gates enabled from a port, which take port_gate_flavour
+set port_gate_flavour SL
 set hold_setup_loss 10             ;# ps, the most a hold buffer may take from a watched path
 set hold_setup_watch 300           ;# ps, paths with less setup slack are watched
 

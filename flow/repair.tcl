@@ -20,6 +20,22 @@ set_max_transition $max_data_slew [current_design]
 # 110 ps that placement had not seen.
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
 
+# A grade may keep the wire between each port and its buffer as it is. At 0.833 ns
+# the setup repair rebuffered rst_ts_n ahead of its port buffer and left two pins on
+# the bare port.
+if {$keep_port_nets} {
+  set port_nets 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$net getSigType] ne "SIGNAL" || [$net getName] in {clk_core clk_ts}} {
+      continue
+    }
+    $net setDoNotTouch 1
+    incr port_nets
+  }
+  puts "port nets kept: $port_nets"
+}
+
 # CLOCK GATES
 # Global placement leaves each clock gate beside its enable logic, since the gated
 # clock net is ideal, and the tree builder then moved every gate towards its
@@ -32,6 +48,11 @@ gets $plan
 set gate_count 0
 while {[gets $plan line] >= 0} {
   lassign [split $line \t] name master x y
+  foreach pattern $port_gate_names {
+    if {[string match $pattern $name]} {
+      regsub {_ASAP7_75t_[A-Z]+$} $master "_ASAP7_75t_$port_gate_flavour" master
+    }
+  }
   set gate [$block findInst $name]
   $gate swapMaster [[ord::get_db] findMaster $master]
   $gate setLocation $x $y

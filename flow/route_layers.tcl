@@ -7,9 +7,10 @@
 # both keep their full capacity, and M2 at 0.35 to 0.50 still left one or two. M7
 # takes none, since the reservation's obstructions already hold a third of its
 # tracks and the router counts them.
-set_global_routing_layer_adjustment M2 0.25
-set_global_routing_layer_adjustment M3 0.25
-set_global_routing_layer_adjustment M4 0.00
-set_global_routing_layer_adjustment M5 0.20
-set_global_routing_layer_adjustment M6 0.00
-set_global_routing_layer_adjustment M7 0.00
+# A speed grade's settings may give its own adjustments.
+if {![info exists ::route_layer_adjustment]} {
+  set ::route_layer_adjustment {M2 0.25 M3 0.25 M4 0.00 M5 0.20 M6 0.00 M7 0.00}
+}
+foreach {layer adjustment} $::route_layer_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}

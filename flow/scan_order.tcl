@@ -4,8 +4,10 @@ proc inst_centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Repair also buffers with the clock inverters (CKINVDC), which on one placement of
+# the 1.2 GHz grade stood between two flops of a chain.
 proc is_repeater {inst} {
-  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]
 }
 
 proc net_driver {net} {
@@ -252,7 +254,7 @@ for {set index 0} {$index < $scan_chain_count} {incr index} {
   set driver [net_driver [$end_pin getNet]]
   while {$driver ne "NULL" && [is_repeater $driver]} {
     set master [[$driver getMaster] getName]
-    if {[string match INV* $master]} {
+    if {[regexp {^(INV|CKINV)} $master]} {
       incr inversions
       set inverter $master
     } else {

@@ -32,12 +32,12 @@ def read_slacks(path):
     return slacks
 
 
-def read_margins(path):
+def read_margins(path, title):
     with open(path) as file:
         text = file.read()
-    section = re.search(r"^Stage margins\n~+\n(.*?)(?:\n\S[^\n]*\n[-~=]+\n|\Z)", text, re.M | re.S)
+    section = re.search(rf"^{re.escape(title)}\n[~^]+\n(.*?)(?:\n\S[^\n]*\n[-~=^]+\n|\Z)", text, re.M | re.S)
     if not section:
-        fail(f"no section 'Stage margins' in {path}")
+        fail(f"no section '{title}' in {path}")
     margins = {}
     for stage, value in re.findall(r"^(\w[\w ]*?)\s{2,}(\d+) ps(?:\s|$)", section.group(1), re.M):
         margins[stage] = float(value)
@@ -49,6 +49,7 @@ def read_margins(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--plan", required=True)
+    parser.add_argument("--section", default="Stage margins", help="the plan's section that holds the margins")
     parser.add_argument("--extracted", required=True)
     parser.add_argument("--stage", nargs=3, action="append", required=True, metavar=("NAME", "RECORD", "RETIMED"))
     parser.add_argument("--table", help="writes each stage's margin and spread here")
@@ -56,7 +57,7 @@ def main():
                         help="the extracted block is an ECO of the stages' block: endpoints that no stage timed are listed, not refused")
     args = parser.parse_args()
 
-    margins = read_margins(args.plan)
+    margins = read_margins(args.plan, args.section)
     extracted = read_slacks(args.extracted)
 
     # An ECO can create endpoints that no stage timed. They have no prediction,
