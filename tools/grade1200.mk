@@ -7,14 +7,15 @@ G1200_SYNTH_DIR := $(G1200_DIR)/synth
 G1200_SYNTH_NETLIST := $(G1200_SYNTH_DIR)/slb_synth.v
 G1200_LAYOUT_DIR := $(G1200_DIR)/layout
 G1200_SETTINGS := flow/grade1200_settings.tcl
-G1200_SETTINGS_INPUTS := $(wildcard flow/grade1200_latency.tcl)
+G1200_SETTINGS_INPUTS := flow/grade1200_latency.tcl build/layout/pins.def
 G1200_CONSTRAINTS := constraints/slb_1200_flow.sdc
 
 .PHONY: g1200-synth g1200-layout g1200-place g1200-final
 
 # SYNTHESIS TO THE GRADE'S PERIOD
 ifneq ($(SYNTH_NETLIST),$(G1200_SYNTH_NETLIST))
-$(G1200_SYNTH_NETLIST): $(ECO_SRC)/applied tools/synth.tcl $(G1200_SETTINGS) $(wildcard constraints/*.sdc) $(TECH_OUTPUTS)
+$(G1200_SYNTH_NETLIST): $(ECO_SRC)/applied tools/synth.tcl $(G1200_SETTINGS) flow/grade1200_latency.tcl $(wildcard constraints/*.sdc) \
+  $(TECH_OUTPUTS)
 	rm -rf $(G1200_SYNTH_NETLIST) $(G1200_SYNTH_DIR)/stages
 	mkdir -p $(G1200_SYNTH_DIR)
 	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_SETTINGS=$(G1200_SETTINGS) $(GATESYN) --run-record $(G1200_SYNTH_DIR)/run.json \
@@ -29,19 +30,19 @@ g1200-synth: $(G1200_SYNTH_NETLIST)
 
 # LAYOUT
 # A sub-make with the grade's folders and settings; it reads the grade's netlist
-# as it stands.
+# as it stands, and release 1.1's pins, which this make builds first.
 G1200_LAYOUT_VARIABLES = LAYOUT_DIR=$(G1200_LAYOUT_DIR) SYNTH_NETLIST=$(G1200_SYNTH_NETLIST) \
   LAYOUT_SDC=$(G1200_SYNTH_DIR)/slb_synth.sdc LAYOUT_SETTINGS=$(G1200_SETTINGS) \
   LAYOUT_SETTINGS_INPUTS="$(G1200_SETTINGS_INPUTS)" FUNC_SDC=constraints/slb_1200_func.sdc \
   MARGIN_SECTION="Stage margins at 1.2 GHz" CLOCK_LIMITS=signoff/slb_1200.limits.toml
 
-g1200-place: $(G1200_SYNTH_NETLIST)
+g1200-place: $(G1200_SYNTH_NETLIST) build/layout/pins.odb
 	$(MAKE) --no-print-directory $(G1200_LAYOUT_VARIABLES) layout
 
-g1200-layout: $(G1200_SYNTH_NETLIST)
+g1200-layout: $(G1200_SYNTH_NETLIST) build/layout/pins.odb
 	$(MAKE) --no-print-directory $(G1200_LAYOUT_VARIABLES) $(G1200_LAYOUT_DIR)/final.odb
 
-g1200-final: $(G1200_SYNTH_NETLIST)
+g1200-final: $(G1200_SYNTH_NETLIST) build/layout/pins.odb
 	$(MAKE) --no-print-directory $(G1200_LAYOUT_VARIABLES) layout-final
 
 # The grade's clock latencies before the tree, from its routed block
@@ -55,7 +56,7 @@ g1200-do:
 # CALIBRATION DRAWS
 # make g1200-draw SEED=N builds the grade's layout with placement seed N under
 # build/g1200/draws and writes its stage-margin figures there.
-g1200-draw: $(G1200_SYNTH_NETLIST)
+g1200-draw: $(G1200_SYNTH_NETLIST) build/layout/pins.odb
 	$(MAKE) --no-print-directory $(G1200_LAYOUT_VARIABLES) DRAW_ROOT=$(G1200_DIR)/draws layout-draw
 
 # OWN CHECKS OF THE GRADE

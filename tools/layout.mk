@@ -275,6 +275,6 @@ DRAW_DIR = $(DRAW_ROOT)/seed_$(SEED)
 layout-draw:
 	@test -n "$(SEED)" || { echo "layout-draw: give SEED"; exit 1; }
 	@mkdir -p $(DRAW_DIR)
-	$(MAKE) --no-print-directory LAYOUT_DIR=$(DRAW_DIR) PLACE_SEED=$(SEED) $(DRAW_DIR)/final.odb
+	$(MAKE) --no-print-directory LAYOUT_DIR=$(DRAW_DIR) PLACE_SEED=$(SEED) LAYOUT_DRAW=1 $(DRAW_DIR)/final.odb
 	$(MAKE) --no-print-directory LAYOUT_DIR=$(DRAW_DIR) CHECK_DIR=$(DRAW_DIR)/checks \
 	  MARGIN_TABLE=$(DRAW_DIR)/draw_margins.tsv stage-margin-table
