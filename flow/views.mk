@@ -13,6 +13,15 @@ views_library_ff = fast
 views_label_ss = SS
 views_label_ff = FF
 
+# A level of its own names, in a sub-make, the sign-off constraints of each mode, the
+# folder where its text views are committed, its check target and the run record of the
+# timing check. The defaults are release 1.1's.
+VIEWS_SDC_func ?= constraints/slb_func.sdc
+VIEWS_SDC_shift ?= constraints/slb_shift.sdc
+VIEWS_COMMITTED ?= views
+VIEWS_CHECK_TARGET ?= views-check
+VIEWS_TIMING_RST ?= runs/views_timing.rst
+
 # The views name the last commit of the files that they are built from, with -dirty
 # while any of those has changes, and not HEAD. Sign-off compares the committed LEF
 # and constraints with fresh ones line by line, and a later commit of the views
@@ -26,7 +35,7 @@ endif
 VIEWS_LAYOUT = $(abspath $(LAYOUT_DIR))
 VIEWS_TEXT = $(VIEWS_DIR)/slb.lef $(VIEWS_CORNERS:%=$(VIEWS_DIR)/slb_%.lib) $(VIEWS_MODES:%=$(VIEWS_DIR)/slb_%.sdc)
 VIEWS_LARGE = $(VIEWS_DIR)/slb.gds $(VIEWS_DIR)/slb.v $(VIEWS_DIR)/slb.spef
-VIEWS_CONSTRAINTS = $(wildcard constraints/slb_*.sdc)
+VIEWS_CONSTRAINTS = $(sort $(wildcard constraints/slb_*.sdc) $(foreach mode,$(VIEWS_MODES),$(VIEWS_SDC_$(mode))))
 
 views_env = TECH_DIR=$(TECH_DIR) LAYOUT_DIR=$(LAYOUT_DIR) VIEWS_DIR=$(VIEWS_WORK) PLATFORM_DIR=$(PLATFORM_DIR)
 
@@ -55,11 +64,11 @@ $(VIEWS_DIR)/slb.lef: scripts/views_lef.py scripts/views_def.py $(VIEWS_WORK)/sl
 # CONSTRAINTS BY MODE
 $(VIEWS_MODES:%=$(VIEWS_WORK)/slb_%_written.sdc): $(VIEWS_WORK)/slb_%_written.sdc: flow/views_sdc.tcl \
   $(VIEWS_CONSTRAINTS) $(VIEWS_LAYOUT)/final.odb $(VIEWS_LAYOUT)/final.spef
-	$(call views_run,sdc_$*,flow/views_sdc.tcl,VIEWS_MODE=$*)
+	$(call views_run,sdc_$*,flow/views_sdc.tcl,VIEWS_MODE=$* VIEWS_SIGNOFF_SDC=$(VIEWS_SDC_$*))
 
 $(VIEWS_MODES:%=$(VIEWS_DIR)/slb_%.sdc): $(VIEWS_DIR)/slb_%.sdc: scripts/views_sdc.py $(VIEWS_WORK)/slb_%_written.sdc
 	$(PYTHON) scripts/views_sdc.py integration --written $(VIEWS_WORK)/slb_$*_written.sdc \
-	  --source constraints/slb_$*.sdc --mode $* --commit $(VIEWS_COMMIT) --out $@
+	  --source $(VIEWS_SDC_$*) --mode $* --commit $(VIEWS_COMMIT) --out $@
 
 # Both the models and their check are timed from the functional constraints without
 # drivers and case analysis; the check also drops port delays and uncertainty.
@@ -98,10 +107,11 @@ $(VIEWS_DIR)/manifest.txt: scripts/views_manifest.py $(VIEWS_LARGE) $(VIEWS_TEXT
 	$(PYTHON) scripts/views_manifest.py write --manifest $@ --commit $(VIEWS_COMMIT) \
 	  --views $(VIEWS_LARGE) $(VIEWS_TEXT)
 
-# The text views are committed under views/; this copies the built ones there.
+# The text views are committed under views/ (a level's own folder of it); this copies
+# the built ones there.
 views-update: $(VIEWS_DIR)/manifest.txt
-	@mkdir -p views
-	cp $(VIEWS_TEXT) views/
+	@mkdir -p $(VIEWS_COMMITTED)
+	cp $(VIEWS_TEXT) $(VIEWS_COMMITTED)/
 
 # CHECKS
 # They judge the views as built and build nothing, so their inputs are named by
@@ -140,7 +150,8 @@ $(VIEWS_CORNERS:%=$(VIEWS_WORK)/flat_%.done): $(VIEWS_WORK)/flat_%.done: scripts
 
 views-check-timing: $(VIEWS_CORNERS:%=$(VIEWS_WORK)/flat_%.done)
 	$(VIEWS_TIMING_CHECK) $(foreach corner,$(VIEWS_CORNERS),--corner $(corner) $(VIEWS_DIR)/slb_$(corner).lib \
-	  $(call views_flat,$(corner))) --rst runs/views_timing.rst
+	  $(call views_flat,$(corner))) --rst $(VIEWS_TIMING_RST) --rst-views $(VIEWS_COMMITTED) \
+	  --rst-target $(VIEWS_CHECK_TARGET)
 
 # The resolved constraints must time every endpoint of the routed block exactly as
 # the sign-off constraints do, at both corners. One timing: log name, constraints.
@@ -149,9 +160,10 @@ views_sdc_timing = $(views_env) VIEWS_SDC=$(2) $(LAYOUT_TOOL) -exit flow/views_s
 
 views-check-sdc:
 	@mkdir -p $(VIEWS_WORK)/logs
-	@for mode in $(VIEWS_MODES); do \
-	  echo "views-check sdc: timing $$mode"; \
-	  $(call views_sdc_timing,sdc_signoff_$$mode,constraints/slb_$$mode.sdc); \
+	@for pair in $(foreach mode,$(VIEWS_MODES),$(mode)=$(VIEWS_SDC_$(mode))); do \
+	  mode=$${pair%%=*}; signoff_sdc=$${pair#*=}; \
+	  echo "views-check sdc: timing $$mode, sign-off constraints $$signoff_sdc"; \
+	  $(call views_sdc_timing,sdc_signoff_$$mode,$$signoff_sdc); \
 	  $(call views_sdc_timing,sdc_view_$$mode,$(VIEWS_DIR)/slb_$$mode.sdc); \
 	done
 	@for mode in $(VIEWS_MODES); do \

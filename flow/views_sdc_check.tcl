@@ -15,6 +15,15 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
 check_setup -verbose
 
+# The period of each clock, which shows a changed period by itself.
+set periods {}
+foreach clock [all_clocks] {
+  lappend periods [list [get_name $clock] [get_property $clock period]]
+}
+foreach entry [lsort -index 0 $periods] {
+  puts [format "views sdc: clock %s, period %.3f" {*}$entry]
+}
+
 # The count of timed endpoints, their slack sum and the worst slack of each corner
 # stand for the whole timing. A constraint that was lost or changed on its way
 # through the writer shows in them wherever it moves a slack.
