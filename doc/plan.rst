@@ -495,3 +495,17 @@ about 4,300 above, for the sweeper's own read pipeline and the 17 counters
 of 32 bits (see First synthesis and the instance count). The outline was
 fixed from the synthesized netlist (see Floorplan), so it already holds
 this size.
+
+Speed grade 1.2 GHz
+-------------------
+
+Stage margins at 1.2 GHz
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+===============  ========
+Stage            Margin
+===============  ========
+placement        110 ps
+clock tree       70 ps
+global route     100 ps
+===============  ========

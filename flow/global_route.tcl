@@ -28,7 +28,8 @@ proc refuse_congestion {when allowed} {
   }
 }
 file delete -force $congestion_report
-global_route -congestion_iterations 100 -verbose -congestion_report_file $congestion_report
+global_route -congestion_iterations 100 -verbose -congestion_report_file $congestion_report \
+  -critical_nets_percentage $route_critical_nets
 refuse_congestion "before repair" 5
 estimate_parasitics -global_routing
 report_stage_timing
@@ -77,5 +78,11 @@ save_stage global_route
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 if {$setup_slack < 0 || $hold_slack < 0} {
-  error [format "global route misses timing: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
+  set message [format "global route misses timing: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
+  # A calibration draw is routed all the same, since it measures the stages' predictions.
+  if {[info exists ::env(LAYOUT_DRAW)] && $::env(LAYOUT_DRAW) eq "1"} {
+    puts "draw: $message"
+  } else {
+    error $message
+  }
 }

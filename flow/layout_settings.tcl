@@ -27,6 +27,7 @@ set sram_south_orient {R180 MX}
 set pin_hor_layers {M4 M6}
 set pin_ver_layers {M5}
 set pin_clock_port clk_core
+set pin_source_def ""              ;# a pins stage DEF whose pins are taken as they stand
 
 # TAPS
 set tap_master TAPCELL_ASAP7_75t_R
@@ -36,6 +37,7 @@ set tap_distance 25
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
 set m7_reserve_layer M7
+set route_critical_nets 10         ;# percent of nets whose layers follow their slack
 
 # POWER
 set pdn_rail_width 0.018

@@ -73,6 +73,48 @@ foreach mouth $mouths pins $mouth_pins {
   set_io_pin_constraint -pin_names [get_ports $pins] -region [mouth_region $mouth]
 }
 
-place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers
+if {$pin_source_def eq ""} {
+  place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers
+}
+
+# PINS OF ANOTHER LAYOUT
+# A speed grade is a drop-in replacement, so it takes every pin as release 1.1's
+# pins stage placed it. The pin placer's result depends on the netlist, which the
+# grade synthesizes anew: left to itself it moved 544 of 570 pins.
+if {$pin_source_def ne ""} {
+  set tech [ord::get_db_tech]
+  set source [open $pin_source_def]
+  set in_pins 0
+  set copied 0
+  while {[gets $source line] >= 0} {
+    if {[regexp {^PINS } $line]} {
+      set in_pins 1
+    } elseif {[regexp {^END PINS} $line]} {
+      break
+    } elseif {$in_pins && [regexp {^\s*- (\S+) } $line -> name]} {
+      set layer ""
+    } elseif {$in_pins && [regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer x0 y0 x1 y1]} {
+    } elseif {$in_pins && [regexp {\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;} $line -> status x y]} {
+      set bterm [$block findBTerm [string map {\\ {}} $name]]
+      if {$bterm eq "NULL" || $layer eq ""} {
+        error "pin $name of $pin_source_def not found or without a layer"
+      }
+      foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+      }
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
+      $bpin setPlacementStatus [string map {FIXED LOCKED} $status]
+      incr copied
+    } elseif {$in_pins && [regexp {\+ (PLACED|FIXED) } $line]} {
+      error "pin $name of $pin_source_def: only orientation N is read"
+    }
+  }
+  close $source
+  if {$copied != [llength [$block getBTerms]]} {
+    error "copied $copied pins from $pin_source_def for [llength [$block getBTerms]] ports"
+  }
+  puts "pins copied from $pin_source_def: $copied"
+}
 
 save_stage pins
