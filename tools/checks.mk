@@ -219,7 +219,7 @@ MARGIN_TABLE ?= $(MARGIN_DIR)/margins.tsv
 .PHONY: stage-margin-table
 stage-margin-table: place-record stage-slack
 	@rm -f $(MARGIN_TABLE)
-	@$(PYTHON) scripts/stage_margins.py $(MARGIN_ARGUMENTS) --table $(MARGIN_TABLE) > $(MARGIN_TABLE:.tsv=.log) 2>&1 || true
+	@$(PYTHON) scripts/stage_margins.py $(MARGIN_ARGUMENTS) $(STAGE_MARGIN_FLAGS) --table $(MARGIN_TABLE) > $(MARGIN_TABLE:.tsv=.log) 2>&1 || true
 	@test -s $(MARGIN_TABLE) || { tail -n 5 $(MARGIN_TABLE:.tsv=.log); echo "stage-margin-table: no figures written"; exit 1; }
 	@cat $(MARGIN_TABLE)
 

@@ -34,7 +34,7 @@ g1200-synth: $(G1200_SYNTH_NETLIST)
 G1200_LAYOUT_VARIABLES = LAYOUT_DIR=$(G1200_LAYOUT_DIR) SYNTH_NETLIST=$(G1200_SYNTH_NETLIST) \
   LAYOUT_SDC=$(G1200_SYNTH_DIR)/slb_synth.sdc LAYOUT_SETTINGS=$(G1200_SETTINGS) \
   LAYOUT_SETTINGS_INPUTS="$(G1200_SETTINGS_INPUTS)" FUNC_SDC=constraints/slb_1200_func.sdc \
-  MARGIN_SECTION="Stage margins at 1.2 GHz" CLOCK_LIMITS=signoff/slb_1200.limits.toml
+  MARGIN_SECTION="Stage margins at 1.2 GHz" CLOCK_LIMITS=signoff/slb_1200.limits.toml STAGE_MARGIN_FLAGS=--ports
 
 g1200-place: $(G1200_SYNTH_NETLIST) build/layout/pins.odb
 	$(MAKE) --no-print-directory $(G1200_LAYOUT_VARIABLES) layout
