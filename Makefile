@@ -53,6 +53,17 @@ stage-margin-draws:
 	$(PYTHON) scripts/stage_margin_draws.py $(foreach seed,$(DRAW_SEEDS),--draw $(seed) build/draws/seed_$(seed)/draw_margins.tsv) \
 	  --final-seed $(FINAL_SEED) --out runs/stage_margin_draws.tsv
 
+# The 1.2 GHz grade's draws, each built by make g1200-draw SEED=N; every one
+# finished with no gcell edge over capacity.
+G1200_DRAW_SEEDS ?= 2 3 4 5 6 7 8 9 10 11
+G1200_FINAL_SEED := $(shell awk '$$1 == "set" && $$2 == "place_seed" {print $$3}' flow/layout_settings.tcl)
+
+.PHONY: stage-margin-draws-g1200
+stage-margin-draws-g1200:
+	$(PYTHON) scripts/stage_margin_draws.py \
+	  $(foreach seed,$(G1200_DRAW_SEEDS),--draw $(seed) build/g1200/draws/seed_$(seed)/draw_margins.tsv) \
+	  --final-seed $(G1200_FINAL_SEED) --period-ps 833 --out runs/stage_margin_draws_g1200.tsv
+
 # ECO 1 (INSTANCE DRAIN)
 # Release 1.1's RTL, bench and model stay as they are. The ECO's changes are
 # the patches in eco/, applied to a copy under build/eco1/src; a patch that no
@@ -102,16 +113,19 @@ clean:
 
 # WHOLE SIGN-OFF
 # Rebuilds release 1.1 to GDS and its hand-off views from the committed files,
-# then ECO 1 on that routed block with its equivalence and views. The own checks
-# and the whole sign-off of both levels then run, one sign-off after the other,
-# and each compares its views with the committed ones. Everything runs; the
-# target fails if any part fails. Outside CI.
+# then ECO 1 on that routed block with its equivalence and views, and the 1.2 GHz
+# grade with its views. The own checks and the whole sign-off of the three levels
+# then run, one sign-off after the other, and each compares its views with the
+# committed ones. Everything runs; the target fails if any part fails. Outside CI.
 ECO_SIGNOFF_CONFIG := signoff/slb_eco1.toml
+G1200_SIGNOFF_CONFIG := signoff/slb_1200.toml
 
 .PHONY: signoff
-signoff: layout-final views eco-final eco-equiv views-eco
-	own=0; $(MAKE) -k own-checks || own=1; $(MAKE) -k own-checks-eco || own=1; \
+signoff: layout-final views eco-final eco-equiv views-eco g1200-final
+	$(MAKE) views-g1200
+	own=0; $(MAKE) -k own-checks || own=1; $(MAKE) -k own-checks-eco || own=1; $(MAKE) -k own-checks-g1200 || own=1; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/slb; release=$$?; \
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --out build/signoff/slb_eco1; eco=$$?; \
-	echo "make signoff: own checks $$own, slb $$release, slb_eco1 $$eco (0 passes)"; \
-	test $$own -eq 0 -a $$release -eq 0 -a $$eco -eq 0
+	$(SIGNOFF) run $(G1200_SIGNOFF_CONFIG) --out build/signoff/slb_1200; grade=$$?; \
+	echo "make signoff: own checks $$own, slb $$release, slb_eco1 $$eco, slb_1200 $$grade (0 passes)"; \
+	test $$own -eq 0 -a $$release -eq 0 -a $$eco -eq 0 -a $$grade -eq 0

@@ -499,13 +499,116 @@ this size.
 Speed grade 1.2 GHz
 -------------------
 
+The 1.2 GHz grade is release 1.2's RTL (``rtl/`` with ``eco/rtl.patch``)
+laid out again for a clk_core period of 0.833 ns, at the same corners,
+OCV and uncertainty. It keeps release 1.1's outline, pins, pin order, SRAM
+places, supply straps and M7 reservation, so it drops into release 1.2's
+place. Its synthesis and layout run in ``build/g1200`` with release 1.1's
+scripts, and every setting that differs stands in
+``flow/grade1200_settings.tcl`` with the report that it answers. The
+grade's constraints take the period from ``constraints/slb_1200_period.sdc``.
+
+Budgets and families
+~~~~~~~~~~~~~~~~~~~~
+
+A register-to-register path has 803 ps after uncertainty, less the launch
+and capture clock difference. The port budgets count from the mean clock
+arrival and go by prefix: 353 ps inside the block for in_data and in_valid
+to a register and for a register to in_ready, and 403 ps for out_ready to
+a register and for a register to out_data, out_instance, out_status and
+out_valid. A port path that ends at a clock gate loses the gate's clock
+lead and setup as well: the input gate leads the mean register arrival by
+about 104 ps and the egress entry and head gates by 130 to 146 ps, so
+in_valid keeps about 210 ps for its input gate and out_ready about 225 ps
+for the egress gates, with an SLVT gate's 37 ps of setup.
+
+Release 1.2's routed block, timed at 0.833 ns unchanged, fails 327 setup
+endpoints at SS and none at hold (run record Release 1.2's routed block
+timed at 1.2 GHz). The table gives each family, its worst slack there, the
+change that closes it and its worst slack on the grade's routed block,
+timed on the flow's extraction (``scripts/grade_families.py`` on the own
+checks' extracted slack).
+
+==========================  ========  ====================================  =======
+Family                      1.2 at    Change                                Grade
+                            0.833 ns                                        (ps)
+==========================  ========  ====================================  =======
+ring walk (p0_removed)      -61.9     synthesis to 0.833 ns, Vt swap        89.5
+sweeper scrub               -59.7     synthesis to 0.833 ns, Vt swap        41.7
+table candidates and words  -38.3     synthesis to 0.833 ns, Vt swap        48.0
+hash                        -34.3     synthesis to 0.833 ns, Vt swap        72.0
+egress gate enables         -33.5     gate latencies in synthesis and       48.6
+                                      placement, SLVT gates
+ingress                     -32.0     as egress                             41.8
+SRAM inputs                 -21.2     repair with the grade's margins       80.2
+update queue                -20.3     synthesis to 0.833 ns, Vt swap        71.7
+table stage 5               -16.1     synthesis to 0.833 ns, Vt swap        68.4
+output ports                -10.0     Vt swap, port buffers kept            86.8
+configuration               -7.4      synthesis to 0.833 ns                 93.0
+==========================  ========  ====================================  =======
+
+* Synthesis targets 0.833 ns at high effort and times the clock gates and
+  SRAM clock pins with the grade's own latencies against registers at the
+  mean arrival, as the port budgets count. With a tree added at the
+  register instead, the output paths seemed 138 ps short and the whole
+  clock was relaxed to that miss. The synthesized cell area is 20,693 um2,
+  0.3% under release 1.2's, so the floorplan stage reads 51.9% starting
+  utilization in the fixed outline.
+* The stages before the tree take the gates' and SRAM pins' latencies
+  from the grade's routed block (``flow/grade1200_latency.tcl``, written
+  by ``make g1200-clock-latency``).
+* The gates whose enables come from in_valid and out_ready are SLVT.
+  These enables set the worst slack at the clock tree stage on each of
+  the first draws that were read for it (seeds 4, 8, 12 and 13).
+* No clock skew is used. No gate is skewed, so the clock trim treats
+  every leaf as in release 1.1.
+
+SLVT budget
+~~~~~~~~~~~
+
+The share is counted over placed cells, taps and fill left out. Repair
+swaps Vt where a path needs it, and the grade's routed block holds 8,025
+SLVT cells of 69,301 (11.6%), against 19,404 that the 28% share allows.
+Flops and clock buffers stay LVT or RVT as in release 1.1.
+
+Hold
+~~~~
+
+Hold repair keeps the setup margin of its stage in hand, as in release
+1.1: a hold buffer that takes more than 10 ps from an endpoint with less
+than 300 ps of setup slack is taken out and the branch behind it is padded
+instead. The grade's routed block meets hold at FF by 12.0 ps in the
+timing sign-off of commit 75d5fdf's layout.
+
 Stage margins at 1.2 GHz
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-===============  ========
-Stage            Margin
-===============  ========
-placement        110 ps
-clock tree       70 ps
-global route     100 ps
-===============  ========
+The margins come from ten calibration draws of the grade (``make
+g1200-draw SEED=N``, seeds 2 to 11) with the flow of commit 75d5fdf, the
+final layout being seed 1. They follow release 1.1's rule: the larger of
+the worst miss over all draws and the mean worst miss plus three standard
+deviations, plus the repeat spread, rounded up to 5 ps. Every draw routed
+with no router violation, and after the repair at global route no draw
+left a gcell edge over capacity (seed 10 had one edge a track over before
+the repair). ``make stage-margin-draws-g1200`` writes
+``runs/stage_margin_draws_g1200.tsv``.
+
+===============  ========  ======  =====  =====  ========  ======  =============
+Stage            Margin    Share   Worst  Mean   SD        Repeat  Final layout
+===============  ========  ======  =====  =====  ========  ======  =============
+placement        160 ps    19.2%   129.2  71.4   29.1      0.00    88.4 / 31.3
+clock tree       125 ps    15.0%   87.9   58.6   22.0      0.00    66.7 / 30.4
+global route     105 ps    12.6%   63.3   40.6   10.5      28.34   66.7 / 30.3
+===============  ========  ======  =====  =====  ========  ======  =============
+
+The global route's repeat spread comes from seed 9, whose out_data[51]
+gained 28.34 ps when its global route was timed again in a new session,
+the same cause as in release 1.1 (port budgets from a reference register
+that each session chooses). The port endpoints are listed by the grade's
+own check (``--ports``). Among the 200 worst endpoints of the draws, the
+output ports' worst global route miss was 9.7 ps, well inside the margin.
+
+Five of the ten draws missed setup at global route by 10 to 35 ps and were
+routed all the same. After routing, nine met setup on the flow's
+extraction (7.2 to 50.4 ps) and seed 7 missed by 4.0 ps. The final layout
+met by 41.6 ps on the flow's extraction.

@@ -26,8 +26,8 @@ set pre_cts_latency flow/grade1200_latency.tcl
 set keep_port_nets 1
 
 # The enables of these gates come from in_valid and out_ready, and set the worst
-# slack on 8 of 12 placement draws. The SLVT gate takes 37 ps of setup at SS, the
-# LVT one 45 and the RVT one 60.
+# slack at the clock tree on the first draws of seeds 4, 8, 12 and 13. The SLVT
+# gate takes 37 ps of setup at SS, the LVT one 45 and the RVT one 60.
 set port_gate_names {u_ingress.u_input_gate.u_icg u_egress.u_head_gate.u_icg u_egress.g_entry*.u_gate.u_icg}
 set port_gate_flavour SL
 

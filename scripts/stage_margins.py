@@ -53,6 +53,7 @@ def main():
     parser.add_argument("--extracted", required=True)
     parser.add_argument("--stage", nargs=3, action="append", required=True, metavar=("NAME", "RECORD", "RETIMED"))
     parser.add_argument("--table", help="writes each stage's margin and spread here")
+    parser.add_argument("--ports", action="store_true", help="lists the port endpoints among the worst for each stage")
     parser.add_argument("--eco", action="store_true",
                         help="the extracted block is an ECO of the stages' block: endpoints that no stage timed are listed, not refused")
     args = parser.parse_args()
@@ -118,6 +119,23 @@ def main():
             note = f", within the {agreement:.2f} ps that the re-timing strays" if source == "re-timed" and past <= agreement else ""
             failures.append((name, f"{endpoint} extracted {extracted[endpoint]:.2f}, predicted {predicted:.2f} "
                                    f"({source}), {past:.2f} ps past the margin{note}"))
+
+    # PORT ENDPOINTS
+    # The port budgets count from the register nearest the mean clock arrival, which
+    # each timing session chooses anew, so the output ports carry the most repeat
+    # spread. Each stage's ports among the worst endpoints are listed.
+    if args.ports:
+        for name, record_path, retimed_path in args.stage:
+            record = read_slacks(record_path)
+            retimed = read_slacks(retimed_path)
+            ports = [endpoint for endpoint in worst if "/" not in endpoint]
+            print(f"{name}: {len(ports)} port endpoints among the {len(worst)} worst")
+            for endpoint in ports:
+                predicted = record.get(endpoint, retimed.get(endpoint))
+                again = retimed.get(endpoint)
+                repeat = f"{again - record[endpoint]:+.2f}" if endpoint in record and again is not None else "-"
+                print(f"  port {endpoint}: extracted {extracted[endpoint]:.2f}, predicted {predicted:.2f}, "
+                      f"miss {predicted - extracted[endpoint]:+.2f}, timed again less record {repeat}")
 
     print(f"{'stage':<14}{'margin':>7}{'worst miss':>12}{'95th pct':>10}   ps, prediction less extracted slack")
     for name, margin, worst_miss, percentile, short, agreement in spreads:

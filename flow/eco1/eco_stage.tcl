@@ -45,9 +45,9 @@ foreach item $eco_rewired {
 }
 
 # PLACEMENT
-# Fill goes first, so that the new cells find room. Each new cell starts at the
-# middle of the cells it connects, and the legaliser then moves only the new
-# cells, because every other cell is LOCKED for the step.
+# The fill cells are taken out first, so that the new cells find room. Each new
+# cell starts at the middle of the cells it connects, and the legaliser then moves
+# only the new cells, because every other cell is LOCKED for the step.
 remove_fillers
 foreach item $eco_added {
   set inst [$block findInst [lindex $item 0]]
