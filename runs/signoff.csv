@@ -34,6 +34,45 @@ slb,setup_slack_ns,0.118419
 slb,synth_cells,55816
 slb,timed_endpoints,56119
 slb,wire_length_um,667157
+slb_1200,bench_clear_cycles,257
+slb_1200,bench_cycles,26370
+slb_1200,bench_drain_race_pairs,232
+slb_1200,bench_drain_walk_cycles,6510
+slb_1200,bench_drain_walk_per_kcycle,885
+slb_1200,bench_established_per_kcycle,1000
+slb_1200,bench_flush_gap_cycles,265
+slb_1200,bench_latency_cycles,8
+slb_1200,bench_linerate_per_kcycle,1000
+slb_1200,bench_new10_latency_cycles,8
+slb_1200,bench_new10_per_kcycle,1000
+slb_1200,bench_pending_full_ring_only,6
+slb_1200,bench_race_errors_counted,2
+slb_1200,bench_refreshes_dropped,12535
+slb_1200,bench_removal_race_pairs,232
+slb_1200,bench_seventh_learn_hit_after_cycles,20
+slb_1200,bench_slipped_behind_flush,0
+slb_1200,bench_sram_ring_reads_beyond_lookups,0
+slb_1200,bench_sram_sweep_reads_of_marked_set,1
+slb_1200,bench_sweep_bank1_ticks,168
+slb_1200,bench_sweep_bank2_ticks,168
+slb_1200,bench_sweep_bank3_ticks,168
+slb_1200,bench_time_base_reset_ticks,0
+slb_1200,bench_walk_cycles_config,4250
+slb_1200,bench_walk_cycles_full_load,4225
+slb_1200,bench_walk_cycles_line_rate,6930
+slb_1200,cell_area_um2,9100.43
+slb_1200,core_area_um2,19426.7
+slb_1200,die_area_um2,41282.9
+slb_1200,excepted_endpoints,3338
+slb_1200,exceptions,7
+slb_1200,hold_slack_ns,0.012013
+slb_1200,max_delays_ns,11.833
+slb_1200,period_ns,0.833
+slb_1200,power_mw,131.836
+slb_1200,setup_slack_ns,0.045388
+slb_1200,synth_cells,54785
+slb_1200,timed_endpoints,56119
+slb_1200,wire_length_um,697069
 slb_eco1,bench_clear_cycles,257
 slb_eco1,bench_cycles,26370
 slb_eco1,bench_drain_race_pairs,232
