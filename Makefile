@@ -97,6 +97,12 @@ eco-picture: $(ECO_DIR)/final.def flow/picture.py
 	  --title "slb after ECO 1" --mark '^eco1_' --mark-label "ECO 1 cells"
 
 include tools/eco.mk
+
+# Picture of the 1.2 GHz grade after detailed placement, committed as doc/g1200_layout.png
+.PHONY: g1200-picture
+g1200-picture: build/g1200/layout/detail_place.def flow/picture.py
+	$(PYTHON_EXE) flow/picture.py --def build/g1200/layout/detail_place.def --lefs $(TECH_DIR)/lefs.txt \
+	  --out doc/g1200_layout.png --title "slb at 1.2 GHz after detailed placement"
 include tools/grade1200.mk
 include tools/grade1200_views.mk
 

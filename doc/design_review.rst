@@ -474,7 +474,9 @@ calibration draws of the same flow.
      - minor
      - The markers are cleared before the route after repair. The genuine
        overflows are refused as before and the seeds are recorded; the
-       final layout has none. Open as a flow weakness.
+       final layout has none. The cause, found on the 1.2 GHz grade, is
+       M5's adjusted capacity in the table's word select (S-1); release
+       1.1 keeps its settings, so its draws are unchanged.
      - global route stage log; plan, Stage margins (seeds 6, 10, 11)
    * - CL-17
      - Output port slack at global route moved by 27.7 ps between the
@@ -595,3 +597,124 @@ of the ECO's bench patch, run alone with ``+drain_case=N``.
        cycles (Throughput and latency, Bubbles). The ring's bubble request
        is not changed by the ECO.
      - bench case 11 (figure drain_walk_per_kcycle), case 13 for a removal
+
+Speed grade 1.2 GHz
+-------------------
+
+The grade was reviewed before its layout, on the requirements, the plan,
+the constraints, release 1.1's worst paths and the release notes. Rows S-1
+to S-6 are that review's findings; the rows after them were found while
+the grade was laid out and checked. Figures name the run record Speed
+grade 1.2 GHz unless another record is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S-1
+     - The outline was set at 52% from the 1.0 GHz netlist. Synthesis to a
+       period 17% shorter and sizing grow the netlist, about 0.9 points of
+       utilization for every 5% of cell area, in a block where 3 of 14
+       draws already overflowed at global route (CL-16), so the margin
+       draws would not all finish.
+     - serious
+     - Speed comes first from Vt swaps and sizing at placement. The grade's
+       synthesis is 0.3% under release 1.2's area, 51.9% starting
+       utilization. The one-track overflows were on M5 in the table's word
+       select, where each edge's total still had tracks; M5 runs without a
+       global route adjustment in the grade.
+     - floorplan stage log (51.89%); global route logs of the ten draws
+       and the final layout (none over capacity after the repair)
+   * - S-2
+     - The port budgets count from the register nearest the mean clock
+       arrival, which each timing session chooses. A reference rule in the
+       flow alone would time the ports against another register than
+       sign-off does. At 0.833 ns the output ports may set the worst slack.
+     - serious
+     - The constraints keep sign-off's choice for every level. The port
+       spread is carried by the global route margin, and the grade's
+       margin check lists the port endpoints among the worst.
+     - ``own-g1200-stage-margins`` (``--ports``); plan, Stage margins at
+       1.2 GHz (repeat 28.34 ps on out_data[51] of seed 9)
+   * - S-3
+     - The release rule required nothing pending, while the attempts rule
+       allows a family that three attempts do not close, so a missed family
+       had no defined end.
+     - serious
+     - Such a family stays on the pending list with its best slack, the
+       frequency reached and the RTL change that would close it. The grade
+       is then not signed off and release 1.3 is not made. No family
+       needed it: every family closed.
+     - README status; run record Speed grade 1.2 GHz
+   * - S-4
+     - Drop-in said nothing of supply current, and the grade draws more
+       than release 1.2's 109.4 mW.
+     - minor
+     - The release and integration notes give the grade's workload power
+       and the current per strap.
+     - release notes, Release 1.3; integration note
+   * - S-5
+     - The port budgets were given by direction. in_ready is an output
+       with the 450 ps budget and out_ready an input with 400 ps, and port
+       paths that end at a clock gate lose the gate's clock lead and setup.
+     - minor
+     - The plan gives the budgets by prefix and the clock gate case (Speed
+       grade 1.2 GHz, Budgets and families).
+     - starting table by family (run record Release 1.2's routed block
+       timed at 1.2 GHz)
+   * - S-6
+     - Skew as a lever clashes with sign-off's port-register rule and with
+       the clock trim, which moves leaves more than 12 ps from the mean
+       back to it.
+     - minor
+     - Skew only at named gates that clock no port register, with their
+       leaves out of the trim. The grade closed without skew, so no gate
+       is named.
+     - ``own-g1200-clock-check``; plan, Budgets and families
+   * - S-7
+     - The grade's own synthesis changes the netlist, and the pin placer
+       then moved 544 of 570 pins, so the first LEF was not release 1.1's.
+     - serious
+     - The pins stage takes every pin from release 1.1's pins DEF
+       (``pin_source_def``).
+     - ``make views-lef-same-g1200``; sign-off rebuilt of views/g1200
+   * - S-8
+     - The setup repair at placement rebuffered rst_ts_n, bound by one
+       core period, ahead of its port buffer, so sign-off found the port
+       meeting logic unbuffered.
+     - minor
+     - The grade keeps the wire from each port to its buffer
+       (``keep_port_nets``).
+     - sign-off electrical, port_buffers
+   * - S-9
+     - Synthesis timed the output paths from the port with a tree added at
+       the register, found them 138 ps short, and relaxed the whole clock to
+       that miss (FLOW-042). With one latency for all registers, it then
+       built the enables from out_ready and in_valid into the egress and
+       input clock gates as if the gates had no clock lead, and those set
+       the worst slack after the tree on most draws.
+     - serious
+     - Synthesis reads the grade's clock latencies (registers at the mean,
+       gates 104 to 146 ps early), and the port-enabled gates are SLVT.
+     - synthesis log (FLOW-040, 833 ps met); plan, Budgets and families
+   * - S-10
+     - Repair buffered a scan path with a clock inverter (CKINVDCx16),
+       which the chain tracer did not take as a repeater, so one draw
+       stopped at the clock tree stage.
+     - minor
+     - The tracer takes CKINV cells as repeaters and counts them as
+       inversions. Release 1.1 rebuilds byte for byte.
+     - draw seed 6; ``own-g1200-scan-shift``
+   * - S-11
+     - Five of ten draws missed setup at global route by 10 to 35 ps, and
+       after routing seed 7 missed by 4.0 ps on the flow's extraction.
+     - minor
+     - None beyond the above. The final layout met with 41.6 ps on the
+       flow's extraction; the draws measure the stages' predictions, and
+       are routed past the global route gate.
+     - plan, Stage margins at 1.2 GHz
