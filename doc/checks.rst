@@ -247,6 +247,20 @@ ECO 1 created none. Each check keeps its bad input
 (``make own-checks-eco-cases``), and the release faults of slb_eco1 plant one
 on the ECO block for each.
 
+On the 1.2 GHz grade
+--------------------
+
+``make own-checks-g1200`` runs the six checks on the grade's block in
+build/g1200 with its own figures: the functional constraints at 0.833 ns
+(``FUNC_SDC``), the plan's Stage margins at 1.2 GHz (``MARGIN_SECTION``),
+the grade's limits for the clock check (``CLOCK_LIMITS``), and the reset
+check on the patched RTL, the grade's synthesis and its routed netlist. The
+stage check also lists the port endpoints among the 200 worst with their
+repeat spread (``--ports``). A seventh check holds the SLVT share of the
+routed DEF under 28%; its bad input is a DEF with cells made SLVT up to 30%
+(``tests/cases/fault_vt_share.py``), which the release faults of slb_1200
+plant, with one fault for each of the other checks.
+
 Not checked
 -----------
 

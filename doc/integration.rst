@@ -1,11 +1,16 @@
 Integration of the load balancer slice
 ======================================
 
-This note holds for release 1.1 and for release 1.2, which adds the drain
-operation by an ECO that moved no pin and changed nothing on M7 to M9. The
+This note holds for release 1.1, for release 1.2, which adds the drain
+operation by an ECO that moved no pin and changed nothing on M7 to M9, and
+for release 1.3, the 1.2 GHz speed grade of release 1.2's function. The
 views of release 1.2 are in ``views/eco1/``; its LEF and constraints equal
 those of release 1.1 apart from the source commit they name, and its timing
-models differ by at most 1.6 ps.
+models differ by at most 1.6 ps. The views of release 1.3 are in
+``views/g1200/``. Its LEF equals release 1.1's apart from the source commit,
+so it takes the same place, pins and M7 tracks. Its constraints clock
+clk_core at 0.833 ns with the same port budgets in picoseconds, and it draws
+more supply current (Power).
 
 The slice is one flat hardened block, ``slb``, in ASAP7: a die of 240.408 x
 171.720 um with 20 SRAMs in a north and a south row and the standard cells in
@@ -244,7 +249,13 @@ block's M9 straps.
 
 The 0.64% was measured with the workload's activity, 1.5 mW added to each
 SRAM, and each net fed on all its M9 straps along their whole length, as a
-grid that joins every strap would feed it. A feed at bump pitch only was not
+grid that joins every strap would feed it.
+
+Release 1.3 at 1.2 GHz draws 131.8 mW with the workload at TT, 188 mA from
+the 0.7 V supply, or 2.1 mA for each of the 88 VDD straps on average, with
+1.8 mW counted for each SRAM. Its own drop is 0.76% (5.3 mV) on the worst
+rail, so the chip's grid keeps at most 1.24% of the supply on each rail up
+to the block's straps (record run of slb_1200 on commit 24ea31c). A feed at bump pitch only was not
 analysed and would read more inside the block. Any such excess comes out of
 the chip's 1.36%, so a chip grid that feeds fewer points must have the block
 analysed again with those points.
@@ -258,7 +269,9 @@ views-check`` checks the abstract against the routed DEF and the timing
 models against flat timing of the routed block. The text views are
 committed in ``views/``, each with a header that names its generator and
 source commit. ``build/views/manifest.txt`` gives the size and SHA-256 of
-every view.
+every view. Release 1.3's block is built by ``make g1200-final`` in
+``build/g1200/layout``, and ``make views-g1200`` writes its views to
+``build/g1200/views`` (``views/g1200/`` when committed).
 
 =================  ========================  =========  ==============================
 View               File                      Committed  Contents
@@ -296,8 +309,4 @@ Limits of the timing models
 Open items
 ----------
 
-The block is not signed off yet. The sign-off command passes, but two of the
-project's own checks fail (per-layer RC for estimation and the stage setup
-margins). The scan output gate is not yet in a routed layout, and review
-findings MC-3 and MC-4 have no fix in one either. The Status section of the
-README lists every open item.
+The Status section of the README lists what is open for each release.

@@ -577,8 +577,20 @@ Hold
 Hold repair keeps the setup margin of its stage in hand, as in release
 1.1: a hold buffer that takes more than 10 ps from an endpoint with less
 than 300 ps of setup slack is taken out and the branch behind it is padded
-instead. The grade's routed block meets hold at FF by 12.0 ps in the
-timing sign-off of commit 75d5fdf's layout.
+instead. The grade's routed block meets hold at FF by 12.0 ps (record run
+of slb_1200 on commit 24ea31c).
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Each SRAM counts 1.8 mW, the requirements' 1.5 mW at full load scaled to
+1.2 GHz. With the workload at 0.833 ns the grade draws 131.8 mW at TT
+(release 1.2: 109.4 mW at 1.0 GHz), 188 mA from the 0.7 V supply, or
+2.1 mA for each of the 88 VDD straps. The static drop on the worst rail is
+0.76% (5.3 mV), beside an SRAM of bank 3, within the 2% that covers the
+whole path from the bumps. The figures come from the record run of
+slb_1200 on commit 24ea31c. The chip's share of the drop is integration's
+(Integration of the load balancer slice, Power).
 
 Stage margins at 1.2 GHz
 ~~~~~~~~~~~~~~~~~~~~~~~~

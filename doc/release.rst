@@ -7,21 +7,137 @@ power it. The block is one flat level in ASAP7 with 20 SRAMs of 256 x 64
 bits. How the block is connected, clocked, reset, tested and fed is in
 Integration of the load balancer slice.
 
-This is release 1.2: release 1.1 with ECO 1, which adds connection draining
-(HEALTH_DRAIN, operation 0xF; Interface of the load balancer slice, Ring
-walk). The ECO was made on release 1.1's routed block without rebuilding it:
-ten cells added, none removed, moved or resized, 27 nets rerouted. The block
-is signed off as level slb_eco1. ``signoff run signoff/slb_eco1.toml
---release`` on commit d106c7a passed every check at the release bars
-(SIGNOFF PASS, 32 checks, faults 6 of 6, record 41 of 41), with an empty pending list. Level slb (release 1.1) still
-passes as it stands.
+This is release 1.3: the 1.2 GHz speed grade of release 1.2. It has
+release 1.2's RTL and function (release 1.1's ``rtl/`` with ECO 1's patch),
+laid out again for a clk_core period of 0.833 ns, at the same corners, OCV
+and uncertainty. It is a drop-in replacement for release 1.2 with the same
+outline, pins, pin order, SRAM places, supply straps and M7 reservation.
+The grade is signed off as level slb_1200. ``signoff run
+signoff/slb_1200.toml --release`` on commit @RELCOMMIT@ passed every check
+at the release bars (SIGNOFF PASS, @RELCHECKS@ checks, faults @FAULTS@,
+record @RECORD@), with an empty pending list. Levels slb (release 1.1) and
+slb_eco1 (release 1.2) still pass as they stand, and both rebuild byte for
+byte.
+
+Release 1.3
+-----------
+
+=======================  =============================================
+Commit                   @RELCOMMIT@; layout and views as at 24ea31c
+                         (views named 2ca82f5)
+Build                    ``make signoff`` in a clean clone builds
+                         release 1.1, ECO 1 and the grade, and signs
+                         off all three levels (runs, Whole build and
+                         sign-off from a clean checkout, Release 1.3)
+Sign-off                 record run on commit 24ea31c: SIGNOFF PASS,
+                         29 checks; release run on commit
+                         @RELCOMMIT@: SIGNOFF PASS, @RELCHECKS@ checks,
+                         faults @FAULTS@, record @RECORD@
+Run record               runs, Speed grade 1.2 GHz
+=======================  =============================================
+
+Sizes and SHA-256 come from ``build/g1200/views/manifest.txt``, built by
+``make views-g1200`` from the grade's layout of commit 24ea31c's flow, with
+the views naming source commit 2ca82f5. The text views are committed in
+``views/g1200/`` and equal the files listed here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 16 36
+
+   * - View
+     - File
+     - Size (bytes)
+     - SHA-256
+   * - GDS
+     - slb.gds
+     - 138,458,964
+     - ``f6de0521fa13dc09876559bf30e1516479ceb0c0a1b67ea85112ccec5add7de3``
+   * - LEF abstract
+     - slb.lef
+     - 142,074
+     - ``52c600b6f93ea43ef40bf17045fd45c72c160e3a755cfcc6d05dcf57d5bd5bb9``
+   * - Liberty, SS
+     - slb_ss.lib
+     - 1,513,769
+     - ``b5199f79f8ec203247cc886c4dd68a6d1d7a9a112d54bff446261860e537249d``
+   * - Liberty, FF
+     - slb_ff.lib
+     - 1,520,848
+     - ``5725f7f16e4641698c78eb831a90962464e2dac6c7d544021afc1e8208b64983``
+   * - netlist
+     - slb.v
+     - 8,387,421
+     - ``23b778d6f415b5a88bc9eeb07124ddf7c2572095368de22b160c749463cd42ba``
+   * - SPEF
+     - slb.spef
+     - 107,155,028
+     - ``7e12ebac2e1b2e4f829c0b76cf0948bd9de71e6b1a8637b1d826846982498aac``
+   * - SDC, function
+     - slb_func.sdc
+     - 249,229
+     - ``e747900aa1f6fc098ffa1c120be1537f3ad04c4a5be2905aede8c81bc1f11ef7``
+   * - SDC, scan shift
+     - slb_shift.sdc
+     - 249,135
+     - ``93a1e3c23afc1441efc75ea90215514c21b47d7740c6a0667f4a4e8346610922``
+
+The LEF abstract is byte for byte release 1.1's and 1.2's of the same
+source commit (``make views-lef-same-g1200`` compares it with
+``views/slb.lef`` apart from comment lines). The functional constraints
+clock clk_core at 0.833 ns and are self-contained.
+
+Changes from release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Figures of release 1.2 come from the record run of slb_eco1 on commit
+35b3c64, those of release 1.3 from the record run of slb_1200 on commit
+24ea31c and from ``make own-checks-g1200``.
+
+=====================================  ==========================  ==========================
+Item                                   1.2                         1.3
+=====================================  ==========================  ==========================
+clk_core                               1.0 ns                      0.833 ns
+setup slack, SS                        +116.8 ps                   +45.4 ps
+hold slack, FF                         +13.0 ps                    +12.0 ps
+SLVT share                             6.6%                        11.6% (8,025 of 69,301)
+synthesized cells                      56,093                      54,785
+placed cells                           69,621                      69,301
+starting utilization                   52%                         51.9%
+hold buffers (hold<N> in final DEF)    3,441                       4,051
+power with the workload                109.4 mW                    131.8 mW
+supply current, per VDD strap          156 mA, 1.8 mA              188 mA, 2.1 mA
+static IR drop, worst rail             0.64% (4.5 mV)              0.76% (5.3 mV)
+SRAM power counted                     1.5 mW each                 1.8 mW each
+clock skew / insertion at SS           23.0 / 277.9 ps             23.8 / 277.4 ps
+stage margins                          110, 70, 100 ps             160, 125, 105 ps
+=====================================  ==========================  ==========================
+
+Both currents are at 0.7 V and TT, the corner of the power check, spread
+over the 88 VDD straps. The chip's share of the drop is integration's.
+
+Known limits of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The port paths set the worst slack (in_valid and out_ready to their
+  clock gates and registers, +45.4 to +49.7 ps).
+* Five of ten calibration draws missed setup at global route and one of
+  them missed by 4.0 ps after routing, so a new placement of the grade is
+  not sure to close without repair.
+* The limits of releases 1.2 and 1.1 below still hold.
 
 Release 1.2
 -----------
 
+Release 1.2 is release 1.1 with ECO 1, which adds connection draining
+(HEALTH_DRAIN, operation 0xF; Interface of the load balancer slice, Ring
+walk), made on release 1.1's routed block without rebuilding it: ten cells
+added, none removed, moved or resized, 27 nets rerouted. It is signed off as
+level slb_eco1.
+
 =======================  =============================================
 Commit                   d106c7a; flow, patches and views as at
-                         35b3c64 (views renamed to 0371851)
+                         35b3c64 (views renamed to 0371851, then 2ca82f5)
 Build                    ``make signoff`` in a clean clone builds
                          release 1.1 to GDS, then ECO 1, and signs off
                          both levels (runs, Whole build and sign-off
@@ -34,11 +150,12 @@ Run record               runs, ECO 1: instance drain on the routed
 =======================  =============================================
 
 Sizes and SHA-256 come from ``build/eco1/views/manifest.txt``, built by
-``make views-eco`` from the ECO block of commit 35b3c64's flow, with the
-views naming source commit 0371851. That commit changed only the bad input
-of an own check, so the text views differ from those that the release run
-read (named 35b3c64) in that line alone. The text views are committed in
-``views/eco1/`` and equal the files listed here.
+``make views-eco`` from the ECO block of commit 35b3c64's flow. The views
+now name source commit 2ca82f5, since the grade's flow changed shared
+files; their content is unchanged, and the text views differ from those
+that the release run read (named 35b3c64) in the source commit line alone.
+The text views are committed in ``views/eco1/`` and equal the files listed
+here.
 
 .. list-table::
    :header-rows: 1
@@ -55,15 +172,15 @@ read (named 35b3c64) in that line alone. The text views are committed in
    * - LEF abstract
      - slb.lef
      - 142,074
-     - ``27d16ce1f45bda875e81ffd4ba25285dd508f18b44ffb76435b06eb7b8d48df8``
+     - ``52c600b6f93ea43ef40bf17045fd45c72c160e3a755cfcc6d05dcf57d5bd5bb9``
    * - Liberty, SS
      - slb_ss.lib
      - 1,562,749
-     - ``ed6cc48266b508c4e13a86373dd0c65894664073a97181ebd97dce14635e6022``
+     - ``46d0dcd6985f2889e58420744d261b723e74e1be1634df8d8e95839fbc12d04a``
    * - Liberty, FF
      - slb_ff.lib
      - 1,572,733
-     - ``4dcd0ce3379638a5a5a034245f5e844ba9de5a145fdb30ef491394d393d90fb0``
+     - ``96e34b1a3a07aa5d2dad25f2be9a8d65cd803a187a594670ad220980ce3c28ff``
    * - netlist
      - slb.v
      - 8,360,713
@@ -75,18 +192,18 @@ read (named 35b3c64) in that line alone. The text views are committed in
    * - SDC, function
      - slb_func.sdc
      - 259,326
-     - ``2561f6da5ae2c7b2a4e82d92a17d5222617d3c4384833b756535fdae5f0beb7c``
+     - ``5eebb8251cb628e3580653a97b144bd8c200fa3c86423defa0eadd739dea0505``
    * - SDC, scan shift
      - slb_shift.sdc
      - 259,235
-     - ``3fb957973a8508dad2bad936756cc30dcc94e668949979df980772087816823c``
+     - ``b9678a0e24c897a03970a9ce946caacac24d65b832ee7d001c4e081e92b0afb2``
 
 The LEF abstract and the constraints equal release 1.1's apart from the
 source commit that they name, so the chip keeps its floorplan, pins and
 budgets. The Liberty models differ by at most 1.6 ps at SS and 0.5 ps at FF.
 
 Changes from release 1.1
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 Figures of release 1.1 come from its record run on commit b3e60b8, those of
 release 1.2 from the record run of slb_eco1 on commit 35b3c64.
@@ -111,7 +228,7 @@ stage margins, worst miss              59.3, 61.4, 61.3 ps         59.3, 61.4, 6
 =====================================  ==========================  ==========================
 
 Known limits of release 1.2
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * During a ring walk, a flow at line rate on one ring SRAM gets five bubbles
   for each walk access to its SRAM, about 885 descriptors per 1,000 cycles
