@@ -13,9 +13,9 @@ laid out again for a clk_core period of 0.833 ns, at the same corners, OCV
 and uncertainty. It is a drop-in replacement for release 1.2 with the same
 outline, pins, pin order, SRAM places, supply straps and M7 reservation.
 The grade is signed off as level slb_1200. ``signoff run
-signoff/slb_1200.toml --release`` on commit @RELCOMMIT@ passed every check
-at the release bars (SIGNOFF PASS, @RELCHECKS@ checks, faults @FAULTS@,
-record @RECORD@), with an empty pending list. Levels slb (release 1.1) and
+signoff/slb_1200.toml --release`` on commit bc60f59 passed every check
+at the release bars (SIGNOFF PASS, 31 checks, faults 7 of 7,
+record 41 of 41), with an empty pending list. Levels slb (release 1.1) and
 slb_eco1 (release 1.2) still pass as they stand, and both rebuild byte for
 byte.
 
@@ -23,23 +23,24 @@ Release 1.3
 -----------
 
 =======================  =============================================
-Commit                   @RELCOMMIT@; layout and views as at 24ea31c
-                         (views named 2ca82f5)
+Commit                   bc60f59; layout and views as at 24ea31c
+                         (views renamed to f63a7eb)
 Build                    ``make signoff`` in a clean clone builds
                          release 1.1, ECO 1 and the grade, and signs
                          off all three levels (runs, Whole build and
                          sign-off from a clean checkout, Release 1.3)
 Sign-off                 record run on commit 24ea31c: SIGNOFF PASS,
                          29 checks; release run on commit
-                         @RELCOMMIT@: SIGNOFF PASS, @RELCHECKS@ checks,
-                         faults @FAULTS@, record @RECORD@
+                         bc60f59: SIGNOFF PASS, 31 checks,
+                         faults 7 of 7, record 41 of 41
 Run record               runs, Speed grade 1.2 GHz
 =======================  =============================================
 
 Sizes and SHA-256 come from ``build/g1200/views/manifest.txt``, built by
 ``make views-g1200`` from the grade's layout of commit 24ea31c's flow, with
-the views naming source commit 2ca82f5. The text views are committed in
-``views/g1200/`` and equal the files listed here.
+the views naming source commit f63a7eb, which changed only the tools' notes
+after the release run (which read views named 2ca82f5). The text views are
+committed in ``views/g1200/`` and equal the files listed here.
 
 .. list-table::
    :header-rows: 1
@@ -56,15 +57,15 @@ the views naming source commit 2ca82f5. The text views are committed in
    * - LEF abstract
      - slb.lef
      - 142,074
-     - ``52c600b6f93ea43ef40bf17045fd45c72c160e3a755cfcc6d05dcf57d5bd5bb9``
+     - ``1b783fe884fe99389d054c4daa3e16728c420b8a9d2df49db65136e84ff0e69b``
    * - Liberty, SS
      - slb_ss.lib
      - 1,513,769
-     - ``b5199f79f8ec203247cc886c4dd68a6d1d7a9a112d54bff446261860e537249d``
+     - ``1359392d785a2e8efff48aee2687d62381c18a05b9cb07fd8cbf72cd1a62e36e``
    * - Liberty, FF
      - slb_ff.lib
      - 1,520,848
-     - ``5725f7f16e4641698c78eb831a90962464e2dac6c7d544021afc1e8208b64983``
+     - ``0102f834f2294d61123c4096fddf940ef76008594c2b78d6d8179a21752c5e40``
    * - netlist
      - slb.v
      - 8,387,421
@@ -76,11 +77,11 @@ the views naming source commit 2ca82f5. The text views are committed in
    * - SDC, function
      - slb_func.sdc
      - 249,229
-     - ``e747900aa1f6fc098ffa1c120be1537f3ad04c4a5be2905aede8c81bc1f11ef7``
+     - ``8940605548dfd0b98103a144da753b95f729135c4476f0b1364464aab5eef321``
    * - SDC, scan shift
      - slb_shift.sdc
      - 249,135
-     - ``93a1e3c23afc1441efc75ea90215514c21b47d7740c6a0667f4a4e8346610922``
+     - ``cb0b9ecc3fd13e7d1651f147a3dfbd1f9486e028d35bdd5f9b9918def3912318``
 
 The LEF abstract is byte for byte release 1.1's and 1.2's of the same
 source commit (``make views-lef-same-g1200`` compares it with
@@ -137,7 +138,7 @@ level slb_eco1.
 
 =======================  =============================================
 Commit                   d106c7a; flow, patches and views as at
-                         35b3c64 (views renamed to 0371851, then 2ca82f5)
+                         35b3c64 (views renamed to 0371851, then f63a7eb)
 Build                    ``make signoff`` in a clean clone builds
                          release 1.1 to GDS, then ECO 1, and signs off
                          both levels (runs, Whole build and sign-off
@@ -151,7 +152,7 @@ Run record               runs, ECO 1: instance drain on the routed
 
 Sizes and SHA-256 come from ``build/eco1/views/manifest.txt``, built by
 ``make views-eco`` from the ECO block of commit 35b3c64's flow. The views
-now name source commit 2ca82f5, since the grade's flow changed shared
+now name source commit f63a7eb, since the grade's flow changed shared
 files; their content is unchanged, and the text views differ from those
 that the release run read (named 35b3c64) in the source commit line alone.
 The text views are committed in ``views/eco1/`` and equal the files listed
@@ -172,15 +173,15 @@ here.
    * - LEF abstract
      - slb.lef
      - 142,074
-     - ``52c600b6f93ea43ef40bf17045fd45c72c160e3a755cfcc6d05dcf57d5bd5bb9``
+     - ``1b783fe884fe99389d054c4daa3e16728c420b8a9d2df49db65136e84ff0e69b``
    * - Liberty, SS
      - slb_ss.lib
      - 1,562,749
-     - ``46d0dcd6985f2889e58420744d261b723e74e1be1634df8d8e95839fbc12d04a``
+     - ``df47533a0162e57ac09be495c4a8fc1cb531d7e63f006abbbc819a25fd565423``
    * - Liberty, FF
      - slb_ff.lib
      - 1,572,733
-     - ``96e34b1a3a07aa5d2dad25f2be9a8d65cd803a187a594670ad220980ce3c28ff``
+     - ``b8bd12ea74c3362c82c453e30fae041ac79051792085e0dc0deefaecefb7c676``
    * - netlist
      - slb.v
      - 8,360,713
@@ -192,11 +193,11 @@ here.
    * - SDC, function
      - slb_func.sdc
      - 259,326
-     - ``5eebb8251cb628e3580653a97b144bd8c200fa3c86423defa0eadd739dea0505``
+     - ``27509c0bdec9c4bc94b4aba2c98a7266fcc7f5dc468dffb3bf54fedffb7c9ceb``
    * - SDC, scan shift
      - slb_shift.sdc
      - 259,235
-     - ``b9678a0e24c897a03970a9ce946caacac24d65b832ee7d001c4e081e92b0afb2``
+     - ``38cd9f36c720eda16d57db117a9da7e42f6b7741c0447cc8b05c0325edff6b33``
 
 The LEF abstract and the constraints equal release 1.1's apart from the
 source commit that they name, so the chip keeps its floorplan, pins and

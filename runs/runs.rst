@@ -222,3 +222,48 @@ standard-cell area without SRAMs.
      - 0 router, 0 deck
      - 69,611 / 69,621 placed
      - Whole build and sign-off from a clean checkout, Release 1.2
+   * - release 1.2's routed block timed at 0.833 ns
+     - timing only, flow's extraction
+     - -61.9
+     - -3,914.2
+     - +15.0
+     - (release 1.2)
+     - (release 1.2)
+     - 69,621 placed
+     - Release 1.2's routed block timed at 1.2 GHz
+   * - grade, first layout (synthesis to 0.833 ns, release 1.1's settings)
+     - routed; timing sign-off: port_buffers failed (rst_ts_n)
+     - +41.4
+     - 0
+     - +11.7
+     - 0
+     - 0 router
+     - 72,859 placed
+     - Speed grade 1.2 GHz
+   * - grade, twelve draws of the first flow (seeds 2 to 13)
+     - 4 past global route; 2 over capacity, 5 setup misses, 1 chain tracer stop
+     - -10 to -39 at global route
+     - 
+     - 
+     - 1 to 9 edges on 2 seeds
+     - 
+     - 
+     - Speed grade 1.2 GHz
+   * - grade, ten calibration draws of commit 75d5fdf's flow (seeds 2 to 11)
+     - all routed
+     - -4.0 to +50.4 (flow's extraction)
+     - 
+     - 
+     - 0 after repair on every draw
+     - 0 router
+     - 
+     - plan, Stage margins at 1.2 GHz
+   * - slb_1200 record run, commit 24ea31c
+     - whole sign-off: PASS, 29 checks
+     - +45.4
+     - 0
+     - +12.0
+     - 0
+     - 0 router, 0 deck
+     - 54,785 synthesized / 69,301 placed
+     - Speed grade 1.2 GHz

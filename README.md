@@ -1,111 +1,121 @@
 # Vsetin-SLB
 
 Vsetin-SLB is the flow-affinity service load balancer slice of a
-service-chaining gateway: one flat hardened block, `slb`, in ASAP7 at
-1.0 GHz with 20 SRAM macros of 256 x 64 bits. It takes a 256-bit
-descriptor every cycle, binds its flow to a service instance through a
-4,096-entry sticky-flow table and a consistent-hashing ring per chain, and
-hands the descriptor on with that instance ID. The specification is the
-Vsetin-SLB plan and the Interface of the load balancer slice, both in
-`doc/`.
+service-chaining gateway: one flat hardened block, `slb`, in ASAP7 with 20
+SRAM macros of 256 x 64 bits. It takes a 256-bit descriptor every cycle,
+binds its flow to a service instance through a 4,096-entry sticky-flow
+table and a consistent-hashing ring per chain, and hands the descriptor on
+with that instance ID. It comes in two speed grades with the same outline
+and pins: 1.0 GHz (release 1.2) and 1.2 GHz (release 1.3). The
+specification is the Vsetin-SLB plan and the Interface of the load
+balancer slice, both in `doc/`.
 
-![Layout of slb after detailed placement](doc/layout.png)
+<img src="doc/g1200_layout.png" alt="Layout of slb at 1.2 GHz after detailed placement" width="480">
 
 ## Targets and results
 
-This is release 1.2: release 1.1 with ECO 1 (instance drain), made on the
-routed block of release 1.1 and signed off as level slb_eco1. Figures come
-from the whole sign-off run ``signoff run signoff/slb_eco1.toml --record`` on
-commit 35b3c64 and the release run (``--release``) on commit d106c7a,
-both on the ECO block built by the flow of commit 35b3c64 from release 1.1's
-layout (flow of commit 23fdbe0, placement seed 1; SIGNOFF PASS, figures in
-`runs/signoff.csv`, run record ECO 1: instance drain on the routed block),
-and from the project's own checks on the ECO block (`make own-checks-eco`).
-Timing is at SS 0.63 V 100 C with 5% OCV for setup and at FF for hold; the
-SRAM has a typical-only timing view, so paths through it are estimates with
-10% derate.
+Release 1.3 is the 1.2 GHz grade: release 1.2's RTL laid out again for a
+0.833 ns clk_core and signed off as level slb_1200. Its figures come from
+the whole sign-off run ``signoff run signoff/slb_1200.toml --record`` on
+commit 24ea31c (layout of that commit's flow, placement seed 1) and the
+release run (``--release``) on commit bc60f59, and from the own checks
+on the grade's block (`make own-checks-g1200`); run record Speed grade
+1.2 GHz. Release 1.2's figures come from the record run of slb_eco1 on
+commit 35b3c64 and the release run on commit d106c7a (run record ECO 1:
+instance drain on the routed block). All figures are in
+`runs/signoff.csv`. Timing is at SS 0.63 V 100 C with 5% OCV for setup and
+at FF for hold; the SRAM has a typical-only timing view, so paths through
+it are estimates with 10% derate.
 
-![Layout of slb after ECO 1, ECO cells marked](doc/eco1_layout.png)
+| Target | Specification | 1.2 GHz grade (release 1.3) | 1.0 GHz (release 1.2) | Source |
+|---|---|---|---|---|
+| clk_core | 1.2 GHz or 1.0 GHz, 30 ps setup and 8 ps hold uncertainty | setup +45.4 ps, hold +12.0 ps | setup +116.8 ps, hold +13.0 ps | sign-off slack, both modes |
+| clk_ts | 156.25 MHz, asynchronous | met | met | sign-off slack, crossings |
+| Scan shift | 100 MHz | met; 16 chains shift | met; 16 chains shift | sign-off slack; `own-scan-shift` |
+| Port budgets | input 450 ps, output 400 ps, from the mean clock arrival | met; port registers 11.2 ps from the mean | met; 11.4 ps | sign-off sdc, clocks |
+| Outline | 1.4:1, die area 41,270 to 41,300 um2 | 41,283 um2, release 1.1's | 41,283 um2 | sign-off goals |
+| Drop-in | outline, pins, pin order, macros, straps, M7 reservation of release 1.1 | LEF equal to release 1.1's | LEF equal to release 1.1's | `make views-lef-same-g1200`; sign-off rebuilt |
+| Starting utilization | (grade) within one point of 52% | 51.9% | 52% | floorplan stage |
+| SLVT share | at most 28% of cells | 11.6% | 6.6% | Vt share check |
+| Static IR drop | at most 2% per rail | 0.76% (5.3 mV), SRAMs at 1.8 mW | 0.64% (4.5 mV), SRAMs at 1.5 mW | sign-off ir |
+| Latency | at most 10 cycles | 8 cycles | 8 cycles | bench_latency_cycles |
+| Established flows | 1,000 per 1,000 cycles | 1,000 | 1,000 | bench_established_per_kcycle |
+| 10% first packets | at least 900 per 1,000 cycles | 1,000 | 1,000 | bench_new10_per_kcycle |
+| Throughput during a drain walk | (specification) about 885 per 1,000 cycles | 885 | 885 | bench_drain_walk_per_kcycle |
+| Per-layer RC for estimation | within 10% of extraction, M2 to M7 | within 2.4% | within 3.1% | `own-rc-correlation` |
+| Stage setup margins | 200 worst extracted endpoints within each stage's margin | margins 160, 125, 105 ps; worst misses 88.4, 66.7, 66.7 ps | margins 110, 70, 100 ps; worst misses 59.3, 61.4, 61.3 ps | `own-stage-margins` |
+| Clock figures | (plan) register skew 30 ps, mean insertion 300 ps at SS | skew 23.8 ps, insertion 277.4 ps | skew 23.0 ps, insertion 277.9 ps | `own-clock-check` |
+| Size | about 48,000 cells at synthesis | 54,785; 69,301 placed | 56,093; 69,621 placed | sign-off size |
+| Power | (workload) | 131.8 mW, 2.1 mA per VDD strap | 109.4 mW, 1.8 mA per VDD strap | sign-off power |
+| Verification | mutants 85% and 70% in control, coverage 90% | mutants 93.3% and 85%, lines 99.7%, branches 99.7% | mutants 96.7% and 90%, lines 99.7%, branches 99.7% | sign-off mutants, coverage |
 
-| Target | Specification | Measured | Source |
-|---|---|---|---|
-| clk_core | 1.0 GHz, 30 ps setup and 8 ps hold uncertainty | setup +116.8 ps (SS), hold +13.0 ps (FF), both modes | sign-off slack |
-| clk_ts | 156.25 MHz, asynchronous | met; crossings through synchronisers pass | sign-off slack, crossings |
-| Scan shift | 100 MHz | met at SS and FF; all 16 chains shift | sign-off slack; `own-scan-shift` on the ECO block |
-| Port budgets | input 450 ps, output 400 ps, from the mean clock arrival | met; port registers 11.4 ps from the mean at SS | sign-off sdc, clocks |
-| Outline | 1.4:1, die area 41,270 to 41,300 um2 | 240.408 x 171.720 um die, 41,283 um2 | sign-off goals |
-| ECO cells | 10 functional cells added, none removed (set before the first ECO route) | 10 added, 0 removed | sign-off goals, frozen |
-| ECO repair | at most 10 buffers and 10 resizes | none needed: 0 resized | sign-off goals |
-| ECO moves | no cell of release 1.1 moved; clock tree, ports, pins, outline, M8, V8, M9 unchanged | 0 moved; frozen 9 of 9 items, 0 changes each; 27 nets rerouted | sign-off frozen |
-| Equivalence | ECO netlist equal to the patched RTL | proved | `make eco-equiv`; sign-off equiv and rtl |
-| SLVT share | at most 28% of cells | 6.6% | Vt share check |
-| Static IR drop | at most 2% per rail | 0.64% (4.5 mV) with 1.5 mW per SRAM added, fed on the M9 straps | sign-off ir |
-| Latency | at most 10 cycles | 8 cycles | bench_latency_cycles |
-| Established flows | 1,000 per 1,000 cycles | 1,000 | bench_established_per_kcycle |
-| 10% first packets | at least 900 per 1,000 cycles | 1,000 | bench_new10_per_kcycle |
-| Throughput during a drain walk | (specification) about 885 per 1,000 cycles, within 4%, one flow at line rate on one ring SRAM | 885 | bench_drain_walk_per_kcycle |
-| Per-layer RC for estimation | within 10% of extraction, M2 to M7 | every layer within 3.1% | `own-rc-correlation` on the ECO block |
-| Stage setup margins | 200 worst extracted endpoints no worse than release 1.1's stage predictions less the margin (110, 70, 100 ps) | met; worst misses 59.3, 61.4 and 61.3 ps; no endpoint without a prediction | `own-stage-margins` on the ECO block |
-| Clock figures | (plan) register skew 30 ps, mean insertion 300 ps at SS | skew 23.0 ps, insertion 277.9 ps at SS | `own-clock-check` on the ECO block |
-| Size | about 48,000 cells at synthesis | 56,093 for the patched RTL; 69,621 placed | sign-off size |
-| Power | (workload) | 109.4 mW, of which SRAMs 86.9 mW | sign-off power |
-| Verification | mutants 85% and 70% in control, coverage 90% | mutants 96.7% and 90%, lines 99.7%, branches 99.7% | sign-off mutants, coverage |
+Release 1.2's ECO targets (10 cells added, none removed or moved, clock
+tree and M8 to M9 unchanged) are met as recorded in its run record.
 
 ## Status
 
-Release 1.2, made on commit d106c7a (flow, patches and views as at
-35b3c64); see Release of the load balancer slice in `doc/`. The ECO block is
-signed off: the release run ``signoff run signoff/slb_eco1.toml --release``
-gave SIGNOFF PASS, 32 checks, faults 6 of 6, record 41 of 41, the pending list is empty, and all six own checks pass
-on the ECO block. Level slb (release 1.1) still passes as it stands. The RTL
-of release 1.1 in `rtl/` is unchanged; the ECO's RTL and bench changes are
-the patches in `eco/`.
+Release 1.3, made on commit bc60f59 (layout and views as at 24ea31c);
+see Release of the load balancer slice in `doc/`. The 1.2 GHz grade is
+signed off: the release run ``signoff run signoff/slb_1200.toml
+--release`` gave SIGNOFF PASS, 31 checks, faults 7 of 7, record
+41 of 41, nothing is pending (there is no `tb/pending`), and the seven own checks
+of the grade pass on its block. Levels slb (release 1.1) and slb_eco1
+(release 1.2) still pass, and both rebuild byte for byte (GDS SHA-256
+d41d960c… and 5bfc7633…). The RTL and the bench are those of release 1.2.
 
 Closed:
 
-* HEALTH_DRAIN (operation 0xF) in the specification (Interface of the load
-  balancer slice, Ring walk), the plan and the reference model, with design
-  review rows E-1 to E-7.
-* RTL and bench patches in `eco/`, applied by make to a copy; bench cases 1
-  to 13 for the drain, each failing on release 1.1's RTL and passing on the
-  patched RTL; sign-off's bench, coverage and mutants pass on the patched
-  RTL.
-* Gate patch of ten named edits on release 1.1's routed netlist
-  (`flow/eco1/gate_patch.tcl`), placed and routed incrementally by the ECO
-  stage (`flow/eco1/eco_stage.tcl`), proved equal to the patched RTL; a
-  planted fault without the walk rule is refused by sign-off's equiv.
-* Sign-off of level slb_eco1 (`signoff/slb_eco1.toml`) with the frozen
-  table against release 1.1 and the ECO's targets as goals; own checks and
-  views of the ECO block (`views/eco1`), whose LEF equals release 1.1's.
-* Release 1.1 as before: layout to GDS, hand-off views, own checks, stage
-  margins from eleven placement draws.
+* Starting table: release 1.2's routed block timed at 0.833 ns, 327
+  failing endpoints in eleven families with their causes (run record
+  Release 1.2's routed block timed at 1.2 GHz).
+* The grade in the plan (Speed grade 1.2 GHz): budgets by family and
+  prefix, the change that closed each family, SLVT budget, hold, power and
+  IR drop, stage margins; design review rows S-1 to S-11.
+* Level slb_1200 (`signoff/slb_1200.toml`) on the locked limits, with its
+  own design file, constraints whose period stands in one file, SRAMs at
+  1.8 mW, views in `views/g1200` and seven planted faults.
+* The grade's layout in `build/g1200` from its own synthesis, with
+  release 1.1's floorplan, pins and grid, and its settings with their
+  reasons in `flow/grade1200_settings.tcl`.
+* Stage margins from ten draws, every one routed with no gcell edge over
+  capacity after the repair; the cause of release 1.1's one-track
+  overflows (CL-16) found and removed in the grade's flow.
+* `make signoff` builds and signs off all three levels; CI adds the
+  grade's lock, synthesis and early sign-off.
 
 Open, none of them a sign-off item:
 
 * Mutants 107 and 109 of the update queue survive, as in release 1.1
   (design review CL-18), and mutant 20 (test_mode stuck low at a scan output
-  gate) is covered by a release fault at gate level. Every mutant drawn in
-  the ring and configuration units, which the ECO changes, is caught.
+  gate) is covered by a release fault at gate level. Level slb_1200's own
+  draw of mutants also leaves mutant 0 (the sweeper's in_flight clear
+  inverted) and mutant 96 alive; the bench is locked for the grade, so no
+  case was added for mutant 0.
 * The drain cases check the walk's throughput figure, not that its bubbles
-  come five in a row; not tested: a write taken in the cycle in which
-  STATUS_READ still shows an ended walk, a ring write naming a drained
-  instance again, and a drain walk over ring double errors.
-* Three of fourteen placement seeds stop at global route with one or two
-  gcell edges a track over capacity (CL-16). The released layout has none.
+  come five in a row. A leftover line of the bench still counts bubbles
+  against the old 16-in-17 text and checks nothing; the bench is locked, so
+  it stays until the bench is next changed. Not tested: a write taken in the
+  cycle in which STATUS_READ still shows an ended walk, a ring write naming
+  a drained instance again, and a drain walk over ring double errors.
+* Release 1.1's flow keeps its settings, so three of its fourteen placement
+  seeds still stop at global route with one or two gcell edges a track over
+  M5's adjusted capacity (CL-16); its released layout has none.
+* The grade's port paths set its worst slack, and five of its ten draws
+  missed setup at global route (one by 4.0 ps after routing), so another
+  placement of the grade is not sure to close.
 
-A build from a clean clone of commit cf597ef (`make signoff`, 40 minutes)
-built release 1.1 and ECO 1 and gave SIGNOFF PASS for both levels with the
-recorded figures, all six own checks passing on each block, and views equal
-to the committed ones, both GDS streams byte for byte (runs, Whole build and
-sign-off from a clean checkout, Release 1.2). The CI dry run on the same
-commit with an empty HOME passed 13 steps in 645 s.
+@CLEANRUN@
 
-### Rebuilding release 1.1 alone
+### Rebuilding releases 1.1 and 1.2 alone
 
 `make layout-final views` builds release 1.1 from `rtl/` and the flow to
 GDS and its views (the GDS has SHA-256 d41d960c… in every build), `make
 own-checks` runs its own checks, and ``signoff run signoff/slb.toml`` signs
-it off.
+it off. `make eco-final eco-equiv views-eco` then builds release 1.2 on
+that routed block (GDS SHA-256 5bfc7633…), `make own-checks-eco` runs its
+own checks, and ``signoff run signoff/slb_eco1.toml`` signs it off. The
+grade is `make g1200-final views-g1200`, `make own-checks-g1200` and
+``signoff run signoff/slb_1200.toml``.
 
 ## Building and testing
 
@@ -115,7 +125,10 @@ the layout through global placement with its checks, the equivalence of
 the placed netlist to the RTL, and the early sign-off on the placed DEF.
 For ECO 1 it applies the patches to a copy, runs slb_eco1's lock, design,
 bench and mutant checks, synthesizes the patched RTL and runs the early
-sign-off on that netlist. It ends with a line of passed and failed steps.
+sign-off on that netlist. For the 1.2 GHz grade it runs slb_1200's lock
+check, synthesizes the patched RTL to 0.833 ns, lays it out through
+detailed placement and runs the early sign-off on the placed DEF. It ends
+with a line of passed and failed steps.
 
 | Command | Result |
 |---|---|
@@ -130,7 +143,10 @@ sign-off on that netlist. It ends with a line of passed and failed steps.
 | `make eco-synth`, `make eco-layout`, `make eco-final` | synthesis of the patched RTL; the ECO stage on release 1.1's routed block; its GDS |
 | `make eco-equiv` | equivalence of the ECO netlist to the patched RTL |
 | `make own-checks-eco`, `make views-eco` | own checks and hand-off views of the ECO block |
-| `make signoff` | release 1.1 and ECO 1 from a clean checkout, then the own checks and the whole sign-off of both levels |
+| `make g1200-synth`, `make g1200-place`, `make g1200-final` | the 1.2 GHz grade: synthesis to 0.833 ns; layout through detailed placement; to GDS, in `build/g1200` |
+| `make g1200-draw SEED=N`, `make stage-margin-draws-g1200` | a calibration draw of the grade; the table of its draws |
+| `make own-checks-g1200`, `make views-g1200`, `make views-check-g1200` | own checks, hand-off views and their checks for the grade |
+| `make signoff` | releases 1.1, 1.2 and 1.3 from a clean checkout, then the own checks and the whole sign-off of the three levels |
 | `make own-checks` | the project's own checks on the built layout |
 | `make views` | the hand-off views from the built layout; `make views-check` checks them |
 | `make ci` | the CI steps |
@@ -156,13 +172,14 @@ SymbiYosys with Yosys and its ABC for `make mutant-proofs`.
 | `rtl/` | SystemVerilog of release 1.1, one module per file |
 | `eco/` | ECO 1: RTL patch, bench and model patch, design file of the patched copy |
 | `sim/` | our own simulation models of the SRAM macro and of library cells |
-| `model/`, `tb/` | reference model and self-checking testbench |
+| `model/`, `tb/` | reference model and self-checking testbench; an open item would stand in `tb/pending` |
 | `formal/` | Murphi models of the table's hazard rules and the update queue's mutant checks |
 | `constraints/` | SDC by clock and interface, for the modes func and shift |
-| `flow/` | technology set-up and the layout stages; `flow/eco1/` the ECO stage and gate patch |
+| `flow/` | technology set-up and the layout stages; `flow/eco1/` the ECO stage and gate patch; `flow/grade1200_*.tcl` the grade's settings and clock latencies |
+| `grade1200/` | design file of the 1.2 GHz grade |
 | `tools/` | everything that names the tools |
-| `signoff/` | sign-off configurations of levels slb and slb_eco1, locked limits and the pending list |
-| `views/` | committed hand-off views: LEF, Liberty at SS and FF, SDC by mode; `views/eco1/` those of release 1.2 |
+| `signoff/` | sign-off configurations of levels slb, slb_eco1 and slb_1200, and their locked limits |
+| `views/` | committed hand-off views: LEF, Liberty at SS and FF, SDC by mode; `views/eco1/` those of release 1.2, `views/g1200/` those of release 1.3 |
 | `doc/` | plan, interface, design review, technology set-up, own checks, integration and release notes |
 | `runs/` | run table and records |
 | `scripts/` | project checks and CI steps |
