@@ -104,7 +104,10 @@ Open, none of them a sign-off item:
   missed setup at global route (one by 4.0 ps after routing), so another
   placement of the grade is not sure to close.
 
-@CLEANRUN@
+For release 1.2, a build from a clean clone of commit cf597ef (`make
+signoff`, 40 minutes) gave SIGNOFF PASS for levels slb and slb_eco1 with
+views and both GDS streams byte for byte (runs, Whole build and sign-off
+from a clean checkout, Release 1.2).
 
 ### Rebuilding releases 1.1 and 1.2 alone
 
