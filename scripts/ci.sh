@@ -74,9 +74,9 @@ step "ECO 1 early sign-off on the patched synthesized netlist" signoff_step sign
   --early build/eco1/synth/slb_synth.v --out build/ci/eco1_early
 
 # SPEED GRADE 1.2 GHZ
-step "1.2 GHz grade sign-off lock" signoff_step signoff/slb_1200.toml build/ci/g1200_lock.log \
-  --only lock --out build/ci/g1200_lock
 step "1.2 GHz grade synthesis to 0.833 ns" make g1200-synth SYNTH_THREADS=$threads
+step "1.2 GHz grade sign-off lock and size" signoff_step signoff/slb_1200.toml build/ci/g1200_lock.log \
+  --only lock,size --out build/ci/g1200_lock
 step "1.2 GHz grade layout through detailed placement" make g1200-place
 step "1.2 GHz grade early sign-off on the placed DEF" signoff_step signoff/slb_1200.toml build/ci/g1200_early.log \
   --early build/g1200/layout/detail_place.def --out build/ci/g1200_early

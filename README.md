@@ -128,9 +128,10 @@ the layout through global placement with its checks, the equivalence of
 the placed netlist to the RTL, and the early sign-off on the placed DEF.
 For ECO 1 it applies the patches to a copy, runs slb_eco1's lock, design,
 bench and mutant checks, synthesizes the patched RTL and runs the early
-sign-off on that netlist. For the 1.2 GHz grade it runs slb_1200's lock
-check, synthesizes the patched RTL to 0.833 ns, lays it out through
-detailed placement and runs the early sign-off on the placed DEF. It ends
+sign-off on that netlist. For the 1.2 GHz grade it synthesizes the patched RTL
+to 0.833 ns, runs slb_1200's lock and size checks on that netlist, lays it
+out through detailed placement and runs the early sign-off on the placed
+DEF. It ends
 with a line of passed and failed steps.
 
 | Command | Result |
@@ -165,8 +166,10 @@ equivalence tools named in the Tools notes in `tools/`, which also say
 which tool runs which step; OpenROAD for the route picture, the own
 timing checks and the views' checks; the klayout Python module for the
 layout picture; Verilator for the testbench; Icarus Verilog for the scan
-shift check; KLayout for the GDS; rumur (Debian package) for `make model`; and
-SymbiYosys with Yosys and its ABC for `make mutant-proofs`.
+shift check; KLayout for the GDS; rumur (Debian package) for `make model`;
+SymbiYosys with Yosys and its ABC for `make mutant-proofs`; and OpenSTA with
+tcllib's json package for the grade's starting table (commands in its run
+record).
 
 ## Repository
 
