@@ -136,3 +136,31 @@ and 27 nets rerouted. The own checks passed 6 of 6 on each block. Both
 manifests equal those of the working build, so both GDS streams came out
 byte for byte (release 1.1 ``d41d960c…``, release 1.2 ``5bfc7633…``), and
 the clone's ``views/`` and ``views/eco1/`` equal the files that it built.
+
+Release 1.3
+-----------
+
+``make signoff`` ran in a fresh clone of commit 1a77f73, outside the
+project's working folder, with an empty build folder of its own. It rebuilt
+release 1.1 to GDS and its views, ECO 1 with its equivalence and views, and
+the 1.2 GHz grade (its synthesis at 0.833 ns, layout to GDS and views), ran
+the own checks of the three blocks and the whole sign-off of the three
+levels, one after the other, in 62 minutes (3,742 s; a CI dry run shared the
+machine for about 30 of them). Every sign-off reproduced its record, and the
+rebuilt views equal the committed ones::
+
+    SIGNOFF PASS slb: 30 passed; not applicable: lock, frozen, antenna, levels
+    PASS  frozen       9 of 9 items passed
+    PASS  record       41 of 41 items passed
+    SIGNOFF PASS slb_eco1: 31 passed; not applicable: lock, antenna, levels
+    PASS  rebuilt      5 of 5 items passed
+    PASS  record       41 of 41 items passed
+    SIGNOFF PASS slb_1200: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+    make signoff: own checks 0, slb 0, slb_eco1 0, slb_1200 0 (0 passes)
+
+Level slb: setup +118.4 ps, hold +13.0 ps, 55,816 synthesized cells. Level
+slb_eco1: setup +116.8 ps, hold +13.0 ps, 56,093 cells. Level slb_1200:
+setup +45.4 ps at 0.833 ns, hold +12.0 ps, 54,785 cells. The own checks
+passed 6 of 6 on releases 1.1 and 1.2 and 7 of 7 on the grade. The three
+view manifests equal those of the working build, so the GDS streams came out
+byte for byte (``d41d960c…``, ``5bfc7633…``, ``f6de0521…``).

@@ -267,3 +267,13 @@ standard-cell area without SRAMs.
      - 0 router, 0 deck
      - 54,785 synthesized / 69,301 placed
      - Speed grade 1.2 GHz
+   * - ``make signoff``, clean clone of commit 1a77f73 (three levels)
+     - whole build and three sign-offs: PASS, 30, 31 and 29 checks; own
+       checks 6, 6 and 7 of them
+     - +118.4 / +116.8 / +45.4
+     - 0
+     - +13.0 / +13.0 / +12.0
+     - 0
+     - 0 router, 0 deck
+     - 55,816 / 56,093 / 54,785 synthesized
+     - Whole build and sign-off from a clean checkout, Release 1.3

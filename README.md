@@ -104,10 +104,12 @@ Open, none of them a sign-off item:
   missed setup at global route (one by 4.0 ps after routing), so another
   placement of the grade is not sure to close.
 
-For release 1.2, a build from a clean clone of commit cf597ef (`make
-signoff`, 40 minutes) gave SIGNOFF PASS for levels slb and slb_eco1 with
-views and both GDS streams byte for byte (runs, Whole build and sign-off
-from a clean checkout, Release 1.2).
+A build from a clean clone of commit 1a77f73 (`make signoff`, 62 minutes)
+built releases 1.1, 1.2 and 1.3 and gave SIGNOFF PASS for the three levels
+with their recorded figures, all own checks passing, views equal to the
+committed ones and the three GDS streams byte for byte (runs, Whole build
+and sign-off from a clean checkout, Release 1.3). The CI dry run on commit
+90d17c7 with an empty HOME passed 17 steps in 975 s.
 
 ### Rebuilding releases 1.1 and 1.2 alone
 
