@@ -60,17 +60,7 @@ eco-final: $(ECO_DIR)/final.gds
 ECO_EQUIV_DIR := $(ECO_DIR)/equiv
 
 $(ECO_EQUIV_DIR)/pass: $(ECO_DIR)/slb_final.v $(ECO_SYNTH_NETLIST) tools/equiv_job.py
-	rm -rf $(ECO_EQUIV_DIR)
-	mkdir -p $(ECO_EQUIV_DIR)/in
-	$(EQUIV_REFERENCE) -o $(ECO_EQUIV_DIR)/in/ref.v --findings $(ECO_EQUIV_DIR)/in/ref.findings \
-	  $(ECO_SYNTH_SOURCES) > $(ECO_EQUIV_DIR)/ref.log 2>&1 || { tail -n 20 $(ECO_EQUIV_DIR)/ref.log; exit 1; }
-	$(PYTHON) tools/equiv_job.py --work $$(realpath $(ECO_EQUIV_DIR)) --netlist $(ECO_DIR)/slb_final.v \
-	  --libs $(TECH_DIR)/libs_slow.txt --hints $(ECO_SYNTH_DIR)/stages --budget $(EQUIV_BUDGET_S) --threads $(EQUIV_THREADS) \
-	  --hold scan_en=0 --hold test_mode=0 \
-	  --ignore-cells $$(awk -F'\t' '$$3 == "physical" {print $$1}' $(TECH_DIR)/cells.tsv | paste -sd,)
-	cd $$(realpath $(ECO_EQUIV_DIR)) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
-	  grep -h "Verdict" run.log | tail -n 1; test $$status -eq 0 || { echo "eqcheck exit $$status"; exit 1; }
-	touch $@
+	$(call equiv_job,$(ECO_EQUIV_DIR),$(ECO_DIR)/slb_final.v,$(ECO_SYNTH_SOURCES),$(ECO_SYNTH_DIR)/stages,$(EQUIV_HOLD_SCAN))
 
 eco-equiv: $(ECO_EQUIV_DIR)/pass
 

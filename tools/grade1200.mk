@@ -53,6 +53,41 @@ g1200-clock-latency:
 g1200-do:
 	$(MAKE) --no-print-directory $(G1200_LAYOUT_VARIABLES) $(TARGET)
 
+# EQUIVALENCE OF THE GRADE'S NETLISTS TO THE PATCHED RTL
+# Both jobs are guided by the stages of the grade's own synthesis. The routed
+# netlist's job holds scan_en and test_mode at 0 and leaves out physical cells.
+G1200_EQUIV_DIR := $(G1200_DIR)/equiv
+
+$(G1200_EQUIV_DIR)/synth/pass: $(G1200_SYNTH_NETLIST) tools/equiv_job.py
+	$(call equiv_job,$(G1200_EQUIV_DIR)/synth,$(G1200_SYNTH_NETLIST),$(ECO_SYNTH_SOURCES),$(G1200_SYNTH_DIR)/stages)
+
+$(G1200_EQUIV_DIR)/layout/pass: $(G1200_LAYOUT_DIR)/slb_final.v $(G1200_SYNTH_NETLIST) tools/equiv_job.py
+	$(call equiv_job,$(G1200_EQUIV_DIR)/layout,$(G1200_LAYOUT_DIR)/slb_final.v,$(ECO_SYNTH_SOURCES),$(G1200_SYNTH_DIR)/stages,$(EQUIV_HOLD_SCAN))
+
+# Its own case: the routed netlist with one AND2 made an OR2 must be refused with
+# a difference, not for any other reason.
+G1200_EQUIV_CASE := $(G1200_EQUIV_DIR)/case
+
+$(G1200_EQUIV_CASE)/slb_final.v: $(G1200_LAYOUT_DIR)/slb_final.v tests/cases/equiv_gate_swap.py
+	mkdir -p $(G1200_EQUIV_CASE)
+	$(PYTHON) tests/cases/equiv_gate_swap.py --netlist $(G1200_LAYOUT_DIR)/slb_final.v --out $@
+
+$(G1200_EQUIV_CASE)/layout/pass: $(G1200_EQUIV_CASE)/slb_final.v
+	$(call equiv_job,$(G1200_EQUIV_CASE)/layout,$(G1200_EQUIV_CASE)/slb_final.v,$(ECO_SYNTH_SOURCES),$(G1200_SYNTH_DIR)/stages,$(EQUIV_HOLD_SCAN))
+
+g1200-equiv-case: $(G1200_EQUIV_CASE)/slb_final.v
+	rm -rf $(G1200_EQUIV_CASE)/layout
+	! $(MAKE) --no-print-directory $(G1200_EQUIV_CASE)/layout/pass
+	$(PYTHON) -c 'import json, sys; r = json.load(open(sys.argv[1])); \
+	  sys.exit(0 if r["comparison"]["differences_found"] > 0 else "no difference in " + sys.argv[1])' \
+	  $(G1200_EQUIV_CASE)/layout/report.json
+	@echo "refused as it should be: the routed netlist with a swapped gate"
+
+.PHONY: g1200-equiv g1200-equiv-synth g1200-equiv-layout g1200-equiv-case
+g1200-equiv-synth: $(G1200_EQUIV_DIR)/synth/pass
+g1200-equiv-layout: $(G1200_EQUIV_DIR)/layout/pass
+g1200-equiv: g1200-equiv-synth g1200-equiv-layout
+
 # CALIBRATION DRAWS
 # make g1200-draw SEED=N builds the grade's layout with placement seed N under
 # build/g1200/draws and writes its stage-margin figures there.
