@@ -120,14 +120,14 @@ clean:
 # WHOLE SIGN-OFF
 # Rebuilds release 1.1 to GDS and its hand-off views from the committed files,
 # then ECO 1 on that routed block with its equivalence and views, and the 1.2 GHz
-# grade with its views. The own checks and the whole sign-off of the three levels
+# grade with its views and the equivalence of its two netlists. The own checks and the whole sign-off of the three levels
 # then run, one sign-off after the other, and each compares its views with the
 # committed ones. Everything runs; the target fails if any part fails. Outside CI.
 ECO_SIGNOFF_CONFIG := signoff/slb_eco1.toml
 G1200_SIGNOFF_CONFIG := signoff/slb_1200.toml
 
 .PHONY: signoff
-signoff: layout-final views eco-final eco-equiv views-eco g1200-final
+signoff: layout-final views eco-final eco-equiv views-eco g1200-final g1200-equiv
 	$(MAKE) views-g1200
 	own=0; $(MAKE) -k own-checks || own=1; $(MAKE) -k own-checks-eco || own=1; $(MAKE) -k own-checks-g1200 || own=1; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/slb; release=$$?; \
