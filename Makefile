@@ -20,17 +20,25 @@ all: layout
 model:
 	bash formal/run_models.sh
 
-# FORMAL CHECKS OF THE UPDATE QUEUE'S SURVIVING MUTANTS (outside CI)
-# Each mutant against the queue, from reset, under slb_table's input rules
-# (formal/mutants/uq_miter.sv). Fails when a check is undecided or cannot
-# run. The case target runs mutant 101, which the bench kills, and fails
-# unless the check finds its trace.
+# FORMAL CHECKS OF SURVIVING MUTANTS (outside CI)
+# Each update-queue mutant against the queue, from reset, under slb_table's
+# input rules (formal/mutants/uq_miter.sv), and the scan output mutant 20
+# against the block at its scan outputs (formal/mutants/scan_miter.sv).
+# Fails when a check is undecided or cannot run. The case target runs mutant
+# 101, which the bench kills, and a chain end tied high, and fails unless
+# both checks find their traces.
 MUTANT_DIR ?= build/mutants
 mutant-proofs:
-	MUTANT_DIR=$(MUTANT_DIR) bash formal/mutants/run_mutants.sh 96 107 109
+	status=0; \
+	MUTANT_DIR=$(MUTANT_DIR) bash formal/mutants/run_mutants.sh 96 107 109 || status=1; \
+	MUTANT_DIR=$(MUTANT_DIR) bash formal/mutants/run_scan_mutants.sh 20 || status=1; \
+	exit $$status
 
 mutant-proofs-case:
-	MUTANT_DIR=$(MUTANT_DIR)/case bash formal/mutants/run_mutants.sh --expect-trace 101
+	status=0; \
+	MUTANT_DIR=$(MUTANT_DIR)/case bash formal/mutants/run_mutants.sh --expect-trace 101 || status=1; \
+	MUTANT_DIR=$(MUTANT_DIR)/case bash formal/mutants/run_scan_mutants.sh --expect-trace chain_end || status=1; \
+	exit $$status
 
 # TESTBENCH IN VERILATOR
 bench:
