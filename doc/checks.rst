@@ -77,6 +77,12 @@ The release faults add a copy in which test_mode is tied low at the scan
 output gate of chain 3 (``tests/cases/fault_scan_gate_test_mode.py``), so
 that chain's pattern never comes out.
 
+This check is the test of the scan output gates. In the RTL their chain
+ends are tied low, so sign-off mutant 20 (test_mode held low at chain 2's
+gate) changes no output there and is proved equivalent by ``make
+mutant-proofs`` (Model checking of the table's hazard rules, Scan output
+mutant).
+
 scan_en is not simulated here. The flow times it in shift mode after global
 route (``flow/scan_enable.tcl``), at every scan flop and clock gate for
 setup and hold at both corners, and fails on a negative slack or on a scan

@@ -835,3 +835,43 @@ admission gap before any lookup could see it. That is no proof: the check
 above leaves the bank's write slots free, and a check that holds the
 table's write scheduling would be needed to show the traces unreachable.
 Mutants 107 and 109 stay listed survivors.
+
+Scan output mutant
+------------------
+
+Sign-off mutant 20 holds the test_mode pin of chain 2's scan output gate
+(``g_scan_out[2].u_scan_gate.u_and``, pin B) at 0. In the RTL the chain
+ends are tied low and are stitched to the last flop of each chain only in
+layout, so the gate's output is low whatever test_mode does, and the mutant
+changes nothing at the RTL's ports. The sign-off's own analysis cuts out
+library cells, which leaves the gate's output free, so the mutant survives
+there at all three levels.
+
+``make mutant-proofs`` runs ``formal/mutants/run_scan_mutants.sh 20``. The
+script applies ``tests/cases/mutant_slb_20.patch`` to a copy of
+``rtl/slb.sv``, renames the copy's module slb_mut and compares the two
+blocks in ``formal/mutants/scan_miter.sv`` with SBY in prove mode (one
+``abc pdr`` run, 900 s limit). All inputs are free in every cycle, test_mode
+and scan_en included, both clocks run freely, and the 16 scan outputs are
+compared from the first cycle. The other outputs are not compared: the
+patch changes one pin of the chain 2 gate, whose output is scan_out[2] and
+is read by nothing else in the block, so the rest of the two blocks is the
+same logic on the same inputs. The SRAM macros are empty boxes, since no
+scan output depends on them. ``make mutant-proofs-case`` runs the same
+check on ``tests/cases/mutant_slb_chain_end.patch``, which ties chain 2's
+chain end high, and fails unless the check finds a trace.
+
+=================  ==================  =======  =====
+Mutant             Result              Engine   Time
+=================  ==================  =======  =====
+20                 proved equivalent   pdr      5 s
+chain end high     trace (case)        pdr      6 s
+=================  ==================  =======  =====
+
+The gate itself is tested on the routed netlist, where the chain ends are
+connected. ``own-scan-shift`` shifts a pattern through every chain with
+test_mode high, so each of the 16 gates must pass its chain's last flop,
+and the release fault ``scan_gate_test_mode_low`` (the same pin held low on
+chain 3) makes it fail. ``own-reset-xcheck-final`` holds test_mode low and
+requires scan_out low in every cycle watched (Own checks, Scan shift, and
+Reset and unknown outputs).
