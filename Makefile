@@ -40,6 +40,14 @@ mutant-proofs-case:
 	MUTANT_DIR=$(MUTANT_DIR)/case bash formal/mutants/run_scan_mutants.sh --expect-trace chain_end || status=1; \
 	exit $$status
 
+# Bounded searches at block level, with the table's data free, for the queue
+# states that mutants 107 and 109 need (formal/mutants/slb_search.sv), and
+# for entry 3's bubble, which the bench reaches, as the searches' case.
+# Fails while any search ends without a trace.
+.PHONY: mutant-search
+mutant-search:
+	MUTANT_DIR=$(MUTANT_DIR)/search bash formal/mutants/run_block_search.sh entry3_bubble entry7_bubble entry9_read
+
 # TESTBENCH IN VERILATOR
 bench:
 	bash scripts/run_bench.sh
