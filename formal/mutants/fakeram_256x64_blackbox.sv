@@ -1,4 +1,4 @@
-// Empty SRAM macro for formal checks that never reach the table's data.
+// Empty SRAM macro for formal checks: its read data is left free or unused.
 (* blackbox *)
 module fakeram_256x64 (
   input  logic        clk,
