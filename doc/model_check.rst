@@ -875,3 +875,70 @@ and the release fault ``scan_gate_test_mode_low`` (the same pin held low on
 chain 3) makes it fail. ``own-reset-xcheck-final`` holds test_mode low and
 requires scan_out low in every cycle watched (Own checks, Scan shift, and
 Reset and unknown outputs).
+
+Mutants 107 and 109 at the block's level
+----------------------------------------
+
+The queue-level traces of 107 and 109 leave the table's bank scheduling
+free. At the block's level the counting is tight. An entry with index N is
+taken only while N lower entries are valid, so the queue is busy and IN has
+closed admission. Entry 7 then differs only if it still waits 16 cycles
+after its allocation at a moment when nothing else asks for a bubble and
+admission is open, and entry 9 only if a lookup reads its set while it
+still waits (entry_newest is read by the overlay alone, and a lookup issued
+after the write reads the new word from the SRAM). Both need admission to
+open again while the entry waits, with at most three queue entries and five
+pending-insert entries in use, and with enough older writes to its bank to
+cover the four cycles before the first new lookup reaches ISSUE. Lookups
+then hold the bank until the entry's own bubble, which the block raises and
+mutant 107 never does.
+
+By our count, writes made by DECIDE alone fall one bank cycle short of
+that for entry 7. The sweeper can supply the missing entries, since it
+writes into the queue without a descriptor while the queue is not busy, so
+a proof would have to hold the sweeper's timing as well. We have no such
+proof.
+
+``make mutant-search`` runs ``formal/mutants/run_block_search.sh``, which
+checks one copy of the block (``formal/mutants/slb_search.sv``) with SBY in
+bmc mode, ``abc bmc3``, to 60 cycles with a limit of 900 s a target, three
+at once. The block is whole, but the table's SRAM data and checked words,
+the pending-insert match, the sweeper's read word, the hash results, the
+ring's results, the configuration registers and fields, the output credits,
+the core reset, the core time and the table's clear are cut and take any
+value in every cycle, under the rules of the file's header (the clear has
+ended, the core time does not move, the ring asks for no bubble). Every
+lookup can thus hit, miss, be stale or young. A trace is a schedule of
+descriptors, sweeper writes and bank grants at the table that the real
+block may or may not reach from its ports. The target fails while any
+search ends without a trace; the search for entry 3's bubble, which the
+bench reaches, is its case.
+
+==============  =================================  =====================  =====
+Target          Result                             Engine                 Time
+==============  =================================  =====================  =====
+entry3_bubble   trace at cycle 25 (case)           bmc3                   16 s
+entry7_bubble   trace at cycle 33                  bmc3                   768 s
+entry9_read     no trace up to cycle 25, limit     bmc3                   900 s
+==============  =================================  =====================  =====
+
+Cycles count from the reset cycle, and with the clear cut the first
+descriptor is taken in cycle 2. In the trace of entry 7, three sweeper
+writes into banks 1 to 3 and a raw table write fill entries 0 to 3, the
+sweeper takes entries 0 and 1 again, and four old refreshes of bank 3
+take entries 4 to 7 (entry 7 in cycle 17) while older writes to bank 3
+from both tables drain ahead of it. The queue drops to three entries in
+cycle 19, admission opens, and table reads and lookups of bank 3 hold the
+bank from cycle 23. Entry 7 reaches 15 waits in cycle 33 with nothing else
+asking for a bubble, so the block drops in_ready in cycle 34 and mutant 107
+would not. The trace has not been turned into a sequence at the block's
+ports: the testbench would have to place idle words in the rows that the
+sweeper reads in those cycles, and it does not track the sweeper's rows.
+
+We also ran ``abc pdr`` for 900 s on this model with the entry 9 target,
+and for 900 s on a model with the real clear and a free core time with the
+property that no lookup reads any set while entry 9 waits. Both ended
+undecided, and a second ``abc bmc3`` run that skips the first 24 cycles
+stopped at cycle 25 as well. Mutants 107 and 109 stay listed survivors: 107 with a schedule
+at the table that the ports have not been shown to reach, 109 with no
+schedule up to cycle 25.
