@@ -911,7 +911,7 @@ ended, the core time does not move, the ring asks for no bubble). Every
 lookup can thus hit, miss, be stale or young. A trace is a schedule of
 descriptors, sweeper writes and bank grants at the table that the real
 block may or may not reach from its ports. The target fails while any
-search ends without a trace; the search for entry 3's bubble, which the
+search ends without a trace. The search for entry 3's bubble, which the
 bench reaches, is its case.
 
 ==============  =================================  =====================  =====
@@ -939,6 +939,8 @@ We also ran ``abc pdr`` for 900 s on this model with the entry 9 target,
 and for 900 s on a model with the real clear and a free core time with the
 property that no lookup reads any set while entry 9 waits. Both ended
 undecided, and a second ``abc bmc3`` run that skips the first 24 cycles
-stopped at cycle 25 as well. Mutants 107 and 109 stay listed survivors: 107 with a schedule
-at the table that the ports have not been shown to reach, 109 with no
-schedule up to cycle 25.
+stopped at cycle 25 as well.
+
+Mutants 107 and 109 stay listed survivors. For 107 the table has a schedule
+that the ports have not been shown to reach, and for 109 no schedule was
+found up to cycle 25.
