@@ -20,17 +20,33 @@ all: layout
 model:
 	bash formal/run_models.sh
 
-# FORMAL CHECKS OF THE UPDATE QUEUE'S SURVIVING MUTANTS (outside CI)
-# Each mutant against the queue, from reset, under slb_table's input rules
-# (formal/mutants/uq_miter.sv). Fails when a check is undecided or cannot
-# run. The case target runs mutant 101, which the bench kills, and fails
-# unless the check finds its trace.
+# FORMAL CHECKS OF SURVIVING MUTANTS (outside CI)
+# Each update-queue mutant against the queue, from reset, under slb_table's
+# input rules (formal/mutants/uq_miter.sv), and the scan output mutant 20
+# against the block at its scan outputs (formal/mutants/scan_miter.sv).
+# Fails when a check is undecided or cannot run. The case target runs mutant
+# 101, which the bench kills, and a chain end tied high, and fails unless
+# both checks find their traces.
 MUTANT_DIR ?= build/mutants
 mutant-proofs:
-	MUTANT_DIR=$(MUTANT_DIR) bash formal/mutants/run_mutants.sh 96 107 109
+	status=0; \
+	MUTANT_DIR=$(MUTANT_DIR) bash formal/mutants/run_mutants.sh 96 107 109 || status=1; \
+	MUTANT_DIR=$(MUTANT_DIR) bash formal/mutants/run_scan_mutants.sh 20 || status=1; \
+	exit $$status
 
 mutant-proofs-case:
-	MUTANT_DIR=$(MUTANT_DIR)/case bash formal/mutants/run_mutants.sh --expect-trace 101
+	status=0; \
+	MUTANT_DIR=$(MUTANT_DIR)/case bash formal/mutants/run_mutants.sh --expect-trace 101 || status=1; \
+	MUTANT_DIR=$(MUTANT_DIR)/case bash formal/mutants/run_scan_mutants.sh --expect-trace chain_end || status=1; \
+	exit $$status
+
+# Bounded searches at block level, with the table's data free, for the queue
+# states that mutants 107 and 109 need (formal/mutants/slb_search.sv), and
+# for entry 3's bubble, which the bench reaches, as the searches' case.
+# Fails while any search ends without a trace.
+.PHONY: mutant-search
+mutant-search:
+	MUTANT_DIR=$(MUTANT_DIR)/search bash formal/mutants/run_block_search.sh entry3_bubble entry7_bubble entry9_read
 
 # TESTBENCH IN VERILATOR
 bench:
