@@ -103,16 +103,46 @@ With established flows, out_ready high, the sweep on schedule and no ring
 walk running, the slice accepts one descriptor every cycle. With 10% first
 packets at full offered load it accepts at least 900 in 1,000 cycles.
 
-A ring walk (after HEALTH_REMOVE or HEALTH_DRAIN) lowers that. With one flow
-at line rate whose lookups read one ring SRAM every cycle, each walk access
-to that SRAM waits 16 cycles, and IN then inserts a bubble in every cycle
-until the access is granted: five in a row, the time that the first hole
-takes to reach ISSUE. A chain's walk reads a quarter of its words from each
-ring SRAM, so the slice accepts about 885 descriptors per 1,000 cycles
-(within 4%) for as long as the walk runs, which is at most about 13,000
-cycles. Lookups spread over the four ring SRAMs leave the walk free cycles
-and see few or no bubbles. Each configuration descriptor in DECIDE holds the
-walk for one cycle, so dense STATUS_READ polling lengthens the walk.
+A ring walk (after HEALTH_REMOVE or HEALTH_DRAIN) lowers that. The walk
+reads ring words into a buffer of two words and takes one slot a cycle from
+it, so it reads a word every four cycles while the lookups leave its SRAM
+free. Words 16k to 16k+15 of every chain are stored in ring SRAM k.
+
+With one flow at line rate whose lookups read one ring SRAM every cycle, a
+walk read of that SRAM waits 16 cycles, and IN then inserts a bubble in
+every cycle until the read is granted: five in a row, the time that the
+first hole takes to reach ISSUE. The second hole grants the next word of
+the same SRAM, for which the buffer has room, and the last three holes pass
+unused. Each chain then costs the walk:
+
+* 48 words of the other three SRAMs at 4 cycles each, 192 cycles,
+* 16 words of the flow's SRAM in 8 pairs of 27 cycles each (6 cycles until
+  the buffer has room again, 16 cycles of waiting and 5 bubbles), 216
+  cycles with 40 bubbles,
+
+that is C = 408 cycles a chain. A walk that reads all 1,024 ring words
+(one programmed chain, with the other 15 holding no healthy slot) takes
+about 16 C = 6,530 cycles. In a window of 1,000 cycles with n runs of
+bubbles the slice accepts
+
+    R = 1000 - 5 n
+
+descriptors. Averaged over a chain n = 8 x 1000 / C = 19.6, so R = 902. The
+worst window starts at a chain's first run. It holds that chain's 8 runs,
+the next chain's 8 and the first 7 of the third chain's, whose runs start
+2 C = 816 cycles in and 27 cycles apart, so n = 23 and R = 885. A window can
+never hold runs of four chains, so R is at least 880 (n = 24) even where
+configuration descriptors shorten the chains. While such a walk runs, the
+slice therefore accepts between 885 and 902 descriptors in its worst 1,000
+cycles, and never fewer than 880. A walk is at most about 13,000 cycles
+long.
+
+Lookups spread over the four ring SRAMs leave the walk free cycles and see
+few or no bubbles. A configuration descriptor other than RING_READ reads no
+ring SRAM, so one that reaches ISSUE while a walk read waits grants it
+early. That shortens or saves that run and shortens the walk by at most 21
+cycles. Each configuration descriptor in DECIDE holds the walk for one
+cycle, so dense STATUS_READ polling lengthens the walk.
 
 Output status
 -------------
@@ -304,7 +334,9 @@ A slot counts as healthy for the walk when its instance is healthy and is
 not W. The rule holds in the first pass, in the carry and in the test for a
 chain with none. For a removal it is the rule of release 1.1, since W is
 already unhealthy. A slot with a double error names 0x7FF, which is never
-healthy.
+healthy. The walk corrects no error. A word that it rewrites keeps its other
+slots as stored, double errors included, and the scrubber finds and counts
+them after the walk.
 
 Consequences for a drain:
 
@@ -456,12 +488,13 @@ A background access (queued write, sweep read, ring walk access, ring
 configuration write) waits for a cycle that the lookup leaves its SRAM
 free. A queued write that has waited 16 cycles makes IN insert one bubble.
 A ring walk access or ring configuration write that has waited 16 cycles
-makes IN insert a bubble in every cycle until it is granted, five at line
-rate. A sweep read asks for a bubble only when its bank's sweep has fallen
-128 ticks behind. Ring scrub accesses never do. A walk takes about 4,100
+makes IN insert a bubble in every cycle until it is granted, five in a row
+at line rate. A sweep read asks for a bubble only when its bank's sweep has
+fallen 128 ticks behind. Ring scrub accesses never do. A walk takes about 4,100
 cycles at full load and at most about 13,000 with one flow reading one ring
-SRAM every cycle; that flow then gets five bubbles for each walk access to
-its SRAM (see Throughput and latency).
+SRAM every cycle. That flow then gets one run of five bubbles for every two
+walk reads of its SRAM, since the second read takes a later hole of the same
+run (see Throughput and latency).
 
 Resets
 ------
