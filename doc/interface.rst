@@ -397,6 +397,26 @@ that is idle or holds a double error, and a scrub (the corrected word) for
 each way with a single error. A full sweep takes well under 257 ticks, so
 no idle entry wraps unseen while the timeout is at most 767.
 
+Sweep
+~~~~~
+
+Each bank has its own pass, which reads rows 0 to 255 of the bank in
+order. A bank's next read is issued only after the previous one has been
+judged, and a row is read again, before the pass moves on, while one of its
+ways still needs a write that could not be queued. Every row is therefore
+read in every pass, and an entry that is idle when its row is read is
+evicted in that pass, unless a write to its way intervenes (see Concurrent
+requests). Counter 13 rises once for each entry evicted as idle.
+
+With traffic stopped, a bank reads one row every 5 cycles (one cycle for the
+grant and four to judge the row and queue its write). An eviction takes one
+more bank cycle for its write, and the four banks share one read stage,
+which costs a bank up to two cycles a row. A pass that evicts a way in every
+row therefore takes at most 256 rows at 8 cycles. With traffic stopped,
+every entry that is idle, in any or all sets, is evicted within 2,048
+cycles of going idle and counted once in counter 13. This bound holds at
+any clock period, since it counts clk_core cycles and no tick is involved.
+
 Concurrent requests
 -------------------
 
