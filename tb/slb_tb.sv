@@ -107,6 +107,7 @@ module slb_tb;
   // PIPELINE
   localparam int LATENCY        = 8;
   localparam int OUTPUT_CREDITS = 9;       // one for each edge of the loop from IN to the output transfer
+  localparam int EVICT_ALL_CYCLES = 2048;   // 256 rows at 8 cycles, traffic stopped
 
   // RESET TRACKING
   int         reset_latency = 2;
@@ -1664,6 +1665,90 @@ module slb_tb;
     set_parameter(0, 1);
     wait_ticks(30);
     expect_table_empty();
+    evict_every_set();
+  endtask
+
+  // EVERY ROW IN ONE PASS
+
+  // An entry in every set, all made idle at once by a lower timeout. With
+  // traffic stopped each bank's next pass must evict them all, and counter 13
+  // must count each exactly once.
+  task automatic evict_every_set();
+    bit [9:0]  sets[$];
+    bit [9:0]  held[$];
+    int        ids[$];
+    int        lowered;
+    longint    counted_before;
+    longint    value = 0;
+    longint    idle_from;
+    longint    waited;
+    set_parameter(0, 100);
+    read_counter(COUNTER_EVICTED, counted_before);
+
+    // Young entries first, banks interleaved
+    for (int index = 0; index < 1024; index++) begin
+      sets.push_back({2'(index % 4), 8'(index / 4)});
+    end
+    while (sets.size() > 0) begin
+      bit [9:0] retry[$];
+      ids.delete();
+      foreach (sets[i]) begin
+        bit [63:0] word = entry_encode(36'({$urandom(), $urandom()}), 11'(sets[i] % model.num_instances),
+                                       10'(core_time));
+        ids.push_back(send(config_descriptor(OP_TABLE_WRITE_RAW, {4'b0, sets[i][1:0], sets[i]}, word), 1'b1));
+      end
+      foreach (ids[i]) begin
+        wait_for(ids[i]);
+        if (response.exists(ids[i]) && response[ids[i]][7:4] == RESULT_BUSY) begin
+          retry.push_back(sets[i]);
+        end else if (!response.exists(ids[i]) || response[ids[i]][7:4] != RESULT_OK) begin
+          fail($sformatf("TABLE_WRITE_RAW of set %0d refused", sets[i]));
+        end
+      end
+      sets = retry;
+    end
+    drain();
+    wait_ticks(2);
+
+    // Every entry is idle from the DECIDE cycle of the timeout write
+    lowered = send(config_descriptor(OP_PARAM_WRITE, 16'd0, 64'd1), 1'b1);
+    wait_for(lowered);
+    idle_from = accepted_at[lowered] + 6;
+    do begin
+      tick(32);
+      read_counter(COUNTER_EVICTED, value);
+    end while (value - counted_before < 1024 && cycle - idle_from < 2 * EVICT_ALL_CYCLES);
+    waited = cycle - idle_from;
+    $display("FIGURE evict_all_cycles %0d", waited);
+    if (value - counted_before < 1024) begin
+      fail($sformatf("%0d of 1024 idle entries evicted %0d cycles after they went idle, bound %0d",
+                     value - counted_before, waited, EVICT_ALL_CYCLES));
+    end else if (waited > EVICT_ALL_CYCLES) begin
+      fail($sformatf("1024 idle entries evicted only %0d cycles after they went idle, bound %0d",
+                     waited, EVICT_ALL_CYCLES));
+    end
+
+    // Later passes find nothing more to count
+    tick(int'(EVICT_ALL_CYCLES));
+    read_counter(COUNTER_EVICTED, value);
+    if (value - counted_before != 1024) begin
+      fail($sformatf("counter 13 rose by %0d for 1024 idle entries", value - counted_before));
+    end
+    ids.delete();
+    for (int index = 0; index < 4096; index++) begin
+      ids.push_back(send(config_descriptor(OP_TABLE_READ, 16'(index), '0), 1'b1));
+    end
+    drain();
+    foreach (ids[i]) begin
+      bit [63:0] data;
+      bit single_error, double_error;
+      ecc_decode(57, response[ids[i]][95:32], data, single_error, double_error);
+      if (data[46:36] != NO_INSTANCE && held.size() < 8) begin
+        held.push_back(10'(i % 1024));
+        fail($sformatf("bank %0d row %0d way %0d still holds its idle entry %0d cycles after it went idle, bound %0d",
+                       (i / 256) % 4, i % 256, i / 1024, cycle - idle_from, EVICT_ALL_CYCLES));
+      end
+    end
   endtask
 
   task automatic expect_table_empty();
