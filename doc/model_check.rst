@@ -941,6 +941,16 @@ property that no lookup reads any set while entry 9 waits. Both ended
 undecided, and a second ``abc bmc3`` run that skips the first 24 cycles
 stopped at cycle 25 as well.
 
+We then searched for 107's state from the block's ports, in a copy of the
+testbench that was not kept. One established flow kept bank 0's SRAM busy
+with a lookup every cycle, and about 15,800 sequences of old refreshes, new
+flows, rebinds, raw table writes and a lowered timeout (random at first,
+then evolved towards longer waits) were sent behind it. Entry 7 was taken
+in many of them, but it never waited more than 12 cycles. The sequences
+that came closest ran out of room in the four cycles between admission
+opening and the first new lookup at ISSUE, as counted above. Sweeper writes
+timed into the last cycles before entry 7 is taken were not tried.
+
 Mutants 107 and 109 stay listed survivors. For 107 the table has a schedule
 that the ports have not been shown to reach, and for 109 no schedule was
 found up to cycle 25.
