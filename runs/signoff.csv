@@ -2,6 +2,7 @@ name,figure,value
 slb,bench_clear_cycles,257
 slb,bench_cycles,26370
 slb,bench_established_per_kcycle,1000
+slb,bench_evict_all_cycles,1617
 slb,bench_flush_gap_cycles,265
 slb,bench_latency_cycles,8
 slb,bench_linerate_per_kcycle,1000
@@ -40,6 +41,7 @@ slb_1200,bench_drain_race_pairs,232
 slb_1200,bench_drain_walk_cycles,6510
 slb_1200,bench_drain_walk_per_kcycle,885
 slb_1200,bench_established_per_kcycle,1000
+slb_1200,bench_evict_all_cycles,1617
 slb_1200,bench_flush_gap_cycles,265
 slb_1200,bench_latency_cycles,8
 slb_1200,bench_linerate_per_kcycle,1000
@@ -79,6 +81,7 @@ slb_eco1,bench_drain_race_pairs,232
 slb_eco1,bench_drain_walk_cycles,6510
 slb_eco1,bench_drain_walk_per_kcycle,885
 slb_eco1,bench_established_per_kcycle,1000
+slb_eco1,bench_evict_all_cycles,1617
 slb_eco1,bench_flush_gap_cycles,265
 slb_eco1,bench_latency_cycles,8
 slb_eco1,bench_linerate_per_kcycle,1000
