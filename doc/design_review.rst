@@ -718,3 +718,158 @@ grade 1.2 GHz unless another record is named.
        flow's extraction; the draws measure the stages' predictions, and
        are routed past the global route gate.
      - plan, Stage margins at 1.2 GHz
+
+Verification closure (release 1.4)
+----------------------------------
+
+Release 1.4 changes no gate and no shape. Its rows come from the
+survivors of the three levels' mutant draws, the ECO 1 cases that its
+review left unrun, and the grade's equivalence. Every new bench check was
+seen to fail once on a planted fault in a copy of the RTL that was not
+kept; the faults are named in the last column. Scores after the change
+come from ``signoff run --only design,bench,coverage,mutants`` of each
+level on commit 369386d, those before from the record runs of releases
+1.1 to 1.3 (run record Release 1.4: verification closure).
+
+=========  =============  =============  =====================  =============  =============  ==================
+Level      All, before    Control,       Survivors before       All, after     Control,       Survivors after
+                          before                                               after
+=========  =============  =============  =====================  =============  =============  ==================
+slb        29 of 30       17 of 20       20, 96, 107, 109       29 of 30       17 of 20       20, 96, 107, 109
+slb_eco1   29 of 30       18 of 20       20, 107, 109           29 of 30       17 of 20       20, 96, 107, 109
+slb_1200   28 of 30       17 of 20       0, 20, 96, 107, 109    29 of 30       18 of 20       20, 107, 109
+=========  =============  =============  =====================  =============  =============  ==================
+
+The sweeper's mutant is number 1 of slb's draw and 0 of the two later
+levels'. Each survivor's fate:
+
+* Sweeper mutant (in_flight clear inverted): killed at all three levels by
+  the aging run's sweep check, at 1.0 and 0.833 ns (V-1).
+* 20 (test_mode held low at chain 2's scan output gate): proved equivalent
+  at the block's scan outputs by ``make mutant-proofs``; the gate is tested
+  on the routed netlist (V-2).
+* 96 (update queue, entry 5's wait count always enabled): proved equivalent
+  by ``make mutant-proofs`` (abc pdr, 84 s). Sign-off's own proof of it
+  ends within its time in some runs and not in others, so the control
+  score moves by one between runs with the same bench (V-4).
+* 107 and 109 (update queue): listed survivors, with the bounds of V-3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V-1
+     - The sweeper's in_flight mutant was caught at 1.0 ns only because the
+       aging run's eviction count came out one high ("25 entries evicted as
+       idle, expected 24"), and survived at 0.833 ns. The mutant lets bank
+       2 ask for a read every other cycle while one is in flight, so rows
+       are read twice and the rows after them are skipped until a later
+       pass. The specification stated no guarantee per pass, so nothing
+       checked one.
+     - serious
+     - Interface, Time and aging, Sweep: every row is read in every pass,
+       and with traffic stopped every idle entry is evicted within 2,048
+       cycles and counted once in counter 13. The aging run ends with an
+       idle entry in every set and checks that bound, the count and the
+       table's contents. Good RTL takes 1,617 cycles, the mutant 3,363.
+     - aging run; the mutant at 1.0 and 0.833 ns ("1024 idle entries
+       evicted only 3363 cycles after they went idle, bound 2048"); bank
+       1's row pointer skipping row 77 ("1023 of 1024 idle entries
+       evicted")
+   * - V-2
+     - Mutant 20 survived at all three levels. In the RTL the chain ends
+       are tied low, so the gate's output is low whatever test_mode does,
+       and sign-off's analysis, which cuts library cells out, cannot see
+       that.
+     - minor
+     - None in the design. A formal check of the two blocks at their 16
+       scan outputs, all inputs free, proves the mutant equivalent (Model
+       checking of the table's hazard rules, Scan output mutant). The real
+       gate is tested at gate level.
+     - ``make mutant-proofs`` (abc pdr, 4 s); ``make mutant-proofs-case``
+       (chain end tied high gives a trace); ``own-scan-shift`` with release
+       fault scan_gate_test_mode_low; ``own-reset-xcheck-final``
+   * - V-3
+     - Mutants 107 and 109 were decided only at the queue's ports (CL-18).
+     - minor
+     - At the block's level, with the table's SRAM data free, a bounded
+       search finds a schedule for 107 (entry 7 waits 16 cycles with
+       nothing else asking for a bubble, cycle 33) that needs sweeper
+       writes in chosen cycles. About 15,800 sequences from the ports
+       behind a busy bank reached at most 12 waits. For 109 no schedule
+       was found up to cycle 25 in 900 s, and abc pdr ended undecided
+       after 900 s. Both stay listed survivors (Model checking of the
+       table's hazard rules, Mutants 107 and 109 at the block's level).
+     - ``make mutant-search`` (abc bmc3, 900 s a target; entry 3's
+       bubble as its case)
+   * - V-4
+     - Mutant 96 is counted as survived or as proved from run to run of
+       sign-off, with the same RTL and bench, so a level's control score
+       moves by one.
+     - minor
+     - None needed: the project's proof of 96 is unbounded and passes.
+     - ``make mutant-proofs``
+   * - V-5
+     - No case took a write in the cycle in which STATUS_READ still shows
+       an ended walk.
+     - minor
+     - Drain case 14 (config run) sends RING_WRITE and STATUS_READ in
+       groups around the walk's end, twice, with a write and then a
+       STATUS_READ on the end cycle. A write is BUSY exactly when the
+       STATUS_READ behind it still shows the walk.
+     - drain case 14; faults write_busy_at_walk_end,
+       status_not_extended
+   * - V-6
+     - No case wrote a ring slot naming an instance that is being drained
+       or was drained, or drained it again.
+     - minor
+     - Drain case 15 (removal run): such writes are BUSY during the walk
+       and OK after it, and a second drain of the same instance walks
+       again and rewrites its slots, with counter 16 and the bindings
+       checked.
+     - drain case 15; fault ring_write_names_walked
+   * - V-7
+     - No case ran a drain walk over ring words with double-bit errors.
+     - minor
+     - Drain case 16 (errors run). The specification now says that the
+       walk corrects no error and writes double-error slots back as
+       stored, for the scrubber to count. The chain reads back exactly and
+       counter 11 rises by the 64 errors.
+     - drain case 16; fault walk_reads_double_error
+   * - V-8
+     - The specification gave five bubbles per waiting walk access. The
+       design gives one run of five for every two walk reads of the flow's
+       SRAM, since the second read takes a later hole of the same run. A
+       bench line still counted bubbles against an older rule and checked
+       nothing.
+     - minor
+     - Interface corrected (Throughput and latency, Bubbles). Drain case
+       11 checks that no run of bubbles is longer than five and counts the
+       runs against the walk's reads. The old line is gone.
+     - drain case 11 (linerate run, 127 runs of five and one shorter);
+       faults walk_wait_kept_on_grant, walk_wait_eight
+   * - V-9
+     - The drain walk's 885 descriptors per 1,000 cycles was a measured
+       figure.
+     - minor
+     - Derived in Interface, Throughput and latency: a chain costs the
+       walk C = 408 cycles with 8 runs of bubbles, a window with n runs
+       accepts 1000 - 5n, and the worst window holds 23 runs (885), the
+       mean 902, the floor 880. The bench holds the rate to 880 to 903 and
+       the walk's length to the derived one. Measured: 885, 6,510 cycles.
+     - drain case 11; fault walk_wait_eight (length)
+   * - V-10
+     - Sign-off's rtl check of slb_1200 rests 385 of 33,224 compare points
+       on random cycles, and no equivalence in the project covered the
+       grade's netlists.
+     - serious
+     - ``make g1200-equiv`` proves the grade's synthesized and routed
+       netlists equal to the patched RTL at every output and SRAM pin,
+       with registers free; ``make signoff`` runs it.
+     - ``make g1200-equiv``; ``make g1200-equiv-case`` (one AND2 made an
+       OR2 is refused with a difference)

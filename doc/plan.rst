@@ -185,8 +185,9 @@ leave free, with the bubble rule. 16 chains of 256 slots give about 4,100
 cycles at full load; with one flow reading one ring SRAM every cycle the
 walk gets one cycle in 17 there, about 13,000 cycles. Each walk access
 that waits 16 cycles holds its bubble request until it is granted, so the
-flow gets five bubbles for it, about 885 descriptors per 1,000 cycles during
-the walk, for a removal and a drain alike. The drain is an ECO on the routed block of release 1.1: a decode of
+flow gets a run of five bubbles for every two walk reads of its SRAM, 885
+descriptors in the worst 1,000 cycles of the walk (derived in the Interface,
+Throughput and latency), for a removal and a drain alike. The drain is an ECO on the routed block of release 1.1: a decode of
 operation 0xF into the walk start and the ring unit's result, one gate that
 takes the walked instance out of the walk's health read, and one gate that
 holds the status walk bit a cycle longer; no register is added.

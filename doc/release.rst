@@ -7,24 +7,72 @@ power it. The block is one flat level in ASAP7 with 20 SRAMs of 256 x 64
 bits. How the block is connected, clocked, reset, tested and fed is in
 Integration of the load balancer slice.
 
-This is release 1.3: the 1.2 GHz speed grade of release 1.2. It has
-release 1.2's RTL and function (release 1.1's ``rtl/`` with ECO 1's patch),
-laid out again for a clk_core period of 0.833 ns, at the same corners, OCV
-and uncertainty. It is a drop-in replacement for release 1.2 with the same
-outline, pins, pin order, SRAM places, supply straps and M7 reservation.
-The grade is signed off as level slb_1200. ``signoff run
-signoff/slb_1200.toml --release`` on commit bc60f59 passed every check
-at the release bars (SIGNOFF PASS, 31 checks, faults 7 of 7,
-record 41 of 41), with an empty pending list. Levels slb (release 1.1) and
-slb_eco1 (release 1.2) still pass as they stand, and both rebuild byte for
-byte.
+This is release 1.4. It closes the verification of releases 1.1 to 1.3
+and changes no gate and no shape: the RTL, the flow and the three layouts
+are those of release 1.3, and the GDS of releases 1.1, 1.2 and 1.3 rebuild
+with the checksums given below. The bench, its specification, the
+project's mutant proofs and the equivalence of the 1.2 GHz grade's
+netlists are new. The chip takes its views from release 1.3 (1.2 GHz) or
+1.2 (1.0 GHz) as before; their text views now name source commit 369386d.
+
+Release 1.4
+-----------
+
+=======================  =============================================
+Commit                   7039d27; views named 369386d
+Build                    ``make`` from a clean clone of 7039d27
+                         rebuilt the three GDS with the released
+                         SHA-256 and views equal to the committed ones
+                         (run record Release 1.4: verification closure)
+Sign-off                 release runs on commit 7039d27, SIGNOFF
+                         PASS: slb 31 checks, faults 14 of 14, record
+                         38 of 38; slb_eco1 32 checks, faults 6 of 6,
+                         frozen 9 of 9, record 42 of 42; slb_1200 31
+                         checks, faults 7 of 7, record 42 of 42
+Run record               runs, Release 1.4: verification closure
+=======================  =============================================
+
+What changed:
+
+* The specification states what the sweep guarantees in every pass
+  (Interface, Time and aging, Sweep), and the aging run checks it at the
+  ports. The sweeper mutant that survived at 0.833 ns is now caught at both
+  periods by what it breaks.
+* The drain walk's acceptance of 885 descriptors per 1,000 cycles is
+  derived in the specification, which also corrects the walk's bubble rule
+  (one run of five for every two reads of the flow's ring SRAM) and states
+  that the walk writes double-error slots back as stored. Drain cases 14
+  to 16 and the bubble-run check are in the ECO's bench patch.
+* Mutant 20 is proved equivalent at the block's scan outputs, and mutants
+  107 and 109 were searched for at the block's level (design review V-2,
+  V-3).
+* ``make signoff`` proves the grade's synthesized and routed netlists equal
+  to the patched RTL.
+
+Known limits of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Mutants 107 and 109 of the update queue survive at every level. For 107
+  the table has a schedule that the block's ports have not been shown to
+  reach; for 109 none was found up to cycle 25.
+* Sign-off counts mutant 96 as proved in some runs and as survived in
+  others; the project's own proof of it passes.
+* The sweep's bound is stated and checked with traffic stopped only.
+* The limits of releases 1.3, 1.2 and 1.1 below still hold.
 
 Release 1.3
 -----------
 
+Release 1.3 is the 1.2 GHz speed grade of release 1.2. It has release
+1.2's RTL and function (release 1.1's ``rtl/`` with ECO 1's patch), laid
+out again for a clk_core period of 0.833 ns, at the same corners, OCV and
+uncertainty. It is a drop-in replacement for release 1.2 with the same
+outline, pins, pin order, SRAM places, supply straps and M7 reservation,
+and is signed off as level slb_1200.
+
 =======================  =============================================
 Commit                   bc60f59; layout and views as at 24ea31c
-                         (views renamed to f63a7eb)
+                         (views renamed to f63a7eb, then 369386d)
 Build                    ``make signoff`` in a clean clone builds
                          release 1.1, ECO 1 and the grade, and signs
                          off all three levels (runs, Whole build and
@@ -38,9 +86,10 @@ Run record               runs, Speed grade 1.2 GHz
 
 Sizes and SHA-256 come from ``build/g1200/views/manifest.txt``, built by
 ``make views-g1200`` from the grade's layout of commit 24ea31c's flow, with
-the views naming source commit f63a7eb, which changed only the tools' notes
-after the release run (which read views named 2ca82f5). The text views are
-committed in ``views/g1200/`` and equal the files listed here.
+the views naming source commit 369386d of release 1.4, which changed the
+bench and the equivalence jobs but no view (the release run of 1.3 read
+views named 2ca82f5). The text views are committed in ``views/g1200/`` and
+equal the files listed here.
 
 .. list-table::
    :header-rows: 1
@@ -57,15 +106,15 @@ committed in ``views/g1200/`` and equal the files listed here.
    * - LEF abstract
      - slb.lef
      - 142,074
-     - ``1b783fe884fe99389d054c4daa3e16728c420b8a9d2df49db65136e84ff0e69b``
+     - ``21d07c1896cb352a5fe2ea629454ab784bea9c2d18f9e153343b2241eb0af735``
    * - Liberty, SS
      - slb_ss.lib
      - 1,513,769
-     - ``1359392d785a2e8efff48aee2687d62381c18a05b9cb07fd8cbf72cd1a62e36e``
+     - ``9adc47d48a8c6f598159a7081542203fc66be372e4db38c6b56a4c6ef04a3c94``
    * - Liberty, FF
      - slb_ff.lib
      - 1,520,848
-     - ``0102f834f2294d61123c4096fddf940ef76008594c2b78d6d8179a21752c5e40``
+     - ``1839f45f7c2a51b7b0879c86c45f66e3666d964325aa7611a62fdbe22f9a3242``
    * - netlist
      - slb.v
      - 8,387,421
@@ -77,11 +126,11 @@ committed in ``views/g1200/`` and equal the files listed here.
    * - SDC, function
      - slb_func.sdc
      - 249,229
-     - ``8940605548dfd0b98103a144da753b95f729135c4476f0b1364464aab5eef321``
+     - ``d75833bc3bbe8fffc1563b5da69b0a9d6679aed46c686034c71c64cfdcce0254``
    * - SDC, scan shift
      - slb_shift.sdc
      - 249,135
-     - ``cb0b9ecc3fd13e7d1651f147a3dfbd1f9486e028d35bdd5f9b9918def3912318``
+     - ``5d4544f2ad3a509bd8127212288e93554c149d690678e1c1c6e78dac01864a38``
 
 The LEF abstract is byte for byte release 1.1's and 1.2's of the same
 source commit (``make views-lef-same-g1200`` compares it with
@@ -138,7 +187,8 @@ level slb_eco1.
 
 =======================  =============================================
 Commit                   d106c7a; flow, patches and views as at
-                         35b3c64 (views renamed to 0371851, then f63a7eb)
+                         35b3c64 (views renamed to 0371851, f63a7eb,
+                         then 369386d)
 Build                    ``make signoff`` in a clean clone builds
                          release 1.1 to GDS, then ECO 1, and signs off
                          both levels (runs, Whole build and sign-off
@@ -152,9 +202,10 @@ Run record               runs, ECO 1: instance drain on the routed
 
 Sizes and SHA-256 come from ``build/eco1/views/manifest.txt``, built by
 ``make views-eco`` from the ECO block of commit 35b3c64's flow. The views
-now name source commit f63a7eb, since the grade's flow changed shared
-files; their content is unchanged, and the text views differ from those
-that the release run read (named 35b3c64) in the source commit line alone.
+now name source commit 369386d of release 1.4, since later work changed
+shared files; their content is unchanged, and the text views differ from
+those that the release run read (named 35b3c64) in the source commit line
+alone.
 The text views are committed in ``views/eco1/`` and equal the files listed
 here.
 
@@ -173,15 +224,15 @@ here.
    * - LEF abstract
      - slb.lef
      - 142,074
-     - ``1b783fe884fe99389d054c4daa3e16728c420b8a9d2df49db65136e84ff0e69b``
+     - ``21d07c1896cb352a5fe2ea629454ab784bea9c2d18f9e153343b2241eb0af735``
    * - Liberty, SS
      - slb_ss.lib
      - 1,562,749
-     - ``df47533a0162e57ac09be495c4a8fc1cb531d7e63f006abbbc819a25fd565423``
+     - ``f02aa34ee0f013ceefd4318ce625d9dd54916be7e9455cf6799d6540c2393566``
    * - Liberty, FF
      - slb_ff.lib
      - 1,572,733
-     - ``b8bd12ea74c3362c82c453e30fae041ac79051792085e0dc0deefaecefb7c676``
+     - ``3befd142ea7d3af9de7dc1a9a001471d332a3e728bf56fe76000e2bcf0773560``
    * - netlist
      - slb.v
      - 8,360,713
@@ -193,11 +244,11 @@ here.
    * - SDC, function
      - slb_func.sdc
      - 259,326
-     - ``27509c0bdec9c4bc94b4aba2c98a7266fcc7f5dc468dffb3bf54fedffb7c9ceb``
+     - ``73f4c753693c392f066bd5694680544d9d9764f6fbe4476152af9c52f59e0b72``
    * - SDC, scan shift
      - slb_shift.sdc
      - 259,235
-     - ``38cd9f36c720eda16d57db117a9da7e42f6b7741c0447cc8b05c0325edff6b33``
+     - ``af362961117d41c979f869bb5c98cac9c30dc4e2bc04d94395bab908e5154fe5``
 
 The LEF abstract and the constraints equal release 1.1's apart from the
 source commit that they name, so the chip keeps its floorplan, pins and
@@ -231,9 +282,9 @@ stage margins, worst miss              59.3, 61.4, 61.3 ps         59.3, 61.4, 6
 Known limits of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* During a ring walk, a flow at line rate on one ring SRAM gets five bubbles
-  for each walk access to its SRAM, about 885 descriptors per 1,000 cycles
-  (design review E-7). Release 1.1 does the same for removals.
+* During a ring walk, a flow at line rate on one ring SRAM gets a run of
+  five bubbles for every two walk reads of its SRAM, 885 descriptors in the
+  worst 1,000 cycles (design review E-7 and V-9). Release 1.1 does the same for removals.
 * A drained instance that is the only healthy one of a chain keeps that
   chain's slots, and a later removal there can copy it further (E-4).
 * The limits of release 1.1 below still hold.
@@ -265,8 +316,8 @@ Views of release 1.1
 ~~~~~~~~~~~~~~~~~~~~
 
 Sizes and SHA-256 come from ``build/views/manifest.txt`` of the build of
-commit 23fdbe0. The text views are also committed in ``views/`` and equal
-the files listed here. The GDS is written with zero time stamps, so a build
+commit 23fdbe0. The text views committed in ``views/`` name source commit
+369386d and differ from the files listed here in that line alone. The GDS is written with zero time stamps, so a build
 from the same DEF gives the same bytes.
 
 .. list-table::

@@ -277,3 +277,13 @@ standard-cell area without SRAMs.
      - 0 router, 0 deck
      - 55,816 / 56,093 / 54,785 synthesized
      - Whole build and sign-off from a clean checkout, Release 1.3
+   * - release 1.4 runs, commit 7039d27 (three levels, ``--release``)
+     - whole sign-off at the release bars: PASS, 31, 32 and 31 checks;
+       faults 14, 6 and 7 of them
+     - +118.4 / +116.8 / +45.4
+     - 0
+     - +13.0 / +13.0 / +12.0
+     - 0
+     - 0 router, 0 deck
+     - 55,816 / 56,093 / 54,785 synthesized
+     - Release 1.4: verification closure

@@ -22,7 +22,9 @@ release run (``--release``) on commit bc60f59, and from the own checks
 on the grade's block (`make own-checks-g1200`); run record Speed grade
 1.2 GHz. Release 1.2's figures come from the record run of slb_eco1 on
 commit 35b3c64 and the release run on commit d106c7a (run record ECO 1:
-instance drain on the routed block). All figures are in
+instance drain on the routed block). The bench, coverage and mutant
+figures come from the release runs of release 1.4 on commit 7039d27 (run
+record Release 1.4: verification closure). All figures are in
 `runs/signoff.csv`. Timing is at SS 0.63 V 100 C with 5% OCV for setup and
 at FF for hold; the SRAM has a typical-only timing view, so paths through
 it are estimates with 10% derate.
@@ -41,62 +43,64 @@ it are estimates with 10% derate.
 | Latency | at most 10 cycles | 8 cycles | 8 cycles | bench_latency_cycles |
 | Established flows | 1,000 per 1,000 cycles | 1,000 | 1,000 | bench_established_per_kcycle |
 | 10% first packets | at least 900 per 1,000 cycles | 1,000 | 1,000 | bench_new10_per_kcycle |
-| Throughput during a drain walk | (specification) about 885 per 1,000 cycles | 885 | 885 | bench_drain_walk_per_kcycle |
+| Throughput during a drain walk | (specification, derived) 885 in the worst 1,000 cycles, never below 880 | 885 | 885 | bench_drain_walk_per_kcycle |
+| Idle entries evicted, traffic stopped | (specification) within 2,048 cycles, counted once | 1,617 | 1,617 | bench_evict_all_cycles |
 | Per-layer RC for estimation | within 10% of extraction, M2 to M7 | within 2.4% | within 3.1% | `own-rc-correlation` |
 | Stage setup margins | 200 worst extracted endpoints within each stage's margin | margins 160, 125, 105 ps; worst misses 88.4, 66.7, 66.7 ps | margins 110, 70, 100 ps; worst misses 59.3, 61.4, 61.3 ps | `own-stage-margins` |
 | Clock figures | (plan) register skew 30 ps, mean insertion 300 ps at SS | skew 23.8 ps, insertion 277.4 ps | skew 23.0 ps, insertion 277.9 ps | `own-clock-check` |
 | Size | about 48,000 cells at synthesis | 54,785; 69,301 placed | 56,093; 69,621 placed | sign-off size |
 | Power | (workload) | 131.8 mW, 2.1 mA per VDD strap | 109.4 mW, 1.8 mA per VDD strap | sign-off power |
-| Verification | mutants 85% and 70% in control, coverage 90% | mutants 93.3% and 85%, lines 99.7%, branches 99.7% | mutants 96.7% and 90%, lines 99.7%, branches 99.7% | sign-off mutants, coverage |
+| Verification | mutants 85% and 70% in control, coverage 90% | mutants 96.7% and 85%, lines 99.7%, branches 99.7% | mutants 96.7% and 90%, lines 99.7%, branches 99.7% | sign-off mutants, coverage (release 1.4 runs) |
 
 Release 1.2's ECO targets (10 cells added, none removed or moved, clock
 tree and M8 to M9 unchanged) are met as recorded in its run record.
 
 ## Status
 
-Release 1.3, made on commit bc60f59 (layout and views as at 24ea31c);
-see Release of the load balancer slice in `doc/`. The 1.2 GHz grade is
-signed off: the release run ``signoff run signoff/slb_1200.toml
---release`` gave SIGNOFF PASS, 31 checks, faults 7 of 7, record
-41 of 41, nothing is pending (there is no `tb/pending`), and the seven own checks
-of the grade pass on its block. Levels slb (release 1.1) and slb_eco1
-(release 1.2) still pass, and both rebuild byte for byte (GDS SHA-256
-d41d960c… and 5bfc7633…). The RTL and the bench are those of release 1.2.
+Release 1.4, made on commit 7039d27, closes the verification of
+releases 1.1 to 1.3 and changes no gate and no shape; see Release of the
+load balancer slice in `doc/`. The three levels are signed off at the
+release bars on commit 7039d27: ``signoff run signoff/NAME.toml --release``
+gave SIGNOFF PASS for slb (31 checks, faults 14 of 14, record 38 of 38),
+slb_eco1 (32 checks, faults 6 of 6, frozen 9 of 9, record 42 of
+42) and slb_1200 (31 checks, faults 7 of 7, record 42 of 42). Nothing is pending (there is no
+`tb/pending`). A clean clone of 7039d27 rebuilt the three GDS with the
+released SHA-256 (d41d960c…, 5bfc7633…, f6de0521…) and views equal to the
+committed ones, and its own checks pass at every level (run record Release
+1.4: verification closure). The RTL is release 1.2's; the bench and the
+specification changed.
 
-Closed:
+Closed in release 1.4:
 
-* Starting table: release 1.2's routed block timed at 0.833 ns, 327
-  failing endpoints in eleven families with their causes (run record
-  Release 1.2's routed block timed at 1.2 GHz).
-* The grade in the plan (Speed grade 1.2 GHz): budgets by family and
-  prefix, the change that closed each family, SLVT budget, hold, power and
-  IR drop, stage margins; design review rows S-1 to S-11.
-* Level slb_1200 (`signoff/slb_1200.toml`) on the locked limits, with its
-  own design file, constraints whose period stands in one file, SRAMs at
-  1.8 mW, views in `views/g1200` and seven planted faults.
-* The grade's layout in `build/g1200` from its own synthesis, with
-  release 1.1's floorplan, pins and grid, and its settings with their
-  reasons in `flow/grade1200_settings.tcl`.
-* Stage margins from ten draws, every one routed with no gcell edge over
-  capacity after the repair; the cause of release 1.1's one-track
-  overflows (CL-16) found and removed in the grade's flow.
-* `make signoff` builds and signs off all three levels; CI adds the
-  grade's lock, synthesis and early sign-off.
+* The sweep's guarantee per pass is in the specification and checked at
+  the ports in the aging run, so the sweeper's in_flight mutant is caught
+  at 1.0 and 0.833 ns by what it breaks (design review V-1).
+* Mutant 20 is proved equivalent at the block's scan outputs; the gate is
+  tested on the routed netlist by the scan shift check (V-2). Mutant 96 is
+  proved equivalent by `make mutant-proofs` (V-4).
+* ECO 1's untested cases have bench cases: a write in the cycle in which
+  STATUS_READ still shows an ended walk, ring writes naming a drained
+  instance and a second drain, and a drain walk over double errors. The
+  walk's bubbles are checked as runs of five, and the 16-in-17 line is
+  gone (V-5 to V-8).
+* The drain walk's 885 descriptors per 1,000 cycles is derived in the
+  specification (worst window 885, mean 902, floor 880) and measured at
+  885; the specification's bubble rule was corrected on the way (V-8, V-9).
+* The grade's synthesized and routed netlists are proved equal to the
+  patched RTL by `make g1200-equiv`, which `make signoff` runs (V-10).
 
 Open, none of them a sign-off item:
 
-* Mutants 107 and 109 of the update queue survive, as in release 1.1
-  (design review CL-18), and mutant 20 (test_mode stuck low at a scan output
-  gate) is covered by a release fault at gate level. Level slb_1200's own
-  draw of mutants also leaves mutant 0 (the sweeper's in_flight clear
-  inverted) and mutant 96 alive; the bench is locked for the grade, so no
-  case was added for mutant 0.
-* The drain cases check the walk's throughput figure, not that its bubbles
-  come five in a row. A leftover line of the bench still counts bubbles
-  against the old 16-in-17 text and checks nothing; the bench is locked, so
-  it stays until the bench is next changed. Not tested: a write taken in the
-  cycle in which STATUS_READ still shows an ended walk, a ring write naming
-  a drained instance again, and a drain walk over ring double errors.
+* Mutants 107 and 109 of the update queue survive at every level. A
+  bounded search at the block's level finds a schedule for 107 at the
+  table that no sequence from the ports has reached, and none for 109 up
+  to cycle 25 (V-3).
+* Sign-off counts mutant 96 as proved in some runs and as survived in
+  others, so a level's control score moves by one between runs.
+* Sign-off's rtl check rests about 385 of 33,224 compare points on random
+  cycles at each level; the project's own equivalence covers them at the
+  outputs and SRAM pins only.
+* The sweep's bound is stated and checked with traffic stopped only.
 * Release 1.1's flow keeps its settings, so three of its fourteen placement
   seeds still stop at global route with one or two gcell edges a track over
   M5's adjusted capacity (CL-16); its released layout has none.
@@ -104,12 +108,10 @@ Open, none of them a sign-off item:
   missed setup at global route (one by 4.0 ps after routing), so another
   placement of the grade is not sure to close.
 
-A build from a clean clone of commit 1a77f73 (`make signoff`, 62 minutes)
-built releases 1.1, 1.2 and 1.3 and gave SIGNOFF PASS for the three levels
-with their recorded figures, all own checks passing, views equal to the
-committed ones and the three GDS streams byte for byte (runs, Whole build
-and sign-off from a clean checkout, Release 1.3). The CI dry run on commit
-90d17c7 with an empty HOME passed 17 steps in 975 s.
+A clean clone of commit 7039d27 rebuilt releases 1.1, 1.2 and 1.3 and
+their views, proved the equivalences and passed every own check in 20.5
+minutes. The CI dry run on commit 7039d27 with an empty HOME
+passed 17 steps in 1,032 s.
 
 ### Rebuilding releases 1.1 and 1.2 alone
 
@@ -143,7 +145,8 @@ with a line of passed and failed steps.
 | `make layout-final` | clock tree, routing, final DEF, netlist, SPEF and GDS |
 | `make bench` | the twelve testbench runs in Verilator |
 | `make model` | the model checks of the table's hazard rules (outside CI) |
-| `make mutant-proofs` | the formal checks of the update queue's surviving mutants (outside CI) |
+| `make mutant-proofs` | the formal proofs and traces of the surviving mutants 96, 107, 109 and 20 (outside CI) |
+| `make mutant-search` | the bounded searches at block level for the states that mutants 107 and 109 need (outside CI; fails while a search ends without a trace) |
 | `make layout-draw SEED=N` | a calibration draw of the whole layout with placement seed N |
 | `make eco-src`, `make eco-bench` | the patched copy under `build/eco1/src`, and its bench |
 | `make eco-synth`, `make eco-layout`, `make eco-final` | synthesis of the patched RTL; the ECO stage on release 1.1's routed block; its GDS |
@@ -152,6 +155,7 @@ with a line of passed and failed steps.
 | `make g1200-synth`, `make g1200-place`, `make g1200-final` | the 1.2 GHz grade: synthesis to 0.833 ns; layout through detailed placement; to GDS, in `build/g1200` |
 | `make g1200-draw SEED=N`, `make stage-margin-draws-g1200` | a calibration draw of the grade; the table of its draws |
 | `make own-checks-g1200`, `make views-g1200`, `make views-check-g1200` | own checks, hand-off views and their checks for the grade |
+| `make g1200-equiv`, `make g1200-equiv-case` | equivalence of the grade's synthesized and routed netlists to the patched RTL; the case that it must refuse |
 | `make signoff` | releases 1.1, 1.2 and 1.3 from a clean checkout, then the own checks and the whole sign-off of the three levels |
 | `make own-checks` | the project's own checks on the built layout |
 | `make views` | the hand-off views from the built layout; `make views-check` checks them |
@@ -169,7 +173,7 @@ which tool runs which step; OpenROAD for the route picture, the own
 timing checks and the views' checks; the klayout Python module for the
 layout picture; Verilator for the testbench; Icarus Verilog for the scan
 shift check; KLayout for the GDS; rumur (Debian package) for `make model`;
-SymbiYosys with Yosys and its ABC for `make mutant-proofs`; and OpenSTA with
+SymbiYosys with Yosys and its ABC for `make mutant-proofs` and `make mutant-search`; and OpenSTA with
 tcllib's json package for the grade's starting table (commands in its run
 record).
 
@@ -181,7 +185,7 @@ record).
 | `eco/` | ECO 1: RTL patch, bench and model patch, design file of the patched copy |
 | `sim/` | our own simulation models of the SRAM macro and of library cells |
 | `model/`, `tb/` | reference model and self-checking testbench; an open item would stand in `tb/pending` |
-| `formal/` | Murphi models of the table's hazard rules and the update queue's mutant checks |
+| `formal/` | Murphi models of the table's hazard rules, and the formal checks and searches of surviving mutants |
 | `constraints/` | SDC by clock and interface, for the modes func and shift |
 | `flow/` | technology set-up and the layout stages; `flow/eco1/` the ECO stage and gate patch; `flow/grade1200_*.tcl` the grade's settings and clock latencies |
 | `grade1200/` | design file of the 1.2 GHz grade |
