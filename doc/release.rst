@@ -20,10 +20,12 @@ Release 1.4
 
 =======================  =============================================
 Commit                   7039d27; views named 369386d
-Build                    ``make`` from a clean clone of 7039d27
-                         rebuilt the three GDS with the released
-                         SHA-256 and views equal to the committed ones
-                         (run record Release 1.4: verification closure)
+Build                    ``make`` and ``make signoff`` in a clean
+                         clone of 7039d27 rebuilt the three GDS with
+                         the released SHA-256 and views equal to the
+                         committed ones, and signed off the three
+                         levels (run record Release 1.4: verification
+                         closure)
 Sign-off                 release runs on commit 7039d27, SIGNOFF
                          PASS: slb 31 checks, faults 14 of 14, record
                          38 of 38; slb_eco1 32 checks, faults 6 of 6,

@@ -287,3 +287,13 @@ standard-cell area without SRAMs.
      - 0 router, 0 deck
      - 55,816 / 56,093 / 54,785 synthesized
      - Release 1.4: verification closure
+   * - ``make signoff``, clean clone of commit 7039d27 (three levels)
+     - whole build and three sign-offs: PASS, 31, 32 and 30 checks; own
+       checks 6, 6 and 7 of them
+     - +118.4 / +116.8 / +45.4
+     - 0
+     - +13.0 / +13.0 / +12.0
+     - 0
+     - 0 router, 0 deck
+     - 55,816 / 56,093 / 54,785 synthesized
+     - Release 1.4: verification closure

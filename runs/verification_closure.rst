@@ -157,6 +157,17 @@ g1200-equiv``, ``make views-g1200``, then the own checks). The GDS came out
 as d41d960c…, 5bfc7633… and f6de0521…, the text views equal the committed
 ones byte for byte, the three manifests (GDS, netlist, SPEF included) equal
 those of the working build, and the own checks passed 6, 6 and 7 of 7.
+``make signoff`` then ran in the same clone (43.7 minutes, every build
+already made), with the own checks and the three whole sign-offs::
+
+    SIGNOFF PASS slb: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS slb_eco1: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS slb_1200: 30 passed; not applicable: frozen, antenna, levels, faults
+    make signoff: own checks 0, slb 0, slb_eco1 0, slb_1200 0 (0 passes)
+
+Records 38, 42 and 42 of them passed, the rebuilt views 5 of 5 at each
+level, and mutants 29 of 30 at each level with 17, 18 and 18 of 20 in
+control.
 
 Not run
 -------

@@ -110,7 +110,8 @@ Open, none of them a sign-off item:
 
 A clean clone of commit 7039d27 rebuilt releases 1.1, 1.2 and 1.3 and
 their views, proved the equivalences and passed every own check in 20.5
-minutes. The CI dry run on commit 7039d27 with an empty HOME
+minutes, and `make signoff` in that clone then gave SIGNOFF PASS for the
+three levels with their records and rebuilt views (43.7 minutes). The CI dry run on commit 7039d27 with an empty HOME
 passed 17 steps in 1,032 s.
 
 ### Rebuilding releases 1.1 and 1.2 alone
