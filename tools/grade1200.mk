@@ -1,7 +1,6 @@
 # SPEED GRADE 1.2 GHZ
-# Release 1.2's RTL (the patched copy under build/eco1/src) synthesized to the
-# grade's period and laid out again in a folder of its own, with release 1.1's
-# scripts and the grade's settings file.
+# The block's RTL synthesized to the grade's period and laid out again in a folder
+# of its own, with the same scripts and the grade's settings file.
 G1200_DIR := build/g1200
 G1200_SYNTH_DIR := $(G1200_DIR)/synth
 G1200_SYNTH_NETLIST := $(G1200_SYNTH_DIR)/slb_synth.v
@@ -14,12 +13,12 @@ G1200_CONSTRAINTS := constraints/slb_1200_flow.sdc
 
 # SYNTHESIS TO THE GRADE'S PERIOD
 ifneq ($(SYNTH_NETLIST),$(G1200_SYNTH_NETLIST))
-$(G1200_SYNTH_NETLIST): $(ECO_SRC)/applied tools/synth.tcl $(G1200_SETTINGS) flow/grade1200_latency.tcl $(wildcard constraints/*.sdc) \
+$(G1200_SYNTH_NETLIST): $(SYNTH_SOURCES) tools/synth.tcl $(G1200_SETTINGS) flow/grade1200_latency.tcl $(wildcard constraints/*.sdc) \
   $(TECH_OUTPUTS)
 	rm -rf $(G1200_SYNTH_NETLIST) $(G1200_SYNTH_DIR)/stages
 	mkdir -p $(G1200_SYNTH_DIR)
 	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_SETTINGS=$(G1200_SETTINGS) $(GATESYN) --run-record $(G1200_SYNTH_DIR)/run.json \
-	  tools/synth.tcl $(G1200_SYNTH_DIR) $(G1200_CONSTRAINTS) $(ECO_SYNTH_SOURCES) > $(G1200_SYNTH_DIR)/synth.log 2>&1 \
+	  tools/synth.tcl $(G1200_SYNTH_DIR) $(G1200_CONSTRAINTS) $(SYNTH_SOURCES) > $(G1200_SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -n 30 $(G1200_SYNTH_DIR)/synth.log; rm -f $(G1200_SYNTH_NETLIST); exit 1; }
 	grep -E "FLOW-04[0-9]|PROOF-001" $(G1200_SYNTH_DIR)/synth.log
 	$(PYTHON) flow/tech/vt_share.py --policy $(TECH_DIR)/vt_policy.json --report $(G1200_SYNTH_DIR)/vt_share.txt \
@@ -30,7 +29,7 @@ g1200-synth: $(G1200_SYNTH_NETLIST)
 
 # LAYOUT
 # A sub-make with the grade's folders and settings; it reads the grade's netlist
-# as it stands, and release 1.1's pins, which this make builds first.
+# as it stands, and level slb's pins, which this make builds first.
 G1200_LAYOUT_VARIABLES = LAYOUT_DIR=$(G1200_LAYOUT_DIR) SYNTH_NETLIST=$(G1200_SYNTH_NETLIST) \
   LAYOUT_SDC=$(G1200_SYNTH_DIR)/slb_synth.sdc LAYOUT_SETTINGS=$(G1200_SETTINGS) \
   LAYOUT_SETTINGS_INPUTS="$(G1200_SETTINGS_INPUTS)" FUNC_SDC=constraints/slb_1200_func.sdc \
@@ -53,16 +52,16 @@ g1200-clock-latency:
 g1200-do:
 	$(MAKE) --no-print-directory $(G1200_LAYOUT_VARIABLES) $(TARGET)
 
-# EQUIVALENCE OF THE GRADE'S NETLISTS TO THE PATCHED RTL
+# EQUIVALENCE OF THE GRADE'S NETLISTS TO THE RTL
 # Both jobs are guided by the stages of the grade's own synthesis. The routed
 # netlist's job holds scan_en and test_mode at 0 and leaves out physical cells.
 G1200_EQUIV_DIR := $(G1200_DIR)/equiv
 
 $(G1200_EQUIV_DIR)/synth/pass: $(G1200_SYNTH_NETLIST) tools/equiv_job.py
-	$(call equiv_job,$(G1200_EQUIV_DIR)/synth,$(G1200_SYNTH_NETLIST),$(ECO_SYNTH_SOURCES),$(G1200_SYNTH_DIR)/stages)
+	$(call equiv_job,$(G1200_EQUIV_DIR)/synth,$(G1200_SYNTH_NETLIST),$(SYNTH_SOURCES),$(G1200_SYNTH_DIR)/stages)
 
 $(G1200_EQUIV_DIR)/layout/pass: $(G1200_LAYOUT_DIR)/slb_final.v $(G1200_SYNTH_NETLIST) tools/equiv_job.py
-	$(call equiv_job,$(G1200_EQUIV_DIR)/layout,$(G1200_LAYOUT_DIR)/slb_final.v,$(ECO_SYNTH_SOURCES),$(G1200_SYNTH_DIR)/stages,$(EQUIV_HOLD_SCAN))
+	$(call equiv_job,$(G1200_EQUIV_DIR)/layout,$(G1200_LAYOUT_DIR)/slb_final.v,$(SYNTH_SOURCES),$(G1200_SYNTH_DIR)/stages,$(EQUIV_HOLD_SCAN))
 
 # Its own case: the routed netlist with one AND2 made an OR2 must be refused with
 # a difference, not for any other reason.
@@ -73,7 +72,7 @@ $(G1200_EQUIV_CASE)/slb_final.v: $(G1200_LAYOUT_DIR)/slb_final.v tests/cases/equ
 	$(PYTHON) tests/cases/equiv_gate_swap.py --netlist $(G1200_LAYOUT_DIR)/slb_final.v --out $@
 
 $(G1200_EQUIV_CASE)/layout/pass: $(G1200_EQUIV_CASE)/slb_final.v
-	$(call equiv_job,$(G1200_EQUIV_CASE)/layout,$(G1200_EQUIV_CASE)/slb_final.v,$(ECO_SYNTH_SOURCES),$(G1200_SYNTH_DIR)/stages,$(EQUIV_HOLD_SCAN))
+	$(call equiv_job,$(G1200_EQUIV_CASE)/layout,$(G1200_EQUIV_CASE)/slb_final.v,$(SYNTH_SOURCES),$(G1200_SYNTH_DIR)/stages,$(EQUIV_HOLD_SCAN))
 
 g1200-equiv-case: $(G1200_EQUIV_CASE)/slb_final.v
 	rm -rf $(G1200_EQUIV_CASE)/layout
@@ -95,18 +94,18 @@ g1200-draw: $(G1200_SYNTH_NETLIST) build/layout/pins.odb
 	$(MAKE) --no-print-directory $(G1200_LAYOUT_VARIABLES) DRAW_ROOT=$(G1200_DIR)/draws layout-draw
 
 # OWN CHECKS OF THE GRADE
-# Scan shift, the reset check on the patched RTL, its synthesis and the grade's
+# Scan shift, the reset check on the RTL, its synthesis and the grade's
 # netlist, the RC correlation, the stage margins against the grade's own records
 # and margins, the clock figures, and the SLVT share of the routed block.
-G1200_CHECK_VARIABLES = $(G1200_LAYOUT_VARIABLES) CHECK_DIR=$(G1200_DIR)/checks XCHECK_RTL_DIR=$(ECO_SRC)/rtl
+G1200_CHECK_VARIABLES = $(G1200_LAYOUT_VARIABLES) CHECK_DIR=$(G1200_DIR)/checks
 
 .PHONY: own-checks-g1200 own-checks-g1200-cases own-g1200-vt-share
-own-checks-g1200: $(ECO_SRC)/applied
+own-checks-g1200:
 	@status=0; $(MAKE) --no-print-directory $(G1200_CHECK_VARIABLES) own-checks || status=1; \
 	  $(MAKE) --no-print-directory own-g1200-vt-share || status=1; \
 	  echo "own checks of the 1.2 GHz grade: $$( [ $$status = 0 ] && echo pass || echo FAIL)"; test $$status -eq 0
 
-own-checks-g1200-cases: $(ECO_SRC)/applied
+own-checks-g1200-cases:
 	$(MAKE) --no-print-directory $(G1200_CHECK_VARIABLES) own-checks-cases
 
 own-g1200-vt-share:
@@ -116,5 +115,5 @@ own-g1200-vt-share:
 	  $(G1200_LAYOUT_DIR)/final.def
 
 # One own check on the grade's layout, for the planted faults
-own-g1200-%: $(ECO_SRC)/applied
+own-g1200-%:
 	$(MAKE) --no-print-directory $(G1200_CHECK_VARIABLES) own-$*
