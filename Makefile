@@ -80,40 +80,6 @@ stage-margin-draws-g1200:
 	  $(foreach seed,$(G1200_DRAW_SEEDS),--draw $(seed) build/g1200/draws/seed_$(seed)/draw_margins.tsv) \
 	  --final-seed $(G1200_FINAL_SEED) --period-ps 833 --out runs/stage_margin_draws_g1200.tsv
 
-# ECO 1 (INSTANCE DRAIN)
-# Release 1.1's RTL, bench and model stay as they are. The ECO's changes are
-# the patches in eco/, applied to a copy under build/eco1/src; a patch that no
-# longer applies exactly fails the build.
-ECO_DIR := build/eco1
-ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := eco/rtl.patch eco/bench.patch
-ECO_BASE_FILES := $(wildcard rtl/*.sv sim/*.sv model/*.sv tb/*.sv tb/files.f)
-
-$(ECO_SRC)/applied: $(ECO_PATCHES) $(ECO_BASE_FILES)
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl sim model tb $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do \
-	  patch -p1 -d $(ECO_SRC) --forward --batch --fuzz=0 --no-backup-if-mismatch < $$patch \
-	    || { echo "FAIL: $$patch does not apply to release 1.1"; exit 1; }; \
-	done
-	touch $@
-
-.PHONY: eco-src eco-bench
-eco-src: $(ECO_SRC)/applied
-
-# The patched bench on the patched RTL
-eco-bench: $(ECO_SRC)/applied
-	BENCH_ROOT=$(ECO_SRC) BENCH_DESIGN=eco/design.json BENCH_OUT=$(ECO_DIR)/bench bash scripts/run_bench.sh
-
-# Picture of the ECO block with its new cells marked, committed as doc/eco1_layout.png
-.PHONY: eco-picture
-eco-picture: $(ECO_DIR)/final.def flow/picture.py
-	$(PYTHON_EXE) flow/picture.py --def $(ECO_DIR)/final.def --lefs $(TECH_DIR)/lefs.txt --out doc/eco1_layout.png \
-	  --title "slb after ECO 1" --mark '^eco1_' --mark-label "ECO 1 cells"
-
-include tools/eco.mk
-
 # Picture of the 1.2 GHz grade after detailed placement, committed as doc/g1200_layout.png
 .PHONY: g1200-picture
 g1200-picture: build/g1200/layout/detail_place.def flow/picture.py
@@ -134,20 +100,18 @@ clean:
 	rm -rf build/*
 
 # WHOLE SIGN-OFF
-# Rebuilds release 1.1 to GDS and its hand-off views from the committed files,
-# then ECO 1 on that routed block with its equivalence and views, and the 1.2 GHz
-# grade with its views and the equivalence of its two netlists. The own checks and the whole sign-off of the three levels
-# then run, one sign-off after the other, and each compares its views with the
-# committed ones. Everything runs; the target fails if any part fails. Outside CI.
-ECO_SIGNOFF_CONFIG := signoff/slb_eco1.toml
+# Builds both grades to GDS from the committed files, with their hand-off views and
+# the equivalence of each grade's synthesized and routed netlists to the RTL. The
+# own checks and the whole sign-off of both levels then run, one sign-off after the
+# other, and each compares its views with the committed ones. Everything runs; the
+# target fails if any part fails. Outside CI.
 G1200_SIGNOFF_CONFIG := signoff/slb_1200.toml
 
 .PHONY: signoff
-signoff: layout-final views eco-final eco-equiv views-eco g1200-final g1200-equiv
+signoff: layout-final views equiv g1200-final g1200-equiv
 	$(MAKE) views-g1200
-	own=0; $(MAKE) -k own-checks || own=1; $(MAKE) -k own-checks-eco || own=1; $(MAKE) -k own-checks-g1200 || own=1; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/slb; release=$$?; \
-	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --out build/signoff/slb_eco1; eco=$$?; \
+	own=0; $(MAKE) -k own-checks || own=1; $(MAKE) -k own-checks-g1200 || own=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/slb; base=$$?; \
 	$(SIGNOFF) run $(G1200_SIGNOFF_CONFIG) --out build/signoff/slb_1200; grade=$$?; \
-	echo "make signoff: own checks $$own, slb $$release, slb_eco1 $$eco, slb_1200 $$grade (0 passes)"; \
-	test $$own -eq 0 -a $$release -eq 0 -a $$eco -eq 0 -a $$grade -eq 0
+	echo "make signoff: own checks $$own, slb $$base, slb_1200 $$grade (0 passes)"; \
+	test $$own -eq 0 -a $$base -eq 0 -a $$grade -eq 0

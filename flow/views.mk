@@ -15,7 +15,7 @@ views_label_ff = FF
 
 # A level of its own names, in a sub-make, the sign-off constraints of each mode, the
 # folder where its text views are committed, its check target and the run record of the
-# timing check. The defaults are release 1.1's.
+# timing check. The defaults are level slb's.
 VIEWS_SDC_func ?= constraints/slb_func.sdc
 VIEWS_SDC_shift ?= constraints/slb_shift.sdc
 VIEWS_COMMITTED ?= views
@@ -26,7 +26,7 @@ VIEWS_TIMING_RST ?= runs/views_timing.rst
 # while any of those has changes, and not HEAD. Sign-off compares the committed LEF
 # and constraints with fresh ones line by line, and a later commit of the views
 # themselves, or of unrelated files, must not make them differ.
-VIEWS_SOURCES = rtl eco constraints flow tools design.json $(wildcard scripts/views_*.py)
+VIEWS_SOURCES = rtl constraints flow tools design.json $(wildcard scripts/views_*.py)
 ifndef VIEWS_COMMIT
 VIEWS_COMMIT := $(shell git log -1 --format=%h -- $(VIEWS_SOURCES))$(shell \
   test -z "$$(git status --porcelain -- $(VIEWS_SOURCES))" || echo -dirty)

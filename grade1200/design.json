@@ -1,29 +1,29 @@
 {
   "top": "slb",
   "files": [
-    "build/eco1/src/rtl/slb_pkg.sv",
-    "build/eco1/src/rtl/slb_sram_256x64.sv",
-    "build/eco1/src/rtl/slb_clock_gate.sv",
-    "build/eco1/src/rtl/slb_sync.sv",
-    "build/eco1/src/rtl/slb_reset_sync.sv",
-    "build/eco1/src/rtl/slb_scan_gate.sv",
-    "build/eco1/src/rtl/slb_ecc_encode.sv",
-    "build/eco1/src/rtl/slb_ecc_decode.sv",
-    "build/eco1/src/rtl/slb_hash.sv",
-    "build/eco1/src/rtl/slb_ingress.sv",
-    "build/eco1/src/rtl/slb_payload.sv",
-    "build/eco1/src/rtl/slb_match.sv",
-    "build/eco1/src/rtl/slb_pending.sv",
-    "build/eco1/src/rtl/slb_update_queue.sv",
-    "build/eco1/src/rtl/slb_decide.sv",
-    "build/eco1/src/rtl/slb_sweeper.sv",
-    "build/eco1/src/rtl/slb_table.sv",
-    "build/eco1/src/rtl/slb_health.sv",
-    "build/eco1/src/rtl/slb_ring.sv",
-    "build/eco1/src/rtl/slb_timebase.sv",
-    "build/eco1/src/rtl/slb_config.sv",
-    "build/eco1/src/rtl/slb_egress.sv",
-    "build/eco1/src/rtl/slb.sv"
+    "rtl/slb_pkg.sv",
+    "rtl/slb_sram_256x64.sv",
+    "rtl/slb_clock_gate.sv",
+    "rtl/slb_sync.sv",
+    "rtl/slb_reset_sync.sv",
+    "rtl/slb_scan_gate.sv",
+    "rtl/slb_ecc_encode.sv",
+    "rtl/slb_ecc_decode.sv",
+    "rtl/slb_hash.sv",
+    "rtl/slb_ingress.sv",
+    "rtl/slb_payload.sv",
+    "rtl/slb_match.sv",
+    "rtl/slb_pending.sv",
+    "rtl/slb_update_queue.sv",
+    "rtl/slb_decide.sv",
+    "rtl/slb_sweeper.sv",
+    "rtl/slb_table.sv",
+    "rtl/slb_health.sv",
+    "rtl/slb_ring.sv",
+    "rtl/slb_timebase.sv",
+    "rtl/slb_config.sv",
+    "rtl/slb_egress.sv",
+    "rtl/slb.sv"
   ],
   "inc": [],
   "clocks": [
@@ -53,8 +53,8 @@
   "bench": {
     "top": "slb_tb",
     "files": [
-      "build/eco1/src/model/slb_model.sv",
-      "build/eco1/src/tb/slb_tb.sv"
+      "model/slb_model.sv",
+      "tb/slb_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -75,7 +75,7 @@
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "build/eco1/src/model/slb_model.sv",
+  "model": "model/slb_model.sv",
   "macros": [
     "fakeram_256x64"
   ],

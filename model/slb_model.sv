@@ -25,6 +25,7 @@ package slb_model_pkg;
   localparam bit [3:0] OP_COUNTER_READ    = 4'hC;
   localparam bit [3:0] OP_FLUSH           = 4'hD;
   localparam bit [3:0] OP_STATUS_READ     = 4'hE;
+  localparam bit [3:0] OP_HEALTH_DRAIN    = 4'hF;
 
   localparam bit [3:0] RESULT_OK    = 4'h0;
   localparam bit [3:0] RESULT_BUSY  = 4'h1;
@@ -251,6 +252,7 @@ package slb_model_pkg;
     // WALK
     bit          walk_active;
     bit [10:0]   walk_instance;
+    bit          walk_drain;               // the running walk is a drain's
     longint      walk_start;
     longint      walk_min_cycles;
     longint      walk_cycles;              // last walk, up to the read that saw it end
@@ -306,6 +308,7 @@ package slb_model_pkg;
       last_ring_write = -1000000;
       walk_active = 1'b0;
       walk_instance = NO_INSTANCE;
+      walk_drain = 1'b0;
       walk_start = 0;
       walk_min_cycles = 0;
       walk_cycles = 0;
@@ -713,17 +716,25 @@ package slb_model_pkg;
 
     // RING WALK
 
-    function void start_walk(bit [10:0] removed, longint cycle);
+    // A slot counts as healthy for the walk when its instance is healthy and
+    // is not the walked one, in the first pass, in the carry and in the test
+    // for a chain with none. For a removal the walked one is already unhealthy.
+    function bit walk_eligible(bit [10:0] named, bit [10:0] walked);
+      return healthy(named) && named != walked;
+    endfunction
+
+    function void start_walk(bit [10:0] removed, longint cycle, bit drain);
       int chains = 0;
       walk_active = 1'b1;
       walk_instance = removed;
+      walk_drain = drain;
       walk_start = cycle;
       walks_started++;
       for (int c = 0; c < 16; c++) begin
         int first = -1;
         bit [10:0] carry;
         for (int s = 0; s < 256 && first < 0; s++) begin
-          if (healthy(slot_instance(ring[c][s]))) begin
+          if (walk_eligible(slot_instance(ring[c][s]), removed)) begin
             first = s;
           end
         end
@@ -738,7 +749,7 @@ package slb_model_pkg;
             ring_older[c][s] = ring[c][s];
             ring_older_until[c][s] = 64'h7FFF_FFFF_FFFF_FFFF;
             ring[c][s] = slot_encode(carry);
-          end else if (healthy(named)) begin
+          end else if (walk_eligible(named, removed)) begin
             carry = named;
           end
         end
@@ -1080,7 +1091,7 @@ package slb_model_pkg;
 
       // Results that may come back
       case (op)
-        OP_HEALTH_ADD, OP_HEALTH_REMOVE: begin
+        OP_HEALTH_ADD, OP_HEALTH_REMOVE, OP_HEALTH_DRAIN: begin
           if (address[10:0] >= num_instances) begin
             allow_ok = 1'b0;
             allow_error = 1'b1;
@@ -1153,7 +1164,7 @@ package slb_model_pkg;
       // The walk's length is free within its bounds. A write taken while it
       // might run shows that it had ended.
       if (result == RESULT_OK && walk_active &&
-          op inside {OP_HEALTH_ADD, OP_HEALTH_REMOVE, OP_RING_WRITE, OP_RING_WRITE_RAW} &&
+          op inside {OP_HEALTH_ADD, OP_HEALTH_REMOVE, OP_HEALTH_DRAIN, OP_RING_WRITE, OP_RING_WRITE_RAW} &&
           address[10:0] < num_instances) begin
         end_walk(decide_cycle);
       end
@@ -1168,7 +1179,14 @@ package slb_model_pkg;
         OP_HEALTH_REMOVE: begin
           if (result == RESULT_OK && healthy(address[10:0])) begin
             health[address[10:0]] = 1'b0;
-            start_walk(address[10:0], decide_cycle);
+            start_walk(address[10:0], decide_cycle, 1'b0);
+          end
+        end
+        // A drain keeps the health bit and walks the ring as a removal does.
+        // A drain of an unhealthy instance is OK and starts no walk.
+        OP_HEALTH_DRAIN: begin
+          if (result == RESULT_OK && healthy(address[10:0])) begin
+            start_walk(address[10:0], decide_cycle, 1'b1);
           end
         end
         OP_HEALTH_READ: begin

@@ -74,6 +74,7 @@ module slb_config
   logic                timeout_in_range;
   logic                tick_select_in_range;
   logic [31:0]         status_word;
+  logic                status_walk;
   logic [COUNTERS-1:0] counter_increment;
   logic [31:0]         counter_value [0:COUNTERS-1];
   logic [31:0]         counter_selected;
@@ -98,6 +99,7 @@ module slb_config
     case (s6_cfg_op)
       OP_HEALTH_ADD,
       OP_HEALTH_REMOVE,
+      OP_HEALTH_DRAIN,
       OP_RING_WRITE,
       OP_RING_WRITE_RAW: begin
         ring_op = 1'b1;
@@ -133,11 +135,15 @@ module slb_config
                               & (s6_cfg_data[4:0] >= TICK_SELECT_MIN)
                               & (s6_cfg_data[4:0] <= TICK_SELECT_MAX);
 
+  // A walk shows until the cycle after it ends, so that every descriptor
+  // behind a STATUS_READ that shows none reads the walk's last ring write.
+  assign status_walk = walk_busy | event_walk_done;
+
   assign status_word = {5'd0,
-                        walk_instance & {11{walk_busy}},
+                        walk_instance & {11{status_walk}},
                         14'd0,
                         table_clear_busy | ring_clear_busy,
-                        walk_busy};
+                        status_walk};
 
   // Table and ring codes take their result from those units, so only the
   // unknown code reaches the default here.
@@ -186,6 +192,7 @@ module slb_config
       end
       OP_HEALTH_ADD,
       OP_HEALTH_REMOVE,
+      OP_HEALTH_DRAIN,
       OP_HEALTH_READ,
       OP_RING_WRITE,
       OP_RING_WRITE_RAW,

@@ -28,6 +28,7 @@ package slb_pkg;
   localparam logic [3:0] OP_COUNTER_READ    = 4'hC;
   localparam logic [3:0] OP_FLUSH           = 4'hD;
   localparam logic [3:0] OP_STATUS_READ     = 4'hE;
+  localparam logic [3:0] OP_HEALTH_DRAIN    = 4'hF;
 
   // CONFIGURATION RESULTS
   localparam logic [3:0] RESULT_OK    = 4'h0;

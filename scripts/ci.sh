@@ -60,18 +60,11 @@ step "floorplan and scan targets" make layout-check layout-check-case
 
 # EQUIVALENCE OF THE PLACED NETLIST
 step "equivalence of the placed netlist to the RTL" make equiv-layout EQUIV_THREADS=$threads
+step "folded RTL against release 1.2's" make fold-equiv EQUIV_THREADS=$threads SYNTH_THREADS=$threads
 
 # EARLY SIGN-OFF OF THE PLACED DESIGN
 step "early sign-off on the placed DEF" signoff_step signoff/slb.toml build/ci/early.log \
   --early build/layout/scan_stitch.def --out build/ci/early
-
-# ECO 1 (INSTANCE DRAIN)
-step "ECO 1 patches apply to release 1.1" make eco-src
-step "ECO 1 sign-off lock, design, bench and mutants" signoff_step signoff/slb_eco1.toml build/ci/eco1_function.log \
-  --only lock,design,bench,mutants --out build/ci/eco1_function
-step "ECO 1 synthesis of the patched RTL" make eco-synth SYNTH_THREADS=$threads
-step "ECO 1 early sign-off on the patched synthesized netlist" signoff_step signoff/slb_eco1.toml build/ci/eco1_early.log \
-  --early build/eco1/synth/slb_synth.v --out build/ci/eco1_early
 
 # SPEED GRADE 1.2 GHZ
 step "1.2 GHz grade synthesis to 0.833 ns" make g1200-synth SYNTH_THREADS=$threads

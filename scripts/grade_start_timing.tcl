@@ -9,8 +9,8 @@
 #   GRADE_CORNER   corner label written to the TSV: ss or ff
 #   GRADE_CHECK    setup or hold; by default setup at ss and hold at ff
 #   GRADE_MODE     mode label written to the TSV: func or shift
-#   GRADE_NETLIST  routed netlist (build/eco1/slb_final.v)
-#   GRADE_SPEF     extracted parasitics (build/eco1/final.spef)
+#   GRADE_NETLIST  routed netlist (build/g1200/layout/slb_final.v)
+#   GRADE_SPEF     extracted parasitics (build/g1200/layout/final.spef)
 #   GRADE_SDC      constraints of the mode (constraints/slb_1200_func.sdc)
 #   GRADE_OUT      TSV written
 #   GRADE_TOP      top module, slb by default

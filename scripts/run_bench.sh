@@ -2,8 +2,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-# BENCH_ROOT is the folder that holds rtl/, sim/, model/ and tb/ (a patched copy
-# for ECO 1), BENCH_DESIGN the design file whose bench plusargs name the runs,
+# BENCH_ROOT is the folder that holds rtl/, sim/, model/ and tb/, BENCH_DESIGN the design file whose bench plusargs name the runs,
 # BENCH_OUT the output folder.
 root=${BENCH_ROOT:-.}
 design=${BENCH_DESIGN:-design.json}

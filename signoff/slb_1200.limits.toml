@@ -1,9 +1,9 @@
-# Speed grade 1.2 GHz: release 1.2's RTL (rtl/ with eco/rtl.patch) laid out
-# again for a clk_core period of 0.833 ns. Everything else is level slb's:
-# 30 ps setup and 8 ps hold uncertainty, the port budgets in picoseconds,
-# scan shift at 100 MHz, clk_ts at 156.25 MHz, static IR drop at most 2% per
-# rail, signals on M1 to M7, supply on M8 and M9, the throughput and latency
-# in cycles, and the outline fixed at RTL freeze.
+# Speed grade 1.2 GHz: the block's RTL laid out again for a clk_core period
+# of 0.833 ns. Everything else is level slb's: 30 ps setup and 8 ps hold
+# uncertainty, the port budgets in picoseconds, scan shift at 100 MHz, clk_ts
+# at 156.25 MHz, static IR drop at most 2% per rail, signals on M1 to M7,
+# supply on M8 and M9, the throughput and latency in cycles, and the outline
+# fixed at RTL freeze.
 kind = "block"
 kit = "asap7"
 cells = 96000

@@ -2,8 +2,8 @@ include = "signoff/slb_1200.limits.toml"
 name = "slb_1200"
 design = "grade1200/design.json"
 
-# Release 1.2's RTL, laid out again for clk_core at 0.833 ns from its own
-# synthesis to that period.
+# The block's RTL, laid out for clk_core at 0.833 ns from its own synthesis to
+# that period.
 [files]
 synth = "build/g1200/synth/slb_synth.v"
 def = "build/g1200/layout/final.def"

@@ -417,6 +417,7 @@ module slb_tb;
     if (why != "") begin
       fail($sformatf("descriptor %0d accepted at %0d: %s", item.id, item.accept_cycle, why));
     end
+    drain_observe(item);
     status_seen[out_status]++;
     if (watched.exists(item.id)) begin
       response[item.id] = out_data;
@@ -565,7 +566,9 @@ module slb_tb;
         return config_descriptor(OP_PARAM_WRITE, address, data);
       end
       4: begin
-        return config_descriptor(4'hF, address, data);
+        // HEALTH_DRAIN of an instance at or above NUM_INSTANCES
+        address[10:0] = 11'(int'(model.num_instances) + int'(address[10:0]) % (2048 - int'(model.num_instances)));
+        return config_descriptor(OP_HEALTH_DRAIN, address, data);
       end
       default: begin
         address[10:0] = 11'($urandom_range(int'(model.num_instances), 2047));
@@ -2773,7 +2776,7 @@ module slb_tb;
     configure_expect(OP_HEALTH_REMOVE, 16'(model.num_instances), '0, RESULT_ERROR);
     configure_expect(OP_HEALTH_ADD, 16'd1024, '0, RESULT_ERROR);
     configure_expect(OP_HEALTH_REMOVE, 16'h7FF, '0, RESULT_ERROR);
-    configure_expect(4'hF, '0, '0, RESULT_ERROR);
+    configure_expect(OP_HEALTH_DRAIN, 16'(model.num_instances), '0, RESULT_ERROR);
     configure_expect(OP_KEY_WRITE, 16'd3, {$urandom(), $urandom()}, RESULT_ERROR);
     configure_expect(OP_KEY_WRITE, 16'hFFF7, {$urandom(), $urandom()}, RESULT_ERROR);
     configure_expect(OP_PARAM_WRITE, 16'd2, 64'd512, RESULT_ERROR);
@@ -3361,6 +3364,1296 @@ module slb_tb;
       configure_ok(OP_HEALTH_ADD, 16'(ring_pattern(0, 200)), '0, read_data);
     end
     read_all_counters();
+
+    // Drain case 11, after the figures above
+    drain_linerate(flow);
+  endtask
+
+  // INSTANCE DRAIN (ECO 1)
+  //
+  // HEALTH_DRAIN keeps the instance's health bit and walks the ring as a
+  // removal does, with the walked instance counting as unhealthy for the
+  // walk. The cases below run at the end of the removal, config, errors,
+  // resets and linerate runs. +drain_case=N runs case N alone after a plain
+  // start.
+
+  int         drain_case = 0;
+
+  // Acceptance during a walk against one line-rate flow on one ring SRAM,
+  // from the rule in the specification: the worst window of 1,000 cycles and
+  // the mean over a chain, each rounded away from the middle
+  localparam longint DRAIN_WALK_WORST_PER_KCYCLE = 880;
+  localparam longint DRAIN_WALK_MEAN_PER_KCYCLE  = 903;
+
+  // The same walk's length: 16 chains of 408 cycles. A poll that grants a
+  // waiting read saves at most 21 cycles, and the end is seen by a poll up
+  // to 250 cycles late, plus a few cycles at each change of chain.
+  localparam longint DRAIN_WALK_CHAIN_CYCLES = 408;
+  localparam longint DRAIN_WALK_POLL_SAVING  = 21;
+  localparam longint DRAIN_WALK_LATE_CYCLES  = 300;
+
+  // Data outputs recorded while a case watches them
+  typedef struct {
+    longint     accept_cycle;
+    int         id;
+    bit [107:0] key;
+    bit [2:0]   status;
+    bit [10:0]  instance_id;
+  } seen_t;
+
+  bit         record_on = 1'b0;
+  seen_t      seen_outputs[$];
+
+  // Ring words seen by RING_READ responses, {chain, word}
+  bit         capture_ring = 1'b0;
+  bit [63:0]  ring_seen[1024];
+  bit         ring_seen_valid[1024];
+
+  function automatic void drain_observe(accepted_t item);
+    if (record_on && !item.data[108]) begin
+      seen_outputs.push_back('{item.accept_cycle, item.id, item.data[107:0], out_status, out_instance});
+    end
+    if (capture_ring && item.data[108] && item.data[3:0] == OP_RING_READ && out_data[7:4] == RESULT_OK) begin
+      ring_seen[item.data[25:16]] = out_data[95:32];
+      ring_seen_valid[item.data[25:16]] = 1'b1;
+    end
+  endfunction
+
+  // A case gets its own cycle budget on top of what the run has used
+  function automatic void drain_budget(longint cycles);
+    if (watchdog_limit < cycle + cycles) begin
+      watchdog_limit = cycle + cycles;
+    end
+  endfunction
+
+  task automatic health_of(bit [10:0] instance_id, output bit healthy);
+    bit [63:0] read_data;
+    configure_ok(OP_HEALTH_READ, 16'(instance_id), '0, read_data);
+    healthy = read_data[0];
+  endtask
+
+  task automatic ensure_healthy(bit [10:0] instance_id);
+    bit        healthy;
+    bit [63:0] read_data;
+    health_of(instance_id, healthy);
+    if (!healthy) begin
+      configure_ok(OP_HEALTH_ADD, 16'(instance_id), '0, read_data);
+    end
+  endtask
+
+  task automatic ensure_unhealthy(bit [10:0] instance_id);
+    bit        healthy;
+    bit [63:0] read_data;
+    health_of(instance_id, healthy);
+    if (healthy) begin
+      configure_ok(OP_HEALTH_REMOVE, 16'(instance_id), '0, read_data);
+      wait_walk_end("");
+    end
+  endtask
+
+  // No walk running and nothing outstanding
+  task automatic drain_quiet();
+    drain();
+    wait_walk_end("");
+  endtask
+
+  // All 64 words of a chain, with BUSY retried
+  task automatic write_chain(int chain, bit [10:0] slots[256]);
+    int words[$];
+    for (int w = 0; w < 64; w++) begin
+      words.push_back(w);
+    end
+    while (words.size() > 0) begin
+      int ids[$];
+      int retry[$];
+      foreach (words[i]) begin
+        bit [63:0] data = '0;
+        for (int k = 0; k < 4; k++) begin
+          data[16 * k +: 11] = slots[4 * words[i] + k];
+        end
+        ids.push_back(send(config_descriptor(OP_RING_WRITE, 16'({4'(chain), 6'(words[i])}), data), 1'b1));
+      end
+      foreach (ids[i]) begin
+        wait_for(ids[i]);
+        if (response.exists(ids[i]) && response[ids[i]][7:4] == RESULT_BUSY) begin
+          retry.push_back(words[i]);
+        end else if (!response.exists(ids[i]) || response[ids[i]][7:4] != RESULT_OK) begin
+          fail($sformatf("RING_WRITE of chain %0d word %0d refused", chain, words[i]));
+        end
+      end
+      words = retry;
+      if (words.size() > 0) begin
+        tick(8);
+      end
+    end
+    tick(int'(RING_SETTLE));
+  endtask
+
+  // Reads a chain back; the model checks each word, the caller the slots
+  task automatic read_chain(int chain, output bit [10:0] slots[256]);
+    int ids[$];
+    for (int w = 0; w < 64; w++) begin
+      ids.push_back(send(config_descriptor(OP_RING_READ, 16'({4'(chain), 6'(w)}), '0), 1'b1));
+    end
+    foreach (ids[w]) begin
+      wait_for(ids[w]);
+      for (int k = 0; k < 4; k++) begin
+        slots[4 * w + k] = response.exists(ids[w]) ? slot_instance(response[ids[w]][32 + 16 * k +: 16]) : NO_INSTANCE;
+      end
+    end
+  endtask
+
+  task automatic expect_chain(int chain, bit [10:0] want[256], string what);
+    bit [10:0] got[256];
+    int        wrong = 0;
+    read_chain(chain, got);
+    for (int s = 0; s < 256; s++) begin
+      if (got[s] != want[s]) begin
+        wrong++;
+        if (wrong <= 4) begin
+          fail($sformatf("%s: chain %0d slot %0d names %0d, expected %0d", what, chain, s, got[s], want[s]));
+        end
+      end
+    end
+    if (wrong > 4) begin
+      fail($sformatf("%s: chain %0d has %0d wrong slots", what, chain, wrong));
+    end
+  endtask
+
+  // Chains in which no slot other than the walked instance's counts as
+  // healthy, from the model's ring and health bits before the walk
+  function automatic bit [15:0] chains_kept(bit [10:0] walked);
+    bit [15:0] kept = '1;
+    for (int c = 0; c < 16; c++) begin
+      for (int s = 0; s < 256; s++) begin
+        bit [10:0] named = slot_instance(model.ring[c][s]);
+        if (named != walked && model.healthy(named)) begin
+          kept[c] = 1'b0;
+          break;
+        end
+      end
+    end
+    return kept;
+  endfunction
+
+  // Every ring word read back (the model checks each) and then no slot
+  // outside the kept chains may name the instance
+  task automatic audit_ring_without(bit [10:0] instance_id, bit [15:0] kept, string what);
+    int named = 0;
+    foreach (ring_seen_valid[i]) begin
+      ring_seen_valid[i] = 1'b0;
+    end
+    capture_ring = 1'b1;
+    audit_ring();
+    capture_ring = 1'b0;
+    for (int word = 0; word < 1024; word++) begin
+      if (!ring_seen_valid[word]) begin
+        fail($sformatf("%s: RING_READ of word %0d gave no data", what, word));
+        continue;
+      end
+      if (kept[word / 64]) begin
+        continue;
+      end
+      for (int k = 0; k < 4; k++) begin
+        if (slot_instance(ring_seen[word][16 * k +: 16]) == instance_id) begin
+          named++;
+          if (named <= 4) begin
+            fail($sformatf("%s: chain %0d slot %0d still names %0d after the walk", what, word / 64,
+                           4 * (word % 64) + k, instance_id));
+          end
+        end
+      end
+    end
+  endtask
+
+  // HEALTH_DRAIN that must be OK, and the STATUS_READ right behind it must
+  // show the walk of that instance
+  task automatic start_drain(bit [10:0] instance_id, string what);
+    int drain_id = send(config_descriptor(OP_HEALTH_DRAIN, 16'(instance_id), '0), 1'b1);
+    int status_id = send(config_descriptor(OP_STATUS_READ, '0, '0), 1'b1);
+    wait_for(status_id);
+    if (!response.exists(drain_id) || response[drain_id][7:4] != RESULT_OK) begin
+      fail($sformatf("%s: HEALTH_DRAIN %0d answered %0d, expected OK", what, instance_id,
+                     response.exists(drain_id) ? response[drain_id][7:4] : 4'hF));
+    end else if (!response.exists(status_id) || response[status_id][32] !== 1'b1 ||
+                 response[status_id][48 +: 11] != instance_id) begin
+      fail($sformatf("%s: STATUS_READ right behind HEALTH_DRAIN %0d gave %h, expected the walk of %0d", what,
+                     instance_id, response.exists(status_id) ? response[status_id][95:32] : 64'h0, instance_id));
+    end
+  endtask
+
+  // Polls STATUS_READ until it shows no walk; gives the accept cycle of that read
+  task automatic walk_end_seen(int interval, output longint accepted);
+    longint start = cycle;
+    bit     running = 1'b1;
+    accepted = -1;
+    while (running && cycle - start < WALK_MAX_CYCLES + 2000) begin
+      int id;
+      tick(interval);
+      id = send(config_descriptor(OP_STATUS_READ, '0, '0), 1'b1);
+      wait_for(id);
+      running = !response.exists(id) || response[id][32];
+      accepted = accepted_at.exists(id) ? accepted_at[id] : -1;
+    end
+    if (running) begin
+      fail($sformatf("ring walk still running after %0d cycles", cycle - start));
+    end
+  endtask
+
+  task automatic expect_counter(int index, longint want, string what);
+    longint value;
+    read_counter(index, value);
+    if (value != want) begin
+      fail($sformatf("%s: counter %0d is %0d, expected %0d", what, index, value, want));
+    end
+  endtask
+
+  task automatic expect_health(bit [10:0] instance_id, bit want, string what);
+    bit healthy;
+    health_of(instance_id, healthy);
+    if (healthy != want) begin
+      fail($sformatf("%s: HEALTH_READ %0d gave %0d, expected %0d", what, instance_id, healthy, want));
+    end
+  endtask
+
+  // A healthy instance of the ring other than those given, from the model
+  function automatic bit [10:0] other_healthy(int chain, bit [10:0] not_a, bit [10:0] not_b);
+    for (int s = 0; s < 256; s++) begin
+      bit [10:0] named = slot_instance(model.ring[chain][s]);
+      if (named != not_a && named != not_b && model.healthy(named)) begin
+        return named;
+      end
+    end
+    for (int i = 1; i < int'(model.num_instances); i++) begin
+      if (11'(i) != not_a && 11'(i) != not_b && model.healthy(11'(i))) begin
+        return 11'(i);
+      end
+    end
+    return NO_INSTANCE;
+  endfunction
+
+  // A fresh flow of the chain whose slot lies in slots lo to hi
+  function automatic bit [107:0] flow_on_slots(int chain, int lo, int hi);
+    for (int attempt = 0; attempt < 400000; attempt++) begin
+      bit [107:0] key = random_key(chain);
+      bit [53:0]  h = model.hash(key);
+      bit [9:0]   set_index = {h[1:0], h[9:2]};
+      flow_id_t   id = {h[1:0], h[9:2], h[45:10]};
+      if (int'(h[53:46]) < lo || int'(h[53:46]) > hi || set_load[set_index] >= 3 || id_taken.exists(id)) begin
+        continue;
+      end
+      id_taken[id] = 1'b1;
+      set_load[set_index]++;
+      return key;
+    end
+    fail($sformatf("no flow found on slots %0d to %0d of chain %0d", lo, hi, chain));
+    return '0;
+  endfunction
+
+  function automatic bit key_in(bit [107:0] key, bit [107:0] keys[$]);
+    foreach (keys[i]) begin
+      if (keys[i] == key) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // CASE 1: a drain in mid-traffic. Flows bound to D stay on D during and
+  // after the walk; flows accepted after a STATUS_READ that shows no walk
+  // are never bound to D; every ring word is audited.
+  task automatic drain_mid_traffic();
+    bit [10:0]  d;
+    bit [107:0] bound[$];
+    bit [107:0] others[$];
+    bit [107:0] during[$];
+    bit [107:0] late[$];
+    bit [15:0]  kept;
+    longint     walks_before;
+    longint     no_walk_at;
+    int         late_seen = 0;
+    drain_budget(40000);
+    drain_quiet();
+    d = slot_instance(model.ring[3][17]);
+    ensure_healthy(d);
+    for (int i = 0; i < 12; i++) begin
+      bound.push_back(find_key(-1, -1, -1, d, 1'b1));
+    end
+    for (int i = 0; i < 24; i++) begin
+      bit [107:0] key = find_key(-1, -1, -1, -1, 1'b1);
+      if (model.ring_instance_of(key) != d) begin
+        others.push_back(key);
+      end
+    end
+    learn(bound);
+    learn(others);
+    foreach (bound[i]) begin
+      if (model.residency_of(bound[i]) != LIVE || model.instance_of(bound[i]) != d) begin
+        fail($sformatf("drain case 1: flow %0d not learned on %0d before the drain", i, d));
+      end
+    end
+    for (int i = 0; i < 24; i++) begin
+      during.push_back(find_key(-1, -1, -1, -1, 1'b1));
+    end
+    for (int i = 0; i < 16; i++) begin
+      late.push_back(find_key(-1, -1, -1, d, 1'b1));
+    end
+    kept = chains_kept(d);
+    read_counter(COUNTER_WALKS, walks_before);
+
+    seen_outputs.delete();
+    record_on = 1'b1;
+    pool = bound;
+    foreach (others[i]) begin
+      pool.push_back(others[i]);
+    end
+    traffic_on = 1'b1;
+    tick(60);
+    start_drain(d, "drain case 1");
+    foreach (during[i]) begin
+      void'(send_flow(during[i]));
+      tick(50);
+    end
+    walk_end_seen(150, no_walk_at);
+    foreach (late[i]) begin
+      void'(send_flow(late[i]));
+      tick(20);
+    end
+    tick(200);
+    drain();
+    record_on = 1'b0;
+
+    foreach (seen_outputs[i]) begin
+      seen_t o = seen_outputs[i];
+      if (key_in(o.key, bound)) begin
+        if (!(o.status inside {STATUS_HIT, STATUS_PENDING}) || o.instance_id != d) begin
+          fail($sformatf("drain case 1: flow bound to drained %0d (accepted %0d) left %s on %0d", d,
+                         o.accept_cycle, status_name(o.status), o.instance_id));
+        end
+      end else if (o.accept_cycle > no_walk_at && o.instance_id == d) begin
+        fail($sformatf("drain case 1: flow accepted at %0d, after a STATUS_READ at %0d showed no walk, bound to drained %0d (%s)",
+                       o.accept_cycle, no_walk_at, d, status_name(o.status)));
+      end
+      if (key_in(o.key, late)) begin
+        late_seen++;
+      end
+    end
+    if (late_seen != late.size()) begin
+      fail($sformatf("drain case 1: %0d of %0d late flows seen", late_seen, late.size()));
+    end
+    expect_health(d, 1'b1, "drain case 1, drained instance");
+    expect_counter(COUNTER_WALKS, walks_before + 1, "drain case 1, walks after one drain");
+    audit_ring_without(d, kept, "drain case 1");
+    audit_flows(bound);
+    foreach (bound[i]) begin
+      if (model.residency_of(bound[i]) != LIVE || model.instance_of(bound[i]) != d) begin
+        fail($sformatf("drain case 1: flow %0d lost its entry on %0d", i, d));
+      end
+    end
+  endtask
+
+  // CASE 2: a drain of an unhealthy instance is OK and starts no walk; at or
+  // above NUM_INSTANCES it is ERROR; during a walk it is BUSY (ERROR first).
+  task automatic drain_results();
+    bit [10:0] u;
+    bit [10:0] d;
+    bit [63:0] read_data;
+    bit [3:0]  result;
+    longint    walks;
+    drain_budget(30000);
+    drain_quiet();
+    configure_ok(OP_PARAM_READ, 16'd2, '0, read_data);
+    if (read_data != 64'(model.num_instances)) begin
+      fail($sformatf("drain case 2: PARAM_READ 2 gave %0d", read_data));
+    end
+    configure_expect(OP_HEALTH_DRAIN, 16'(model.num_instances), '0, RESULT_ERROR);
+    configure_expect(OP_HEALTH_DRAIN, 16'(model.num_instances + 1), '0, RESULT_ERROR);
+    configure_expect(OP_HEALTH_DRAIN, 16'd1023, '0, RESULT_ERROR);
+    configure_expect(OP_HEALTH_DRAIN, 16'h07FF, '0, RESULT_ERROR);
+    configure_expect(OP_HEALTH_DRAIN, 16'hF800 | 16'(model.num_instances), {$urandom(), $urandom()}, RESULT_ERROR);
+    configure(OP_STATUS_READ, '0, '0, result, read_data);
+    if (read_data[0] !== 1'b0) begin
+      fail("drain case 2: STATUS_READ shows a walk after refused drains");
+    end
+
+    // Unhealthy: OK and no walk
+    u = slot_instance(model.ring[2][40]);
+    ensure_unhealthy(u);
+    read_counter(COUNTER_WALKS, walks);
+    configure_expect(OP_HEALTH_DRAIN, 16'(u), '0, RESULT_OK);
+    configure(OP_STATUS_READ, '0, '0, result, read_data);
+    if (read_data[0] !== 1'b0 || read_data[26:16] != 0) begin
+      fail($sformatf("drain case 2: STATUS_READ after a drain of unhealthy %0d gave %h, expected no walk", u, read_data));
+    end
+    expect_health(u, 1'b0, "drain case 2, drained unhealthy instance");
+    tick(300);
+    expect_counter(COUNTER_WALKS, walks, "drain case 2, drain of an unhealthy instance");
+    configure_ok(OP_HEALTH_ADD, 16'(u), '0, read_data);
+
+    // During a walk: BUSY, and ERROR before BUSY. Unused address bits are ignored.
+    d = slot_instance(model.ring[5][9]);
+    ensure_healthy(d);
+    start_drain(d, "drain case 2");
+    configure_expect(OP_HEALTH_DRAIN, 16'(d), '0, RESULT_BUSY);
+    configure_expect(OP_HEALTH_DRAIN, 16'(u), '0, RESULT_BUSY);
+    configure_expect(OP_HEALTH_DRAIN, 16'hA000 | 16'(u), '0, RESULT_BUSY);
+    configure_expect(OP_HEALTH_DRAIN, 16'(model.num_instances), '0, RESULT_ERROR);
+    configure_expect(OP_HEALTH_REMOVE, 16'(d), '0, RESULT_BUSY);
+    configure_expect(OP_HEALTH_ADD, 16'(u), '0, RESULT_BUSY);
+    configure_expect(OP_RING_WRITE, 16'd7, 64'h0001_0002_0003_0004, RESULT_BUSY);
+    configure(OP_STATUS_READ, '0, '0, result, read_data);
+    if (read_data[0] !== 1'b1 || read_data[26:16] != d) begin
+      fail($sformatf("drain case 2: STATUS_READ during the drain walk gave %h, expected walk of %0d", read_data, d));
+    end
+    expect_health(d, 1'b1, "drain case 2, instance during its drain walk");
+    wait_walk_end("");
+    expect_counter(COUNTER_WALKS, walks + 1, "drain case 2, one drain walk");
+    expect_health(d, 1'b1, "drain case 2, drained instance");
+    configure(OP_STATUS_READ, '0, '0, result, read_data);
+    if (read_data != 0) begin
+      fail($sformatf("drain case 2: STATUS_READ after the walk gave %h", read_data));
+    end
+  endtask
+
+  // CASE 3: D is the only healthy instance of a chain: that chain is left as
+  // it is and D still takes its new flows. Other chains lose D.
+  task automatic drain_only_healthy();
+    int         chain = 6;
+    bit [10:0]  d;
+    bit [10:0]  slots[256];
+    bit [15:0]  kept;
+    int         ids[$];
+    drain_budget(30000);
+    drain_quiet();
+    d = slot_instance(model.ring[0][21]);
+    ensure_healthy(d);
+    for (int s = 0; s < 256; s++) begin
+      slots[s] = (s % 3 == 1) ? d : NO_INSTANCE;
+    end
+    write_chain(chain, slots);
+    kept = chains_kept(d);
+    if (!kept[chain]) begin
+      fail("drain case 3: set-up chain holds another healthy instance");
+    end
+    start_drain(d, "drain case 3");
+    wait_walk_end("");
+    expect_chain(chain, slots, "drain case 3, chain whose only healthy instance was drained");
+    audit_ring_without(d, kept, "drain case 3");
+    for (int i = 0; i < 6; i++) begin
+      bit [107:0] key = find_key(chain, -1, -1, d, 1'b1);
+      ids.push_back(send_flow(key, 1'b1));
+      idle(3);
+    end
+    foreach (ids[i]) begin
+      wait_for(ids[i]);
+      if (!(result_status[ids[i]] inside {STATUS_LEARNED, STATUS_RING_ONLY}) || result_instance[ids[i]] != d) begin
+        fail($sformatf("drain case 3: new flow %0d of a chain kept for drained %0d left %s on %0d", i, d,
+                       status_name(result_status[ids[i]]), result_instance[ids[i]]));
+      end
+    end
+    drain();
+  endtask
+
+  // CASE 4: HEALTH_REMOVE of a drained instance ends the drain: its bit
+  // clears, the ring is walked again and its flows are rebound.
+  task automatic drain_then_remove();
+    bit [10:0]  d;
+    bit [107:0] bound[$];
+    bit [15:0]  kept;
+    int         removal;
+    bit [63:0]  read_data;
+    drain_budget(40000);
+    drain_quiet();
+    d = slot_instance(model.ring[4][50]);
+    ensure_healthy(d);
+    for (int i = 0; i < 8; i++) begin
+      bound.push_back(find_key(-1, -1, -1, d, 1'b1));
+    end
+    learn(bound);
+    start_drain(d, "drain case 4");
+    wait_walk_end("");
+    foreach (bound[i]) begin
+      expect_packet(send_flow(bound[i], 1'b1), STATUS_HIT, d, "drain case 4, flow on drained instance");
+    end
+    kept = chains_kept(d);
+    seen_outputs.delete();
+    record_on = 1'b1;
+    removal = send(config_descriptor(OP_HEALTH_REMOVE, 16'(d), '0), 1'b1);
+    foreach (bound[i]) begin
+      void'(send_flow(bound[i]));
+    end
+    wait_for(removal);
+    if (!response.exists(removal) || response[removal][7:4] != RESULT_OK) begin
+      fail("drain case 4: HEALTH_REMOVE of a drained instance not OK");
+    end
+    drain();
+    record_on = 1'b0;
+    foreach (seen_outputs[i]) begin
+      if (seen_outputs[i].accept_cycle > accepted_at[removal] && seen_outputs[i].instance_id == d) begin
+        fail($sformatf("drain case 4: flow behind the removal of drained %0d left %s on it", d,
+                       status_name(seen_outputs[i].status)));
+      end
+    end
+    expect_health(d, 1'b0, "drain case 4, removed drained instance");
+    wait_walk_end("");
+    audit_flows(bound);
+    foreach (bound[i]) begin
+      if (model.residency_of(bound[i]) == LIVE && model.instance_of(bound[i]) == d) begin
+        fail("drain case 4: flow still bound to the removed drained instance");
+      end
+    end
+    audit_ring_without(d, kept, "drain case 4");
+    configure_ok(OP_HEALTH_ADD, 16'(d), '0, read_data);
+  endtask
+
+  // CASE 5: a removal of another instance X after a drain of D. The removal
+  // walk must not bring D back, and D's flows stay on D.
+  task automatic drain_then_remove_other();
+    int         chain = 9;
+    bit [10:0]  d;
+    bit [10:0]  x;
+    bit [10:0]  e;
+    bit [10:0]  slots[256];
+    bit [10:0]  want[256];
+    bit [107:0] bound[$];
+    bit [15:0]  kept;
+    bit [63:0]  read_data;
+    drain_budget(40000);
+    drain_quiet();
+    d = slot_instance(model.ring[1][33]);
+    ensure_healthy(d);
+    x = other_healthy(2, d, d);
+    e = other_healthy(3, d, x);
+    ensure_healthy(x);
+    // X right below D right below E, several times
+    for (int s = 0; s < 256; s++) begin
+      slots[s] = (s % 4 == 0) ? x : (s % 4 == 1) ? d : e;
+      want[s] = e;
+    end
+    write_chain(chain, slots);
+    for (int i = 0; i < 6; i++) begin
+      bound.push_back(find_key(-1, -1, -1, d, 1'b1));
+    end
+    learn(bound);
+    kept = chains_kept(d);
+    start_drain(d, "drain case 5");
+    wait_walk_end("");
+    configure_ok(OP_HEALTH_REMOVE, 16'(x), '0, read_data);
+    wait_walk_end("");
+    expect_chain(chain, want, "drain case 5, removal after a drain");
+    audit_ring_without(d, kept, "drain case 5, drained instance after a removal of another");
+    foreach (bound[i]) begin
+      expect_packet(send_flow(bound[i], 1'b1), STATUS_HIT, d, "drain case 5, flow on drained instance");
+    end
+    configure_ok(OP_HEALTH_ADD, 16'(x), '0, read_data);
+  endtask
+
+  // CASE 6: a pending-insert entry on D at the drain. The learn waits on a
+  // bank read every cycle; the flow's later packets leave PENDING (or HIT
+  // once written) on D.
+  task automatic drain_pending();
+    bit [10:0]  d;
+    bit [107:0] flow;
+    int         first;
+    int         later[$];
+    drain_budget(30000);
+    drain_quiet();
+    d = slot_instance(model.ring[7][77]);
+    ensure_healthy(d);
+    flow = find_key(-1, -1, -1, d, 1'b1);
+    first = send_flow(flow, 1'b1);
+    void'(send(config_descriptor(OP_HEALTH_DRAIN, 16'(d), '0), 1'b1));
+    for (int i = 0; i < 10; i++) begin
+      later.push_back(send_flow(flow, 1'b1));
+    end
+    expect_packet(first, STATUS_LEARNED, d, "drain case 6, first packet ahead of the drain");
+    expect_packet(later[0], STATUS_PENDING, d, "drain case 6, packet behind the drain matching the pending-insert entry");
+    foreach (later[i]) begin
+      wait_for(later[i]);
+      if (!(result_status[later[i]] inside {STATUS_PENDING, STATUS_HIT}) || result_instance[later[i]] != d) begin
+        fail($sformatf("drain case 6: packet %0d behind the drain left %s on %0d, expected PENDING or HIT on %0d",
+                       i, status_name(result_status[later[i]]), result_instance[later[i]], d));
+      end
+    end
+    wait_walk_end("");
+    expect_packet(send_flow(flow, 1'b1), STATUS_HIT, d, "drain case 6, flow after the walk");
+    drain();
+  endtask
+
+  // CASE 9: D at the lowest healthy slot of a chain, and D above slot 200
+  // of the next chain, below which nothing is healthy. The first pass, the
+  // carry and the test for an empty chain all skip D.
+  task automatic drain_lowest_slot();
+    bit [10:0] d;
+    bit [10:0] e;
+    bit [10:0] f;
+    bit [10:0] a_slots[256];
+    bit [10:0] b_slots[256];
+    bit [10:0] a_want[256];
+    bit [10:0] b_want[256];
+    drain_budget(30000);
+    drain_quiet();
+    d = slot_instance(model.ring[8][3]);
+    ensure_healthy(d);
+    e = other_healthy(10, d, d);
+    f = other_healthy(11, d, e);
+    ensure_healthy(e);
+    ensure_healthy(f);
+    // Chain 12: D in slot 0, 128 and 255, otherwise F and E alternating
+    for (int s = 0; s < 256; s++) begin
+      a_slots[s] = (s % 2 == 1) ? f : e;
+    end
+    a_slots[0] = d;
+    a_slots[128] = d;
+    a_slots[255] = d;
+    a_want = a_slots;
+    a_want[0] = a_slots[1];
+    a_want[128] = a_slots[129];
+    a_want[255] = a_slots[1];
+    // Chain 13: nothing healthy up to slot 200, D in 201 and 240 to 255, E between
+    for (int s = 0; s < 256; s++) begin
+      b_slots[s] = s <= 200 ? NO_INSTANCE : (s == 201 || s >= 240) ? d : e;
+      b_want[s] = s <= 200 ? NO_INSTANCE : e;
+    end
+    write_chain(12, a_slots);
+    write_chain(13, b_slots);
+    start_drain(d, "drain case 9");
+    wait_walk_end("");
+    expect_chain(12, a_want, "drain case 9, D at the lowest healthy slot");
+    expect_chain(13, b_want, "drain case 9, D above slot 200 with nothing healthy below");
+  endtask
+
+  // CASE 10: a chain holding only D and X, X unhealthy at the drain, so the
+  // drain keeps the chain. X re-added and removed: its slots take D.
+  task automatic drain_keep_then_remove();
+    int        chain = 14;
+    bit [10:0] d;
+    bit [10:0] x;
+    bit [10:0] slots[256];
+    bit [10:0] want[256];
+    bit [63:0] read_data;
+    drain_budget(40000);
+    drain_quiet();
+    d = slot_instance(model.ring[9][100]);
+    x = other_healthy(10, d, d);
+    ensure_healthy(d);
+    ensure_unhealthy(x);
+    for (int s = 0; s < 256; s++) begin
+      slots[s] = s < 192 ? d : x;
+      want[s] = d;
+    end
+    write_chain(chain, slots);
+    start_drain(d, "drain case 10");
+    wait_walk_end("");
+    expect_chain(chain, slots, "drain case 10, chain of D and unhealthy X after the drain");
+    configure_ok(OP_HEALTH_ADD, 16'(x), '0, read_data);
+    configure_ok(OP_HEALTH_REMOVE, 16'(x), '0, read_data);
+    wait_walk_end("");
+    expect_chain(chain, want, "drain case 10, removal of X in a chain kept for drained D");
+    configure_ok(OP_HEALTH_ADD, 16'(x), '0, read_data);
+  endtask
+
+  // CASES 8 AND 12: the descriptor right behind a STATUS_READ that shows no
+  // walk reads the walk's last ring write. Chain 15 word 0 names W in all
+  // four slots, so it is the walk's last written word. Once word 63 of
+  // chain 15 has been rewritten, STATUS_READs go back to back with a new
+  // flow on word 0 right behind each, so that the lookups hold the last
+  // write off that SRAM. Case 8 drains W, case 12 removes it.
+  task automatic status_race(bit removal, string what);
+    bit [10:0]  w;
+    bit [10:0]  carry;
+    bit [10:0]  slots[256];
+    bit [107:0] keys[$];
+    bit [63:0]  read_data;
+    bit [3:0]   result;
+    int         s_ids[$];
+    int         n_ids[$];
+    int         next = 0;
+    int         scanned = 0;
+    int         first_clear = -1;
+    int         extra = 0;
+    int         on_w = 0;
+    longint     start;
+    drain_budget(40000);
+    drain_quiet();
+    w = slot_instance(model.ring[11][5]);
+    carry = other_healthy(12, w, w);
+    ensure_healthy(w);
+    ensure_healthy(carry);
+    for (int s = 0; s < 256; s++) begin
+      slots[s] = (s < 4 || s >= 252) ? w : (s == 4) ? carry : other_healthy(s % 16, w, w);
+    end
+    write_chain(15, slots);
+    for (int i = 0; i < 600; i++) begin
+      keys.push_back(flow_on_slots(15, 0, 3));
+    end
+    if (removal) begin
+      configure_ok(OP_HEALTH_REMOVE, 16'(w), '0, read_data);
+    end else begin
+      configure_ok(OP_HEALTH_DRAIN, 16'(w), '0, read_data);
+    end
+
+    // Chain 15 is the last chain walked; word 63 is its first rewrite
+    start = cycle;
+    do begin
+      tick(12);
+      configure(OP_RING_READ, {6'b0, 4'd15, 6'd63}, '0, result, read_data);
+    end while (slot_instance(read_data[15:0]) == w && cycle - start < WALK_MAX_CYCLES);
+
+    while (next < keys.size()) begin
+      while (send_queue.size() < 6 && next < keys.size() && (first_clear < 0 || extra < 4)) begin
+        s_ids.push_back(send(config_descriptor(OP_STATUS_READ, '0, '0), 1'b1));
+        n_ids.push_back(send_flow(keys[next++], 1'b1));
+        if (first_clear >= 0) begin
+          extra++;
+        end
+      end
+      tick();
+      while (first_clear < 0 && scanned < s_ids.size() && delivered_at.exists(s_ids[scanned])) begin
+        if (response[s_ids[scanned]][32] == 1'b0) begin
+          first_clear = scanned;
+        end else begin
+          scanned++;
+        end
+      end
+      if (first_clear >= 0 && extra >= 4) begin
+        break;
+      end
+    end
+    drain();
+    if (first_clear < 0) begin
+      fail($sformatf("%s: no STATUS_READ of %0d showed the walk ended", what, s_ids.size()));
+      return;
+    end
+    for (int i = 0; i < first_clear; i++) begin
+      if (result_instance[n_ids[i]] == w || result_status[n_ids[i]] == STATUS_NO_HEALTHY) begin
+        on_w++;
+      end
+    end
+    if (removal) begin
+      $display("FIGURE removal_race_pairs %0d", first_clear);
+    end else begin
+      $display("FIGURE drain_race_pairs %0d", first_clear);
+    end
+    if (on_w == 0) begin
+      fail($sformatf("%s: no new flow read the old ring word during the %0d pairs before the walk ended",
+                     what, first_clear));
+    end
+    if (accepted_at[n_ids[first_clear]] != accepted_at[s_ids[first_clear]] + 1) begin
+      $display("NOTE %s: new flow taken %0d cycles behind the first STATUS_READ that showed no walk", what,
+               accepted_at[n_ids[first_clear]] - accepted_at[s_ids[first_clear]]);
+    end
+    for (int i = first_clear; i < n_ids.size(); i++) begin
+      if (result_instance[n_ids[i]] != carry ||
+          !(result_status[n_ids[i]] inside {STATUS_LEARNED, STATUS_RING_ONLY})) begin
+        fail($sformatf("%s: new flow accepted at %0d, right behind a STATUS_READ at %0d that showed no walk, left %s on %0d; expected %0d from the final ring",
+                       what, accepted_at[n_ids[i]], accepted_at[s_ids[i]], status_name(result_status[n_ids[i]]),
+                       result_instance[n_ids[i]], carry));
+        break;
+      end
+    end
+    if (removal) begin
+      configure_ok(OP_HEALTH_ADD, 16'(w), '0, read_data);
+    end
+  endtask
+
+  // CASE 7: a core reset during a drain walk ends the walk. The first
+  // access after the clear is a drain, which must be taken (OK).
+  task automatic drain_reset();
+    bit [10:0] d;
+    bit [63:0] read_data;
+    bit [3:0]  result;
+    int        first_id;
+    drain_budget(40000);
+    drain_quiet();
+    d = slot_instance(model.ring[0][10]);
+    ensure_healthy(d);
+    start_drain(d, "drain case 7");
+    tick(100);
+    // Nine descriptors fill the output credits and a tenth is offered, so
+    // it waits through the reset and is taken in the first cycle after the
+    // clear, with the drain right behind it
+    out_ready_percent = 0;
+    for (int i = 0; i <= OUTPUT_CREDITS; i++) begin
+      void'(send(config_descriptor(OP_NOP, '0, '0)));
+    end
+    while (send_queue.size() > 0 || expected.size() < OUTPUT_CREDITS) begin
+      tick();
+    end
+    tick(4);
+    core_reset(0.37, 0.81, config_descriptor(OP_HEALTH_DRAIN, 16'(d), '0), 1'b0, first_id);
+    out_ready_percent = 100;
+    wait_for(first_id);
+    if (!access_at_clear_end) begin
+      fail("drain case 7: no descriptor taken in the first cycle after the clear");
+    end
+    if (!response.exists(first_id) || response[first_id][7:4] != RESULT_OK) begin
+      fail($sformatf("drain case 7: HEALTH_DRAIN right after the clear answered %0d, expected OK",
+                     response.exists(first_id) ? response[first_id][7:4] : 4'hF));
+    end
+    configure(OP_STATUS_READ, '0, '0, result, read_data);
+    if (read_data[0] !== 1'b1 || read_data[26:16] != d) begin
+      fail($sformatf("drain case 7: STATUS_READ after the drain behind the reset gave %h", read_data));
+    end
+    expect_counter(COUNTER_WALKS, 0, "drain case 7, walks after a core reset during a walk");
+    wait_walk_end("");
+    expect_counter(COUNTER_WALKS, 1, "drain case 7, the drain walk after the reset");
+    expect_health(d, 1'b1, "drain case 7");
+    audit_ring();
+  endtask
+
+  // CASE 11: a drain while one flow at line rate reads one ring SRAM every
+  // cycle. Descriptors accepted per 1,000 cycles during the walk.
+  task automatic drain_linerate(bit [107:0] flow, bit removal = 1'b0);
+    bit [10:0] d;
+    int        drain_id;
+    int        polls[$];
+    longint    poll_cycle[$];
+    longint    poll_accepts[$];
+    longint    drain_accept;
+    longint    end_accept = -1;
+    longint    lowest = 1000;
+    longint    lowest_bubbles = 0;
+    int        windows = 0;
+    bit        running = 1'b1;
+    drain_budget(60000);
+    drain_quiet();
+    d = slot_instance(model.ring[0][3]);
+    if (d == model.instance_of(flow) || d == NO_INSTANCE) begin
+      d = slot_instance(model.ring[0][4]);
+    end
+    ensure_healthy(d);
+    pool.delete();
+    pool.push_back(flow);
+    traffic_on = 1'b1;
+    tick(100);
+    ready_low_at.delete();
+    drain_id = send(config_descriptor(removal ? OP_HEALTH_REMOVE : OP_HEALTH_DRAIN, 16'(d), '0), 1'b1);
+    wait_for(drain_id);
+    if (!response.exists(drain_id) || response[drain_id][7:4] != RESULT_OK) begin
+      fail($sformatf("drain case 11: HEALTH_DRAIN %0d answered %0d, expected OK", d,
+                     response.exists(drain_id) ? response[drain_id][7:4] : 4'hF));
+      traffic_on = 1'b0;
+      return;
+    end
+    drain_accept = accepted_at[drain_id];
+    // A STATUS_READ every 250 cycles; a window is four of them
+    while (running && cycle - drain_accept < WALK_MAX_CYCLES + 2000) begin
+      int id = send(config_descriptor(OP_STATUS_READ, '0, '0), 1'b1);
+      polls.push_back(id);
+      poll_cycle.push_back(cycle);
+      poll_accepts.push_back(accepts_total);
+      tick(250);
+      if (delivered_at.exists(id)) begin
+        running = response[id][32];
+        if (!running) begin
+          end_accept = accepted_at[id];
+        end
+      end
+    end
+    traffic_on = 1'b0;
+    drain();
+    if (running) begin
+      fail("drain case 11: walk still running");
+      return;
+    end
+    for (int i = 0; i + 4 < polls.size(); i++) begin
+      if (response[polls[i + 4]][32] !== 1'b1) begin
+        break;
+      end
+      windows++;
+      begin
+        longint rate = (poll_accepts[i + 4] - poll_accepts[i]) * 1000 / (poll_cycle[i + 4] - poll_cycle[i]);
+        if (rate < lowest) begin
+          lowest = rate;
+        end
+      end
+    end
+    // Bubble runs during the walk. Each run of five lets two reads of the
+    // flow's SRAM through, and a STATUS_READ at ISSUE can grant a waiting
+    // read early, which shortens or saves a run.
+    begin
+      int     flow_sram = int'(model.slot_of(flow)) / 64;
+      int     expected_runs = 16 * 8 + (flow_sram == 0 ? 2 : 0);
+      int     fives = 0;
+      int     shorter = 0;
+      int     run = 0;
+      int     walk_polls = 0;
+      longint previous = -1000;
+      foreach (poll_cycle[i]) begin
+        if (poll_cycle[i] > drain_accept && poll_cycle[i] <= end_accept) begin
+          walk_polls++;
+        end
+      end
+      for (int i = 0; i <= ready_low_at.size(); i++) begin
+        bit inside_walk = i < ready_low_at.size() && ready_low_at[i] > drain_accept && ready_low_at[i] <= end_accept;
+        if (inside_walk && ready_low_at[i] == previous + 1) begin
+          run++;
+        end else if (run > 0 || inside_walk) begin
+          if (run == 5) begin
+            fives++;
+          end else if (run > 5) begin
+            fail($sformatf("drain case 11: %0d bubbles in a row up to cycle %0d, expected five per waiting ring read",
+                           run, previous));
+          end else if (run > 0) begin
+            shorter++;
+          end
+          run = inside_walk ? 1 : 0;
+        end
+        if (inside_walk) begin
+          previous = ready_low_at[i];
+        end
+      end
+      $display("NOTE drain case 11: %0d runs of five bubbles and %0d shorter ones in %0d walk cycles, %0d polls",
+               fives, shorter, end_accept - drain_accept, walk_polls);
+      if (shorter > walk_polls || fives + shorter > expected_runs || fives + shorter < expected_runs - walk_polls) begin
+        fail($sformatf("drain case 11: %0d runs of five bubbles and %0d shorter ones; expected %0d runs of five, less one for each of the %0d polls that grants a read",
+                       fives, shorter, expected_runs, walk_polls));
+      end
+    end
+    if (removal) begin
+      $display("FIGURE removal_walk_per_kcycle %0d", lowest);
+      $display("FIGURE removal_walk_cycles %0d", end_accept - drain_accept);
+      traffic_on = 1'b0;
+      return;
+    end
+    $display("FIGURE drain_walk_per_kcycle %0d", lowest);
+    $display("FIGURE drain_walk_cycles %0d", end_accept - drain_accept);
+    if (windows == 0) begin
+      fail("drain case 11: no full window of 1000 cycles during the walk");
+    end
+    if (lowest >= 1000) begin
+      fail("drain case 11: the walk against a line-rate flow on one ring SRAM made no bubble");
+    end
+    if (lowest < DRAIN_WALK_WORST_PER_KCYCLE || lowest > DRAIN_WALK_MEAN_PER_KCYCLE) begin
+      fail($sformatf("drain case 11: %0d descriptors in 1000 cycles during the walk, expected %0d to %0d",
+                     lowest, DRAIN_WALK_WORST_PER_KCYCLE, DRAIN_WALK_MEAN_PER_KCYCLE));
+    end
+    if (end_accept - drain_accept > WALK_MAX_CYCLES) begin
+      fail($sformatf("drain case 11: walk took %0d cycles", end_accept - drain_accept));
+    end
+    begin
+      int     walk_polls = 0;
+      longint shortest;
+      longint longest = 16 * DRAIN_WALK_CHAIN_CYCLES + DRAIN_WALK_LATE_CYCLES;
+      foreach (poll_cycle[i]) begin
+        if (poll_cycle[i] > drain_accept && poll_cycle[i] <= end_accept) begin
+          walk_polls++;
+        end
+      end
+      shortest = 16 * DRAIN_WALK_CHAIN_CYCLES - DRAIN_WALK_POLL_SAVING * walk_polls;
+      if (end_accept - drain_accept < shortest || end_accept - drain_accept > longest) begin
+        fail($sformatf("drain case 11: walk seen to end after %0d cycles with %0d polls, expected %0d to %0d",
+                       end_accept - drain_accept, walk_polls, shortest, longest));
+      end
+    end
+    expect_health(d, 1'b1, "drain case 11");
+  endtask
+
+  // A new flow bound by the ring to the instance given, learned or not
+  task automatic expect_ring_bound(int id, bit [10:0] instance_id, string what);
+    wait_for(id);
+    if (!(result_status[id] inside {STATUS_LEARNED, STATUS_RING_ONLY}) || result_instance[id] != instance_id) begin
+      fail($sformatf("%s left %s on %0d, expected LEARNED or RING_ONLY on %0d", what, status_name(result_status[id]),
+                     result_instance[id], instance_id));
+    end
+  endtask
+
+  // CASE 14: ring writes around the end of a walk. W names slot 0 of chain
+  // 15, which the walk rewrites last, and slot 40, whose rewrite shows that
+  // the end is near. From then on writes and STATUS_READs go in groups of
+  // four with one idle cycle, so that the walk moves on only in the idle
+  // cycles and its end falls on the third descriptor of a group. A write
+  // must be BUSY exactly when the STATUS_READ right behind it still shows
+  // the walk.
+  task automatic walk_end_writes(bit write_first, string what);
+    bit [10:0] w;
+    bit [10:0] carry;
+    bit [10:0] slots[256];
+    bit [63:0] probe = '0;
+    bit [63:0] read_data;
+    bit [3:0]  result;
+    int        writes[$];
+    int        reads[$];
+    int        busy = 0;
+    int        taken = 0;
+    longint    start;
+    drain_budget(30000);
+    drain_quiet();
+    w = slot_instance(model.ring[11][5]);
+    carry = other_healthy(12, w, w);
+    ensure_healthy(w);
+    ensure_healthy(carry);
+    for (int s = 0; s < 256; s++) begin
+      slots[s] = (s == 0 || s == 40) ? w : carry;
+    end
+    write_chain(15, slots);
+
+    // The probe word keeps its content when written
+    for (int k = 0; k < 4; k++) begin
+      probe[16 * k +: 11] = slot_instance(model.ring[14][20 + k]);
+    end
+    start_drain(w, what);
+    start = cycle;
+    do begin
+      tick(2);
+      configure(OP_RING_READ, {6'b0, 4'd15, 6'd10}, '0, result, read_data);
+    end while (slot_instance(read_data[15:0]) == w && cycle - start < WALK_MAX_CYCLES);
+
+    for (int group = 0; group < 80; group++) begin
+      for (int i = 0; i < 2; i++) begin
+        if (write_first) begin
+          writes.push_back(send(config_descriptor(OP_RING_WRITE, {6'b0, 4'd14, 6'd5}, probe), 1'b1));
+          reads.push_back(send(config_descriptor(OP_STATUS_READ, '0, '0), 1'b1));
+        end else begin
+          reads.push_back(send(config_descriptor(OP_STATUS_READ, '0, '0), 1'b1));
+          writes.push_back(send(config_descriptor(OP_RING_WRITE, {6'b0, 4'd14, 6'd5}, probe), 1'b1));
+        end
+      end
+      idle(1);
+    end
+    drain();
+
+    // Pairs of a write and the STATUS_READ in the next cycle
+    foreach (writes[i]) begin
+      int next_read = write_first ? i : i + 1;
+      bit shows;
+      if (!delivered_at.exists(writes[i]) || !(response[writes[i]][7:4] inside {RESULT_OK, RESULT_BUSY})) begin
+        fail($sformatf("%s: RING_WRITE %0d near the walk end answered neither OK nor BUSY", what, i));
+        continue;
+      end
+      if (response[writes[i]][7:4] == RESULT_BUSY) begin
+        busy++;
+      end else begin
+        taken++;
+      end
+      if (next_read >= reads.size() || accepted_at[reads[next_read]] != accepted_at[writes[i]] + 1) begin
+        continue;
+      end
+      shows = response[reads[next_read]][32];
+      if (shows != (response[writes[i]][7:4] == RESULT_BUSY)) begin
+        string answer = response[writes[i]][7:4] == RESULT_BUSY ? "BUSY" : "OK";
+        string status = shows ? "the walk" : "no walk";
+        fail($sformatf("%s: RING_WRITE accepted at %0d answered %s, but the STATUS_READ accepted right behind it shows %s",
+                       what, accepted_at[writes[i]], answer, status));
+      end
+    end
+    if (busy == 0 || taken == 0) begin
+      fail($sformatf("%s: the walk did not end inside the stream (%0d writes BUSY, %0d taken)", what, busy, taken));
+    end
+  endtask
+
+  // CASE 15: ring writes naming D during and after its drain walk. During
+  // the walk they are BUSY. After it they are taken, start no walk, and new
+  // flows on those slots are LEARNED on D. A second drain of D walks again
+  // and rewrites them, while the flows learned in between stay on D.
+  task automatic ring_write_drained();
+    int         chain = 10;
+    bit [10:0]  d;
+    bit [10:0]  e;
+    bit [10:0]  f;
+    bit [10:0]  slots[256];
+    bit [10:0]  want[256];
+    bit [63:0]  word;
+    bit [63:0]  read_data;
+    bit [107:0] on_d;
+    bit [107:0] after;
+    bit [3:0]   result;
+    longint     walks;
+    drain_budget(40000);
+    drain_quiet();
+    d = slot_instance(model.ring[2][60]);
+    ensure_healthy(d);
+    e = other_healthy(5, d, d);
+    f = other_healthy(6, d, e);
+    ensure_healthy(e);
+    ensure_healthy(f);
+    for (int s = 0; s < 256; s++) begin
+      slots[s] = (s % 4 == 0) ? d : (s % 4 == 1) ? e : f;
+      want[s] = (s % 4 == 0) ? e : slots[s];
+    end
+    write_chain(chain, slots);
+    word = {5'b0, d, 5'b0, e, 5'b0, d, 5'b0, d};
+    read_counter(COUNTER_WALKS, walks);
+
+    start_drain(d, "drain case 15");
+    configure_expect(OP_RING_WRITE, {6'b0, 4'(chain), 6'd7}, word, RESULT_BUSY);
+    configure_expect(OP_RING_WRITE_RAW, {6'b0, 4'(chain), 6'd7}, {slot_encode(d), slot_encode(e), slot_encode(d),
+                     slot_encode(d)}, RESULT_BUSY);
+    wait_walk_end("");
+    expect_counter(COUNTER_WALKS, walks + 1, "drain case 15, first drain walk");
+    expect_chain(chain, want, "drain case 15, chain after the drain");
+
+    // D named again after the walk
+    configure_expect(OP_RING_WRITE, {6'b0, 4'(chain), 6'd7}, word, RESULT_OK);
+    tick(int'(RING_SETTLE));
+    for (int k = 0; k < 4; k++) begin
+      want[28 + k] = word[16 * k +: 11];
+    end
+    expect_chain(chain, want, "drain case 15, D written back after its drain");
+    configure(OP_STATUS_READ, '0, '0, result, read_data);
+    if (read_data != 0) begin
+      fail($sformatf("drain case 15: STATUS_READ after a ring write naming drained %0d gave %h, expected 0", d, read_data));
+    end
+    expect_counter(COUNTER_WALKS, walks + 1, "drain case 15, ring write naming a drained instance");
+    on_d = flow_on_slots(chain, 28, 28);
+    expect_ring_bound(send_flow(on_d, 1'b1), d, "drain case 15, new flow on a slot written with drained D");
+    drain();
+
+    // Second drain of D
+    for (int s = 28; s < 32; s++) begin
+      want[s] = e;
+    end
+    start_drain(d, "drain case 15, second drain");
+    wait_walk_end("");
+    expect_counter(COUNTER_WALKS, walks + 2, "drain case 15, second drain walk");
+    expect_chain(chain, want, "drain case 15, chain after the second drain");
+    expect_health(d, 1'b1, "drain case 15, instance drained twice");
+    expect_packet(send_flow(on_d, 1'b1), STATUS_HIT, d, "drain case 15, flow learned on D between the drains");
+    after = flow_on_slots(chain, 29, 29);
+    expect_ring_bound(send_flow(after, 1'b1), e, "drain case 15, new flow after the second drain");
+    drain();
+  endtask
+
+  // CASE 16: a drain walk over a chain with a double error in every fourth
+  // slot, its data naming X or D. Such a slot names 0x7FF for the walk, so
+  // it is skipped by the first pass and the carry, is not rewritten and
+  // goes back as it was. The scrubber then finds each one once.
+  task automatic drain_double_errors();
+    int         chain = 7;
+    bit [10:0]  d;
+    bit [10:0]  e;
+    bit [10:0]  x;
+    bit [15:0]  raw[256];
+    bit [10:0]  want[256];
+    bit [10:0]  got[256];
+    bit [107:0] key;
+    longint     doubles;
+    longint     value;
+    int         ids[$];
+    drain_budget(50000);
+    drain_quiet();
+    d = slot_instance(model.ring[0][10]);
+    ensure_healthy(d);
+    e = other_healthy(1, d, d);
+    x = other_healthy(4, d, e);
+    ensure_healthy(e);
+    ensure_healthy(x);
+
+    // Slot 4w: double error naming X (even w) or D (odd w); 4w+1 and 4w+3: D; 4w+2: E
+    for (int s = 0; s < 256; s++) begin
+      case (s % 4)
+        0: begin
+          raw[s] = slot_encode((s / 4) % 2 == 0 ? x : d) ^ 16'h1800;
+          want[s] = NO_INSTANCE;
+        end
+        2: begin
+          raw[s] = slot_encode(e);
+          want[s] = e;
+        end
+        default: begin
+          raw[s] = slot_encode(d);
+          want[s] = e;
+        end
+      endcase
+    end
+    read_counter(COUNTER_RING_DOUBLE, doubles);
+
+    // The raw words and the drain go back to back, so the scrubber sees few of them first
+    for (int w = 0; w < 64; w++) begin
+      ids.push_back(send(config_descriptor(OP_RING_WRITE_RAW, {6'b0, 4'(chain), 6'(w)},
+                                           {raw[4 * w + 3], raw[4 * w + 2], raw[4 * w + 1], raw[4 * w]}), 1'b1));
+    end
+    start_drain(d, "drain case 16");
+    foreach (ids[i]) begin
+      if (!response.exists(ids[i]) || response[ids[i]][7:4] != RESULT_OK) begin
+        fail($sformatf("drain case 16: RING_WRITE_RAW of word %0d not taken", i));
+      end
+    end
+    key = flow_on_slots(chain, 8, 8);
+    expect_packet(send_flow(key, 1'b1), STATUS_NO_HEALTHY, NO_INSTANCE, "drain case 16, flow on a double-error slot");
+    wait_walk_end("");
+    expect_health(d, 1'b1, "drain case 16");
+
+    // Every double error counted once, then each reads as unprogrammed
+    poll_counter(COUNTER_RING_DOUBLE, doubles + 64, 20000, "drain case 16, double errors after the walk");
+    read_counter(COUNTER_LAST_BAD_SLOT, value);
+    if (value[15] != 1'b1 || value[11:8] != 4'(chain) || value[1:0] != 2'd0 || value[14:12] != 0) begin
+      fail($sformatf("drain case 16: last uncorrectable slot reads %h, expected a slot 4w of chain %0d", value, chain));
+    end
+    expect_chain(chain, want, "drain case 16, chain after the walk and the scrub");
+    key = flow_on_slots(chain, 9, 9);
+    expect_ring_bound(send_flow(key, 1'b1), e, "drain case 16, new flow on a rewritten slot");
+    key = flow_on_slots(chain, 12, 12);
+    expect_packet(send_flow(key, 1'b1), STATUS_NO_HEALTHY, NO_INSTANCE, "drain case 16, flow on a scrubbed slot");
+    drain();
+  endtask
+
+  // The drain cases of each run, or one alone
+  task automatic drain_cases(string run);
+    case (run)
+      "removal": begin
+        drain_mid_traffic();
+        drain_then_remove();
+        drain_then_remove_other();
+        drain_pending();
+        drain_lowest_slot();
+        drain_keep_then_remove();
+        ring_write_drained();
+      end
+      "config": begin
+        drain_results();
+        drain_only_healthy();
+        status_race(1'b0, "drain case 8");
+        status_race(1'b1, "drain case 12");
+        walk_end_writes(1'b1, "drain case 14, write at the walk end");
+        walk_end_writes(1'b0, "drain case 14, STATUS_READ at the walk end");
+      end
+      "errors": begin
+        drain_double_errors();
+      end
+      "resets": begin
+        drain_reset();
+      end
+      default: ;
+    endcase
+  endtask
+
+  task automatic test_drain_case(int number);
+    watchdog_limit = 20000;
+    if (number == 1 || (number >= 4 && number <= 6) || number == 9 || number == 10) begin
+      ring_modulus = 48;
+      ring_base = 1;
+    end
+    if (number == 11 || number == 13) begin
+      bit [107:0] flow;
+      start(16'h0001);
+      flow = find_key(0, -1, 0, -1, 1'b1);
+      learn_one(flow);
+      drain_linerate(flow, number == 13);
+      return;
+    end
+    start(number == 7 ? 16'h0003 : 16'hFFFF);
+    case (number)
+      1:  drain_mid_traffic();
+      2:  drain_results();
+      3:  drain_only_healthy();
+      4:  drain_then_remove();
+      5:  drain_then_remove_other();
+      6:  drain_pending();
+      7:  drain_reset();
+      8:  status_race(1'b0, "drain case 8");
+      9:  drain_lowest_slot();
+      10: drain_keep_then_remove();
+      12: status_race(1'b1, "drain case 12");
+      14: begin
+        walk_end_writes(1'b1, "drain case 14, write at the walk end");
+        walk_end_writes(1'b0, "drain case 14, STATUS_READ at the walk end");
+      end
+      15: ring_write_drained();
+      16: drain_double_errors();
+      default: fail($sformatf("unknown drain case %0d", number));
+    endcase
   endtask
 
   // RUN SELECTION
@@ -3368,6 +4661,10 @@ module slb_tb;
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
+    end
+    void'($value$plusargs("drain_case=%d", drain_case));
+    if (drain_case != 0) begin
+      test_name = $sformatf("drain_case_%0d", drain_case);
     end
     case (test_name)
       "workload":     test_workload();
@@ -3387,8 +4684,18 @@ module slb_tb;
       "rawprobe":     test_rawprobe();
       "entries":      test_entries();
       "srams":        test_srams();
-      default:        fail($sformatf("unknown test %s", test_name));
+      default: begin
+        if (drain_case != 0) begin
+          test_drain_case(drain_case);
+        end else begin
+          fail($sformatf("unknown test %s", test_name));
+        end
+      end
     endcase
+    // The drain cases of ECO 1 come after each run's own checks
+    if (drain_case == 0) begin
+      drain_cases(test_name);
+    end
     drain();
     if (expected.size() != 0) begin
       fail("descriptors outstanding at the end");
