@@ -49,9 +49,11 @@ equiv: equiv-synth equiv-final
 # folded RTL is rtl/ of FOLD_COMMIT. Both come from git and are synthesized by the fold
 # commit's script and constraints. Two jobs: release 1.2's RTL as the golden against the
 # folded RTL's netlist, as every netlist is checked, and the two netlists with every
-# register paired by name, so that the fold neither adds, drops nor merges one.
+# register paired by name, so that the fold neither adds, drops nor merges one. The fold
+# commit is 85cb43e, whose rtl/ equals release 1.2's byte for byte; FOLD_COMMIT=1cabbd3
+# (release 1.4's rtl/, without the drain) must end NOT-EQUIVALENT.
 FOLD_RELEASE := 1cabbd3
-FOLD_COMMIT ?= HEAD
+FOLD_COMMIT ?= 85cb43e
 FOLD_DIR := build/fold
 FOLD_BUDGET_S ?= 1800
 
