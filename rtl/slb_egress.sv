@@ -1,6 +1,7 @@
 // Output buffer and output handshake.
 module slb_egress #(
-  parameter int OUTPUT_CREDITS = 9
+  parameter int OUTPUT_CREDITS = 9,
+  parameter int DATA_BITS = 256
 ) (
   input  logic         clk,
   input  logic         rst,
@@ -9,14 +10,14 @@ module slb_egress #(
   // OUT STAGE (cycle 7)
   input  logic         s6_valid,             // enters OUT at this edge
   input  logic         s7_valid,
-  input  logic [255:0] s7_out_data,
+  input  logic [DATA_BITS-1:0] s7_out_data,
   input  logic [10:0]  s7_out_instance,
   input  logic [2:0]   s7_out_status,
 
   // DESCRIPTOR OUTPUT
   output logic         out_valid,
   input  logic         out_ready,
-  output logic [255:0] out_data,
+  output logic [DATA_BITS-1:0] out_data,
   output logic [10:0]  out_instance,
   output logic [2:0]   out_status,
 
@@ -30,12 +31,13 @@ module slb_egress #(
   // multiplexer behind a register.
   localparam int QUEUE = OUTPUT_CREDITS - 1;
   localparam int COUNT_BITS = $clog2(QUEUE + 1);
-  localparam int WORD_BITS = 256 + 11 + 3;
+  localparam int WORD_BITS = DATA_BITS + 11 + 3;
 
   logic                  valid_q;
   logic                  head_valid_q;
   logic [WORD_BITS-1:0]  head_q;
   logic                  head_clk;
+  logic                  head_open;
   logic                  head_load;
   logic [WORD_BITS-1:0]  head_next;
   logic                  pop;
@@ -98,13 +100,17 @@ module slb_egress #(
   end
 
   // QUEUE ENTRIES
+  // Every word from OUT is written to the entry at the write pointer, so
+  // the entry gates open on registered state and out_ready reaches none of
+  // them. A word that goes to the head or the port instead lands while the
+  // queue is empty, and the next push writes the same entry again.
   for (genvar e = 0; e < QUEUE; e++) begin : g_entry
     logic                 entry_clk;
     logic [WORD_BITS-1:0] word_q;
 
     slb_clock_gate u_gate (
       .clk         (clk),
-      .enable      ((queue_push & write_pointer_q[e]) | rst),
+      .enable      ((s7_valid & write_pointer_q[e]) | rst),
       .test_enable (test_enable),
       .gated_clk   (entry_clk)
     );
@@ -124,17 +130,22 @@ module slb_egress #(
   end
 
   // HEAD REGISTER
+  // The gate opens whenever a load is possible, from registered state, and
+  // the register holds through its input mux, which out_ready selects.
   assign head_next = queue_empty ? stage_word : queue_head;
+  assign head_open = s7_valid | (head_valid_q & ~queue_empty);
 
   slb_clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (head_load | rst),
+    .enable      (head_open | rst),
     .test_enable (test_enable),
     .gated_clk   (head_clk)
   );
 
   always_ff @(posedge head_clk) begin
-    head_q <= head_next;
+    if (head_load | rst) begin
+      head_q <= head_next;
+    end
   end
 
   // PORTS, straight from OUT while the buffer is empty

@@ -39,13 +39,19 @@ module slb_ingress
   logic                   ready_q;
   logic                   take;
   logic                   input_clk;
+  logic                   flush_word;
   logic                   flush_accept;
+  logic                   flush_held;
   logic                   flush_hold_q;
   logic                   flush_hold_next;
   logic                   flush_release;
   logic [2:0]             flush_countdown_q;
   logic [CREDIT_BITS-1:0] occupancy_q;
   logic [CREDIT_BITS-1:0] occupancy_next;
+  logic                   credit_room_hold;
+  logic                   credit_room_up;
+  logic                   credit_room_down;
+  logic                   credit_room;
   logic                   bubble_request;
   logic                   admission_open;
   logic                   ready_next;
@@ -57,15 +63,19 @@ module slb_ingress
   assign take = in_valid & in_ready;
 
   // INPUT REGISTER
+  // The gate opens on the registered ready, so in_valid reaches only the D
+  // pins: the register holds through its input mux when nothing is taken.
   slb_clock_gate u_input_gate (
     .clk         (clk),
-    .enable      (take | rst),
+    .enable      (ready_q | rst),
     .test_enable (test_enable),
     .gated_clk   (input_clk)
   );
 
   always_ff @(posedge input_clk) begin
-    s0_data <= in_data;
+    if (in_valid | rst) begin
+      s0_data <= in_data;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -82,9 +92,11 @@ module slb_ingress
   assign s0_ring_read = s0_config & (s0_data[3:0] == OP_RING_READ);
 
   // FLUSH HOLD
-  assign flush_accept = take & in_data[108] & (in_data[3:0] == OP_FLUSH);
+  assign flush_word = in_data[108] & (in_data[3:0] == OP_FLUSH);
+  assign flush_accept = take & flush_word;
   assign flush_release = (flush_countdown_q == 3'd0) & ~table_clear_busy;
-  assign flush_hold_next = flush_accept | (flush_hold_q & ~flush_release);
+  assign flush_held = flush_hold_q & ~flush_release;
+  assign flush_hold_next = flush_accept | flush_held;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -119,11 +131,27 @@ module slb_ingress
   end
 
   // ADMISSION
+  // The credit test is made on the registered occupancy for each of the
+  // three moves, so that take and credit_return only select its result.
+  assign credit_room_hold = occupancy_q < CREDIT_BITS'(OUTPUT_CREDITS);
+  assign credit_room_up = (occupancy_q + CREDIT_BITS'(1)) < CREDIT_BITS'(OUTPUT_CREDITS);
+  assign credit_room_down = (occupancy_q - CREDIT_BITS'(1)) < CREDIT_BITS'(OUTPUT_CREDITS);
+
+  always_comb begin
+    credit_room = credit_room_hold;
+    if (take & ~credit_return) begin
+      credit_room = credit_room_up;
+    end else if (~take & credit_return) begin
+      credit_room = credit_room_down;
+    end
+  end
+
   assign bubble_request = table_bubble_request | ring_bubble_request;
   assign admission_open = ~table_clear_busy
                         & ~ring_clear_busy
-                        & ~flush_hold_next
-                        & (occupancy_next < CREDIT_BITS'(OUTPUT_CREDITS));
+                        & ~flush_held
+                        & ~flush_accept
+                        & credit_room;
   assign ready_next = admission_open & ~bubble_request;
 
   always_ff @(posedge clk) begin
