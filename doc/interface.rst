@@ -7,20 +7,9 @@ forwarding stage with that instance ID. This note gives everything that is
 seen at the ports and in the programmable state, fully enough to verify
 from. Numbers that verification needs are given here once.
 
-This note describes release 1.2, which is release 1.1 with ECO 1 (instance
-drain). Release 1.1 differs only as follows.
-
-=================================  =============================================  ===========================================
-Item                               Release 1.1                                    Release 1.2
-=================================  =============================================  ===========================================
-operation 0xF                      unknown code, ERROR                            HEALTH_DRAIN: stops new flows to an
-                                                                                  instance and keeps its bound flows
-walk rule (both walk kinds)        a slot counts as healthy when its instance     ... and the instance is not the walked one
-                                   is healthy                                     (no change for a removal)
-STATUS_READ after a walk           no walk from the cycle after the walk's last   a walk for one more cycle, so that the
-                                   write was granted                              descriptor behind the read sees that write
-counter 16                         removal walks                                  removal and drain walks
-=================================  =============================================  ===========================================
+Both speed grades of base 2.0 have this interface. They differ only in the
+clk_core period (1.0 ns, and 0.833 ns in the 1.2 GHz grade); every figure in
+cycles holds for both.
 
 Ports
 -----
@@ -36,7 +25,7 @@ out_ready         in     1      east    forwarding stage accepts
 out_data          out    256    east    descriptor as received, or a response
 out_instance      out    11     east    bound instance, 0x7FF where none
 out_status        out    3      east    how the binding was found
-clk_core          in     1      south   core clock, 1.0 GHz
+clk_core          in     1      south   core clock, 1.0 or 1.2 GHz
 rst_core_n        in     1      south   core reset, active low, asynchronous
 clk_ts            in     1      south   chip time base, 156.25 MHz
 rst_ts_n          in     1      south   time base reset, active low, asynchronous
@@ -332,7 +321,7 @@ drain leaves it set. The walk visits the 16 chains in turn, and in each:
 
 A slot counts as healthy for the walk when its instance is healthy and is
 not W. The rule holds in the first pass, in the carry and in the test for a
-chain with none. For a removal it is the rule of release 1.1, since W is
+chain with none. For a removal the second condition changes nothing, since W is
 already unhealthy. A slot with a double error names 0x7FF, which is never
 healthy. The walk corrects no error. A word that it rewrites keeps its other
 slots as stored, double errors included, and the scrubber finds and counts

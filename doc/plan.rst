@@ -166,7 +166,7 @@ Ring and health
 ---------------
 
 The health engine holds one bit per instance. On a removal it clears the
-bit and walks every chain's ring; on a drain (release 1.2) it keeps the bit
+bit and walks every chain's ring; on a drain it keeps the bit
 set and walks the ring alike. In each chain the walk first finds the first
 slot from slot 0 that counts as healthy for the walk, then walks from slot
 255 down to slot 0, one slot a cycle, carrying the nearest such instance
@@ -187,10 +187,10 @@ walk gets one cycle in 17 there, about 13,000 cycles. Each walk access
 that waits 16 cycles holds its bubble request until it is granted, so the
 flow gets a run of five bubbles for every two walk reads of its SRAM, 885
 descriptors in the worst 1,000 cycles of the walk (derived in the Interface,
-Throughput and latency), for a removal and a drain alike. The drain is an ECO on the routed block of release 1.1: a decode of
-operation 0xF into the walk start and the ring unit's result, one gate that
-takes the walked instance out of the walk's health read, and one gate that
-holds the status walk bit a cycle longer; no register is added.
+Throughput and latency), for a removal and a drain alike. The drain needs no register of its own:
+a decode of operation 0xF into the walk start and the ring unit's result,
+one gate that takes the walked instance out of the walk's health read, and
+one gate that holds the status walk bit a cycle longer.
 
 Adding an instance sets its bit and rewrites nothing. Between walks the
 scrubber reads ring words in free ring cycles, writes back corrected single
@@ -496,6 +496,48 @@ about 4,300 above, for the sweeper's own read pipeline and the 17 counters
 of 32 bits (see First synthesis and the instance count). The outline was
 fixed from the synthesized netlist (see Floorplan), so it already holds
 this size.
+
+Port timing
+-----------
+
+No input port reaches a clock-gate enable in the same cycle. A gate leads
+the registers that it clocks by 100 to 200 ps, so a port that reached a
+gate's enable lost that lead and the gate's setup from its budget. On
+release 1.3 the worst four groups started there (in_valid into the input
+gate and the ready register, in_data into the flush countdown, out_ready
+into the egress gates), and five of ten draws of the 1.2 GHz grade missed
+setup at global route on them. In base 2.0 in_valid, in_data and out_ready
+reach only register D pins, within 353 ps (in_valid, in_data) and 403 ps
+(out_ready) at 0.833 ns from the mean clock arrival.
+
+=====================  ===============================  ===================================
+Register               Gate enable (registered state)   D input
+=====================  ===============================  ===================================
+input register         ready_q or rst                   in_data when in_valid or rst, else
+(256 bits)                                              held
+egress entry e         s7_valid and write pointer at e  stage word
+(8 x 270 bits)
+egress head            s7_valid, or head valid and      next word when head_load or rst,
+(270 bits)             queue not empty                  else held (out_ready selects)
+ready_q                none                             credit test chosen by take and
+                                                        credit_return
+=====================  ===============================  ===================================
+
+* The entries take every word from OUT at the write pointer. A word that
+  goes to the head or straight to the port is written only while the
+  queue is empty (an empty head means an empty queue), and the next push
+  writes the same entry again, so the write is never seen at the ports.
+* The head register stays, so each output port still sees one
+  multiplexer behind a register.
+* The credit test is made on the registered occupancy for each of the
+  three moves (take, credit return, neither), and take and credit_return
+  only select its result.
+* Latency (8 cycles) and the 9 output credits are unchanged. The change
+  adds 526 two-input muxes (256 at the input register, 270 at the head),
+  724 cells and 93 um2 in synthesis at 1.0 GHz, and no register.
+* Both modules are compared with release 1.2's at their ports by a formal
+  proof (Model checking, Port timing change), since the bench accepts
+  ranges in in_ready's timing.
 
 Speed grade 1.2 GHz
 -------------------
