@@ -198,3 +198,11 @@ release = true
 needs = ["build/layout/final.odb", "build/layout/final.def", "build/layout/final.gds", "build/layout/final.spef",
          "build/layout/slb_final.v", "build/views/slb.gds", "build/views/slb.spef", "build/views/slb.v",
          "build/views/slb_ss.lib", "build/views/slb_ff.lib"]
+
+# The drain's walk rule left out of the RTL while the netlists keep it: sign-off's
+# equivalence must refuse the pair.
+[[fault]]
+name = "walk_rule_left_out"
+patch = "tests/faults/ring_walk_rule_left_out.patch"
+fails = "equiv"
+needs = ["build/synth/slb_synth.v", "build/layout/final.def"]

@@ -147,3 +147,11 @@ build = "python3 tests/cases/fault_clock_figure.py --log build/g1200/layout/logs
 command = "make own-g1200-clock-check"
 says = "SRAM clock pins from the mean       55.0    30.0  FAIL"
 release = true
+
+# The drain's walk rule left out of the RTL while the netlists keep it: sign-off's
+# equivalence must refuse the pair.
+[[fault]]
+name = "g1200_walk_rule_left_out"
+patch = "tests/faults/ring_walk_rule_left_out.patch"
+fails = "equiv"
+needs = ["build/g1200/synth/slb_synth.v", "build/g1200/layout/final.def"]
