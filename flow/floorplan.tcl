@@ -69,6 +69,13 @@ puts [format "core %.3f x %.3f um (%d rows), utilization %.2f%%" $width $height 
   [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]]
 puts [format "die %.3f x %.3f um, aspect %.4f" $die_width $die_height [expr {$die_width / $die_height}]]
 
+# The spare islands, made after the taps (flow/spares.tcl), count in the
+# starting utilization too.
+set spare_area [expr {[spare_island_area] * [spare_island_count]}]
+puts [format "spares %d islands, %.1f um2 (%.2f%% of the cells); utilization with spares %.2f%%" \
+  [spare_island_count] $spare_area [expr {100.0 * $spare_area / $cell_area}] \
+  [expr {100.0 * ($cell_area + $spare_area + $macro_area) / ($width * $height)}]]
+
 set core_lx $core_margin
 set core_ly $core_margin
 set core_ux [expr {$core_margin + $width}]

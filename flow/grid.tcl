@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] layout_setup.tcl]
 
-load_stage taps
+load_stage spares
 
 # M7 TRACKS FROM THE TECHNOLOGY SET-UP
 source $tech_dir/m7_reserve.tcl

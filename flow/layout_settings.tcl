@@ -33,6 +33,21 @@ set pin_source_def ""              ;# a pins stage DEF whose pins are taken as t
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
+# SPARE CELLS
+# Islands of spare cells for a later metal-only ECO, on a grid of columns and rows
+# over the cell rows (the band between the SRAM rows). Every island is laid alike:
+# two rows, left-aligned, the first on an R0 row and the second on the MX row
+# above, each a list of type and cell in order from the west. A tie cell in each
+# row holds that row's inputs low. Names are spare_<column>_<row>_<type>.
+set spare_prefix spare_
+set spare_columns 12
+set spare_rows 4
+set spare_row0 {tie0 TIELOx1_ASAP7_75t_R flop0 SDFHx1_ASAP7_75t_R flop1 SDFHx1_ASAP7_75t_R inv0 INVx2_ASAP7_75t_R inv1 INVx4_ASAP7_75t_R}
+set spare_row1 {tie1 TIELOx1_ASAP7_75t_R buf0 BUFx2_ASAP7_75t_R buf1 BUFx4_ASAP7_75t_R nand0 NAND2x1_ASAP7_75t_R nor0 NOR2x1_ASAP7_75t_R aoi0 AOI22x1_ASAP7_75t_R oai0 OAI22x1_ASAP7_75t_R xor0 XOR2x1_ASAP7_75t_R mux0 AO22x1_ASAP7_75t_R}
+set spare_clock clk_core
+set spare_max_distance 20.0        ;# um from any point of the cell rows to an island
+set spare_max_shift 4.0            ;# um an island may stand off its grid point to clear the taps
+
 # ROUTING
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}

@@ -16,6 +16,8 @@ file mkdir $layout_dir
 
 set_thread_count 4
 
+source [file join $flow_dir spare_cells.tcl]
+
 proc read_list {path} {
   if {![file exists $path]} {
     error "missing $path: run the technology set-up first"
@@ -70,6 +72,7 @@ proc apply_settings {} {
 }
 
 proc save_stage {name} {
+  check_spares $name
   write_db $::layout_dir/$name.odb
   write_def $::layout_dir/$name.def
   puts "saved $::layout_dir/$name.odb"

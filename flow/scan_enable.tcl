@@ -31,8 +31,14 @@ read_sdc $::env(SCAN_ENABLE_SDC)
 set_propagated_clock [all_clocks]
 
 # SCAN ENABLE PINS
+# The spare flops' scan enables are tied low in their islands and are left out.
 proc enable_pins {pattern} {
-  set cells [get_cells -quiet -filter "ref_name =~ $pattern" *]
+  set cells {}
+  foreach cell [get_cells -quiet -filter "ref_name =~ $pattern" *] {
+    if {![is_spare [get_full_name $cell]]} {
+      lappend cells $cell
+    }
+  }
   if {[llength $cells] == 0} {
     return {}
   }

@@ -42,22 +42,30 @@ proc add_cell {master_name name location} {
 }
 
 # SCAN FLOPS BY CLOCK
+# The spare flops stay out of the chains: their scan inputs and enables are tied
+# low in their islands, and they are left out here by name.
 set flops [dict create]
 foreach clock [list $scan_core_clock $scan_ts_clock] {
   dict set flops $clock {}
   foreach cell [all_registers -clock [get_clocks $clock] -edge_triggered] {
     set inst [$block findInst [get_full_name $cell]]
-    if {[string match SDF* [[$inst getMaster] getName]]} {
+    if {[string match SDF* [[$inst getMaster] getName]] && ![is_spare [$inst getName]]} {
       dict lappend flops $clock $inst
     }
   }
 }
 set scan_total 0
+set spare_total 0
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {
-    incr scan_total
+    if {[is_spare [$inst getName]]} {
+      incr spare_total
+    } else {
+      incr scan_total
+    }
   }
 }
+puts "spare scan flops left out of the chains: $spare_total"
 set core_flops [dict get $flops $scan_core_clock]
 set ts_flops [dict get $flops $scan_ts_clock]
 if {[llength $core_flops] + [llength $ts_flops] != $scan_total} {

@@ -38,6 +38,11 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {![$master isSequential]} {
     continue
   }
+  # Spare flops are made after the swap, already as scan flops, and are never
+  # made anew: their place, name and dont_touch stay as the spares stage set them.
+  if {[is_spare [$inst getName]]} {
+    continue
+  }
   set name [$master getName]
   if {[regexp {^DFF([HL])QNx(\d)_(ASAP7_75t_\w+)$} $name -> edge drive suffix]} {
     set twin [$db findMaster SDF${edge}x${drive}_$suffix]
