@@ -13,9 +13,9 @@ PLACE_SEED ?=
 LAYOUT_SETTINGS ?=
 LAYOUT_SETTINGS_INPUTS ?=
 
-LAYOUT_STAGES := floorplan scan_swap pins taps grid place_global scan_stitch gate_plan repair detail_place \
+LAYOUT_STAGES := floorplan scan_swap pins taps spares grid place_global scan_stitch gate_plan repair detail_place \
   clock_tree global_route detail_route clock_trim
-LAYOUT_COMMON := flow/layout_setup.tcl flow/layout_settings.tcl flow/pre_cts_latency.tcl \
+LAYOUT_COMMON := flow/layout_setup.tcl flow/layout_settings.tcl flow/spare_cells.tcl flow/pre_cts_latency.tcl \
   $(TECH_DIR)/lefs.txt $(TECH_DIR)/libs_slow.txt $(TECH_DIR)/dont_use.txt \
   $(TECH_DIR)/layer_rc.tcl $(TECH_DIR)/m7_reserve.tcl $(LAYOUT_SETTINGS) $(LAYOUT_SETTINGS_INPUTS)
 
@@ -51,7 +51,11 @@ $(LAYOUT_DIR)/pins.odb: flow/pins.tcl $(LAYOUT_DIR)/scan_swap.odb $(LAYOUT_COMMO
 $(LAYOUT_DIR)/taps.odb: flow/taps.tcl $(LAYOUT_DIR)/pins.odb $(LAYOUT_COMMON)
 	$(call layout_run,taps)
 
-$(LAYOUT_DIR)/grid.odb: flow/grid.tcl $(LAYOUT_DIR)/taps.odb $(LAYOUT_COMMON)
+# Spare islands for a metal-only ECO, after the taps and before the grid.
+$(LAYOUT_DIR)/spares.odb: flow/spares.tcl $(LAYOUT_DIR)/taps.odb $(LAYOUT_COMMON)
+	$(call layout_run,spares)
+
+$(LAYOUT_DIR)/grid.odb: flow/grid.tcl $(LAYOUT_DIR)/spares.odb $(LAYOUT_COMMON)
 	$(call layout_run,grid)
 
 $(LAYOUT_DIR)/place_global.odb: flow/place_global.tcl $(LAYOUT_DIR)/grid.odb $(LAYOUT_COMMON)
