@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import re
 import sys
 from collections import defaultdict, deque
@@ -32,6 +33,8 @@ PLAIN_FLOP = re.compile(r"^DFF[HL]Q")
 REPEATER = re.compile(r"^(BUF|INV|HB)")
 SCAN_GATE = re.compile(r"^AND2x")
 TEST_MODE = "test_mode"
+SPARE_TYPE = re.compile(r"^([a-z]+)(\d+)$")
+DISTANCE_STEP_UM = 1.0     # spacing of the points of the rows whose distance to an island is measured
 
 
 class Failures:
@@ -68,7 +71,7 @@ def read_lef(paths):
 # DEF
 def read_def(path):
     text = Path(path).read_text()
-    design = {"components": {}, "pins": {}, "nets": {}, "blockages": [],
+    design = {"components": {}, "pins": {}, "nets": {}, "blockages": [], "placement_blockages": [],
               "special_m7": [], "rows": [], "vias": {}}
     design["dbu"] = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
@@ -89,6 +92,7 @@ def read_def(path):
         place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", match.group(3))
         design["components"][match.group(1)] = {
             "master": match.group(2),
+            "status": place.group(1) if place else "UNPLACED",
             "location": (int(place.group(2)), int(place.group(3))) if place else None,
             "orient": place.group(4) if place else None}
 
@@ -115,6 +119,9 @@ def read_def(path):
         match = re.search(r"LAYER (\S+).*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", item, re.S)
         if match:
             design["blockages"].append((match.group(1),) + tuple(int(v) for v in match.groups()[1:]))
+        match = re.search(r"PLACEMENT.*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", item, re.S)
+        if match:
+            design["placement_blockages"].append(tuple(int(v) for v in match.groups()))
 
     for item in section("VIAS").split(";"):
         match = re.search(r"-\s+(\S+)(.*)", item, re.S)
@@ -180,7 +187,7 @@ def sram_key(name):
 
 
 # CHECKS
-def check_outline(floorplan, lef, failures):
+def check_outline(floorplan, placed, lef, settings, failures):
     dbu = floorplan["dbu"]
     area = 0.0
     for component in floorplan["components"].values():
@@ -198,9 +205,18 @@ def check_outline(floorplan, lef, failures):
     top = ys[-1] + (ys[1] - ys[0])
     core = (right - min(xs)) * (top - min(ys)) / dbu ** 2
     utilization = 100.0 * area / core
-    print(f"utilization at floorplan {utilization:.2f}% (target {UTILIZATION_PCT}%)")
-    failures.check(abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE,
-                   f"utilization {utilization:.2f}% is not within {UTILIZATION_TOLERANCE} point of {UTILIZATION_PCT}%")
+    # The spare islands are made after the floorplan stage and count in the
+    # starting utilization; their area is taken from the placed DEF.
+    prefix = settings.get("spare_prefix")
+    spare_area = sum(lef[c["master"]]["width"] * lef[c["master"]]["height"]
+                     for name, c in placed["components"].items()
+                     if prefix and name.startswith(prefix) and c["master"] in lef)
+    with_spares = 100.0 * (area + spare_area) / core
+    print(f"utilization at floorplan {utilization:.2f}% without spares, {with_spares:.2f}% with "
+          f"{spare_area:.1f} um2 of spares (target {UTILIZATION_PCT}%)")
+    for label, figure in (("without spares", utilization), ("with spares", with_spares)):
+        failures.check(abs(figure - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE,
+                       f"utilization {label} {figure:.2f}% is not within {UTILIZATION_TOLERANCE} point of {UTILIZATION_PCT}%")
 
 
 def check_die(design, failures):
@@ -362,7 +378,164 @@ def check_routing(design, settings, tech, failures):
           f"{len(design['special_m7'])} supply shapes on M7, {clashes} too near")
 
 
-def check_chains(design, lef, failures):
+def spare_template(settings):
+    """The island's cells as (row, type, master), in order from the west of each row."""
+    template = []
+    for row in (0, 1):
+        words = settings.get(f"spare_row{row}")
+        words = words if isinstance(words, list) else []
+        for index in range(0, len(words) - 1, 2):
+            template.append((row, words[index], words[index + 1]))
+    return template
+
+
+def check_spares(design, spares_stage, lef, settings, failures):
+    prefix = settings.get("spare_prefix")
+    template = spare_template(settings)
+    if not failures.check(prefix and template and "spare_columns" in settings and "spare_rows" in settings,
+                          "spare: the settings name no spare islands"):
+        return
+    columns, rows = int(settings["spare_columns"]), int(settings["spare_rows"])
+    max_distance = float(settings.get("spare_max_distance", 20.0))
+    max_shift = float(settings.get("spare_max_shift", 4.0))
+    dbu = design["dbu"]
+    components = design["components"]
+    spares = {name: c for name, c in components.items() if name.startswith(prefix)}
+
+    def size(master):
+        return round(lef[master]["width"] * dbu), round(lef[master]["height"] * dbu)
+
+    for _, kind, master in template:
+        if not failures.check(master in lef and SPARE_TYPE.match(kind), f"spare: template cell {kind} {master} unknown"):
+            return
+    row_height = size(template[0][2])[1]
+
+    # Expected names, and the offset of each cell from its island's origin.
+    offsets = {}
+    x_in_row = [0, 0]
+    for row, kind, master in template:
+        offsets[kind] = (row, master, x_in_row[row], row * row_height, "N" if row == 0 else "FS")
+        x_in_row[row] += size(master)[0]
+    expected = {f"{prefix}{column}_{grid_row}_{kind}": (column, grid_row, kind)
+                for column in range(columns) for grid_row in range(rows) for kind in offsets}
+    unknown = sorted(set(spares) - set(expected))
+    failures.check(not unknown, f"spare: {len(unknown)} cells take the spares' names outside the islands, first {unknown[:3]}")
+
+    # The cell rows: the grid spans their extent.
+    row_boxes = [(x, y, x + count * step, y + row_height, orient)
+                 for x, y, orient, count, _, step, _ in design["rows"]]
+    region = (min(b[0] for b in row_boxes), min(b[1] for b in row_boxes),
+              max(b[2] for b in row_boxes), max(b[3] for b in row_boxes))
+    pitch_x = (region[2] - region[0]) / columns
+    pitch_y = (region[3] - region[1]) / rows
+
+    islands = []
+    worst_shift = 0.0
+    for column in range(columns):
+        for grid_row in range(rows):
+            island = f"{column}_{grid_row}"
+            names = {kind: f"{prefix}{island}_{kind}" for kind in offsets}
+            missing = [kind for kind, name in names.items() if name not in spares]
+            for kind in missing:
+                failures.check(False, f"spare island {island} lacks {kind} ({offsets[kind][1]})")
+            present = {kind: spares[name] for kind, name in names.items() if name in spares}
+            placed = {kind: c for kind, c in present.items() if c["location"] is not None}
+            for kind, c in present.items():
+                name = names[kind]
+                failures.check(c["master"] == offsets[kind][1], f"spare cell {name} is {c['master']}, not {offsets[kind][1]}")
+                failures.check(c["status"] == "FIXED", f"spare cell {name} is {c['status']}, not fixed")
+            if not placed:
+                continue
+
+            # The island's origin is where most of its cells put it; a cell off
+            # that layout has moved.
+            votes = defaultdict(int)
+            for kind, c in placed.items():
+                _, _, dx, dy, _ = offsets[kind]
+                votes[(c["location"][0] - dx, c["location"][1] - dy)] += 1
+            origin = max(votes, key=lambda key: (votes[key], key))
+            for kind, c in placed.items():
+                row, master, dx, dy, orient = offsets[kind]
+                want = (origin[0] + dx, origin[1] + dy)
+                failures.check(c["location"] == want and c["orient"] == orient,
+                               f"spare cell {names[kind]} stands at ({c['location'][0] / dbu:.3f}, {c['location'][1] / dbu:.3f}) "
+                               f"{c['orient']}, off its island's layout at ({want[0] / dbu:.3f}, {want[1] / dbu:.3f}) {orient}")
+                if spares_stage is not None:
+                    made = spares_stage["components"].get(names[kind])
+                    failures.check(made is not None and made["location"] == c["location"] and made["orient"] == c["orient"],
+                                   f"spare cell {names[kind]} moved from where the spares stage put it")
+            width = max(x_in_row)
+            box = (origin[0], origin[1], origin[0] + width, origin[1] + 2 * row_height)
+            islands.append(box)
+
+            # On its grid point, on free rows of the right orientation, clear of blockages.
+            centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+            grid_point = (region[0] + (column + 0.5) * pitch_x, region[1] + (grid_row + 0.5) * pitch_y)
+            shift = math.hypot(centre[0] - grid_point[0], centre[1] - grid_point[1]) / dbu
+            worst_shift = max(worst_shift, shift)
+            failures.check(shift <= max_shift, f"spare island {island} stands {shift:.2f} um off its grid point, over {max_shift} um")
+            for row, orient in ((0, "N"), (1, "FS")):
+                y = origin[1] + row * row_height
+                failures.check(any(b[1] == y and b[4] == orient and b[0] <= box[0] and box[2] <= b[2] for b in row_boxes),
+                               f"spare island {island} row {row} is on no {orient} row of the core")
+            for x1, y1, x2, y2 in design["placement_blockages"]:
+                failures.check(not (box[0] < x2 and box[2] > x1 and box[1] < y2 and box[3] > y1),
+                               f"spare island {island} overlaps the placement blockage at ({x1 / dbu:.3f}, {y1 / dbu:.3f})")
+
+    # Wiring: inputs on the island's tie cells, the flops' clocks on a net, outputs open.
+    net_of = {}
+    for net, terms in design["nets"].items():
+        for inst, pin in terms:
+            net_of[(inst, pin)] = net
+    drivers = {}
+    for net, terms in design["nets"].items():
+        for inst, pin in terms:
+            if inst in components and lef.get(components[inst]["master"], {}).get("pins", {}).get(pin, ("",))[0] == "OUTPUT":
+                drivers[net] = inst
+    for name, c in spares.items():
+        if name not in expected or c["master"] not in lef:
+            continue
+        column, grid_row, kind = expected[name]
+        tie = c["master"].startswith("TIE")
+        for pin, (direction, _) in lef[c["master"]]["pins"].items():
+            if pin in ("VDD", "VSS"):
+                continue
+            net = net_of.get((name, pin))
+            if direction == "OUTPUT":
+                failures.check(tie == (net is not None),
+                               f"spare cell {name}/{pin} " + ("drives nothing" if tie else f"drives {net}"))
+            elif pin == "CLK":
+                failures.check(net is not None, f"spare cell {name}/{pin} has no clock")
+            else:
+                driver = drivers.get(net)
+                failures.check(driver is not None and driver.startswith(f"{prefix}{column}_{grid_row}_tie"),
+                               f"spare cell {name}/{pin} is not tied by its island's tie cell (net {net})")
+
+    # Reach: the farthest point of the rows from an island.
+    far, far_point = 0.0, None
+    step = round(DISTANCE_STEP_UM * dbu)
+    for x1, y1, x2, _, _ in row_boxes:
+        y = y1 + row_height / 2
+        for x in list(range(x1, x2, step)) + [x2]:
+            nearest = min((math.hypot(max(b[0] - x, 0, x - b[2]), max(b[1] - y, 0, y - b[3])) for b in islands),
+                          default=math.inf)
+            if nearest > far:
+                far, far_point = nearest, (x, y)
+    far /= dbu
+    where = f" at ({far_point[0] / dbu:.1f}, {far_point[1] / dbu:.1f})" if far_point and far != math.inf else ""
+    failures.check(far <= max_distance, f"spare: a point of the rows lies {far:.2f} um from the nearest island{where}, over {max_distance} um")
+
+    cells = [c for name, c in components.items()
+             if c["master"] in lef and not lef[c["master"]]["block"] and not c["master"].startswith("TAPCELL")]
+    area = sum(lef[c["master"]]["width"] * lef[c["master"]]["height"] for c in cells)
+    spare_area = sum(lef[c["master"]]["width"] * lef[c["master"]]["height"] for c in spares.values() if c["master"] in lef)
+    print(f"spares: {len(islands)} of {columns * rows} islands, {len(spares)} cells, {spare_area:.2f} um2, "
+          f"{100.0 * spare_area / max(area - spare_area, 1e-9):.2f}% of the other {area - spare_area:.1f} um2 of standard cells; "
+          f"grid {pitch_x / dbu:.3f} x {pitch_y / dbu:.3f} um, islands up to {worst_shift:.2f} um off it; "
+          f"farthest point of the rows {far:.2f} um from an island{where}")
+
+
+def check_chains(design, lef, spare_prefix, failures):
     components = design["components"]
     drivers = {}
     loads = defaultdict(list)
@@ -417,7 +590,8 @@ def check_chains(design, lef, failures):
                     queue.append(net_on(cell, pin))
         return False
 
-    scan_flops = {name for name, c in components.items() if SCAN_FLOP.match(c["master"])}
+    scan_flops = {name for name, c in components.items()
+                  if SCAN_FLOP.match(c["master"]) and not (spare_prefix and name.startswith(spare_prefix))}
     plain = [name for name, c in components.items() if PLAIN_FLOP.match(c["master"])]
     failures.check(not plain, f"{len(plain)} flops were not swapped for scan flops, first {plain[:3]}")
 
@@ -510,6 +684,7 @@ def main():
     parser.add_argument("--floorplan-def", required=True, help="DEF of the floorplan stage")
     parser.add_argument("--settings", required=True, help="layout settings (Tcl)")
     parser.add_argument("--tech-dir", required=True, help="folder of the technology set-up")
+    parser.add_argument("--spares-def", help="DEF of the spares stage, where every spare must still stand")
     args = parser.parse_args()
 
     failures = Failures()
@@ -519,8 +694,9 @@ def main():
     tech = read_tcl_settings(tech_dir / "m7_reserve.tcl")
     placed = read_def(args.def_path)
     floorplan = read_def(args.floorplan_def)
+    spares_stage = read_def(args.spares_def) if args.spares_def else None
 
-    check_outline(floorplan, lef, failures)
+    check_outline(floorplan, placed, lef, settings, failures)
     check_die(placed, failures)
     found = check_macros(placed, lef, settings, failures)
     if found:
@@ -528,7 +704,8 @@ def main():
         check_keepouts(placed, lef, settings, srams, channels, failures)
         check_pins(placed, rows, channels, failures)
     check_routing(placed, settings, tech, failures)
-    check_chains(placed, lef, failures)
+    check_spares(placed, spares_stage, lef, settings, failures)
+    check_chains(placed, lef, settings.get("spare_prefix"), failures)
 
     for item in failures.items:
         print(f"FAIL: {item}")
