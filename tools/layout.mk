@@ -140,19 +140,40 @@ $(addprefix layout-,$(LAYOUT_STAGES)): layout-%:
 	$(call layout_run,$*)
 
 # CHECKS AND PICTURE
-LAYOUT_CHECK = $(PYTHON) scripts/check_floorplan.py --def $(LAYOUT_DIR)/detail_place.def \
-  --floorplan-def $(LAYOUT_DIR)/floorplan.def --tech-dir $(TECH_DIR)
+LAYOUT_CHECK = $(PYTHON) scripts/check_floorplan.py --floorplan-def $(LAYOUT_DIR)/floorplan.def \
+  --spares-def $(LAYOUT_DIR)/spares.def --tech-dir $(TECH_DIR)
 
 layout-check: $(LAYOUT_DIR)/detail_place.odb
-	$(LAYOUT_CHECK) --settings flow/layout_settings.tcl
+	$(LAYOUT_CHECK) --def $(LAYOUT_DIR)/detail_place.def --settings flow/layout_settings.tcl
 
-# The check must fail on a settings file that routes signals on M8.
-layout-check-case: $(LAYOUT_DIR)/detail_place.odb
-	@if $(LAYOUT_CHECK) --settings tests/cases/layout_settings_wrong_layer.tcl > $(LAYOUT_DIR)/logs/check_case.log; then \
+# The check must fail on a settings file that routes signals on M8, and on a placed
+# DEF with one spare cell removed, moved or unfixed, for that cell alone.
+SPARE_CASE_CELL := spare_5_2_nand0
+SPARE_CASES := missing:"island 5_2 lacks nand0" moved:"$(SPARE_CASE_CELL) moved from where the spares stage put it" \
+  unfixed:"$(SPARE_CASE_CELL) is PLACED, not fixed"
+
+layout-check-case: $(LAYOUT_DIR)/detail_place.odb tests/cases/fault_spare_island.py
+	@if $(LAYOUT_CHECK) --def $(LAYOUT_DIR)/detail_place.def --settings tests/cases/layout_settings_wrong_layer.tcl \
+	    > $(LAYOUT_DIR)/logs/check_case.log; then \
 	  echo "layout-check-case: the check passed a wrong routing layer"; exit 1; \
 	fi
 	@grep -q "FAIL: signal layers" $(LAYOUT_DIR)/logs/check_case.log
 	@echo "layout-check-case: the check refused the wrong routing layer"
+	@mkdir -p $(LAYOUT_DIR)/checks
+	@for case in $(SPARE_CASES); do \
+	  fault=$${case%%:*}; expected=$${case#*:}; \
+	  def=$(LAYOUT_DIR)/checks/spare_$$fault.def; log=$(LAYOUT_DIR)/logs/check_case_spare_$$fault.log; \
+	  $(PYTHON) tests/cases/fault_spare_island.py --def $(LAYOUT_DIR)/detail_place.def --cell $(SPARE_CASE_CELL) \
+	    --fault $$fault --out $$def > /dev/null || exit 1; \
+	  if $(LAYOUT_CHECK) --def $$def --settings flow/layout_settings.tcl > $$log; then \
+	    echo "layout-check-case: spare $$fault: the check passed a bad input"; exit 1; \
+	  fi; \
+	  grep "^FAIL: .*$$expected" $$log || { tail -n 5 $$log; echo "layout-check-case: spare $$fault: not refused for $$expected"; exit 1; }; \
+	  if grep "^FAIL:" $$log | grep -v -e "$(SPARE_CASE_CELL)" -e "island 5_2 lacks nand0"; then \
+	    echo "layout-check-case: spare $$fault: failures beyond the planted one"; exit 1; \
+	  fi; \
+	  echo "layout-check-case: spare $$fault: refused as expected"; \
+	done
 
 # Timing, size and a trial global route of the placed block, for the run records.
 layout-report: $(LAYOUT_DIR)/detail_place.odb
@@ -195,6 +216,14 @@ layout-picture: doc/layout.png
 doc/layout.png: $(LAYOUT_DIR)/detail_place.odb flow/picture.py
 	$(PYTHON_EXE) flow/picture.py --def $(LAYOUT_DIR)/detail_place.def --lefs $(TECH_DIR)/lefs.txt --out $@ \
 	  > $(LAYOUT_DIR)/logs/picture.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/logs/picture.log; exit 1; }
+
+# The spare islands over the placed block, each cell drawn as a marker.
+.PHONY: spares-picture
+spares-picture: $(LAYOUT_DIR)/detail_place.odb flow/picture.py
+	$(PYTHON_EXE) flow/picture.py --def $(LAYOUT_DIR)/detail_place.def --lefs $(TECH_DIR)/lefs.txt \
+	  --out doc/spares_layout.png --title "slb with its spare islands after detailed placement" \
+	  --mark '^spare_' --mark-label "spare cells, 48 islands" \
+	  > $(LAYOUT_DIR)/logs/spares_picture.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/logs/spares_picture.log; exit 1; }
 
 # PLACEMENT CHECKS
 PLACE_CHECK_DIR = $(LAYOUT_DIR)/checks
