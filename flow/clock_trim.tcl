@@ -134,6 +134,7 @@ for {set round 0} {$round <= 3} {incr round} {
 # FINAL VIEWS
 # The swaps change masters only, so the database, DEF and netlist are written
 # again over the routed ones and the extracted wires still hold.
+check_spares final
 write_db $layout_dir/final.odb
 write_def $layout_dir/final.def
 set fill_masters {}

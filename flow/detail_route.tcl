@@ -61,6 +61,7 @@ check_placement -verbose
 # FINAL VIEWS
 # The database and the DEF are written before extraction, which drops the router's
 # patches. The netlist leaves out the taps and fill, which have no logic.
+check_spares final
 write_db $layout_dir/final.odb
 write_def $layout_dir/final.def
 write_verilog -remove_cells [concat $tap_master $fill_masters] $layout_dir/slb_final.v
