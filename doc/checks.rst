@@ -49,7 +49,10 @@ into all 16 scan inputs for the longest chain plus 100 cycles and logs both
 ends of every chain, and it reads every flop's QN in the last 8 cycles.
 ``scripts/scan_shift.py`` takes the chain lengths and flop order from
 ``build/layout/scan_chains.txt`` after checking that the list holds every
-scan flop of the netlist once. It then finds the delay at which each
+scan flop of the netlist once. The spare flops (Vsetin-SLB plan, Spare
+cells) are on no chain: the check leaves them out by name
+(``spare_<column>_<row>_flop<n>``) and counts them, and a spare flop in the
+chain list fails it. It then finds the delay at which each
 scan_out repeats its scan_in. Every flop inverts the shifted bit, since the
 ASAP7 scan flops have only QN, and the stitching ends an odd chain in an
 inverter, so the pattern must come out as sent. The list names that
@@ -284,3 +287,5 @@ Not checked
   stage up to 6.33 ps from its own record on the final run.
 * The clock check trusts the figures of the detailed route log, which are
   taken on the router's own extraction.
+* The spare flops are not shifted: their scan inputs and enables are tied
+  low and they are on no chain.

@@ -289,6 +289,206 @@ core at 52%                        41,300, about 240 x 172 um
   across the whole block for the chip's routing. M8 and M9 carry a power
   mesh with pins on M9.
 
+Spare cells
+-----------
+
+Base 2.0 carries islands of spare cells, so that a later metal-only ECO
+finds cells on the die. The islands are part of the design from the
+floorplan on: a stage after the taps (``flow/spares.tcl``) makes them, fixed
+and dont_touch, before the grid and placement, which place the design
+around them. The settings are in ``flow/layout_settings.tcl`` (SPARE
+CELLS); ``doc/spares_layout.png`` shows them over the placed block
+(``make spares-picture``).
+
+.. image:: spares_layout.png
+   :width: 600
+
+Island
+~~~~~~
+
+Every island is the same: two rows, left-aligned, the first on an R0 row and
+the second on the MX row above it, so that an ECO can be planned before it
+knows which island it takes. A tie cell in each row holds that row's inputs
+low; outputs are open.
+
+=====  ========  ======================  ==========  ============================
+Row    Name      Cell                    Width (um)  Inputs
+=====  ========  ======================  ==========  ============================
+0, R0  tie0      TIELOx1_ASAP7_75t_R     0.162       drives row 0's inputs low
+0, R0  flop0     SDFHx1_ASAP7_75t_R      1.350       D, SE, SI low; CLK on clk_core
+0, R0  flop1     SDFHx1_ASAP7_75t_R      1.350       D, SE, SI low; CLK on clk_core
+0, R0  inv0      INVx2_ASAP7_75t_R       0.216       A low
+0, R0  inv1      INVx4_ASAP7_75t_R       0.324       A low
+1, MX  tie1      TIELOx1_ASAP7_75t_R     0.162       drives row 1's inputs low
+1, MX  buf0      BUFx2_ASAP7_75t_R       0.270       A low
+1, MX  buf1      BUFx4_ASAP7_75t_R       0.378       A low
+1, MX  nand0     NAND2x1_ASAP7_75t_R     0.324       A, B low
+1, MX  nor0      NOR2x1_ASAP7_75t_R      0.324       A, B low
+1, MX  aoi0      AOI22x1_ASAP7_75t_R     0.540       A1, A2, B1, B2 low
+1, MX  oai0      OAI22x1_ASAP7_75t_R     0.540       A1, A2, B1, B2 low
+1, MX  xor0      XOR2x1_ASAP7_75t_R      0.648       A, B low
+1, MX  mux0      AO22x1_ASAP7_75t_R      0.486       A1, A2, B1, B2 low
+=====  ========  ======================  ==========  ============================
+
+The rows are 3.402 and 3.672 um long, so an island covers 3.672 x 0.540 um
+and its cells 1.910 um2. All cells come from the approved list; the kit
+has no 2-input mux, and mux0 is its AO22 form: with inv0 on the select S,
+A1 = B, A2 = S, B1 = A, B2 = !S gives S ? B : A. The flops are the scan
+flop that the swap makes of every other flop, so that a spare flop can
+also join a chain in an ECO. No spare clock gate is carried. The row 1 tie
+cell drives 20 pins and the row 0 one 8; repair reports the 96 tie outputs
+as holding too many pins and leaves them, as dont_touch asks (RSZ-9918).
+
+Grid and reach
+~~~~~~~~~~~~~~
+
+The cell rows lie only in the band between the SRAM rows: from (1.080,
+45.090) to (239.328, 126.630) um, 238.248 x 81.540 um. The pin channels,
+the blocked gaps between pairs and the halos hold no rows, so no island
+can stand there. The grid has 12 columns at 19.854 um and 4 rows at
+20.385 um over that extent, 48 islands, each centred on its grid point.
+The farthest point of the rows from a grid point is half a diagonal of the
+grid's cell, (19.854 / 2, 20.385 / 2), 14.23 um; measured to the nearest
+island cell on a 1 um raster of the rows it is 13.12 um (at 60.1, 45.2),
+within the 20 um that the base 2.0 plan allows. Three rows of nine would
+have kept the 20 um (18.97 um from a grid point) with 27 islands, but
+their 51.6 um2 is 0.74% of the cells, under the 1% that the plan asks for.
+
+An island moves along its rows by whole sites, nearest first, until it
+clears the taps and endcaps, and it must also clear every blockage, which
+keeps it out of the channel mouths. On this outline the islands stand at
+most 1.59 um off their grid points (4.0 um allowed).
+
+Area and utilization
+~~~~~~~~~~~~~~~~~~~~
+
+=========================================  ============  ============  =======
+Standard cells                             Area (um2)    Spares (um2)  Share
+=========================================  ============  ============  =======
+synthesized netlist (floorplan stage)      6,992.7       91.68         1.31%
+after the scan swap (spares stage)         7,756.7       91.68         1.18%
+after detailed placement (layout-check)    8,605.4       91.68         1.07%
+=========================================  ============  ============  =======
+
+The starting utilization, counted as in Floorplan, is 52.08% without the
+spares and 52.30% with them (floorplan stage log); the spares stage, after
+the swap, reads 53.97% and 54.19%. The 1.2 GHz grade reads 51.93% and
+52.16%. Spares count in cells, area and utilization everywhere: sign-off's
+placement figures, the placement report's cell count and the layout
+check's utilization take them in.
+
+Names
+~~~~~
+
+Every spare is named ``spare_<column>_<row>_<type><n>``: column 0 to 11
+from the west, row 0 to 3 from the south, type and number as in the island
+table (``spare_5_2_nand0``). The tie nets are ``spare_<column>_<row>_low0``
+and ``low1``. An ECO finds the island nearest a point (x, y) in um as
+column = floor((x - 1.080) / 19.854) and row = floor((y - 45.090) /
+20.385), each held to the grid, and its cells by name: in a layout session
+``[ord::get_db_block] findInst spare_5_2_nand0``, or all of a type with
+``find_insts * {^spare_\d+_\d+_nand\d+$}``; in a DEF or netlist the same
+pattern. The spares stage also records every spare (name, cell, place,
+orientation) in the database as the string property ``spare_cells`` of the
+block.
+
+To use a spare, an ECO clears dont_touch on the cell and on its tie net
+(odb refuses to rewire either otherwise: ODB-0370, ODB-0372), moves the
+inputs off the tie net, wires the cell, and takes its line out of the
+record, since every stage that saves the database holds the spares to that
+record. A spare flop is already a sink of the clk_core tree.
+
+Stages
+~~~~~~
+
+=================  ==========================================================
+Stage              Spares
+=================  ==========================================================
+floorplan          prints the utilization with the spares' planned area
+scan swap          runs before the spares stage; spare flops would be left
+                   out by name as well, so none is ever made anew
+taps               the taps and endcaps stand first; the islands clear them
+spares             makes the islands, FIRM, dont_touch with their tie nets,
+                   and records them
+grid to clock      every stage's save, and the final database of the routing
+trim               and the clock trim, checks each spare against the record:
+                   cell, place, orientation, FIRM or LOCKED, dont_touch, inputs
+                   on its tie cell (CLK on a net), outputs open, no other cell
+                   by a spare's name; a finding stops the stage before it
+                   saves. In a session on the placed database with one
+                   cell moved, one unfixed, one not dont_touch and one
+                   input open, it named all four (a trial, not a case)
+global placement   places around the fixed islands
+scan stitch        leaves the 96 spare flops out of the chains by name
+gate plan, clock   the tree builder hangs the spare flops on its leaves
+tree               with dont_touch on: in the trial tree all 96 went to leaf
+                   buffers of clk_core, and none stayed on the port net
+repair, detailed   dont_touch keeps spares from sizing, buffering and
+placement          removal; FIRM keeps them from legalizing and mirroring
+scan enable        leaves the spare flops' SE pins, tied low, out of the
+                   pins that scan_en must reach
+=================  ==========================================================
+
+Checks
+~~~~~~
+
+==========================  ====================================================
+Check                       Spares
+==========================  ====================================================
+layout check                holds every island to the settings: whole, fixed,
+(``check_floorplan.py``)    on its layout, on N and FS rows, clear of SRAM halos,
+                            channels and placement blockages, within 4 um of
+                            its grid point and where the spares stage put it,
+                            inputs tied by its own tie cells, outputs open, and
+                            no point of the rows over 20 um from an island; it
+                            counts spares in the utilization and leaves the
+                            spare flops out of the chain check.
+                            ``make layout-check-case`` removes, moves and
+                            unfixes spare_5_2_nand0 in copies of the placed DEF,
+                            and each must be refused for that cell alone
+placement checks            the spare flops' D, SE and SI are tied, and
+                            ``check_setup`` counts no unconstrained endpoint
+                            among them
+equivalence (eqcheck)       told nothing: it compares outputs and SRAM pins,
+                            which no spare reaches. The placed netlist with
+                            islands passed with 10,645 registers against the
+                            reference's 10,549, the 96 more being the spares
+scan shift                  leaves the spare flops out by name and counts them;
+                            a spare flop in the chain list fails the check
+reset check                 nothing reads the spares, so they cannot make a
+                            watched output unknown; the placed netlist passed
+stage margins               a spare has no timed path: its data is constant and
+                            its outputs open, so it is never among the worst
+                            endpoints
+==========================  ====================================================
+
+Sign-off needs no entry for the spares. On the detailed placement with
+islands, ``signoff run signoff/slb.toml --early`` passed lock, placement
+(taps, 65,493 of 65,493 cells), exceptions, constrained (19 of 19: the
+spare flops are clocked and their data constant) and sdc, SIGNOFF PARTIAL.
+With a copy of ``signoff/slb.toml`` whose ``def`` names the placed DEF,
+``--only equiv,rtl,structure,clocks`` passed equiv (10,484 of 10,484
+registers, the spares not among them), rtl (7 of 7; 382 points on random
+cycles, as on the released block) and structure (no constant output,
+unread input or undriven net listed). clocks could not run on an unrouted
+DEF (extraction found no routed net), so it waits for a routed block.
+Sign-off has no scan check; the scan shift check stands in.
+
+Placement with islands
+~~~~~~~~~~~~~~~~~~~~~~
+
+The layout through detailed placement took 22 s with islands (floorplan
+to taps 3.0 s, spares 0.6 s, global placement 6.4 s, repair 6.7 s).
+
+Against the same flow without islands (commit 85cb43e, seed 1), the worst
+setup slack at SS was -149.3 ps after global placement (45.9 ps without),
+94.8 ps after the placement repair (74.5) and 96.0 ps after detailed
+placement (80.8). The trial global route of the placement report found no
+gcell over capacity with or without islands, and 763,121 um of wire
+against 754,631 (1.1% more). One seed says little: the stage margins were
+drawn without islands, and the clock tree, routing and their stages with
+islands have not been run yet.
+
 Power
 -----
 
