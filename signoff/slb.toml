@@ -200,9 +200,9 @@ needs = ["build/layout/final.odb", "build/layout/final.def", "build/layout/final
          "build/views/slb_ss.lib", "build/views/slb_ff.lib"]
 
 # The drain's walk rule left out of the RTL while the netlists keep it: sign-off's
-# equivalence must refuse the pair.
+# RTL check must refuse the pair.
 [[fault]]
 name = "walk_rule_left_out"
 patch = "tests/faults/ring_walk_rule_left_out.patch"
-fails = "equiv"
+fails = "rtl"
 needs = ["build/synth/slb_synth.v", "build/layout/final.def"]

@@ -149,9 +149,9 @@ says = "SRAM clock pins from the mean       55.0    30.0  FAIL"
 release = true
 
 # The drain's walk rule left out of the RTL while the netlists keep it: sign-off's
-# equivalence must refuse the pair.
+# RTL check must refuse the pair.
 [[fault]]
 name = "g1200_walk_rule_left_out"
 patch = "tests/faults/ring_walk_rule_left_out.patch"
-fails = "equiv"
+fails = "rtl"
 needs = ["build/g1200/synth/slb_synth.v", "build/g1200/layout/final.def"]
