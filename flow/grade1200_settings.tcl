@@ -31,9 +31,3 @@ set keep_port_nets 1
 set port_gate_names {u_ingress.u_input_gate.u_icg u_egress.u_head_gate.u_icg u_egress.g_entry*.u_gate.u_icg}
 set port_gate_flavour SL
 
-# ROUTING
-# Three of twelve draws left one to nine gcell edges a track over M5's adjusted
-# capacity in the table's word select, west of the band's middle, where the SRAM
-# rows' words meet; each edge's total held its tracks (GRT-9010). M5 at 0.10 still
-# left one edge, at 0.00 none on three of four such placements.
-set route_layer_adjustment {M2 0.25 M3 0.25 M4 0.00 M5 0.00 M6 0.00 M7 0.00}
