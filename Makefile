@@ -4,6 +4,12 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/slb.toml
 
+# SPEED GRADES
+# Every synthesis and layout run reads one grade's settings file. Level slb's is
+# this one, and the 1.2 GHz grade's is named in its own rules.
+SLB_SETTINGS := flow/settings_slb.tcl
+grade_setting = $(shell tclsh scripts/grade_setting.tcl $(1) $(2))
+
 include flow/tech/tech.mk
 include tools/synth.mk
 include tools/equiv.mk

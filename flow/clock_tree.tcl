@@ -38,8 +38,6 @@ report_stage_timing
 # stage had recorded as safe. Hold is padded past the 8 ps uncertainty by the same
 # margin as at global route, so that the later stage only repairs what the routes
 # change.
-set cts_setup_margin 40            ;# ps
-set cts_hold_margin 20             ;# ps
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100 -few_cells
 repair_hold_keeping_setup $cts_setup_margin $cts_hold_margin

@@ -8,6 +8,15 @@ read_libraries
 read_verilog $::env(SYNTH_NETLIST)
 link_design $design_top
 file copy -force $::env(LAYOUT_SDC) $layout_dir/layout.sdc
+
+# Synthesis heads the constraints with the file that it read, which must be the
+# grade's own, so that no netlist is laid out with another grade's settings.
+set sdc_file [open $layout_dir/layout.sdc]
+set sdc_head [gets $sdc_file]
+close $sdc_file
+if {![regexp { from (\S+)\.$} $sdc_head -> sdc_source] || $sdc_source ne $flow_sdc} {
+  error "$::env(LAYOUT_SDC) was not written from $flow_sdc, which $::env(LAYOUT_SETTINGS) names"
+}
 read_sdc $layout_dir/layout.sdc
 
 # OUTLINE FROM THE NETLIST AREA

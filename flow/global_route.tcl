@@ -37,10 +37,9 @@ report_stage_timing
 # REPAIR AT GLOBAL ROUTE
 # Setup keeps the global route stage's margin in hand. This is the last hold repair,
 # and routed wires took up to 11 ps of hold from what the global routes foretold,
-# most at the scan inputs behind the egress clock gates, so hold keeps 15 ps in hand.
-# Hold padding keeps the setup margin. The changed nets are routed again at the end.
-set route_setup_margin 30          ;# ps
-set route_hold_margin 20           ;# ps
+# most at the scan inputs behind the egress clock gates, so hold keeps a margin of its
+# own in hand. Hold padding keeps the setup margin. The changed nets are routed again
+# at the end.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -few_cells

@@ -27,7 +27,6 @@ set sram_south_orient {R180 MX}
 set pin_hor_layers {M4 M6}
 set pin_ver_layers {M5}
 set pin_clock_port clk_core
-set pin_source_def ""              ;# a pins stage DEF whose pins are taken as they stand
 
 # TAPS
 set tap_master TAPCELL_ASAP7_75t_R
@@ -65,15 +64,11 @@ set scan_out_inverter INVx2_ASAP7_75t_R
 # PLACEMENT
 set place_density 0.60             ;# 0.62 left a gcell edge over capacity mid-band
 set place_seed 1                   ;# the placer's default; calibration draws take others (PLACE_SEED)
-set place_setup_margin 55          ;# ps, the placement stage's margin against extracted slack
 set place_pad_left 1
 set place_pad_right 1
 
 # REPAIR
 set max_data_slew 150              ;# ps, half the library's limit
-set keep_port_nets 0               ;# 1: no repair on the wire from a port to its buffer
-set port_gate_names {}             ;# clock gates enabled from a port, which take port_gate_flavour
-set port_gate_flavour SL
 set hold_setup_loss 10             ;# ps, the most a hold buffer may take from a watched path
 set hold_setup_watch 300           ;# ps, paths with less setup slack are watched
 

@@ -1,13 +1,30 @@
-source [file join [file dirname [info script]] layout_settings.tcl]
-
-# A speed grade's own settings replace some of the above.
-if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
-  source $::env(LAYOUT_SETTINGS)
-}
-
 set flow_dir [file dirname [info script]]
-if {![info exists pre_cts_latency]} {
-  set pre_cts_latency [file join $flow_dir pre_cts_latency.tcl]
+source [file join $flow_dir layout_settings.tcl]
+
+# SPEED GRADE
+# Every run names its grade's settings file, and the shared file holds none of these
+# settings, so that no stage can take one grade's value for the other.
+set grade_settings {flow_sdc synth_effort synth_latency_file pin_source_def pre_cts_latency
+  place_setup_margin keep_port_nets port_gate_names port_gate_flavour
+  cts_setup_margin cts_hold_margin route_setup_margin route_hold_margin margin_section}
+foreach name $grade_settings {
+  if {[info exists $name]} {
+    error "$name is set in layout_settings.tcl, which grade settings files alone may set"
+  }
+}
+if {![info exists ::env(LAYOUT_SETTINGS)] || $::env(LAYOUT_SETTINGS) eq ""} {
+  error "LAYOUT_SETTINGS names no settings file: set it to the grade's own\
+    (flow/settings_slb.tcl or flow/settings_slb_1200.tcl)"
+}
+source $::env(LAYOUT_SETTINGS)
+set missing {}
+foreach name $grade_settings {
+  if {![info exists $name]} {
+    lappend missing $name
+  }
+}
+if {[llength $missing] > 0} {
+  error "$::env(LAYOUT_SETTINGS) does not set [join $missing {, }]"
 }
 
 set tech_dir $::env(TECH_DIR)

@@ -37,7 +37,8 @@ VIEWS_TEXT = $(VIEWS_DIR)/slb.lef $(VIEWS_CORNERS:%=$(VIEWS_DIR)/slb_%.lib) $(VI
 VIEWS_LARGE = $(VIEWS_DIR)/slb.gds $(VIEWS_DIR)/slb.v $(VIEWS_DIR)/slb.spef
 VIEWS_CONSTRAINTS = $(sort $(wildcard constraints/slb_*.sdc) $(foreach mode,$(VIEWS_MODES),$(VIEWS_SDC_$(mode))))
 
-views_env = TECH_DIR=$(TECH_DIR) LAYOUT_DIR=$(LAYOUT_DIR) VIEWS_DIR=$(VIEWS_WORK) PLATFORM_DIR=$(PLATFORM_DIR)
+views_env = TECH_DIR=$(TECH_DIR) LAYOUT_DIR=$(LAYOUT_DIR) VIEWS_DIR=$(VIEWS_WORK) PLATFORM_DIR=$(PLATFORM_DIR) \
+  LAYOUT_SETTINGS=$(LAYOUT_SETTINGS)
 
 # One session of the layout tool: name, script, further variables.
 define views_run

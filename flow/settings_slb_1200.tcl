@@ -1,24 +1,27 @@
-# SPEED GRADE 1.2 GHZ
-# Release 1.1's settings stand unless set again here.
+# CONSTRAINTS
+set flow_sdc constraints/slb_1200_flow.sdc    ;# clk_core at 0.833 ns
 
 # SYNTHESIS
 # Synthesis times the clock gates and SRAM clock pins with the latencies of the
 # grade's own routed tree, against registers at the mean arrival, as the port
 # budgets count. Timed from the port with a tree added at the register instead, the
-# output paths missed by 138 ps and the whole clock was relaxed to that miss; with
+# output paths missed by 138 ps and the whole clock was relaxed to that miss. With
 # one latency for all, the enables from out_ready and in_valid into the egress and
 # input clock gates were built as if the gates had no clock lead.
 set synth_effort high
 set synth_latency_file flow/grade1200_latency.tcl
 
 # PINS
-# The grade takes release 1.1's pins as they stand.
+# The grade takes level slb's pins as they stand, so that its abstract equals level
+# slb's. Left to itself, the pin placer moved 544 of 570 pins on the grade's netlist.
 set pin_source_def build/layout/pins.def
 
 # PLACEMENT
-# The stages before the tree take the clock gates' and SRAM clock pins' latencies
-# from the grade's routed block.
+# Clock gate and SRAM clock pin latencies before the tree, from this grade's
+# routed block. The repair margins are level slb's, with which the grade's draws
+# were calibrated.
 set pre_cts_latency flow/grade1200_latency.tcl
+set place_setup_margin 55          ;# ps
 
 # REPAIR
 # The setup repair at placement rebuffered rst_ts_n, whose bound is one core period,
@@ -31,3 +34,13 @@ set keep_port_nets 1
 set port_gate_names {u_ingress.u_input_gate.u_icg u_egress.u_head_gate.u_icg u_egress.g_entry*.u_gate.u_icg}
 set port_gate_flavour SL
 
+# CLOCK TREE
+set cts_setup_margin 40            ;# ps
+set cts_hold_margin 20             ;# ps
+
+# GLOBAL ROUTE
+set route_setup_margin 30          ;# ps
+set route_hold_margin 20           ;# ps
+
+# MARGIN CHECK
+set margin_section "Stage margins at 1.2 GHz"

@@ -1,0 +1,44 @@
+# CONSTRAINTS
+set flow_sdc constraints/slb_flow.sdc    ;# clk_core at 1.0 ns
+
+# SYNTHESIS
+# Medium effort met 1.0 ns on synthesis's own layout estimate. Every clock pin is
+# timed at one latency, since no port path into a clock gate enable limits this
+# period.
+set synth_effort medium
+set synth_latency_file ""
+
+# PINS
+# The pin placer places level slb's pins, which the 1.2 GHz grade then copies.
+set pin_source_def ""
+
+# PLACEMENT
+# Clock gate and SRAM clock pin latencies before the tree, from this grade's
+# routed block. The repairs keep 55, 40 and 30 ps of setup in hand at placement,
+# clock tree and global route, above the 95th-percentile misses of the layout of
+# commit e5dfbbd (49.1, 28.6 and 28.6 ps).
+set pre_cts_latency flow/pre_cts_latency.tcl
+set place_setup_margin 55          ;# ps
+
+# REPAIR
+# Repair may rebuffer the wire from a port to its buffer. No layout at 1.0 ns left
+# a pin on a bare port.
+set keep_port_nets 0
+
+# At 1.0 ns the gates enabled from in_valid and out_ready meet setup in the flavour
+# that the trial tree gives them, so no gate is named.
+set port_gate_names {}
+set port_gate_flavour {}
+
+# CLOCK TREE
+# Hold is padded 20 ps past the uncertainty here and at global route, since routed
+# wires took up to 11 ps of hold from what the global routes foretold.
+set cts_setup_margin 40            ;# ps
+set cts_hold_margin 20             ;# ps
+
+# GLOBAL ROUTE
+set route_setup_margin 30          ;# ps
+set route_hold_margin 20           ;# ps
+
+# MARGIN CHECK
+set margin_section "Stage margins"
