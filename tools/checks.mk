@@ -158,11 +158,13 @@ EXTRACTED_SLACK = $(MARGIN_DIR)/extracted_slack.tsv
 MARGIN_STAGES = detail_place clock_tree global_route
 # The stages' databases and records, which for ECO 1 are release 1.1's
 STAGE_DIR ?= $(LAYOUT_DIR)
-# A speed grade's functional constraints, margins, limits and settings
+# A level's functional constraints and clock limits, which are level slb's unless a
+# grade's sub-make names its own. The plan's section with the stage margins comes
+# from the grade's settings file.
 FUNC_SDC ?= constraints/slb_func.sdc
-MARGIN_SECTION ?= Stage margins
 CLOCK_LIMITS ?= signoff/slb.limits.toml
-LAYOUT_SCRIPTS = flow/layout_setup.tcl flow/layout_settings.tcl flow/pre_cts_latency.tcl flow/corners.tcl flow/route_layers.tcl $(TECH_DIR)/layer_rc.tcl \
+MARGIN_SECTION := $(call grade_setting,$(LAYOUT_SETTINGS),margin_section)
+LAYOUT_SCRIPTS = flow/layout_setup.tcl flow/layout_settings.tcl flow/corners.tcl flow/route_layers.tcl $(TECH_DIR)/layer_rc.tcl \
   $(LAYOUT_SETTINGS) $(LAYOUT_SETTINGS_INPUTS) \
   $(TECH_DIR)/libs_slow.txt $(TECH_DIR)/libs_fast.txt
 PLACE_INPUTS = $(STAGE_DIR)/detail_place.odb $(STAGE_DIR)/layout.sdc flow/report_place.tcl $(LAYOUT_SCRIPTS)
@@ -177,7 +179,7 @@ place-record:
 	@if $(call stale,$(PLACE_RECORD_DIR)/slack_detail_place.tsv,$(PLACE_INPUTS)); then \
 	  ln -sf $(abspath $(STAGE_DIR))/detail_place.odb $(PLACE_RECORD_DIR)/detail_place.odb; \
 	  ln -sf $(abspath $(STAGE_DIR))/layout.sdc $(PLACE_RECORD_DIR)/layout.sdc; \
-	  PLATFORM_DIR=$(PLATFORM_DIR) TECH_DIR=$(TECH_DIR) LAYOUT_DIR=$(PLACE_RECORD_DIR) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) TECH_DIR=$(TECH_DIR) LAYOUT_DIR=$(PLACE_RECORD_DIR) LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) \
 	    $(LAYOUT_TOOL) -exit flow/report_place.tcl > $(PLACE_RECORD_DIR)/report_place.log 2>&1 \
 	    || { tail -n 20 $(PLACE_RECORD_DIR)/report_place.log; exit 1; }; \
 	  grep "^slack record" $(PLACE_RECORD_DIR)/report_place.log; \
@@ -189,7 +191,8 @@ stage-slack:
 	@for stage in $(MARGIN_STAGES); do \
 	  out=$(MARGIN_DIR)/stage_$$stage.tsv; \
 	  if $(call stale,$$out,$(STAGE_DIR)/$$stage.odb $(STAGE_DIR)/layout.sdc scripts/stage_slack.tcl $(LAYOUT_SCRIPTS)); then \
-	    PLATFORM_DIR=$(PLATFORM_DIR) TECH_DIR=$(TECH_DIR) LAYOUT_DIR=$(STAGE_DIR) STAGE_NAME=$$stage STAGE_SLACK_OUT=$$out.new \
+	    PLATFORM_DIR=$(PLATFORM_DIR) TECH_DIR=$(TECH_DIR) LAYOUT_DIR=$(STAGE_DIR) LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) \
+	      STAGE_NAME=$$stage STAGE_SLACK_OUT=$$out.new \
 	      $(LAYOUT_TOOL) -exit scripts/stage_slack.tcl > $(MARGIN_DIR)/stage_$$stage.log 2>&1 \
 	      || { tail -n 20 $(MARGIN_DIR)/stage_$$stage.log; exit 1; }; \
 	    mv $$out.new $$out; grep "^stage " $(MARGIN_DIR)/stage_$$stage.log; \
@@ -208,10 +211,10 @@ MARGIN_ARGUMENTS = --plan doc/plan.rst --section "$(MARGIN_SECTION)" --extracted
   --stage "clock tree" $(STAGE_DIR)/slack_clock_tree.tsv $(MARGIN_DIR)/stage_clock_tree.tsv \
   --stage "global route" $(STAGE_DIR)/slack_global_route.tsv $(MARGIN_DIR)/stage_global_route.tsv
 
-STAGE_MARGIN_FLAGS ?=
-
+# The port endpoints among the worst are listed for every grade, since the port
+# budgets' reference register is chosen anew in each session.
 own-stage-margins: place-record stage-slack
-	$(PYTHON) scripts/stage_margins.py $(MARGIN_ARGUMENTS) $(STAGE_MARGIN_FLAGS)
+	$(PYTHON) scripts/stage_margins.py $(MARGIN_ARGUMENTS) --ports
 
 # Each stage's worst and 95th-percentile miss, and how far its re-timing strays,
 # whether or not the margins hold: the figures of a calibration draw.
@@ -219,7 +222,7 @@ MARGIN_TABLE ?= $(MARGIN_DIR)/margins.tsv
 .PHONY: stage-margin-table
 stage-margin-table: place-record stage-slack
 	@rm -f $(MARGIN_TABLE)
-	@$(PYTHON) scripts/stage_margins.py $(MARGIN_ARGUMENTS) $(STAGE_MARGIN_FLAGS) --table $(MARGIN_TABLE) > $(MARGIN_TABLE:.tsv=.log) 2>&1 || true
+	@$(PYTHON) scripts/stage_margins.py $(MARGIN_ARGUMENTS) --ports --table $(MARGIN_TABLE) > $(MARGIN_TABLE:.tsv=.log) 2>&1 || true
 	@test -s $(MARGIN_TABLE) || { tail -n 5 $(MARGIN_TABLE:.tsv=.log); echo "stage-margin-table: no figures written"; exit 1; }
 	@cat $(MARGIN_TABLE)
 
@@ -268,7 +271,7 @@ own-clock-check-case:
 stage-paths: stage-slack
 	@sort -t "$$(printf '\t')" -k2,2g $(EXTRACTED_SLACK) | grep -v "^endpoint" | head -n 200 > $(MARGIN_DIR)/paths_endpoints.tsv
 	@for stage in final clock_tree global_route; do \
-	  PLATFORM_DIR=$(PLATFORM_DIR) TECH_DIR=$(TECH_DIR) LAYOUT_DIR=$(LAYOUT_DIR) STAGE_NAME=$$stage \
+	  PLATFORM_DIR=$(PLATFORM_DIR) TECH_DIR=$(TECH_DIR) LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) STAGE_NAME=$$stage \
 	    STAGE_PATHS_LIST=$(MARGIN_DIR)/paths_endpoints.tsv STAGE_PATHS_OUT=$(MARGIN_DIR)/paths_$$stage.tsv \
 	    $(LAYOUT_TOOL) -exit scripts/stage_paths.tcl > $(MARGIN_DIR)/paths_$$stage.log 2>&1 \
 	    || { tail -n 20 $(MARGIN_DIR)/paths_$$stage.log; exit 1; }; \

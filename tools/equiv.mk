@@ -47,16 +47,18 @@ equiv: equiv-synth equiv-final
 # FOLDED RTL AGAINST RELEASE 1.2'S
 # Release 1.2's RTL is release 1.4's rtl/ with that commit's eco/rtl.patch applied; the
 # folded RTL is rtl/ of FOLD_COMMIT. Both come from git and are synthesized by the fold
-# commit's script and constraints. Two jobs: release 1.2's RTL as the golden against the
-# folded RTL's netlist, as every netlist is checked, and the two netlists with every
-# register paired by name, so that the fold neither adds, drops nor merges one.
+# commit's script and constraints, with level slb's settings file where that commit has
+# one. Two jobs: release 1.2's RTL as the golden against the folded RTL's netlist, as
+# every netlist is checked, and the two netlists with every register paired by name, so
+# that the fold neither adds, drops nor merges one.
 FOLD_RELEASE := 1cabbd3
 FOLD_COMMIT ?= HEAD
 FOLD_DIR := build/fold
 FOLD_BUDGET_S ?= 1800
 
 define fold_synth
-	SYNTH_THREADS=$(SYNTH_THREADS) $(GATESYN) --run-record $(1)/synth/run.json $(1)/tools/synth.tcl \
+	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_SETTINGS=$$(ls $(1)/flow/settings_slb.tcl 2>/dev/null) \
+	  $(GATESYN) --run-record $(1)/synth/run.json $(1)/tools/synth.tcl \
 	  $(1)/synth $(1)/constraints/slb_flow.sdc $(addprefix $(1)/,$(SYNTH_SOURCES)) > $(1)/synth.log 2>&1 \
 	  || { tail -n 30 $(1)/synth.log; exit 1; }
 endef
@@ -64,9 +66,10 @@ endef
 $(FOLD_DIR)/pass: $(TECH_OUTPUTS)
 	rm -rf $(FOLD_DIR)
 	mkdir -p $(FOLD_DIR)/release_1.2 $(FOLD_DIR)/base/synth $(FOLD_DIR)/release_1.2/synth
-	git archive $(FOLD_COMMIT) rtl tools/synth.tcl constraints | tar -x -C $(FOLD_DIR)/base
+	git archive $(FOLD_COMMIT) rtl tools/synth.tcl constraints $$(git ls-tree --name-only $(FOLD_COMMIT) flow/settings_slb.tcl) \
+	  | tar -x -C $(FOLD_DIR)/base
 	git archive $(FOLD_RELEASE) rtl eco/rtl.patch | tar -x -C $(FOLD_DIR)/release_1.2
-	cp -r $(FOLD_DIR)/base/tools $(FOLD_DIR)/base/constraints $(FOLD_DIR)/release_1.2/
+	cp -r $(FOLD_DIR)/base/tools $(FOLD_DIR)/base/constraints $$(ls -d $(FOLD_DIR)/base/flow 2>/dev/null) $(FOLD_DIR)/release_1.2/
 	patch -p1 -d $(FOLD_DIR)/release_1.2 --forward --batch --fuzz=0 --no-backup-if-mismatch \
 	  < $(FOLD_DIR)/release_1.2/eco/rtl.patch > $(FOLD_DIR)/patch.log
 	diff -r $(FOLD_DIR)/release_1.2/rtl $(FOLD_DIR)/base/rtl > $(FOLD_DIR)/source_diff.txt \

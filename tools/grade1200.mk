@@ -1,19 +1,20 @@
 # SPEED GRADE 1.2 GHZ
 # The block's RTL synthesized to the grade's period and laid out again in a folder
-# of its own, with the same scripts and the grade's settings file.
+# of its own, with the same stages and the grade's settings file, which names the
+# grade's constraints and clock latencies.
 G1200_DIR := build/g1200
 G1200_SYNTH_DIR := $(G1200_DIR)/synth
 G1200_SYNTH_NETLIST := $(G1200_SYNTH_DIR)/slb_synth.v
 G1200_LAYOUT_DIR := $(G1200_DIR)/layout
-G1200_SETTINGS := flow/grade1200_settings.tcl
-G1200_SETTINGS_INPUTS := flow/grade1200_latency.tcl build/layout/pins.def
-G1200_CONSTRAINTS := constraints/slb_1200_flow.sdc
+G1200_SETTINGS := flow/settings_slb_1200.tcl
+G1200_CONSTRAINTS := $(call grade_setting,$(G1200_SETTINGS),flow_sdc)
+G1200_SYNTH_LATENCY := $(call grade_setting,$(G1200_SETTINGS),synth_latency_file)
 
 .PHONY: g1200-synth g1200-layout g1200-place g1200-final
 
 # SYNTHESIS TO THE GRADE'S PERIOD
 ifneq ($(SYNTH_NETLIST),$(G1200_SYNTH_NETLIST))
-$(G1200_SYNTH_NETLIST): $(SYNTH_SOURCES) tools/synth.tcl $(G1200_SETTINGS) flow/grade1200_latency.tcl $(wildcard constraints/*.sdc) \
+$(G1200_SYNTH_NETLIST): $(SYNTH_SOURCES) tools/synth.tcl $(G1200_SETTINGS) $(G1200_SYNTH_LATENCY) $(wildcard constraints/*.sdc) \
   $(TECH_OUTPUTS)
 	rm -rf $(G1200_SYNTH_NETLIST) $(G1200_SYNTH_DIR)/stages
 	mkdir -p $(G1200_SYNTH_DIR)
@@ -28,12 +29,12 @@ endif
 g1200-synth: $(G1200_SYNTH_NETLIST)
 
 # LAYOUT
-# A sub-make with the grade's folders and settings; it reads the grade's netlist
-# as it stands, and level slb's pins, which this make builds first.
+# A sub-make with the grade's folders, settings file, functional constraints and
+# clock limits; it reads the grade's netlist as it stands, and level slb's pins,
+# which this make builds first.
 G1200_LAYOUT_VARIABLES = LAYOUT_DIR=$(G1200_LAYOUT_DIR) SYNTH_NETLIST=$(G1200_SYNTH_NETLIST) \
   LAYOUT_SDC=$(G1200_SYNTH_DIR)/slb_synth.sdc LAYOUT_SETTINGS=$(G1200_SETTINGS) \
-  LAYOUT_SETTINGS_INPUTS="$(G1200_SETTINGS_INPUTS)" FUNC_SDC=constraints/slb_1200_func.sdc \
-  MARGIN_SECTION="Stage margins at 1.2 GHz" CLOCK_LIMITS=signoff/slb_1200.limits.toml STAGE_MARGIN_FLAGS=--ports
+  FUNC_SDC=constraints/slb_1200_func.sdc CLOCK_LIMITS=signoff/slb_1200.limits.toml
 
 g1200-place: $(G1200_SYNTH_NETLIST) build/layout/pins.odb
 	$(MAKE) --no-print-directory $(G1200_LAYOUT_VARIABLES) layout
@@ -46,7 +47,7 @@ g1200-final: $(G1200_SYNTH_NETLIST) build/layout/pins.odb
 
 # The grade's clock latencies before the tree, from its routed block
 g1200-clock-latency:
-	$(MAKE) --no-print-directory $(G1200_LAYOUT_VARIABLES) CLOCK_LATENCY_FILE=flow/grade1200_latency.tcl clock-latency
+	$(MAKE) --no-print-directory $(G1200_LAYOUT_VARIABLES) clock-latency
 
 # One layout target of the grade: make g1200-do TARGET=layout-global_route
 g1200-do:

@@ -9,13 +9,19 @@ LAYOUT_DIR ?= build/layout
 PYTHON_EXE ?= python3
 ROUTE_THREADS ?= 8
 PLACE_SEED ?=
-# A speed grade's settings file and the files that it names
-LAYOUT_SETTINGS ?=
-LAYOUT_SETTINGS_INPUTS ?=
+# SPEED GRADE
+# Every run of a stage is given its grade's settings file: level slb's here, the
+# grade's own in a grade's sub-make. The files that it names are inputs of every stage.
+LAYOUT_SETTINGS ?= $(SLB_SETTINGS)
+ifeq ($(strip $(LAYOUT_SETTINGS)),)
+$(error LAYOUT_SETTINGS is empty: name the grade's settings file)
+endif
+LAYOUT_LATENCY := $(call grade_setting,$(LAYOUT_SETTINGS),pre_cts_latency)
+LAYOUT_SETTINGS_INPUTS := $(LAYOUT_LATENCY) $(call grade_setting,$(LAYOUT_SETTINGS),pin_source_def)
 
 LAYOUT_STAGES := floorplan scan_swap pins taps grid place_global scan_stitch gate_plan repair detail_place \
   clock_tree global_route detail_route clock_trim
-LAYOUT_COMMON := flow/layout_setup.tcl flow/layout_settings.tcl flow/pre_cts_latency.tcl \
+LAYOUT_COMMON := flow/layout_setup.tcl flow/layout_settings.tcl \
   $(TECH_DIR)/lefs.txt $(TECH_DIR)/libs_slow.txt $(TECH_DIR)/dont_use.txt \
   $(TECH_DIR)/layer_rc.tcl $(TECH_DIR)/m7_reserve.tcl $(LAYOUT_SETTINGS) $(LAYOUT_SETTINGS_INPUTS)
 
@@ -166,13 +172,13 @@ layout-clock-report: $(LAYOUT_DIR)/$(CLOCK_REPORT_STAGE).odb
 	cat $(LAYOUT_DIR)/clock_$(CLOCK_REPORT_STAGE).txt
 
 # Latencies of the clock gates and SRAM clock pins for the stages before the tree,
-# from the routed block with its extracted wires. The file is committed; run this
-# after a change to the tree and commit the result with the run it came from.
+# from the routed block with its extracted wires, written to the file that the
+# grade's settings name. The file is committed; run this after a change to the tree
+# and commit the result with the run it came from.
 .PHONY: clock-latency
-CLOCK_LATENCY_FILE ?= flow/pre_cts_latency.tcl
 clock-latency:
 	@test -f $(LAYOUT_DIR)/final.odb -a -f $(LAYOUT_DIR)/final.spef || { echo "clock-latency: build the routed block first"; exit 1; }
-	$(layout_env) CALIBRATE_OUT=$(CLOCK_LATENCY_FILE) CALIBRATE_COMMIT=$$(git describe --always --dirty) \
+	$(layout_env) CALIBRATE_OUT=$(LAYOUT_LATENCY) CALIBRATE_COMMIT=$$(git describe --always --dirty) \
 	  $(LAYOUT_TOOL) -exit flow/calibrate_latency.tcl > $(LAYOUT_DIR)/logs/calibrate_latency.log 2>&1 \
 	  || { tail -n 20 $(LAYOUT_DIR)/logs/calibrate_latency.log; exit 1; }
 	tail -n 2 $(LAYOUT_DIR)/logs/calibrate_latency.log
@@ -275,6 +281,7 @@ DRAW_DIR = $(DRAW_ROOT)/seed_$(SEED)
 layout-draw:
 	@test -n "$(SEED)" || { echo "layout-draw: give SEED"; exit 1; }
 	@mkdir -p $(DRAW_DIR)
-	$(MAKE) --no-print-directory LAYOUT_DIR=$(DRAW_DIR) PLACE_SEED=$(SEED) LAYOUT_DRAW=1 $(DRAW_DIR)/final.odb
-	$(MAKE) --no-print-directory LAYOUT_DIR=$(DRAW_DIR) CHECK_DIR=$(DRAW_DIR)/checks \
+	$(MAKE) --no-print-directory LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) LAYOUT_DIR=$(DRAW_DIR) PLACE_SEED=$(SEED) \
+	  LAYOUT_DRAW=1 $(DRAW_DIR)/final.odb
+	$(MAKE) --no-print-directory LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) LAYOUT_DIR=$(DRAW_DIR) CHECK_DIR=$(DRAW_DIR)/checks \
 	  MARGIN_TABLE=$(DRAW_DIR)/draw_margins.tsv stage-margin-table

@@ -12,6 +12,13 @@ proc lines_of {path} {
 
 set_thread_count [expr {[info exists env(SYNTH_THREADS)] ? $env(SYNTH_THREADS) : 4}]
 
+# SPEED GRADE
+# The grade's settings file gives the effort and the clock latencies to time against.
+if {![info exists env(SYNTH_SETTINGS)] || $env(SYNTH_SETTINGS) eq ""} {
+    error "SYNTH_SETTINGS names no settings file: set it to the grade's own"
+}
+source $env(SYNTH_SETTINGS)
+
 # LIBRARIES
 # The cell libraries come first, since the first sets the units (ps, fF), and the macro last.
 foreach library [lines_of $tech/libs_slow.txt] {
@@ -62,18 +69,10 @@ if {[llength $scan_gates] != 16} {
 }
 set_dont_touch $scan_gates
 
-# SPEED GRADE
-# A grade's settings file may set the effort and the clock latency to time against. With a
-# latency given, the port paths count from the clock as the layout's port budgets do, from
-# the mean arrival, rather than from the port with a tree added at the register.
-set synth_effort medium
-if {[info exists env(SYNTH_SETTINGS)] && $env(SYNTH_SETTINGS) ne ""} {
-    source $env(SYNTH_SETTINGS)
-}
-if {[info exists synth_clock_latency]} {
-    set_clock_latency $synth_clock_latency [get_clocks clk_core]
-}
-if {[info exists synth_latency_file]} {
+# CLOCK LATENCIES
+# With a latency file, the port paths count from the clock as the layout's port budgets do,
+# from the mean arrival, rather than from the port with a tree added at the register.
+if {$synth_latency_file ne ""} {
     source $synth_latency_file
 }
 
