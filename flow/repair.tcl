@@ -66,6 +66,39 @@ if {$gate_count != [llength [find_insts ICGx* .*]]} {
 }
 puts "clock gates placed and sized from the trial tree: $gate_count"
 
+# PORT GATES
+# A gate that port_gate_names gives a flavour of its own must take its enable from
+# a descriptor input, since only those enables pay for the faster flavour. A named
+# gate that no longer does stops the stage, so that its name leaves the settings.
+set descriptor_inputs {}
+foreach port [get_ports {in_* out_*}] {
+  if {[get_property $port direction] eq "input"} {
+    lappend descriptor_inputs [get_full_name $port]
+  }
+}
+foreach pattern $port_gate_names {
+  set named 0
+  foreach gate [find_insts ICGx* .*] {
+    if {![string match $pattern [$gate getName]]} {
+      continue
+    }
+    incr named
+    set ports {}
+    foreach source [get_fanin -to [get_pins [$gate getName]/ENA] -startpoints_only -flat] {
+      if {[get_full_name $source] in $descriptor_inputs} {
+        lappend ports [get_full_name $source]
+      }
+    }
+    if {[llength $ports] == 0} {
+      error "port_gate_names: [$gate getName] takes its enable from no descriptor input"
+    }
+    puts "port gate [$gate getName] takes $port_gate_flavour, enabled from [join $ports {, }]"
+  }
+  if {$named == 0} {
+    error "port_gate_names: $pattern names no clock gate"
+  }
+}
+
 # The port buffers, chain output cells, scan enable buffers and clock gates stand
 # where they were put, so they are legalised before the repairs time their wires.
 # The gates then stay firm, since later legalising moved them by up to 0.5 um.

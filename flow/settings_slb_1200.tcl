@@ -30,7 +30,8 @@ set keep_port_nets 1
 
 # The enables of these gates come from in_valid and out_ready, and set the worst
 # slack at the clock tree on the first draws of seeds 4, 8, 12 and 13. The SLVT
-# gate takes 37 ps of setup at SS, the LVT one 45 and the RVT one 60.
+# gate takes 37 ps of setup at SS, the LVT one 45 and the RVT one 60. The repair
+# stage stops if a named gate no longer takes its enable from a port.
 set port_gate_names {u_ingress.u_input_gate.u_icg u_egress.u_head_gate.u_icg u_egress.g_entry*.u_gate.u_icg}
 set port_gate_flavour SL
 
