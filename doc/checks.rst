@@ -149,7 +149,11 @@ must agree with its own record within 10 ps, and the failure lines name the
 source of each prediction. The placement record comes from the placement
 report (``flow/report_place.tcl``), run in ``build/checks/place``.
 
-The margins are read from the plan (Vsetin-SLB plan, Stage margins).
+The margins are read from the plan's section that the grade's settings file
+names (``margin_section``), for level slb Vsetin-SLB plan, Stage margins. The
+check lists the port endpoints among each stage's 200 worst with their repeat
+spread (``--ports``), since each timing session chooses the port budgets'
+reference register anew.
 
 The bad input is a stage that predicted exactly the extracted slack, which
 must pass, and the same stage with the prediction of one endpoint raised by
@@ -258,11 +262,10 @@ On the 1.2 GHz grade
 
 ``make own-checks-g1200`` runs the six checks on the grade's block in
 build/g1200 with its own figures: the functional constraints at 0.833 ns
-(``FUNC_SDC``), the plan's Stage margins at 1.2 GHz (``MARGIN_SECTION``),
-the grade's limits for the clock check (``CLOCK_LIMITS``), and the reset
-check on the patched RTL, the grade's synthesis and its routed netlist. The
-stage check also lists the port endpoints among the 200 worst with their
-repeat spread (``--ports``). A seventh check holds the SLVT share of the
+(``FUNC_SDC``), the plan's Stage margins at 1.2 GHz, which the grade's
+settings file names, the grade's limits for the clock check
+(``CLOCK_LIMITS``), and the reset check on the patched RTL, the grade's
+synthesis and its routed netlist. A seventh check holds the SLVT share of the
 routed DEF under 28%; its bad input is a DEF with cells made SLVT up to 30%
 (``tests/cases/fault_vt_share.py``), which the release faults of slb_1200
 plant, with one fault for each of the other checks.

@@ -504,10 +504,10 @@ The 1.2 GHz grade is release 1.2's RTL (``rtl/`` with ``eco/rtl.patch``)
 laid out again for a clk_core period of 0.833 ns, at the same corners,
 OCV and uncertainty. It keeps release 1.1's outline, pins, pin order, SRAM
 places, supply straps and M7 reservation, so it drops into release 1.2's
-place. Its synthesis and layout run in ``build/g1200`` with release 1.1's
-scripts, and every setting that differs stands in
-``flow/grade1200_settings.tcl`` with the report that it answers. The
-grade's constraints take the period from ``constraints/slb_1200_period.sdc``.
+place. Its synthesis and layout run in ``build/g1200`` with the same
+stages as level slb and a settings file of its own (see Flow and
+settings). The grade's constraints take the period from
+``constraints/slb_1200_period.sdc``.
 
 Budgets and families
 ~~~~~~~~~~~~~~~~~~~~
@@ -625,3 +625,144 @@ Five of the ten draws missed setup at global route by 10 to 35 ps and were
 routed all the same. After routing, nine met setup on the flow's
 extraction (7.2 to 50.4 ps) and seed 7 missed by 4.0 ps. The final layout
 met by 41.6 ps on the flow's extraction.
+
+Flow and settings
+-----------------
+
+Both grades are built by one set of stages in ``flow/``. Each stage reads
+the shared settings in ``flow/layout_settings.tcl`` (outline, SRAM rows,
+pin layers, taps, routing layers, supply grid, scan, placement density and
+seed, repair limits and clock trim) and then the settings file of its
+grade, which every make rule names in ``LAYOUT_SETTINGS``, level slb's
+rules included. The shared file holds none of the grade settings, so no
+stage can fall back on one grade's value. A stage started without a grade
+file, or with one that leaves a setting out, stops before it reads the
+design and names what is missing. Synthesis reads the same file for its
+effort and clock latencies, and stops without one too.
+
+* The make rules take the flow constraints, the latency files, the pins DEF
+  and the plan's margin section from the grade's file, so each is named
+  once.
+* The floorplan stage checks that the netlist's constraints were written
+  from the flow constraints that the settings name, so that no netlist is
+  laid out with the other grade's settings.
+* The sign-off constraints and clock limits of each level stay with its
+  sign-off configuration and its check rules.
+
+Settings by grade
+~~~~~~~~~~~~~~~~~
+
+============================  ===========================  ==================================
+Setting                       slb (``settings_slb.tcl``)   slb_1200 (``settings_slb_1200.tcl``)
+============================  ===========================  ==================================
+flow constraints              ``slb_flow.sdc``, 1,000 ps   ``slb_1200_flow.sdc``, 833 ps
+synthesis effort              medium                       high
+synthesis clock latencies     none                         ``grade1200_latency.tcl``
+pins                          pin placer                   level slb's pins DEF
+latencies before the tree     ``pre_cts_latency.tcl``      ``grade1200_latency.tcl``
+placement setup margin        55 ps                        55 ps
+clock tree setup / hold       40 / 20 ps                   40 / 20 ps
+global route setup / hold     30 / 20 ps                   30 / 20 ps
+port wires kept from repair   no                           yes
+port-enabled clock gates      none                         input gate, egress head and
+                                                           entry gates, SLVT
+check margins                 Stage margins                Stage margins at 1.2 GHz
+============================  ===========================  ==================================
+
+Where the grades differ, the reasons are these.
+
+* At 0.833 ns synthesis rated medium effort 1.7% worse than high. At
+  1.0 ns medium met the period on synthesis's own layout estimate.
+* With one latency for every clock pin, synthesis at 0.833 ns built the
+  enables from in_valid and out_ready into the input and egress clock gates
+  as if the gates had no clock lead. The grade's synthesis therefore times
+  each gate and SRAM clock pin at its latency in the grade's routed tree.
+  At 1.0 ns no such path limits synthesis.
+* The grade takes level slb's pins DEF as it stands, so that its abstract
+  equals level slb's. Left to the pin placer, its own netlist moved 544 of
+  570 pins.
+* Each grade's stages before the tree take the latencies of its own routed
+  block.
+* At 0.833 ns the setup repair at placement rebuffered rst_ts_n ahead of
+  its port buffer, and sign-off found port logic unbuffered, so the grade
+  keeps the port wires from repair. No layout at 1.0 ns did so.
+* The gates enabled from in_valid and out_ready set the worst slack at the
+  clock tree on four of the grade's first draws. An SLVT gate takes 37 ps
+  of setup at SS, against 45 ps for LVT. At 1.0 ns they meet setup in the
+  flavour that the trial tree gives them.
+* Each grade's check margins come from its own calibration draws.
+
+The repair margins are equal. They were set before release 1.1's draws,
+above the 95th-percentile misses of the layout of commit e5dfbbd, and the
+grade's draws were calibrated with them.
+
+Port-enabled clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The gate flavour stays a grade setting. Base 2.0's RTL takes in_valid,
+in_data and out_ready to register D pins only, and then no gate is enabled
+from a port. The repair stage traces each named gate's enable to its
+startpoints and stops when a named gate takes it from no descriptor input,
+so the grade's list must be emptied when that RTL is in. Level slb names
+no gate. The RTL on which the flow was checked still has these paths, and
+the grade's synthesis reports its latest path from out_ready to the enable
+of ``u_egress.g_entry[7].u_gate.u_icg``.
+
+Global route layers
+~~~~~~~~~~~~~~~~~~~
+
+Both grades route with no global route adjustment on M5, in
+``flow/route_layers.tcl``, which every stage that routes or trial-routes
+sources. No grade can set adjustments of its own. At 0.20, edges of the
+table's word select ended one track over M5's adjusted capacity while
+their totals still held tracks, and stopped level slb's draws at global
+route (Design review, CL-16). The 1.2 GHz grade had already dropped the
+adjustment for the same edges (Design review, S-1). Its stages are
+unchanged by the fix, and its seeds 2 to 11 still route globally with no
+edge over capacity.
+
+We laid out level slb through global route with seeds 2 to 15, once with
+the stages of commit 85cb43e (M5 at 0.20) and once with the shared stages.
+
+======  =================================  =================================
+Seed    M5 at 0.20                         M5 at 0.00
+======  =================================  =================================
+7       routes                             stops, one M2 edge a track over
+11      stops, one M5 edge a track over    routes
+13      stops, two M5 edges a track over   routes
+others  route                              route
+======  =================================  =================================
+
+Seed 7 now stops after the repair on one M2 edge that the incremental
+route does not reroute. That edge moves with any change of the route, and
+M2 at 0.20 or 0.30 leaves none on the same placement. We keep M2 at 0.25,
+and such a seed stops as before. On the final seed the stages up to the clock
+tree are unchanged, and the global route ends with no edge over capacity
+in either flow.
+
+Note that level slb's margins (Stage margins) were calibrated on draws
+routed with M5 at 0.20 and have not been drawn again.
+
+Port reference register
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets count from the register nearest the mean clock arrival,
+which sign-off's helper (``at_mean_arrival``, sourced by
+``constraints/slb_ports.sdc`` in every mode and in the layout's
+constraints) chooses in each timing session. No stage fixes a reference of
+its own.
+
+* The stages before the tree read the constraints with ideal clocks, where
+  the budgets count from the clock and the latency file holds every
+  register at the mean arrival.
+* From the tree on, each stage and each re-timing marks the tree built and
+  reads the constraints again on its own wires (``read_tree_constraints``
+  in ``flow/corners.tcl``), so the helper chooses the reference as sign-off
+  does on the routed block.
+* No flow script sets a port delay or a reference pin.
+
+Two sessions can choose different registers, and the global route timed
+again strays from its record by up to 27.70 ps at 1.0 GHz and 28.34 ps at
+1.2 GHz. That spread stays in each grade's global route margin as its
+repeat term (Stage margins, Stage margins at 1.2 GHz), and the stage margin
+check lists the port endpoints among the worst for both grades.

@@ -101,9 +101,11 @@ Open, none of them a sign-off item:
   cycles at each level; the project's own equivalence covers them at the
   outputs and SRAM pins only.
 * The sweep's bound is stated and checked with traffic stopped only.
-* Release 1.1's flow keeps its settings, so three of its fourteen placement
-  seeds still stop at global route with one or two gcell edges a track over
-  M5's adjusted capacity (CL-16); its released layout has none.
+* Base 2.0's shared stages route both grades with M5 at no global route
+  adjustment (CL-16). Of level slb's placement seeds 2 to 15, seeds 11 and
+  13 no longer stop at global route on M5, and seed 7 now stops on one M2
+  edge a track over capacity. Level slb's stage margins were calibrated
+  with M5 at 0.20 and have not been drawn again.
 * The grade's port paths set its worst slack, and five of its ten draws
   missed setup at global route (one by 4.0 ps after routing), so another
   placement of the grade is not sure to close.
@@ -188,7 +190,7 @@ record).
 | `model/`, `tb/` | reference model and self-checking testbench; an open item would stand in `tb/pending` |
 | `formal/` | Murphi models of the table's hazard rules, and the formal checks and searches of surviving mutants |
 | `constraints/` | SDC by clock and interface, for the modes func and shift |
-| `flow/` | technology set-up and the layout stages; `flow/eco1/` the ECO stage and gate patch; `flow/grade1200_*.tcl` the grade's settings and clock latencies |
+| `flow/` | technology set-up and the layout stages of both grades; `flow/layout_settings.tcl` their shared settings, `flow/settings_slb.tcl` and `flow/settings_slb_1200.tcl` each grade's own, `flow/pre_cts_latency.tcl` and `flow/grade1200_latency.tcl` their clock latencies |
 | `grade1200/` | design file of the 1.2 GHz grade |
 | `tools/` | everything that names the tools |
 | `signoff/` | sign-off configurations of levels slb, slb_eco1 and slb_1200, and their locked limits |
