@@ -10,7 +10,7 @@ G1200_SETTINGS := flow/settings_slb_1200.tcl
 G1200_CONSTRAINTS := $(call grade_setting,$(G1200_SETTINGS),flow_sdc)
 G1200_SYNTH_LATENCY := $(call grade_setting,$(G1200_SETTINGS),synth_latency_file)
 
-.PHONY: g1200-synth g1200-layout g1200-place g1200-final
+.PHONY: g1200-synth g1200-layout g1200-place g1200-final g1200-clock-latency g1200-clock-latency-check
 
 # SYNTHESIS TO THE GRADE'S PERIOD
 ifneq ($(SYNTH_NETLIST),$(G1200_SYNTH_NETLIST))
@@ -48,6 +48,9 @@ g1200-final: $(G1200_SYNTH_NETLIST) build/layout/pins.odb
 # The grade's clock latencies before the tree, from its routed block
 g1200-clock-latency:
 	$(MAKE) --no-print-directory $(G1200_LAYOUT_VARIABLES) clock-latency
+
+g1200-clock-latency-check:
+	$(MAKE) --no-print-directory $(G1200_LAYOUT_VARIABLES) clock-latency-check
 
 # One layout target of the grade: make g1200-do TARGET=layout-global_route
 g1200-do:

@@ -208,6 +208,28 @@ clock-latency:
 	  || { tail -n 20 $(LAYOUT_DIR)/logs/calibrate_latency.log; exit 1; }
 	tail -n 2 $(LAYOUT_DIR)/logs/calibrate_latency.log
 
+# The latency file that the stages read against the same figures measured on the
+# grade's final layout: every clock gate and SRAM clock pin within 10 ps. The case
+# compares the file with a copy whose first gate is 15 ps late, which must fail.
+LATENCY_CHECK_DIR = $(LAYOUT_DIR)/checks/latency
+.PHONY: clock-latency-check clock-latency-check-case
+clock-latency-check:
+	@test -f $(LAYOUT_DIR)/final.odb -a -f $(LAYOUT_DIR)/final.spef || { echo "clock-latency-check: build the routed block first"; exit 1; }
+	@mkdir -p $(LATENCY_CHECK_DIR)
+	$(layout_env) CALIBRATE_OUT=$(LATENCY_CHECK_DIR)/final_latency.tcl CALIBRATE_COMMIT=$$(git describe --always --dirty) \
+	  $(LAYOUT_TOOL) -exit flow/calibrate_latency.tcl > $(LATENCY_CHECK_DIR)/calibrate_latency.log 2>&1 \
+	  || { tail -n 20 $(LATENCY_CHECK_DIR)/calibrate_latency.log; exit 1; }
+	$(PYTHON) scripts/latency_compare.py --file $(LAYOUT_LATENCY) --measured $(LATENCY_CHECK_DIR)/final_latency.tcl \
+	  --report $(LATENCY_CHECK_DIR)/differences.tsv
+
+clock-latency-check-case:
+	@test -f $(LATENCY_CHECK_DIR)/final_latency.tcl || { echo "clock-latency-check-case: run clock-latency-check first"; exit 1; }
+	awk '!done && /^set_clock_latency -?[0-9.]+ \[get_pins .*u_icg/ {$$2 = sprintf("%.1f", $$2 + 15); done = 1} {print}' \
+	  $(LATENCY_CHECK_DIR)/final_latency.tcl > $(LATENCY_CHECK_DIR)/shifted_latency.tcl
+	! $(PYTHON) scripts/latency_compare.py --file $(LATENCY_CHECK_DIR)/shifted_latency.tcl \
+	  --measured $(LATENCY_CHECK_DIR)/final_latency.tcl --report $(LATENCY_CHECK_DIR)/case.tsv
+	@echo "refused as it should be: one gate 15 ps off"
+
 # Congestion of the global route, drawn by the open tool from its own route of the
 # same placement with the stage's layer settings.
 layout-route-picture: $(LAYOUT_DIR)/global_route_congestion.png
