@@ -12,7 +12,7 @@ include tools/sim.mk
 include tools/checks.mk
 include flow/views.mk
 
-.PHONY: all model mutant-proofs mutant-proofs-case bench signoff-function signoff-early ci ci-commands clean stage-margin-draws
+.PHONY: all model mutant-proofs mutant-proofs-case port-proofs bench signoff-function signoff-early ci ci-commands clean stage-margin-draws
 
 all: layout
 
@@ -39,6 +39,14 @@ mutant-proofs-case:
 	MUTANT_DIR=$(MUTANT_DIR)/case bash formal/mutants/run_mutants.sh --expect-trace 101 || status=1; \
 	MUTANT_DIR=$(MUTANT_DIR)/case bash formal/mutants/run_scan_mutants.sh --expect-trace chain_end || status=1; \
 	exit $$status
+
+# PORT TIMING CHANGE (outside CI)
+# The input stage and the output buffer against their versions before the
+# port rule, at their ports, from reset (formal/ports). Fails when a proof
+# ends with a trace, undecided or not run.
+PORT_DIR ?= build/ports
+port-proofs:
+	PORT_DIR=$(PORT_DIR) bash formal/ports/run_port_proofs.sh
 
 # Bounded searches at block level, with the table's data free, for the queue
 # states that mutants 107 and 109 need (formal/mutants/slb_search.sv), and
