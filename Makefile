@@ -12,7 +12,7 @@ include tools/sim.mk
 include tools/checks.mk
 include flow/views.mk
 
-.PHONY: all model mutant-proofs mutant-proofs-case port-proofs bench signoff-function signoff-early ci ci-commands clean stage-margin-draws
+.PHONY: all model mutant-proofs mutant-proofs-case port-proofs port-proofs-case bench signoff-function signoff-early ci ci-commands clean stage-margin-draws
 
 all: layout
 
@@ -43,10 +43,15 @@ mutant-proofs-case:
 # PORT TIMING CHANGE (outside CI)
 # The input stage and the output buffer against their versions before the
 # port rule, at their ports, from reset (formal/ports). Fails when a proof
-# ends with a trace, undecided or not run.
+# ends with a trace, undecided or not run. The case target applies five
+# small mutants to the new modules and fails unless each gives a trace.
 PORT_DIR ?= build/ports
+PORT_CASES := ingress_flush_late ingress_credit_late ingress_hold_dropped egress_head_hold_dropped egress_entry_write_full
 port-proofs:
 	PORT_DIR=$(PORT_DIR) bash formal/ports/run_port_proofs.sh
+
+port-proofs-case:
+	PORT_DIR=$(PORT_DIR)/case bash formal/ports/run_port_proofs.sh --case $(PORT_CASES)
 
 # Bounded searches at block level, with the table's data free, for the queue
 # states that mutants 107 and 109 need (formal/mutants/slb_search.sv), and
