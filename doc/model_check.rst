@@ -954,3 +954,195 @@ timed into the last cycles before entry 7 is taken were not tried.
 Mutants 107 and 109 stay listed survivors. For 107 the table has a schedule
 that the ports have not been shown to reach, and for 109 no schedule was
 found up to cycle 25.
+
+Port timing change
+------------------
+
+Commit 0db0016 reworks the clock gating of the input stage
+(``rtl/slb_ingress.sv``) and the output buffer (``rtl/slb_egress.sv``) so
+that in_valid, in_data and out_ready reach only register D pins and never a
+clock-gate enable. Each module must keep its behaviour at its ports cycle
+for cycle. The testbench accepts ranges for some timings, so we prove this
+formally, each module against its version in the folded RTL (85cb43e).
+
+==============  ===================  ======================================  ======================================
+Module          Logic                Before                                  After
+==============  ===================  ======================================  ======================================
+slb_ingress     input register       gate on take                            gate on ready_q, D holds unless
+                                                                             in_valid
+slb_ingress     admission            occupancy_next and flush_hold_next      credit test per move on occupancy_q,
+                                     tested                                  selected by take and credit_return
+slb_egress      queue entries        gate on queue_push at the write         gate on s7_valid at the write pointer
+                                     pointer
+slb_egress      head register        gate on head_load                       gate on head_open, D holds unless
+                                                                             head_load
+slb_egress      data word            256 bits                                DATA_BITS, 256 by default
+==============  ===================  ======================================  ======================================
+
+Every gate also opens with rst, before and after.
+
+Running the proofs
+~~~~~~~~~~~~~~~~~~
+
+``make port-proofs`` runs ``formal/ports/run_port_proofs.sh``. For each
+module the script takes the previous version from git (commit 85cb43e, or
+PORT_PREVIOUS), renames its module with the suffix ``_prev`` and places it
+beside the current RTL in ``formal/ports/ingress_miter.sv`` or
+``egress_miter.sv``. Both copies are read with the current package, clock
+gate wrapper and gate cell model, and the script stops if any of these
+differs from 85cb43e. Each miter is one SBY run in prove mode with
+``abc pdr``, a limit of 900 s and one thread, the two modules side by side.
+The script prints a line a module and exits non-zero unless both are
+proved. A trace, a run that ends undecided (printed with the last frame
+pdr reached) and a run that cannot start all fail it. The runs are left in
+``build/ports``.
+
+Both copies take the same inputs, which are free in every cycle, and every
+output port is compared in every cycle from the one after the reset cycle:
+
+==============  ==============================================================
+Module          Compared ports
+==============  ==============================================================
+slb_ingress     in_ready, s0_valid, s0_config, s0_table_read, s0_ring_read,
+                s0_data, event_bubble
+slb_egress      out_valid, out_data, out_instance, out_status, credit_return
+==============  ==============================================================
+
+Reset and clock gates
+~~~~~~~~~~~~~~~~~~~~~
+
+rst is high in the first cycle and free after it, so a reset at any later
+time is covered too. Registers without reset (s0_data, the queue entries and
+the head register) start at any value, independently in the two copies.
+Every one of them is loaded in the reset cycle, because every gate opens
+with rst.
+
+The clock gates are modelled as in the mutant proofs, with the gate cell's
+simulation model (latch and AND) under ``formalff -declockgate`` and
+``formalff -clk2ff -assume``, so that one step is one clock cycle and each
+gated register is enabled by its gate's enable in that cycle. To check
+this model we ran the miters once more in SBY's multiclock mode, which keeps
+the latch and lets clk toggle freely, outside the target. The input stage
+is proved there too (pdr, 14 s). The output buffer was not decided there:
+pdr ended undecided after 3,000 s with 8 data bits and after 1,800 s with
+one, and a BMC run with yices found no difference in 25 steps, which are 12
+clock cycles after reset. Every case below gives a trace in that mode as
+well, the longest at step 23.
+
+test_enable is scan_en and is held low. With it free, both modules give a
+trace (ingress at step 2, egress at step 3). In scan shift every gate is
+open, and the new input and head registers hold through their D mux when
+in_valid or head_load is low, while the old ones load at every edge. This
+does not reach the silicon, because scan insertion puts the scan
+multiplexer in front of D, so with scan_en high every chain register takes
+its scan input in both versions. Capture runs with scan_en low (Interface,
+Scan shift).
+
+Narrowing
+~~~~~~~~~
+
+The input stage is checked at full width, 256 bits of in_data and s0_data
+in both copies, because bits 108 and 3:0 are decoded.
+
+The output buffer is checked with 8 data bits. The new module gets
+DATA_BITS = 8. The previous version has no such parameter, so the script
+substitutes in its copy the two port ranges ``[255:0]`` (s7_out_data and
+out_data) with ``[7:0]`` and the 256 of ``WORD_BITS = 256 + 11 + 3`` with 8.
+It stops unless it finds exactly these three places and no 255 or 256 is
+left. out_instance and out_status keep their 11 and 3 bits, and the queue
+keeps its 8 entries (OUTPUT_CREDITS = 9, as slb sets it), so a word is 22
+bits and the control logic is untouched. In both versions the data bits only
+pass through the queue entries, the head register and the port multiplexer,
+and no control signal reads them. Every bit of out_data is therefore the
+same function of the control and of its own bit of s7_out_data, and a
+difference at 256 bits shows at 8 bits with that bit's input moved to one of
+the eight.
+
+Assumptions
+~~~~~~~~~~~
+
+There are none beyond reset and test_enable. In particular credit_return,
+the bubble requests and the busy inputs of the input stage, and s6_valid,
+s7_valid and out_ready of the output buffer, are free. The proofs thus also
+cover runs that the block never makes, such as credits returned with none
+held, which wrap the occupancy count, and words into a full output buffer,
+which wrap its queue count at 16.
+
+The output buffer's new entry write needs no assumption either. A word that
+is not pushed reaches the head or the port, which the buffer allows only
+while its queue is empty (the head is valid whenever the queue holds a
+word). With the queue count at zero the write pointer equals the read
+pointer, no pop moves either one, and the next push writes the same entry
+again before it is read. The proof confirms that the extra write is never
+seen at the ports.
+
+Results
+~~~~~~~
+
+==============  ==========  ==================  =======  =========
+Module          Data bits   Result              Engine   Time
+==============  ==========  ==================  =======  =========
+slb_ingress     256         proved equivalent   pdr      2 s
+slb_egress      8           proved equivalent   pdr      170 s
+==============  ==========  ==================  =======  =========
+
+The output buffer took 235 s in a second run with the machine loaded,
+within the limit of 900 s. Outside the target we also tried other widths
+of the output buffer with the same miter:
+
+==========  ==================================  =========
+Data bits   Result                              Time
+==========  ==================================  =========
+1           proved equivalent                   76 s
+8           proved equivalent                   153 s
+32          proved equivalent                   516 s
+256         undecided, pdr at frame 16          3,600 s
+==========  ==================================  =========
+
+The full width is therefore covered by the narrowing argument above, not by
+a run of its own.
+
+Bad inputs
+~~~~~~~~~~
+
+``make port-proofs-case`` applies each patch ``tests/cases/port_NAME.patch``
+to a copy of the new module and runs the same check against the previous
+version. It fails unless every case gives a trace. Steps count from the
+reset cycle, which is step 0, and each trace is as short as a BMC run of the
+same miter finds it.
+
+=========================  ==========================================  =====  ===================
+Case                       Change to the new module                    Step   Ports that differ
+=========================  ==========================================  =====  ===================
+ingress_flush_late         admission leaves out the FLUSH taken at     3      event_bubble
+                           the edge
+ingress_credit_late        admission tests occupancy_q without the     2      event_bubble
+                           credit move of the cycle
+ingress_hold_dropped       input register loads at every open edge     3      s0_data, s0_config
+egress_head_hold_dropped   head register loads at every open edge      3      out_data
+egress_entry_write_full    entry at the write pointer also written     12     out_status
+                           in cycles without a word while the queue
+                           is not empty
+=========================  ==========================================  =====  ===================
+
+In the FLUSH case a ring bubble request is pending at the FLUSH's edge, so
+the mutant counts a bubble that the closed admission does not. The credit
+case's shortest trace returns a credit while none is held. With credit
+returns allowed only while a credit is held (a BMC run, not part of the
+target), in_ready differs at step 11. It is still high in the cycle after
+the ninth descriptor has taken the last credit. In the last case eight
+words wait behind the head with out_ready low, and a cycle without a word
+writes the entry at the write pointer, which is then also the read
+pointer. The next pop shows that entry at the ports.
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+* The output buffer at 256 data bits, and either module with another
+  OUTPUT_CREDITS than 9.
+* The output buffer with the gate cell's latch kept (multiclock mode)
+  beyond 12 cycles.
+* Scan shift, where the versions differ at the RTL as described above.
+* The block around the two modules, and the netlists. Both modules are
+  compared at their own ports, and the rest of the block is unchanged by
+  the commit.
