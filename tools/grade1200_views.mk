@@ -22,13 +22,18 @@ views-check-g1200:
 views-update-g1200:
 	$(MAKE) --no-print-directory $(G1200_VIEWS_VARIABLES) views-update
 
-# THE GRADE'S ABSTRACT IS RELEASE 1.1'S
-# The grade keeps release 1.1's floorplan, pins and M7 reservation, so its LEF must equal
-# the committed views/slb.lef in everything but the comment lines, which hold the stamp.
-G1200_LEF_SAME = $(PYTHON) scripts/check_views_lef_same.py --reference views/slb.lef
+# BOTH GRADES' ABSTRACTS ARE RELEASE 1.1'S
+# Both grades keep release 1.1's floorplan, pins and M7 reservation, so each LEF must
+# equal release 1.1's (tests/fixtures/release_1.1/slb.lef, from release 1.4's commit) in
+# everything but the comment lines, which hold the stamp.
+G1200_LEF_SAME = $(PYTHON) scripts/check_views_lef_same.py --reference tests/fixtures/release_1.1/slb.lef
 
 views-lef-same-g1200:
 	$(G1200_LEF_SAME) --lef $(G1200_VIEWS_DIR)/slb.lef
+
+.PHONY: views-lef-same-base
+views-lef-same-base:
+	$(G1200_LEF_SAME) --lef build/views/slb.lef
 
 # The check must refuse a pin moved by one track, an obstruction over a reserved
 # track and a LEF that it cannot read (tests/cases/views_lef_truncated.lef, cut off
@@ -38,9 +43,9 @@ views-lef-same-case: VIEWS_CASE_DIR = $(G1200_VIEWS_DIR)/case
 views-lef-same-case:
 	@mkdir -p $(VIEWS_CASE_DIR)
 	$(PYTHON) tests/cases/views_lef_fault.py --fault moved_pin --pin 'in_data[0]' \
-	  --lef views/slb.lef --out $(VIEWS_CASE_DIR)/same_moved_pin.lef
+	  --lef tests/fixtures/release_1.1/slb.lef --out $(VIEWS_CASE_DIR)/same_moved_pin.lef
 	$(call views_case,same_moved_pin,$(G1200_LEF_SAME) --lef $(VIEWS_CASE_DIR)/same_moved_pin.lef,views-lef-same: FAIL: pin in_data[0] differs)
 	$(PYTHON) tests/cases/views_lef_fault.py --fault track_obstruction \
-	  --lef views/slb.lef --out $(VIEWS_CASE_DIR)/same_track_obstruction.lef
+	  --lef tests/fixtures/release_1.1/slb.lef --out $(VIEWS_CASE_DIR)/same_track_obstruction.lef
 	$(call views_case,same_track_obstruction,$(G1200_LEF_SAME) --lef $(VIEWS_CASE_DIR)/same_track_obstruction.lef,views-lef-same: FAIL: M7 obstructions differ)
 	$(call views_case,same_truncated,$(G1200_LEF_SAME) --lef tests/cases/views_lef_truncated.lef,views-lef-same: FAIL: cannot read tests/cases/views_lef_truncated.lef)

@@ -21,7 +21,7 @@ LAYOUT_SETTINGS_INPUTS := $(LAYOUT_LATENCY) $(call grade_setting,$(LAYOUT_SETTIN
 
 LAYOUT_STAGES := floorplan scan_swap pins taps spares grid place_global scan_stitch gate_plan repair detail_place \
   clock_tree global_route detail_route clock_trim
-LAYOUT_COMMON := flow/layout_setup.tcl flow/layout_settings.tcl flow/spare_cells.tcl \
+LAYOUT_COMMON := flow/layout_setup.tcl flow/layout_settings.tcl flow/spare_cells.tcl tests/fixtures/release_1.1/slb.lef \
   $(TECH_DIR)/lefs.txt $(TECH_DIR)/libs_slow.txt $(TECH_DIR)/dont_use.txt \
   $(TECH_DIR)/layer_rc.tcl $(TECH_DIR)/m7_reserve.tcl $(LAYOUT_SETTINGS) $(LAYOUT_SETTINGS_INPUTS)
 
