@@ -27,6 +27,7 @@ set sram_south_orient {R180 MX}
 set pin_hor_layers {M4 M6}
 set pin_ver_layers {M5}
 set pin_clock_port clk_core
+set pin_source_lef tests/fixtures/release_1.1/slb.lef   ;# release 1.1's abstract, whose pins both grades keep
 
 # TAPS
 set tap_master TAPCELL_ASAP7_75t_R

@@ -73,8 +73,45 @@ foreach mouth $mouths pins $mouth_pins {
   set_io_pin_constraint -pin_names [get_ports $pins] -region [mouth_region $mouth]
 }
 
-if {$pin_source_def eq ""} {
+if {$pin_source_def eq "" && $pin_source_lef eq ""} {
   place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers
+}
+
+# PINS OF RELEASE 1.1
+# Both grades are drop-in replacements for release 1.1, so every signal pin takes the
+# shape and layer of release 1.1's abstract. The pin placer's result depends on the
+# netlist: on base 2.0's it moved 550 of 570 pins.
+if {$pin_source_lef ne ""} {
+  set tech [ord::get_db_tech]
+  set source [open $pin_source_lef]
+  set name ""
+  set copied 0
+  while {[gets $source line] >= 0} {
+    if {[regexp {^  PIN (\S+)$} $line -> name]} {
+      set bterm [$block findBTerm $name]
+      set layer ""
+    } elseif {[regexp {^    USE (POWER|GROUND) ;} $line]} {
+      set name ""
+    } elseif {$name ne "" && [regexp {^      LAYER (\S+) ;} $line -> layer]} {
+    } elseif {$name ne "" && [regexp {^        RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x0 y0 x1 y1]} {
+      if {$bterm eq "NULL" || $layer eq ""} {
+        error "pin $name of $pin_source_lef not found or without a layer"
+      }
+      foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+      }
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin [$tech findLayer $layer] [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+      $bpin setPlacementStatus LOCKED
+      incr copied
+      set name ""
+    }
+  }
+  close $source
+  if {$copied != [llength [$block getBTerms]]} {
+    error "copied $copied pins from $pin_source_lef for [llength [$block getBTerms]] ports"
+  }
+  puts "pins copied from $pin_source_lef: $copied"
 }
 
 # PINS OF ANOTHER LAYOUT

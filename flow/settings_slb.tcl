@@ -9,7 +9,8 @@ set synth_effort medium
 set synth_latency_file ""
 
 # PINS
-# The pin placer places level slb's pins, which the 1.2 GHz grade then copies.
+# Both grades take release 1.1's pins from its abstract (layout_settings.tcl), so
+# no other layout's pins are copied.
 set pin_source_def ""
 
 # PLACEMENT

@@ -12,9 +12,9 @@ set synth_effort high
 set synth_latency_file flow/grade1200_latency.tcl
 
 # PINS
-# The grade takes level slb's pins as they stand, so that its abstract equals level
-# slb's. Left to itself, the pin placer moved 544 of 570 pins on the grade's netlist.
-set pin_source_def build/layout/pins.def
+# Both grades take release 1.1's pins from its abstract (layout_settings.tcl), so
+# no other layout's pins are copied.
+set pin_source_def ""
 
 # PLACEMENT
 # Clock gate and SRAM clock pin latencies before the tree, from this grade's
