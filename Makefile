@@ -79,17 +79,15 @@ signoff-early: $(LAYOUT_DIR)/detail_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/detail_place.def --out build/signoff/early
 
 # STAGE MARGINS FROM CALIBRATION DRAWS
-# Each draw is built by make layout-draw SEED=N. Seeds 6, 10 and 11 stopped at global
-# route and give no figures.
-DRAW_SEEDS ?= 2 3 4 5 7 8 9 12 13 14 15
+# Each draw is built by make layout-draw SEED=N.
+DRAW_SEEDS ?= 2 3 4 5 6 7 8 9 10 11
 FINAL_SEED := $(shell awk '$$1 == "set" && $$2 == "place_seed" {print $$3}' flow/layout_settings.tcl)
 
 stage-margin-draws:
 	$(PYTHON) scripts/stage_margin_draws.py $(foreach seed,$(DRAW_SEEDS),--draw $(seed) build/draws/seed_$(seed)/draw_margins.tsv) \
 	  --final-seed $(FINAL_SEED) --out runs/stage_margin_draws.tsv
 
-# The 1.2 GHz grade's draws, each built by make g1200-draw SEED=N; every one
-# finished with no gcell edge over capacity.
+# The 1.2 GHz grade's draws, each built by make g1200-draw SEED=N.
 G1200_DRAW_SEEDS ?= 2 3 4 5 6 7 8 9 10 11
 G1200_FINAL_SEED := $(shell awk '$$1 == "set" && $$2 == "place_seed" {print $$3}' flow/layout_settings.tcl)
 

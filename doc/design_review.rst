@@ -873,3 +873,117 @@ levels'. Each survivor's fate:
        with registers free; ``make signoff`` runs it.
      - ``make g1200-equiv``; ``make g1200-equiv-case`` (one AND2 made an
        OR2 is refused with a difference)
+
+Base 2.0
+--------
+
+Base 2.0 folds ECO 1 into ``rtl/``, takes the input ports off every clock
+gate enable, adds spare-cell islands and lays both grades out again from
+one flow. The rows answer the review of the base 2.0 plan (B-1 to B-8) and
+the latency file that release 1.4 left unmeasured (B-9).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B-1
+     - A registered pointer selecting the buffer entries at the output
+       would put a select across all entries behind every output port,
+       where the 1.2 GHz grade's output ports closed at only +45 to +50 ps.
+     - serious
+     - The head register stays. Its gate opens on registered state only
+       (a word from OUT, or a valid head with a queue behind it), and
+       out_ready selects its hold mux, so each output port still sees one
+       multiplexer behind a register (plan, Port timing).
+     - ``make port-proofs`` (output buffer); the repair stage's port rule
+       check on both grades (65 gates, none enabled from a descriptor
+       input); port groups of each grade's record run
+   * - B-2
+     - The bench accepts ranges in in_ready's timing and did not kill
+       mutants 107 and 109, so a one-cycle shift in the rewritten ready
+       and flush logic could pass it.
+     - serious
+     - The input stage and the output buffer are proved equal to release
+       1.2's at their module ports from reset, inputs free, test_enable
+       low, by abc pdr: the input stage at full width (2 s), the output
+       buffer with 8 data bits (170 s). At 256 bits pdr was undecided
+       after 3,600 s (frame 16); the full width rests on the data bits
+       being independent lanes (Model checking, Port timing change). The
+       bench passes all twelve runs at 1.0 ns.
+     - ``make port-proofs``; ``make port-proofs-case`` (five mutants,
+       traces at steps 2 to 12); sign-off bench
+   * - B-3
+     - Spare flops and clock gates with tied clocks would fail the
+       constrained check, and a gate with no sinks has no arrival to hold
+       to the latency file.
+     - serious
+     - Spare flops are sinks of the clk_core tree with D, SE and SI tied
+       low and are left out of the chains by name; no spare clock gate.
+       With islands, the early sign-off of the placed DEF passed lock,
+       placement, constrained, exceptions and sdc, and the equiv, rtl and
+       structure checks passed on it. Sign-off's clocks check needs a
+       routed block and has no scan check; the own scan shift check
+       passed on the placed netlist.
+     - plan, Spare cells; sign-off of both levels
+   * - B-4
+     - One lock could not serve both 2.0 and the rebuild of releases 1.1
+       to 1.4.
+     - serious
+     - The first landing folds the RTL and takes the patched bench and
+       model. Releases 1.1 to 1.4 are rebuilt from release 1.4's commit
+       1cabbd3 in a clone with no lock beside it (README).
+     - ``make fold-equiv``; README, Rebuilding releases 1.1 to 1.4
+   * - B-5
+     - One release for both grades had no end state if the 1.2 GHz grade
+       missed.
+     - serious
+     - Each grade is signed off and released on its own.
+     - each level's release run
+   * - B-6
+     - Fixing the port reference register in the stages would time the
+       ports against another register than sign-off.
+     - minor
+     - No stage fixes a reference; the constraints keep sign-off's choice
+       and the spread stays in the global route margin (plan, Flow and
+       settings).
+     - ``own-stage-margins`` with ``--ports`` at both grades
+   * - B-7
+     - The scan swap recreates every flop and would undo the spares'
+       places and protection.
+     - minor
+     - The swap, the stitch and the scan enable timing leave spare flops
+       out by name; every saved stage holds the spares to the record that
+       the spares stage wrote.
+     - ``make layout-check-case`` (a spare removed, moved or unfixed is
+       refused); the stages' spare check
+   * - B-8
+     - Two planted faults named lines or files that 2.0 removes.
+     - minor
+     - The egress queue-count fault is regenerated for the changed
+       egress. The ECO gate-patch fault becomes the walk rule left out of
+       the RTL while the netlists keep it, which sign-off's rtl check must
+       refuse, at both levels. The mutant draw at slb on the port-rule
+       RTL has no new survivor (29 of 30, 17 of 20 in control; 20, 96,
+       107, 109).
+     - sign-off faults (3 of 3 at slb outside a release)
+   * - B-9
+     - Release 1.4 left the 1.2 GHz grade's clock latency file unmeasured
+       against its final layout. Measured now in a clean clone of
+       7039d27: release 1.3's file is off by up to 52.4 ps at its own
+       final layout (47 of 65 gates over 10 ps), release 1.1's by 44.8 ps
+       (28 gates).
+     - serious
+     - ``make clock-latency-check`` compares the file with the latencies
+       written again from the final layout. The files of both grades were
+       written from 2.0's routed layouts and the grades laid out again,
+       twice; the gates still move by up to 49.1 ps between layouts, since
+       the tree builder and the trim place and size each gate anew. On the
+       final layouts of 4c955a5 the largest differences are 35.3 ps
+       (1.0 GHz) and 40.9 ps (1.2 GHz). Listed open (``tb/pending``).
+     - ``make clock-latency-check`` and its case (a gate moved by 15 ps
+       is refused); run record Base 2.0

@@ -561,50 +561,53 @@ all of its repairs.
 * After placement, setup repair changes only failing paths, and hold
   repair keeps the stage's setup margin in hand.
 
-The margins come from eleven calibration draws: the flow of commit 23fdbe0
-on the same RTL, each draw with another placement seed (``make layout-draw
-SEED=N``, seeds 2 to 15), none of them the final layout's seed 1, which is
-the placer's default and was set in ``flow/layout_settings.tcl`` before any
-draw was built. Each margin is the larger of the worst miss over all draws
-and the draws' mean worst miss plus three standard deviations, plus the
-stage's repeat spread, rounded up to 5 ps. The repeat spread is how far the
-stage timed again strays from its own record, the largest over the draws.
-Seeds 6, 10 and 11 stopped at global route with one or two gcell edges a
-track over capacity after the repair, and give no figures. ``make
+The margins come from ten calibration draws of base 2.0 with the flow of
+commit 4c955a5 (spare islands, release 1.1's pins, the latency file written
+from 2.0's routed block), each with another placement seed (``make
+layout-draw SEED=N``, seeds 2 to 11), none of them the final layout's seed
+1, which is the placer's default and was set in ``flow/layout_settings.tcl``
+before any draw was built. Each margin is the larger of the worst miss over
+all draws and the draws' mean worst miss plus three standard deviations,
+plus the stage's repeat spread, rounded up to 5 ps. The repeat spread is
+how far the stage timed again strays from its own record, the largest over
+the draws. Every draw reached routing with setup met at global route (43.9
+to 96.2 ps) and routed with no router violation. ``make
 stage-margin-draws`` writes the table of the draws
 (``runs/stage_margin_draws.tsv``).
 
 ===============  ========  ======  =====  =====  ========  ======  =============
 Stage            Margin    Share   Worst  Mean   SD        Repeat  Final layout
 ===============  ========  ======  =====  =====  ========  ======  =============
-placement        110 ps    11.0%   82.4   54.1   17.4      0.00    59.3 / 46.9
-clock tree       70 ps     7.0%    51.9   41.9   8.4       0.00    61.4 / 45.9
-global route     100 ps    10.0%   52.7   42.0   8.5       27.70   61.3 / 46.0
+placement        165 ps    16.5%   152.2  107.2  19.1      0.00    93.9 / 84.5
+clock tree       90 ps     9.0%    76.8   44.6   13.5      0.00    53.7 / 29.7
+global route     75 ps     7.5%    51.4   41.7   8.1       8.08    53.7 / 29.8
 ===============  ========  ======  =====  =====  ========  ======  =============
 
 Worst, Mean and SD are over the draws' worst misses in ps. The final layout
 column gives its worst and 95th-percentile miss. The global route's repeat
-spread comes from seed 4, whose global route timed again gave 27.70 ps more
-slack than its record on output ports, against 0.7 to 12.2 ps on the other
-draws and 2.01 ps on the final layout. The port budgets count from the
-register nearest the mean clock arrival, and two sessions can pick two such
-registers whose clock paths share different lengths of the trunk with the
-launching register.
+spread comes from seed 11 (8.08 ps). The port budgets count from the
+register nearest the mean clock arrival, which each timing session chooses,
+so the spread stays in the global route margin.
+
+The placement stage's misses are larger than in release 1.1's draws (95th
+percentile 14 to 149 ps, against 10 to 42 ps). Compared with the placement
+record as written, the same endpoints miss by less than 80 ps, so most of
+the miss arises when the check times the placed block again. The cause was
+not read in this round, and the margin carries it.
 
 ========  =====================  =====================  =====================
 Seed      Placement              Clock tree             Global route
 ========  =====================  =====================  =====================
-2         30.4 / 18.7            32.7 / 27.2            32.7 / 27.2
-3         45.4 / 27.3            35.8 / 26.5            36.0 / 26.5
-4         61.4 / 17.3            41.9 / 11.6            41.9 / 11.6
-5         82.4 / 42.4            46.9 / 28.5            46.9 / 28.7
-7         47.8 / 29.2            48.4 / 28.8            48.4 / 28.8
-8         60.6 / 24.5            43.1 / 19.1            43.1 / 19.0
-9         75.0 / 30.3            46.7 / 21.1            46.8 / 21.0
-12        60.6 / 38.6            49.7 / 34.4            49.7 / 34.2
-13        23.4 / 9.8             23.8 / 4.5             23.6 / 4.5
-14        58.2 / 28.8            40.4 / 16.2            40.6 / 16.2
-15        49.6 / 38.6            51.9 / 35.8            52.7 / 35.7
+2         123.8 / 109.2          43.0 / 38.1            40.3 / 18.6
+3         108.6 / 89.3           33.1 / 13.6            33.1 / 12.1
+4         111.0 / 91.3           43.7 / 29.9            43.8 / 15.8
+5         96.8 / 85.5            45.4 / 23.6            45.5 / 23.6
+6         100.7 / 79.6           36.8 / 18.8            36.8 / 18.8
+7         83.2 / 14.0            51.3 / 10.9            51.3 / 10.9
+8         101.3 / 80.7           34.5 / 25.1            34.0 / 6.7
+9         94.9 / 83.0            51.4 / 17.4            51.4 / 8.8
+10        100.0 / 81.7           29.8 / 21.0            29.8 / 19.9
+11        152.2 / 148.6          76.8 / 72.0            50.9 / 3.1
 ========  =====================  =====================  =====================
 
 Each pair is the worst and the 95th-percentile miss of a draw in ps.
@@ -839,34 +842,40 @@ Stage margins at 1.2 GHz
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The margins come from ten calibration draws of the grade (``make
-g1200-draw SEED=N``, seeds 2 to 11) with the flow of commit 75d5fdf, the
-final layout being seed 1. They follow release 1.1's rule: the larger of
-the worst miss over all draws and the mean worst miss plus three standard
-deviations, plus the repeat spread, rounded up to 5 ps. Every draw routed
-with no router violation, and after the repair at global route no draw
-left a gcell edge over capacity (seed 10 had one edge a track over before
-the repair). ``make stage-margin-draws-g1200`` writes
+g1200-draw SEED=N``, seeds 2 to 11) with the flow of commit 4c955a5, the
+final layout being seed 1, by the rule of level slb. Every draw reached
+routing with setup met at global route (27.4 to 43.3 ps) and routed with no
+router violation, against five of ten that missed at global route in
+release 1.3's draws. ``make stage-margin-draws-g1200`` writes
 ``runs/stage_margin_draws_g1200.tsv``.
 
 ===============  ========  ======  =====  =====  ========  ======  =============
 Stage            Margin    Share   Worst  Mean   SD        Repeat  Final layout
 ===============  ========  ======  =====  =====  ========  ======  =============
-placement        160 ps    19.2%   129.2  71.4   29.1      0.00    88.4 / 31.3
-clock tree       125 ps    15.0%   87.9   58.6   22.0      0.00    66.7 / 30.4
-global route     105 ps    12.6%   63.3   40.6   10.5      28.34   66.7 / 30.3
+placement        130 ps    15.6%   100.5  80.1   15.3      0.00    78.8 / 62.2
+clock tree       100 ps    12.0%   76.9   43.2   17.6      0.00    27.8 / 21.6
+global route     75 ps     9.0%    52.1   15.5   16.7      7.79    -3.9 / -6.6
 ===============  ========  ======  =====  =====  ========  ======  =============
 
-The global route's repeat spread comes from seed 9, whose out_data[51]
-gained 28.34 ps when its global route was timed again in a new session,
-the same cause as in release 1.1 (port budgets from a reference register
-that each session chooses). The port endpoints are listed by the grade's
-own check (``--ports``). Among the 200 worst endpoints of the draws, the
-output ports' worst global route miss was 9.7 ps, well inside the margin.
+The global route's repeat spread comes from seed 11 (7.79 ps). The port
+endpoints are listed by the grade's own check (``--ports``).
 
-Five of the ten draws missed setup at global route by 10 to 35 ps and were
-routed all the same. After routing, nine met setup on the flow's
-extraction (7.2 to 50.4 ps) and seed 7 missed by 4.0 ps. The final layout
-met by 41.6 ps on the flow's extraction.
+========  =====================  =====================  =====================
+Seed      Placement              Clock tree             Global route
+========  =====================  =====================  =====================
+2         100.5 / 65.3           39.1 / 20.9            0.2 / -4.4
+3         86.4 / 62.0            26.7 / 16.5            1.1 / -5.4
+4         93.6 / 76.5            50.4 / 39.4            8.1 / -0.8
+5         79.7 / 76.0            65.4 / 35.3            3.2 / 0.7
+6         88.0 / 68.4            36.2 / 8.5             8.5 / -0.9
+7         80.6 / 77.2            32.5 / 12.1            32.5 / 8.3
+8         79.7 / 70.7            76.9 / 48.1            6.0 / -0.0
+9         68.7 / 54.6            22.6 / 10.4            17.7 / 2.0
+10        79.5 / 66.9            52.1 / 29.1            52.1 / 1.6
+11        44.5 / 23.4            30.4 / 15.5            25.3 / -3.0
+========  =====================  =====================  =====================
+
+Each pair is the worst and the 95th-percentile miss of a draw in ps.
 
 Flow and settings
 -----------------
@@ -882,14 +891,22 @@ file, or with one that leaves a setting out, stops before it reads the
 design and names what is missing. Synthesis reads the same file for its
 effort and clock latencies, and stops without one too.
 
-* The make rules take the flow constraints, the latency files, the pins DEF
-  and the plan's margin section from the grade's file, so each is named
+* The make rules take the flow constraints, the latency files and the
+  plan's margin section from the grade's file, so each is named
   once.
 * The floorplan stage checks that the netlist's constraints were written
   from the flow constraints that the settings name, so that no netlist is
   laid out with the other grade's settings.
 * The sign-off constraints and clock limits of each level stay with its
   sign-off configuration and its check rules.
+
+Both grades take every signal pin from release 1.1's abstract
+(``tests/fixtures/release_1.1/slb.lef``, set in ``layout_settings.tcl``), so
+that each grade's LEF equals release 1.1's. Left to the pin placer, base
+2.0's netlist moved 550 of 570 pins. No clock gate is named for a faster
+flavour at either grade, since no input port reaches a gate enable (Port
+timing), and the repair stage stops on any gate enabled from a descriptor
+input.
 
 Settings by grade
 ~~~~~~~~~~~~~~~~~
@@ -900,14 +917,12 @@ Setting                       slb (``settings_slb.tcl``)   slb_1200 (``settings_
 flow constraints              ``slb_flow.sdc``, 1,000 ps   ``slb_1200_flow.sdc``, 833 ps
 synthesis effort              medium                       high
 synthesis clock latencies     none                         ``grade1200_latency.tcl``
-pins                          pin placer                   level slb's pins DEF
 latencies before the tree     ``pre_cts_latency.tcl``      ``grade1200_latency.tcl``
 placement setup margin        55 ps                        55 ps
 clock tree setup / hold       40 / 20 ps                   40 / 20 ps
 global route setup / hold     30 / 20 ps                   30 / 20 ps
 port wires kept from repair   no                           yes
-port-enabled clock gates      none                         input gate, egress head and
-                                                           entry gates, SLVT
+port-enabled clock gates      none                         none
 check margins                 Stage margins                Stage margins at 1.2 GHz
 ============================  ===========================  ==================================
 
@@ -916,13 +931,9 @@ Where the grades differ, the reasons are these.
 * At 0.833 ns synthesis rated medium effort 1.7% worse than high. At
   1.0 ns medium met the period on synthesis's own layout estimate.
 * With one latency for every clock pin, synthesis at 0.833 ns built the
-  enables from in_valid and out_ready into the input and egress clock gates
-  as if the gates had no clock lead. The grade's synthesis therefore times
-  each gate and SRAM clock pin at its latency in the grade's routed tree.
-  At 1.0 ns no such path limits synthesis.
-* The grade takes level slb's pins DEF as it stands, so that its abstract
-  equals level slb's. Left to the pin placer, its own netlist moved 544 of
-  570 pins.
+  clock gates' enable paths as if the gates had no clock lead. The grade's
+  synthesis therefore times each gate and SRAM clock pin at its latency in
+  the grade's routed tree. At 1.0 ns no such path limits synthesis.
 * Each grade's stages before the tree take the latencies of its own routed
   block.
 * At 0.833 ns the setup repair at placement rebuffered rst_ts_n ahead of
