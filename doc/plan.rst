@@ -921,7 +921,7 @@ latencies before the tree     ``pre_cts_latency.tcl``      ``grade1200_latency.t
 placement setup margin        55 ps                        55 ps
 clock tree setup / hold       40 / 20 ps                   40 / 20 ps
 global route setup / hold     30 / 20 ps                   30 / 20 ps
-port wires kept from repair   no                           yes
+port wires kept from repair   yes                          yes
 port-enabled clock gates      none                         none
 check margins                 Stage margins                Stage margins at 1.2 GHz
 ============================  ===========================  ==================================
@@ -936,9 +936,10 @@ Where the grades differ, the reasons are these.
   the grade's routed tree. At 1.0 ns no such path limits synthesis.
 * Each grade's stages before the tree take the latencies of its own routed
   block.
-* At 0.833 ns the setup repair at placement rebuffered rst_ts_n ahead of
-  its port buffer, and sign-off found port logic unbuffered, so the grade
-  keeps the port wires from repair. No layout at 1.0 ns did so.
+* The setup repair at placement rebuffered rst_ts_n ahead of its port
+  buffer, and sign-off found port logic unbuffered, first at 0.833 ns and
+  then on base 2.0's first record run at 1.0 ns, so both grades keep the
+  port wires from repair.
 * The gates enabled from in_valid and out_ready set the worst slack at the
   clock tree on four of the grade's first draws. An SLVT gate takes 37 ps
   of setup at SS, against 45 ps for LVT. At 1.0 ns they meet setup in the

@@ -22,9 +22,10 @@ set pre_cts_latency flow/pre_cts_latency.tcl
 set place_setup_margin 55          ;# ps
 
 # REPAIR
-# Repair may rebuffer the wire from a port to its buffer. No layout at 1.0 ns left
-# a pin on a bare port.
-set keep_port_nets 0
+# The setup repair at placement rebuffered rst_ts_n, whose bound is one core period,
+# ahead of its port buffer, and sign-off found the port meeting logic unbuffered.
+# Base 2.0's layout at 1.0 ns did so too.
+set keep_port_nets 1
 
 # No input port reaches a clock gate enable, so no gate is named.
 set port_gate_names {}
