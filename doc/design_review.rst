@@ -983,7 +983,7 @@ the latency file that release 1.4 left unmeasured (B-9).
        written from 2.0's routed layouts and the grades laid out again,
        twice; the gates still move by up to 49.1 ps between layouts, since
        the tree builder and the trim place and size each gate anew. On the
-       final layouts of 4c955a5 the largest differences are 35.3 ps
-       (1.0 GHz) and 40.9 ps (1.2 GHz). Listed open (``tb/pending``).
+       final layouts the largest differences are 40.2 ps (1.0 GHz,
+       c0a2f7b) and 40.9 ps (1.2 GHz, 4c955a5). Listed open (``tb/pending``).
      - ``make clock-latency-check`` and its case (a gate moved by 15 ps
        is refused); run record Base 2.0

@@ -1,16 +1,15 @@
 Integration of the load balancer slice
 ======================================
 
-This note holds for release 1.1, for release 1.2, which adds the drain
-operation by an ECO that moved no pin and changed nothing on M7 to M9, and
-for release 1.3, the 1.2 GHz speed grade of release 1.2's function. The
-views of release 1.2 are in ``views/eco1/``; its LEF and constraints equal
-those of release 1.1 apart from the source commit they name, and its timing
-models differ by at most 1.6 ps. The views of release 1.3 are in
-``views/g1200/``. Its LEF equals release 1.1's apart from the source commit,
-so it takes the same place, pins and M7 tracks. Its constraints clock
-clk_core at 0.833 ns with the same port budgets in picoseconds, and it draws
-more supply current (Power).
+This note holds for base 2.0 in both grades. Its views are in ``views/``
+(1.0 GHz) and ``views/g1200/`` (1.2 GHz). Each LEF equals release 1.1's
+apart from the source commit that its comment lines name, so base 2.0
+drops into the place of releases 1.2 and 1.3 with the same outline, pins,
+pin order, SRAM places, supply straps and M7 tracks. The function is
+release 1.2's, cycle for cycle at the ports. What changes for the chip is
+the timing models, which come from new layouts, and the supply current
+(Power). The block now carries 48 islands of spare cells, 96 of them flops
+on clk_core outside the scan chains, for a later metal-only ECO.
 
 The slice is one flat hardened block, ``slb``, in ASAP7: a die of 240.408 x
 171.720 um with 20 SRAMs in a north and a south row and the standard cells in
@@ -251,11 +250,13 @@ The 0.64% was measured with the workload's activity, 1.5 mW added to each
 SRAM, and each net fed on all its M9 straps along their whole length, as a
 grid that joins every strap would feed it.
 
-Release 1.3 at 1.2 GHz draws 131.8 mW with the workload at TT, 188 mA from
-the 0.7 V supply, or 2.1 mA for each of the 88 VDD straps on average, with
-1.8 mW counted for each SRAM. Its own drop is 0.76% (5.3 mV) on the worst
-rail, so the chip's grid keeps at most 1.24% of the supply on each rail up
-to the block's straps (record run of slb_1200 on commit 24ea31c). A feed at bump pitch only was not
+Base 2.0 draws 110.7 mW at 1.0 GHz (158 mA from the 0.7 V supply, 1.8 mA
+for each of the 88 VDD straps on average, worst rail 0.64%) and 133.6 mW at
+1.2 GHz (191 mA, 2.2 mA per VDD strap, with 1.8 mW counted for each SRAM,
+worst rail 0.76%, 5.3 mV), against 109.4 and 131.8 mW for releases 1.2 and
+1.3 (record runs of slb and slb_1200 on commit 0f4fcd8). At 1.2 GHz the
+chip's grid keeps at most 1.24% of the supply on each rail up to the
+block's straps. A feed at bump pitch only was not
 analysed and would read more inside the block. Any such excess comes out of
 the chip's 1.36%, so a chip grid that feeds fewer points must have the block
 analysed again with those points.

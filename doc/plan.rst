@@ -578,14 +578,15 @@ stage-margin-draws`` writes the table of the draws
 ===============  ========  ======  =====  =====  ========  ======  =============
 Stage            Margin    Share   Worst  Mean   SD        Repeat  Final layout
 ===============  ========  ======  =====  =====  ========  ======  =============
-placement        165 ps    16.5%   152.2  107.2  19.1      0.00    93.9 / 84.5
-clock tree       90 ps     9.0%    76.8   44.6   13.5      0.00    53.7 / 29.7
-global route     75 ps     7.5%    51.4   41.7   8.1       8.08    53.7 / 29.8
+placement        165 ps    16.5%   152.2  107.2  19.1      0.00    103.3 / 97.7
+clock tree       90 ps     9.0%    76.8   44.6   13.5      0.00    46.3 / 25.6
+global route     75 ps     7.5%    51.4   41.7   8.1       8.08    46.2 / 21.2
 ===============  ========  ======  =====  =====  ========  ======  =============
 
 Worst, Mean and SD are over the draws' worst misses in ps. The final layout
-column gives its worst and 95th-percentile miss. The global route's repeat
-spread comes from seed 11 (8.08 ps). The port budgets count from the
+column gives its worst and 95th-percentile miss on the final layout of
+commit c0a2f7b, which keeps the port wires from repair (the draws did not).
+The global route's repeat spread comes from seed 11 (8.08 ps). The port budgets count from the
 register nearest the mean clock arrival, which each timing session chooses,
 so the spread stays in the global route margin.
 

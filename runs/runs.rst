@@ -297,3 +297,21 @@ standard-cell area without SRAMs.
      - 0 router, 0 deck
      - 55,816 / 56,093 / 54,785 synthesized
      - Release 1.4: verification closure
+   * - base 2.0, slb, record run on 0f4fcd8
+     - sign-off, SIGNOFF PASS
+     - +81.8
+     - 0
+     - +10.4
+     - 0
+     - 0 router, 0 deck
+     - 56,817 synthesized / 9,220
+     - Base 2.0: one RTL for both grades
+   * - base 2.0, slb_1200, record run on 0f4fcd8
+     - sign-off, SIGNOFF PASS
+     - +52.0
+     - 0
+     - +9.8
+     - 0
+     - 0 router, 0 deck
+     - 55,871 synthesized
+     - Base 2.0: one RTL for both grades

@@ -1,6 +1,9 @@
 name,figure,value
 slb,bench_clear_cycles,257
 slb,bench_cycles,26370
+slb,bench_drain_race_pairs,232
+slb,bench_drain_walk_cycles,6510
+slb,bench_drain_walk_per_kcycle,885
 slb,bench_established_per_kcycle,1000
 slb,bench_evict_all_cycles,1617
 slb,bench_flush_gap_cycles,265
@@ -11,6 +14,7 @@ slb,bench_new10_per_kcycle,1000
 slb,bench_pending_full_ring_only,6
 slb,bench_race_errors_counted,2
 slb,bench_refreshes_dropped,11021
+slb,bench_removal_race_pairs,232
 slb,bench_seventh_learn_hit_after_cycles,20
 slb,bench_slipped_behind_flush,0
 slb,bench_sram_ring_reads_beyond_lookups,0
@@ -22,19 +26,19 @@ slb,bench_time_base_reset_ticks,0
 slb,bench_walk_cycles_config,4250
 slb,bench_walk_cycles_full_load,4225
 slb,bench_walk_cycles_line_rate,6930
-slb,cell_area_um2,9046.48
+slb,cell_area_um2,9219.97
 slb,core_area_um2,19426.7
 slb,die_area_um2,41282.9
-slb,excepted_endpoints,3338
+slb,excepted_endpoints,4390
 slb,exceptions,7
-slb,hold_slack_ns,0.013039
+slb,hold_slack_ns,0.010389
 slb,max_delays_ns,11
 slb,period_ns,1
-slb,power_mw,109.369
-slb,setup_slack_ns,0.118419
-slb,synth_cells,55816
+slb,power_mw,110.675
+slb,setup_slack_ns,0.081784
+slb,synth_cells,56817
 slb,timed_endpoints,56119
-slb,wire_length_um,667157
+slb,wire_length_um,666580
 slb_1200,bench_clear_cycles,257
 slb_1200,bench_cycles,26370
 slb_1200,bench_drain_race_pairs,232
@@ -62,19 +66,19 @@ slb_1200,bench_time_base_reset_ticks,0
 slb_1200,bench_walk_cycles_config,4250
 slb_1200,bench_walk_cycles_full_load,4225
 slb_1200,bench_walk_cycles_line_rate,6930
-slb_1200,cell_area_um2,9100.43
+slb_1200,cell_area_um2,9265.68
 slb_1200,core_area_um2,19426.7
 slb_1200,die_area_um2,41282.9
-slb_1200,excepted_endpoints,3338
+slb_1200,excepted_endpoints,4390
 slb_1200,exceptions,7
-slb_1200,hold_slack_ns,0.012013
+slb_1200,hold_slack_ns,0.009779
 slb_1200,max_delays_ns,11.833
 slb_1200,period_ns,0.833
-slb_1200,power_mw,131.836
-slb_1200,setup_slack_ns,0.045388
-slb_1200,synth_cells,54785
+slb_1200,power_mw,133.553
+slb_1200,setup_slack_ns,0.052006
+slb_1200,synth_cells,55871
 slb_1200,timed_endpoints,56119
-slb_1200,wire_length_um,697069
+slb_1200,wire_length_um,671908
 slb_eco1,bench_clear_cycles,257
 slb_eco1,bench_cycles,26370
 slb_eco1,bench_drain_race_pairs,232
