@@ -62,6 +62,8 @@ module slb #(
 
   logic         s4_table_write;
   logic [63:0]  s4_cfg_data;
+  logic         s4_config;
+  logic [10:0]  s4_cfg_instance;
 
   logic         s6_valid;
   logic         s6_cfg_valid;
@@ -184,6 +186,8 @@ module slb #(
     .s2_way         (s2_way),
     .s4_table_write (s4_table_write),
     .s4_cfg_data    (s4_cfg_data),
+    .s4_config      (s4_config),
+    .s4_cfg_instance (s4_cfg_instance),
     .s6_valid       (s6_valid),
     .s6_cfg_valid   (s6_cfg_valid),
     .s6_cfg_op      (s6_cfg_op),
@@ -244,6 +248,8 @@ module slb #(
     .s2_ring_read       (s2_ring_read),
     .s2_chain           (s2_chain),
     .s2_slot            (s2_slot),
+    .s4_config          (s4_config),
+    .s4_cfg_instance    (s4_cfg_instance),
     .s6_ring_instance   (s6_ring_instance),
     .s6_ring_healthy    (s6_ring_healthy),
     .s6_hit_instance    (s6_hit_instance),

@@ -28,6 +28,8 @@ module slb_payload
   // ECC STAGE (cycle 4)
   output logic         s4_table_write,       // TABLE_WRITE_RAW
   output logic [63:0]  s4_cfg_data,
+  output logic         s4_config,
+  output logic [10:0]  s4_cfg_instance,
 
   // DECIDE STAGE (cycle 6)
   output logic         s6_valid,
@@ -119,6 +121,8 @@ module slb_payload
   assign s2_way = stage_data[2][27:26];
 
   assign s4_cfg_data = stage_data[4][95:32];
+  assign s4_config = stage_config[4];
+  assign s4_cfg_instance = stage_data[4][26:16];
 
   assign s6_valid = stage_valid[6];
   assign s6_cfg_valid = stage_config[6];

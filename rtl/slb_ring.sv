@@ -13,6 +13,10 @@ module slb_ring #(
   input  logic [3:0]   s2_chain,
   input  logic [7:0]   s2_slot,
 
+  // CONFIGURATION IN ECC (cycle 4)
+  input  logic         s4_config,
+  input  logic [10:0]  s4_cfg_instance,
+
   // RING RESULT FOR THE DESCRIPTOR IN DECIDE (registered, valid in cycle 6)
   output logic [10:0]  s6_ring_instance,   // 0x7FF on a double error
   output logic         s6_ring_healthy,
@@ -190,9 +194,16 @@ module slb_ring #(
     .double_error (s4_slot_double)
   );
 
+  // A configuration descriptor reads no ring slot, so its instance takes the
+  // match port. Health reads, removals and drains then find their health bit
+  // in s6_ring_healthy and leave the walk its own port.
   always_ff @(posedge clk) begin
-    s5_instance <= s4_slot_double ? INSTANCE_NONE : s4_slot_data;
-    s5_word     <= s4_word;
+    if (s4_config) begin
+      s5_instance <= s4_cfg_instance;
+    end else begin
+      s5_instance <= s4_slot_double ? INSTANCE_NONE : s4_slot_data;
+    end
+    s5_word <= s4_word;
   end
 
   // A health change in DECIDE is written at the end of this cycle, so the
@@ -221,7 +232,6 @@ module slb_ring #(
   logic         walk_running;
   logic         walk_healthy;
   logic         walk_eligible;
-  logic [10:0]  walk_read_instance;
   logic [10:0]  p0_instance;
 
   assign cfg_instance       = s6_cfg_address[10:0];
@@ -234,18 +244,13 @@ module slb_ring #(
   assign cfg_ring_write  = s6_cfg_valid && (s6_cfg_op == OP_RING_WRITE || s6_cfg_op == OP_RING_WRITE_RAW);
   assign cfg_ring_read   = s6_cfg_valid && s6_cfg_op == OP_RING_READ;
 
-  // Any configuration in DECIDE takes the walk's health port and the walk
-  // waits a cycle. Selecting on the valid bit alone keeps the op decode off
-  // the path through the health read.
-  assign walk_read_instance = s6_cfg_valid ? cfg_instance : p0_instance;
-
   assign health_write_valid = (cfg_add || cfg_remove) && cfg_instance_valid && !walk_running;
 
-  assign remove_valid    = cfg_remove && cfg_instance_valid && !walk_running && walk_healthy;
+  assign remove_valid    = cfg_remove && cfg_instance_valid && !walk_running && s6_ring_healthy;
   assign remove_instance = cfg_instance;
 
   // A drain walks the ring as a removal does, and leaves the health bit set
-  assign drain_valid = cfg_drain && cfg_instance_valid && !walk_running && walk_healthy;
+  assign drain_valid = cfg_drain && cfg_instance_valid && !walk_running && s6_ring_healthy;
 
   assign cfg_health_change = cfg_add || cfg_remove || cfg_drain;
 
@@ -276,7 +281,7 @@ module slb_ring #(
     if (cfg_ring_read) begin
       s7_cfg_data <= s6_word;
     end else if (cfg_health_read) begin
-      s7_cfg_data <= {63'd0, walk_healthy};
+      s7_cfg_data <= {63'd0, s6_ring_healthy};
     end else begin
       s7_cfg_data <= '0;
     end
@@ -296,7 +301,7 @@ module slb_ring #(
     .match_healthy   (match_healthy),
     .decide_instance (s6_hit_instance),
     .decide_healthy  (s6_hit_healthy),
-    .walk_instance   (walk_read_instance),
+    .walk_instance   (p0_instance),
     .walk_healthy    (walk_healthy)
   );
 
@@ -539,8 +544,7 @@ module slb_ring #(
   assign slot_out     = replace ? replacement : p0_raw;
   assign word_changed = (|assembly_replaced) || replace;
 
-  assign hold = p0_valid
-                && ((last && word_changed && wb_valid) || (walk_running && s6_cfg_valid));
+  assign hold = p0_valid && last && word_changed && wb_valid;
   assign act  = p0_valid && !hold;
 
   // A slot counts as healthy for the walk when its instance is healthy and
@@ -618,8 +622,11 @@ module slb_ring #(
     end
   end
 
+  // A walk read behind the write buffer waits only for lookups. Once a hole
+  // reaches its SRAM the holes behind it are already on their way, so the
+  // count restarts and the run of bubbles stays at five.
   always_ff @(posedge clk) begin
-    if (rst || !walk_fetch_request || fetch_granted) begin
+    if (rst || !walk_fetch_request || fetch_granted || !lookup_sram[fetch_target[5:4]]) begin
       fetch_wait <= '0;
     end else if (!fetch_wait[4]) begin
       fetch_wait <= fetch_wait + 5'd1;
