@@ -16,6 +16,7 @@ module slb_timebase (
   logic        prefix_parity;
   logic [23:0] count_next;
   logic        restart;
+  logic        restarting;          // from reset until the count has stood at zero for a cycle
 
   slb_reset_sync u_reset_ts (
     .clk         (clk_ts),
@@ -35,13 +36,18 @@ module slb_timebase (
   assign count_next = count_binary + 24'd1;
 
   // The count holds through a reset and restarts from zero after it, so the
-  // core time cannot step while rst_ts_n is low.
+  // core time cannot step while rst_ts_n is low. The jump to zero changes
+  // several bits at once, so restarting stays set for one more clk_ts cycle
+  // with the count at zero, and the core counts no tick while it is set.
   always_ff @(posedge clk_ts) begin
     if (rst_ts) begin
-      restart <= 1'b1;
+      restart    <= 1'b1;
+      restarting <= 1'b1;
     end else if (restart) begin
       restart    <= 1'b0;
       count_gray <= '0;
+    end else if (restarting) begin
+      restarting <= 1'b0;
     end else begin
       count_gray <= count_next ^ (count_next >> 1);
     end
@@ -52,6 +58,9 @@ module slb_timebase (
   logic [23:0] select_mask;
   logic        selected_bit;
   logic        selected_previous;
+  logic        synced_restarting;
+  logic        restarting_core;
+  logic        restarting_previous;
   logic        tick;
 
   slb_sync #(
@@ -62,6 +71,14 @@ module slb_timebase (
     .q   (synced_gray)
   );
 
+  slb_sync #(
+    .WIDTH (1)
+  ) u_sync_restart (
+    .clk (clk_core),
+    .d   (restarting),
+    .q   (synced_restarting)
+  );
+
   // Binary bit n of a Gray count is the XOR of Gray bits n and up, so only
   // the selected bit is converted.
   always_comb begin
@@ -70,12 +87,16 @@ module slb_timebase (
     end
   end
 
+  // restarting falls a whole clk_ts cycle after the jump, so both samples of
+  // a change that it spares have every bit of the jump settled.
   always_ff @(posedge clk_core) begin
-    selected_bit      <= ^(synced_gray & select_mask);
-    selected_previous <= selected_bit;
+    selected_bit        <= ^(synced_gray & select_mask);
+    selected_previous   <= selected_bit;
+    restarting_core     <= synced_restarting;
+    restarting_previous <= restarting_core;
   end
 
-  assign tick = selected_bit ^ selected_previous;
+  assign tick = (selected_bit ^ selected_previous) && !restarting_core && !restarting_previous;
 
   always_ff @(posedge clk_core) begin
     if (rst) begin

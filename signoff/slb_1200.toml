@@ -60,8 +60,8 @@ reason = "asynchronous reset pins, each through its own synchroniser"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_timebase.count_gray"]
-reason = "Gray-coded time count, one bit changes per clk_ts cycle"
+from = ["u_timebase.count_gray", "u_timebase.restarting"]
+reason = "Gray-coded time count, one bit changes per clk_ts cycle; the jump to zero after rst_ts_n changes several, and the core counts no tick while the restarting level, set through the jump and one clk_ts cycle after it, is synchronised high"
 
 [[crossing]]
 scheme = "other"
