@@ -13,7 +13,7 @@ module slb_sweeper
 
   // BANK SCHEDULER (ISSUE)
   output logic [3:0]                        request,
-  output logic [3:0]                        urgent,           // waited 16 cycles in a pass behind schedule
+  output logic [3:0]                        urgent,           // waited 8 cycles in a pass behind schedule
   output logic [3:0][7:0]                   request_row,
   input  logic [3:0]                        grant,
   output logic                              wait_bubble,
@@ -32,7 +32,7 @@ module slb_sweeper
   input  logic [1:0]                        write_way,
 
   // UPDATE QUEUE
-  input  logic                              queue_open,       // fewer than four in use, port not taken by DECIDE
+  input  logic                              queue_open,       // fewer than three waiting, one free, port not taken by DECIDE
   input  logic [63:0]                       empty_word,
   output logic                              allocate,
   output logic [9:0]                        allocate_set,
@@ -45,13 +45,14 @@ module slb_sweeper
   output logic                              evicted_idle
 );
 
-  localparam logic [9:0] BEHIND_TICKS = 10'd128;
+  localparam logic [9:0] BEHIND_TICKS = 10'd64;     // from the start of the previous pass
 
   // ROW POINTERS
   logic [3:0][7:0]   row;
   logic [3:0][9:0]   pass_start;
+  logic [3:0][9:0]   previous_start;
   logic [3:0]        in_flight;
-  logic [3:0][3:0]   wait_count;
+  logic [3:0][2:0]   wait_count;
   logic [3:0]        waited;
   logic [3:0]        behind;
 
@@ -104,40 +105,45 @@ module slb_sweeper
   logic              advance;
 
   // REQUESTS
-  // A bank asks for its next row whenever no read of it is in flight. It
-  // asks for a bubble only when its pass has run 128 ticks or more.
+  // A bank asks for its next row whenever no read of it is in flight. Only
+  // a bank behind schedule asks for a bubble, after every 8 cycles of
+  // waiting, so that its hole comes ahead of the 16-cycle bubble of the
+  // eviction queued by its previous read and the two never share a hole.
   always_comb begin
     wait_bubble = 1'b0;
     for (int b = 0; b < 4; b++) begin
       request[b] = !halt && !in_flight[b];
       urgent[b] = waited[b] && behind[b];
       request_row[b] = row[b];
-      wait_bubble = wait_bubble | (request[b] && behind[b] && wait_count[b] == 4'd15);
+      wait_bubble = wait_bubble | (request[b] && behind[b] && wait_count[b] == 3'd7);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
       if (rst || halt || grant[b]) begin
-        wait_count[b] <= 4'd0;
+        wait_count[b] <= 3'd0;
         waited[b] <= 1'b0;
       end else if (request[b]) begin
-        wait_count[b] <= wait_count[b] + 4'd1;
-        if (wait_count[b] == 4'd15) begin
+        wait_count[b] <= wait_count[b] + 3'd1;
+        if (wait_count[b] == 3'd7) begin
           waited[b] <= 1'b1;
         end
       end
     end
   end
 
-  // A pass is behind schedule once the core time has moved 128 ticks past
-  // its start. The flag follows a cycle late, which no tick can notice.
+  // A pass is behind schedule once the core time has moved 64 ticks past
+  // the start of the previous pass, the earliest last read of any row still
+  // ahead. Counting from the current pass would let a row read early in it
+  // wait out two thresholds. The flag follows a cycle late, which no tick
+  // can notice.
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
       if (rst) begin
         behind[b] <= 1'b0;
       end else begin
-        behind[b] <= 10'(core_time - pass_start[b]) >= BEHIND_TICKS;
+        behind[b] <= 10'(core_time - previous_start[b]) >= BEHIND_TICKS;
       end
     end
   end
@@ -147,10 +153,12 @@ module slb_sweeper
       if (rst) begin
         row[b] <= 8'd0;
         pass_start[b] <= 10'd0;
+        previous_start[b] <= 10'd0;
       end else if (advance && put_set[9:8] == 2'(b)) begin
         row[b] <= row[b] + 8'd1;
         if (row[b] == 8'hFF) begin
           pass_start[b] <= core_time;
+          previous_start[b] <= pass_start[b];
         end
       end
     end
