@@ -29,7 +29,8 @@ module slb_decide
   input  logic                                  pending_free,
 
   // UPDATE QUEUE
-  input  logic                                  queue_busy,          // four or more entries in use
+  input  logic                                  queue_open,          // fewer than three waiting, one free
+  input  logic                                  queue_raw_open,      // open, and fewer than four in use
 
   // RING AND HEALTH
   input  logic [10:0]                           ring_instance,
@@ -171,13 +172,14 @@ module slb_decide
 
   // REFRESH AND RAW WRITE
   // A refresh worked out from a read is dropped when the way was written
-  // after that read. A young one is also dropped when the queue is busy.
+  // after that read. A young one is also dropped when the queue is not
+  // open. An old one is always taken.
   assign refresh = lookup && hit_bound && hit_stale && !written_ways[hit_way];
-  assign refresh_dropped = refresh && hit_young && queue_busy;
-  assign queue_allocate = (refresh && !(hit_young && queue_busy)) || (raw_write && !queue_busy);
+  assign refresh_dropped = refresh && hit_young && !queue_open;
+  assign queue_allocate = (refresh && !(hit_young && !queue_open)) || (raw_write && queue_raw_open);
   assign queue_claim = (lookup && hit && hit_stale) || raw_write;
 
-  assign cfg_result = (raw_write && queue_busy) ? RESULT_BUSY : RESULT_OK;
+  assign cfg_result = (raw_write && !queue_raw_open) ? RESULT_BUSY : RESULT_OK;
 
   // WRITE TARGET
   assign replace = pending_allocate || pending_rebind;

@@ -109,22 +109,31 @@ module slb_table
   logic [QUEUE_ENTRIES-1:0]                 queue_waiting;
   logic [QUEUE_ENTRIES-1:0]                 queue_newest;
   logic [QUEUE_ENTRIES-1:0]                 queue_overdue;
+  logic [QUEUE_ENTRIES-1:0]                 queue_expired;
   logic [QUEUE_ENTRIES-1:0][9:0]            queue_set;
   logic [QUEUE_ENTRIES-1:0][1:0]            queue_way;
   logic [QUEUE_ENTRIES-1:0][63:0]           queue_word;
   logic                                     queue_busy;
+  logic                                     queue_admit;
+  logic                                     queue_raw_admit;
   logic                                     queue_wait_bubble;
+  logic                                     queue_expired_dropped;
+  logic                                     decide_dropped_q;
+  logic                                     queue_dropped_q;
+  logic [3:0]                               drops_owed;
 
   // ALL QUEUED WRITES: pending-insert entries first, then the update queue
   logic [WRITE_ENTRIES-1:0]                 entry_valid;
   logic [WRITE_ENTRIES-1:0]                 entry_waiting;
   logic [WRITE_ENTRIES-1:0]                 entry_newest;
   logic [WRITE_ENTRIES-1:0]                 entry_overdue;
+  logic [WRITE_ENTRIES-1:0]                 entry_expired;
   logic [WRITE_ENTRIES-1:0][9:0]            entry_set;
   logic [WRITE_ENTRIES-1:0][1:0]            entry_way;
   logic [WRITE_ENTRIES-1:0][63:0]           entry_word;
   logic [WRITE_ENTRIES-1:0]                 entry_issue;
   logic [WRITE_ENTRIES-1:0]                 entry_chosen;      // a candidate now or next
+  logic [WRITE_ENTRIES-1:0]                 entry_candidate;   // a candidate now
 
   // WRITE CANDIDATES
   logic [PAIRS-1:0]                         age_order;         // bit set when the lower entry is older
@@ -144,6 +153,7 @@ module slb_table
   logic [3:0]                               candidate_ready;
   logic [3:0]                               candidate_urgent;
   logic [3:0]                               candidate_keep;
+  logic [3:0]                               candidate_expired;
   logic [3:0][WRITE_ENTRIES-1:0]            next_entry;
   logic [3:0]                               next_ready;
   logic [PENDING_ENTRIES-1:0]               rebind_entry;
@@ -332,7 +342,7 @@ module slb_table
   // a cycle that DECIDE cannot claim. When DECIDE writes the sweeper's way
   // in the same cycle, through the pending-insert table, DECIDE's write is
   // the newer one.
-  assign queue_open = !queue_busy && !decide_queue_claim;
+  assign queue_open = queue_admit && !decide_queue_claim;
   assign sweep_superseded = decide_supersede && decide_write_set == sweep_set && decide_write_way == sweep_way;
   assign queue_allocate = decide_queue_allocate || sweep_allocate;
   assign queue_allocate_set = decide_queue_claim ? decide_write_set : sweep_set;
@@ -351,6 +361,7 @@ module slb_table
     .allocate_way   (queue_allocate_way),
     .allocate_word  (queue_allocate_word),
     .allocate_newest (decide_queue_claim || !sweep_superseded),
+    .allocate_young (decide_queue_claim && s6_lookup && s6_hit_young),
     .allocate_index (queue_allocate_index),
     .supersede      (decide_supersede),
     .replace        (decide_replace),
@@ -358,21 +369,27 @@ module slb_table
     .write_way      (decide_write_way),
     .issue          (queue_issue),
     .protect        (entry_chosen[WRITE_ENTRIES-1:PENDING_ENTRIES]),
+    .candidate      (entry_candidate[WRITE_ENTRIES-1:PENDING_ENTRIES]),
     .entry_valid    (queue_valid),
     .entry_waiting  (queue_waiting),
     .entry_newest   (queue_newest),
     .entry_overdue  (queue_overdue),
+    .entry_expired  (queue_expired),
     .entry_set      (queue_set),
     .entry_way      (queue_way),
     .entry_word     (queue_word),
     .busy           (queue_busy),
-    .wait_bubble    (queue_wait_bubble)
+    .open           (queue_admit),
+    .raw_open       (queue_raw_admit),
+    .wait_bubble    (queue_wait_bubble),
+    .expired_dropped (queue_expired_dropped)
   );
 
   assign entry_valid = {queue_valid, pending_valid};
   assign entry_waiting = {queue_waiting, pending_waiting};
   assign entry_newest = {queue_newest, pending_newest};
   assign entry_overdue = {queue_overdue, pending_overdue};
+  assign entry_expired = {queue_expired, {PENDING_ENTRIES{1'b0}}};
   assign entry_set = {queue_set, pending_set};
   assign entry_way = {queue_way, pending_way};
   assign entry_word = {queue_word, pending_word};
@@ -415,10 +432,11 @@ module slb_table
   // SRAMs from flops through a select. The pick is the oldest waiting entry
   // of the bank other than the present candidate, which it replaces once
   // that one issues or no longer waits. The word is selected from the entry
-  // in ISSUE, where the one-hot register leaves a short path.
+  // in ISSUE, where the one-hot register leaves a short path. An expired
+  // young refresh is never picked.
   always_comb begin
     for (int i = 0; i < WRITE_ENTRIES; i++) begin
-      eligible[i] = entry_waiting[i];
+      eligible[i] = entry_waiting[i] && !entry_expired[i];
       for (int b = 0; b < 4; b++) begin
         eligible[i] = eligible[i] && !candidate_entry[b][i];
       end
@@ -459,11 +477,13 @@ module slb_table
   // A candidate stays until it issues. An update-queue entry chosen as a
   // candidate is never dropped by a learn, but a pending-insert entry that
   // is rebound in place takes the age of a new write, so it gives up its
-  // place to older writes of its bank.
+  // place to older writes of its bank. An expired young refresh gives up
+  // its place too, and the queue drops it once no bank holds it.
   always_comb begin
     rebind_entry = '0;
     rebind_entry[decide_pending_index] = decide_pending_rebind;
     entry_chosen = '0;
+    entry_candidate = '0;
     for (int b = 0; b < 4; b++) begin
       candidate_word[b] = 64'd0;
       for (int i = 0; i < WRITE_ENTRIES; i++) begin
@@ -471,12 +491,14 @@ module slb_table
           candidate_word[b] = candidate_word[b] | entry_word[i];
         end
       end
-      candidate_keep[b] = candidate_ready[b] && !take_write[b];
+      candidate_expired[b] = |(candidate_entry[b] & entry_expired);
+      candidate_keep[b] = candidate_ready[b] && !take_write[b] && !candidate_expired[b];
       next_entry[b] = candidate_keep[b] ? candidate_entry[b] : pick_entry[b];
       next_ready[b] = (candidate_keep[b] || pick_found[b])
                       && !decide_flush
                       && !(|(next_entry[b][PENDING_ENTRIES-1:0] & rebind_entry));
       entry_chosen = entry_chosen | candidate_entry[b] | pick_entry[b];
+      entry_candidate = entry_candidate | candidate_entry[b];
     end
   end
 
@@ -515,7 +537,7 @@ module slb_table
 
   // BANK SCHEDULER
   // A bank that the lookup leaves free takes a write that has waited 16
-  // cycles, then a sweep read that has waited 16 cycles in a pass behind
+  // cycles, then a sweep read that has waited 8 cycles in a pass behind
   // schedule, then any queued write, then a sweep read. Only one sweep
   // read is granted a cycle.
   always_comb begin
@@ -893,7 +915,8 @@ module slb_table
     .pending_way      (pending_way),
     .pending_instance (pending_instance),
     .pending_free     (pending_free),
-    .queue_busy       (queue_busy),
+    .queue_open       (queue_admit),
+    .queue_raw_open   (queue_raw_admit),
     .ring_instance    (s6_ring_instance),
     .ring_healthy     (s6_ring_healthy),
     .hit_healthy      (s6_hit_healthy),
@@ -971,12 +994,34 @@ module slb_table
       event_table_single <= 1'b0;
       event_table_double <= 1'b0;
       event_eviction <= 1'b0;
-      event_refresh_dropped <= 1'b0;
     end else begin
       event_table_single <= sweep_found_single;
       event_table_double <= sweep_found_double;
       event_eviction <= sweep_evicted_idle;
-      event_refresh_dropped <= decide_refresh_dropped;
+    end
+  end
+
+  // DROPPED REFRESHES
+  // DECIDE and the queue can each drop a young refresh in the same cycle,
+  // and the counter takes one a cycle, so the second is owed. Every expired
+  // refresh was admitted in a cycle in which DECIDE dropped none, so no
+  // more than the 12 queue entries are ever owed. Both drops are registered
+  // first to keep the count off DECIDE's paths.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      decide_dropped_q <= 1'b0;
+      queue_dropped_q <= 1'b0;
+      event_refresh_dropped <= 1'b0;
+      drops_owed <= 4'd0;
+    end else begin
+      decide_dropped_q <= decide_refresh_dropped;
+      queue_dropped_q <= queue_expired_dropped;
+      event_refresh_dropped <= decide_dropped_q || queue_dropped_q || drops_owed != 4'd0;
+      if (decide_dropped_q && queue_dropped_q) begin
+        drops_owed <= drops_owed + 4'd1;
+      end else if (!decide_dropped_q && !queue_dropped_q && drops_owed != 4'd0) begin
+        drops_owed <= drops_owed - 4'd1;
+      end
     end
   end
 

@@ -13,6 +13,7 @@ module slb_update_queue #(
   input  logic [1:0]                        allocate_way,
   input  logic [63:0]                       allocate_word,
   input  logic                              allocate_newest,  // no DECIDE write to the same way in this cycle
+  input  logic                              allocate_young,   // a refresh of an entry at most half the timeout old
   output logic [$clog2(ENTRIES)-1:0]        allocate_index,
 
   // DECIDE WRITE TO A WAY
@@ -24,30 +25,39 @@ module slb_update_queue #(
   // WRITES ISSUED TO THE SRAMS
   input  logic [ENTRIES-1:0]                issue,
   input  logic [ENTRIES-1:0]                protect,          // chosen to issue next: never dropped
+  input  logic [ENTRIES-1:0]                candidate,        // in a bank's candidate register
 
   // ENTRIES
   output logic [ENTRIES-1:0]                entry_valid,
   output logic [ENTRIES-1:0]                entry_waiting,    // write not issued yet
   output logic [ENTRIES-1:0]                entry_newest,     // newest queued write to its way
   output logic [ENTRIES-1:0]                entry_overdue,    // waited 16 cycles or more
+  output logic [ENTRIES-1:0]                entry_expired,    // young refresh given up, to be dropped
   output logic [ENTRIES-1:0][9:0]           entry_set,
   output logic [ENTRIES-1:0][1:0]           entry_way,
   output logic [ENTRIES-1:0][63:0]          entry_word,
 
   // OCCUPANCY
-  output logic                              busy,             // four or more entries in use
-  output logic                              wait_bubble
+  output logic                              busy,             // four or more entries waiting
+  output logic                              open,             // fewer than three waiting, one free
+  output logic                              raw_open,         // open, and fewer than four in use
+  output logic                              wait_bubble,
+  output logic                              expired_dropped
 );
 
   localparam int INDEX_BITS = $clog2(ENTRIES);
   localparam int COUNT_BITS = $clog2(ENTRIES + 1);
   localparam int BUSY_ENTRIES = 4;
+  localparam int OPEN_ENTRIES = 3;
 
   logic [ENTRIES-1:0]       written;
   logic [ENTRIES-1:0]       same_way;
   logic [ENTRIES-1:0][1:0]  linger;
   logic [ENTRIES-1:0][3:0]  wait_count;
+  logic [ENTRIES-1:0]       young;
+  logic [ENTRIES-1:0]       drop;
   logic                     free_valid;
+  logic [COUNT_BITS-1:0]    waiting_count;
   logic [COUNT_BITS-1:0]    in_use;
 
   // LOWEST FREE ENTRY
@@ -94,6 +104,23 @@ module slb_update_queue #(
     assign entry_word[i] = word_q;
   end
 
+  // EXPIRED YOUNG REFRESHES
+  // A young refresh asks for no bubble. When it has waited a multiple of 16
+  // cycles as its bank's candidate, it expires: the table takes it out of
+  // the candidate register and never picks it again, and it is then
+  // dropped, one a cycle, lowest entry first. Only the oldest waiting write
+  // of a bank may expire, because an older write to the same way would be
+  // left without the overlay until it issued.
+  always_comb begin
+    drop = '0;
+    for (int i = ENTRIES - 1; i >= 0; i--) begin
+      if (entry_expired[i] && entry_waiting[i] && !candidate[i]) begin
+        drop = '0;
+        drop[i] = 1'b1;
+      end
+    end
+  end
+
   // ENTRY STATE
   // An issued entry stays visible for three more cycles, so that every
   // read issued before its write still finds it at DECIDE. A learn or
@@ -110,6 +137,9 @@ module slb_update_queue #(
       end else if (replace && entry_waiting[i] && same_way[i] && !protect[i]) begin
         entry_valid[i] <= 1'b0;
         entry_waiting[i] <= 1'b0;
+      end else if (drop[i]) begin
+        entry_valid[i] <= 1'b0;
+        entry_waiting[i] <= 1'b0;
       end else if (issue[i]) begin
         entry_waiting[i] <= 1'b0;
       end else if (!entry_waiting[i] && linger[i] == 2'd0) begin
@@ -123,6 +153,8 @@ module slb_update_queue #(
       if (written[i]) begin
         entry_newest[i] <= allocate_newest;
         entry_overdue[i] <= 1'b0;
+        entry_expired[i] <= 1'b0;
+        young[i] <= allocate_young;
         wait_count[i] <= 4'd0;
       end else begin
         if (supersede && same_way[i]) begin
@@ -132,7 +164,8 @@ module slb_update_queue #(
           wait_count[i] <= wait_count[i] + 4'd1;
         end
         if (entry_waiting[i] && wait_count[i] == 4'd15) begin
-          entry_overdue[i] <= 1'b1;
+          entry_overdue[i] <= !young[i];
+          entry_expired[i] <= young[i] && candidate[i];
         end
       end
       if (issue[i]) begin
@@ -144,15 +177,23 @@ module slb_update_queue #(
   end
 
   // OCCUPANCY
+  // Only waiting entries count for the bubble. One that has issued is free
+  // within three cycles, before any descriptor admitted after the count
+  // reaches DECIDE. A raw write also keeps the older limit on entries in use.
   always_comb begin
     wait_bubble = 1'b0;
+    waiting_count = '0;
     in_use = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      wait_bubble = wait_bubble | (entry_waiting[i] && wait_count[i] == 4'd15);
+      wait_bubble = wait_bubble | (entry_waiting[i] && !young[i] && wait_count[i] == 4'd15);
+      waiting_count = waiting_count + COUNT_BITS'(entry_waiting[i]);
       in_use = in_use + COUNT_BITS'(entry_valid[i]);
     end
   end
 
-  assign busy = in_use >= COUNT_BITS'(BUSY_ENTRIES);
+  assign busy = waiting_count >= COUNT_BITS'(BUSY_ENTRIES);
+  assign open = waiting_count < COUNT_BITS'(OPEN_ENTRIES) && free_valid;
+  assign raw_open = open && in_use < COUNT_BITS'(BUSY_ENTRIES);
+  assign expired_dropped = |drop && !rst && !flush;
 
 endmodule
