@@ -71,6 +71,15 @@ mutant-search:
 bench:
 	bash scripts/run_bench.sh
 
+# Runs of the same bench outside the sign-off list: the walk under configuration
+# in every cycle, idle entries of a bank that lookups take in every cycle, the
+# worst window across tick boundaries, and the walk's runs of bubbles
+DEFECT_RUNS ?= walkpoll agewrap tickrate walkruns
+
+.PHONY: bench-defects
+bench-defects:
+	BENCH_OUT=$${BENCH_OUT:-build/bench-defects} bash scripts/run_bench_extra.sh $(DEFECT_RUNS)
+
 # SIGN-OFF
 signoff-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function

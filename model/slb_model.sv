@@ -874,7 +874,7 @@ package slb_model_pkg;
       end
       if (holds_flow) begin
         flow_record record = flow(written);
-        longint age = longint'(10'(core_time - longint'(data[56:47])));
+        longint age = stored_age(core_time, data[56:47]);
         if (record.residency == ABSENT) begin
           record.learn_cycle = -1000000;
           record.hit_since_learn = 1'b1;
@@ -900,6 +900,13 @@ package slb_model_pkg;
         table_double_injected++;
       end
       last_queue_write = cycle;
+    endfunction
+
+    // Age of a stored last-seen time, modulo 1,024. The bench's core time can
+    // trail the design's by a few ticks, so ages just below zero stay
+    // negative, and ages up to 959 (timeout 767 plus a sweep) stay positive.
+    function longint stored_age(longint core_time, bit [9:0] last_seen);
+      return ((core_time - longint'(last_seen) + 64) & 1023) - 64;
     endfunction
 
     // A bit upset in the macro, seen by reads that sample the SRAM after it.
@@ -1009,7 +1016,7 @@ package slb_model_pkg;
         end
         begin
           flow_record record = flows[id];
-          longint age = longint'(10'(core_time - longint'(data[56:47])));
+          longint age = stored_age(core_time, data[56:47]);
           longint youngest = core_time - TIME_MARGIN - record.last_seen_high;
           longint oldest = core_time + TIME_MARGIN - record.last_seen_low;
           if (data[46:36] != record.instance_id) begin
@@ -1048,8 +1055,8 @@ package slb_model_pkg;
     // CONFIGURATION
 
     // TABLE_WRITE_RAW may be refused while four update-queue entries are in
-    // use, which the bench cannot see. It is refused only where refreshes,
-    // evictions or scrubs could be queued.
+    // use or three wait, which the bench cannot see. It is refused only where
+    // refreshes, evictions or scrubs could be queued.
     function bit queue_may_be_busy(longint cycle, longint core_time);
       return core_time > 0 || cycle - last_queue_write < QUEUE_SETTLE || injected_ways() > 0;
     endfunction

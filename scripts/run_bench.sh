@@ -20,7 +20,10 @@ if [ "${#runs[@]}" -eq 0 ]; then
   exit 1
 fi
 
-if ! (cd "$root" && verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 4 --output-split-cfuncs 2000 \
+# The compiler's optimisation takes over ten minutes on the largest generated file, so the
+# bench is built without it; the runs then take a few times longer.
+if ! (cd "$root" && verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 4 --output-split-cfuncs 1000 \
+     --output-groups 4 -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" \
      -f tb/files.f --top-module slb_tb -Mdir "$out/obj" -o slb_tb) > "$out/build.log" 2>&1; then
   grep -m 20 '%Error' "$out/build.log" || tail -n 20 "$out/build.log"
   echo "bench build failed, see $out/build.log"

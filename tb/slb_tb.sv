@@ -135,6 +135,8 @@ module slb_tb;
   longint     ready_low_at[$];         // edges with in_ready low, cleared by the test that reads it
   longint     status_seen[8];
   longint     last_output_cycle = 0;
+  bit         accept_log_on = 1'b0;
+  bit         accept_log[$];           // one entry a cycle, 1 where a descriptor was accepted
 
   // Output held while the forwarding stage stalls
   bit           hold_check = 1'b0;
@@ -356,6 +358,10 @@ module slb_tb;
 
     if (out_transfer) begin
       take_output();
+    end
+
+    if (accept_log_on) begin
+      accept_log.push_back(in_transfer);
     end
 
     if (in_transfer) begin
@@ -986,6 +992,7 @@ module slb_tb;
     longint     outputs_before;
     longint     hits_before;
     longint     window = 20000;
+    longint     established;
     watchdog_limit = 80000;
     start(16'hFFFF);
     make_flows(keys, 1024, -1, 4);
@@ -997,7 +1004,7 @@ module slb_tb;
     outputs_before = outputs_total;
     hits_before = status_seen[STATUS_HIT];
     tick(int'(window));
-    $display("FIGURE established_per_kcycle %0d", (outputs_total - outputs_before) * 1000 / window);
+    established = (outputs_total - outputs_before) * 1000 / window;
     if (outputs_total - outputs_before < window) begin
       fail($sformatf("established flows: %0d outputs in %0d cycles", outputs_total - outputs_before, window));
     end
@@ -1015,6 +1022,16 @@ module slb_tb;
     if (max_latency > 10) begin
       fail($sformatf("latency %0d cycles without contention", max_latency));
     end
+
+    // Established flows across tick boundaries, 256 of them at the fastest tick
+    pool = keys[0:255];
+    traffic_on = 1'b1;
+    tick_phase(4, 16, 1000, "256 established flows", established);
+    pool = keys;
+    tick_phase(7, 3, 1000, "1024 established flows", established);
+    tick_phase(10, 2, 1000, "1024 established flows", established);
+    drain();
+    $display("FIGURE established_per_kcycle %0d", established);
   endtask
 
   // TEN PERCENT NEW FLOWS
@@ -1023,6 +1040,7 @@ module slb_tb;
     bit [107:0] keys[$];
     longint     outputs_before;
     longint     window = 10000;
+    longint     new10;
     watchdog_limit = 60000;
     start(16'hFFFF);
     make_flows(keys, 512, -1, 4);
@@ -1035,8 +1053,8 @@ module slb_tb;
     tick(200);
     outputs_before = outputs_total;
     tick(int'(window));
-    $display("FIGURE new10_per_kcycle %0d", (outputs_total - outputs_before) * 1000 / window);
-    if ((outputs_total - outputs_before) * 1000 / window < 900) begin
+    new10 = (outputs_total - outputs_before) * 1000 / window;
+    if (new10 < 900) begin
       fail("fewer than 900 descriptors in 1000 cycles with 10% new flows");
     end
     drain();
@@ -1044,6 +1062,80 @@ module slb_tb;
     $display("FIGURE new10_latency_cycles %0d", max_latency);
     if (max_latency > 10) begin
       fail($sformatf("latency %0d cycles without contention", max_latency));
+    end
+
+    // The same across tick boundaries. New flows send their first packet
+    // only, so the pool stays established; a pass through it first learns
+    // again any flow that the window above displaced.
+    pool = keys;
+    pool_grow = 1'b0;
+    new_percent = 0;
+    traffic_on = 1'b1;
+    tick(2 * keys.size());
+    new_percent = 10;
+    pool = keys[0:255];
+    tick_phase(4, 16, 900, "10% first packets, 256 established flows", new10);
+    pool = keys;
+    tick_phase(7, 3, 900, "10% first packets, 512 established flows", new10);
+    tick_phase(10, 2, 900, "10% first packets, 512 established flows", new10);
+    new_percent = 0;
+    drain();
+    $display("FIGURE new10_per_kcycle %0d", new10);
+  endtask
+
+  // THROUGHPUT ACROSS TICK BOUNDARIES
+
+  // Every tick boundary makes the next hit of each active flow queue a
+  // refresh, so the rate is measured over several boundaries at each
+  // tick_select, by the worst window of 1,000 cycles.
+  localparam int RATE_WINDOW = 1000;
+
+  bit     rate_hard = 1'b0;            // a window under the goal fails the run
+
+  function automatic longint worst_window(bit log[$]);
+    longint sum = 0;
+    longint worst = -1;
+    foreach (log[i]) begin
+      sum += longint'(log[i]);
+      if (i >= RATE_WINDOW) begin
+        sum -= longint'(log[i - RATE_WINDOW]);
+      end
+      if (i >= RATE_WINDOW - 1 && (worst < 0 || sum < worst)) begin
+        worst = sum;
+      end
+    end
+    return worst;
+  endfunction
+
+  // Traffic from the pool at one tick_select, logged until the given number
+  // of tick boundaries has passed and the last one's refreshes are done.
+  // Lowers worst to the phase's worst window.
+  task automatic tick_phase(int select, int boundaries, longint goal, string what, inout longint worst);
+    longint target;
+    longint phase_worst;
+    longint tail = longint'(RATE_WINDOW) + longint'(pool.size());
+    set_parameter(1, select);
+    drain_budget(longint'(boundaries + 1) * (longint'(1) << select) * 7 + tail + 2000);
+    tick(16);
+    accept_log.delete();
+    accept_log_on = 1'b1;
+    target = core_time + boundaries;
+    while (core_time < target) begin
+      tick();
+    end
+    tick(int'(tail));
+    accept_log_on = 1'b0;
+    phase_worst = worst_window(accept_log);
+    $display("NOTE %s at tick_select %0d: %0d descriptors in the worst %0d cycles over %0d tick boundaries (%0d cycles)",
+             what, select, phase_worst, RATE_WINDOW, boundaries, accept_log.size());
+    if (phase_worst < 0) begin
+      fail($sformatf("%s at tick_select %0d: no full window logged", what, select));
+    end else if (rate_hard && phase_worst < goal) begin
+      fail($sformatf("%s at tick_select %0d: %0d descriptors in the worst %0d cycles, expected at least %0d",
+                     what, select, phase_worst, RATE_WINDOW, goal));
+    end
+    if (phase_worst >= 0 && phase_worst < worst) begin
+      worst = phase_worst;
     end
   endtask
 
@@ -1920,8 +2012,8 @@ module slb_tb;
         planted.push_back(set_index);
       end
 
-      // The pass falls 128 ticks behind, then takes a bubble every 17 cycles
-      // and ends within about 171 ticks
+      // The bank falls behind 64 ticks after its previous pass started, then
+      // reads a row every 16 cycles from bubbles
       pool = hot;
       traffic_on = 1'b1;
       hammer_start = core_time;
@@ -3292,7 +3384,6 @@ module slb_tb;
     if (lowest != 1000) begin
       fail($sformatf("one established flow: %0d outputs in the worst 1000 cycles", lowest));
     end
-    $display("FIGURE linerate_per_kcycle %0d", lowest);
 
     // A learn and the sweep both wait for bank 0
     for (int round = 0; round < 8; round++) begin
@@ -3367,6 +3458,16 @@ module slb_tb;
 
     // Drain case 11, after the figures above
     drain_linerate(flow);
+
+    // The flow across tick boundaries, with a refresh due after each
+    drain();
+    pool.delete();
+    pool.push_back(flow);
+    traffic_on = 1'b1;
+    tick_phase(4, 16, 1000, "one established flow", lowest);
+    tick_phase(8, 3, 1000, "one established flow", lowest);
+    drain();
+    $display("FIGURE linerate_per_kcycle %0d", lowest);
   endtask
 
   // INSTANCE DRAIN (ECO 1)
@@ -4656,6 +4757,374 @@ module slb_tb;
     endcase
   endtask
 
+  // WALK UNDER CONFIGURATION IN EVERY CYCLE
+
+  // Configuration descriptors can lengthen a walk by a bounded amount but
+  // must never hold it for good
+  localparam longint    WALK_BOUND_CYCLES = 13000;
+  localparam bit [10:0] POLLED_WALK_INSTANCE = 11'd200;
+
+  // Slot k of chain c names the walked instance where k mod 5 = 0
+  task automatic program_polled_rings(bit [10:0] walked);
+    bit [10:0] slots[256];
+    for (int c = 0; c < 16; c++) begin
+      for (int k = 0; k < 256; k++) begin
+        slots[k] = k % 5 == 0 ? walked : 11'(100 + (k + c) % 9);
+      end
+      write_chain(c, slots);
+    end
+  endtask
+
+  // A removal followed from the next cycle by one read in every cycle, for
+  // WALK_BOUND_CYCLES, and a STATUS_READ right behind them that must show
+  // the walk ended
+  task automatic walk_under_polling(bit [3:0] poll_op, string what);
+    bit [10:0] walked = POLLED_WALK_INSTANCE;
+    longint    walks_before;
+    int        removal;
+    int        polls[$];
+    int        closing;
+    longint    ended = -1;
+    drain_budget(2 * WALK_BOUND_CYCLES + WALK_MAX_CYCLES + 40000);
+    ensure_healthy(walked);
+    program_polled_rings(walked);
+    read_counter(COUNTER_WALKS, walks_before);
+    drain();
+
+    idle(300);
+    removal = send(config_descriptor(OP_HEALTH_REMOVE, 16'(walked), '0), 1'b1);
+    for (longint i = 0; i < WALK_BOUND_CYCLES; i++) begin
+      bit [15:0] address = poll_op == OP_HEALTH_READ ? 16'(100 + i % 9) : '0;
+      polls.push_back(send(config_descriptor(poll_op, address, '0), 1'b1));
+    end
+    closing = send(config_descriptor(OP_STATUS_READ, '0, '0), 1'b1);
+    wait_for(closing);
+    if (!response.exists(removal) || response[removal][7:4] != RESULT_OK) begin
+      fail($sformatf("%s: HEALTH_REMOVE %0d not answered OK", what, walked));
+      return;
+    end
+    if (poll_op == OP_STATUS_READ) begin
+      foreach (polls[i]) begin
+        if (response.exists(polls[i]) && !response[polls[i]][32]) begin
+          ended = accepted_at[polls[i]] - accepted_at[removal];
+          break;
+        end
+      end
+    end
+    if (ended < 0 && response.exists(closing) && !response[closing][32]) begin
+      ended = accepted_at[closing] - accepted_at[removal];
+    end
+    $display("NOTE %s: %0d reads accepted in %0d cycles after the removal, %s", what, polls.size(),
+             accepted_at[closing] - accepted_at[removal],
+             ended < 0 ? "walk still shown" : $sformatf("walk seen to end after %0d cycles", ended));
+    if (ended < 0) begin
+      fail($sformatf("%s: walk still shown %0d cycles after the removal, bound %0d", what,
+                     accepted_at[closing] - accepted_at[removal], WALK_BOUND_CYCLES));
+      wait_walk_end("");
+    end
+    expect_counter(COUNTER_WALKS, walks_before + 1, $sformatf("%s, walks completed", what));
+    audit_ring_without(walked, '0, what);
+    ensure_healthy(walked);
+  endtask
+
+  task automatic test_walkpoll();
+    watchdog_limit = 20000;
+    start(16'h0000);
+    walk_under_polling(OP_STATUS_READ, "walk under STATUS_READ in every cycle");
+    walk_under_polling(OP_HEALTH_READ, "walk under HEALTH_READ in every cycle");
+  endtask
+
+  // IDLE ENTRIES OF A HAMMERED BANK
+
+  // Entries planted raw, one in each of the rows given, with the last-seen
+  // time given. Traffic goes on around the writes.
+  task automatic plant_rows(int bank, int rows[$], longint last_seen, ref bit [9:0] planted[$]);
+    bit [63:0] read_data;
+    foreach (rows[i]) begin
+      bit [9:0]  set_index = {2'(bank), 8'(rows[i])};
+      bit [63:0] word = entry_encode(36'({$urandom(), $urandom()}), 11'(100 + i % 9), 10'(last_seen));
+      configure_ok(OP_TABLE_WRITE_RAW, {4'b0, 2'd0, set_index}, word, read_data);
+      set_taken[set_index] = 1'b1;
+      planted.push_back(set_index);
+    end
+  endtask
+
+  // One established flow of the bank in every cycle while the planted
+  // entries go idle, with a COUNTER_READ of counter 13 after every interval
+  // descriptors, until the core time given. Gives the core time at which
+  // counter 13 was first seen at the target, -1 if never.
+  task automatic hammer_until(bit [107:0] flow, longint end_time, int interval, longint evicted_before,
+                              longint target, output longint reached);
+    int     reads[$];
+    longint next_read = accepts_total + interval;
+    longint read_time[int];
+    reached = -1;
+    pool.delete();
+    pool.push_back(flow);
+    traffic_on = 1'b1;
+    while (core_time < end_time) begin
+      tick();
+      if (accepts_total >= next_read) begin
+        int id = send(config_descriptor(OP_COUNTER_READ, 16'(COUNTER_EVICTED), '0), 1'b1);
+        reads.push_back(id);
+        read_time[id] = core_time;
+        next_read = accepts_total + interval;
+      end
+    end
+    traffic_on = 1'b0;
+    drain();
+    foreach (reads[i]) begin
+      if (response.exists(reads[i]) && longint'(response[reads[i]][63:32]) - evicted_before >= target) begin
+        reached = read_time[reads[i]];
+        break;
+      end
+    end
+    if (reads.size() > 0 && response.exists(reads[$])) begin
+      $display("NOTE counter 13 rose by %0d of %0d while the bank was hammered up to tick %0d",
+               longint'(response[reads[$]][63:32]) - evicted_before, target, read_time[reads[$]]);
+    end
+  endtask
+
+  task automatic expect_planted_gone(bit [9:0] planted[$], longint evicted_before, string what);
+    longint evicted;
+    int     left = 0;
+    read_counter(COUNTER_EVICTED, evicted);
+    foreach (planted[i]) begin
+      bit [63:0] words[4];
+      read_set(planted[i], words);
+      if (words[0][46:36] != NO_INSTANCE) begin
+        left++;
+      end
+    end
+    $display("NOTE %s: counter 13 rose by %0d for %0d idle entries, %0d still stored", what,
+             evicted - evicted_before, planted.size(), left);
+    if (evicted - evicted_before != planted.size() || left != 0) begin
+      fail($sformatf("%s: counter 13 rose by %0d for %0d idle entries, and %0d of them are still stored", what,
+                     evicted - evicted_before, planted.size(), left));
+    end
+  endtask
+
+  // 128 entries at timeout 767 go idle while their bank is read by lookups
+  // in every cycle. Each must be evicted before its age wraps at 1,024
+  // ticks, so none is left once every age has passed 1,024 by 40.
+  task automatic idle_entries_wrap(int bank);
+    bit [107:0] flow;
+    bit [9:0]   planted[$];
+    int         rows[$];
+    longint     evicted_before;
+    longint     last_seen;
+    longint     reached;
+    set_parameter(0, 767);
+    flow = find_key(0, -1, bank, -1, 1'b1);
+    learn_one(flow);
+    for (int row = 0; row < 256; row++) begin
+      if (10'({2'(bank), 8'(row)}) != model.set_of(flow) && rows.size() < 128) begin
+        rows.push_back(row);
+      end
+    end
+    read_counter(COUNTER_EVICTED, evicted_before);
+
+    // Idle 40 ticks from now, after all are planted under traffic
+    last_seen = core_time - 767 + 40;
+    pool.delete();
+    pool.push_back(flow);
+    traffic_on = 1'b1;
+    plant_rows(bank, rows, last_seen, planted);
+    hammer_until(flow, last_seen + 1024 + 40, 1000, evicted_before, longint'(planted.size()), reached);
+    tick(6000);
+    $display("NOTE timeout 767: %s", reached < 0 ? "idle entries left while the bank was hammered" :
+             $sformatf("all %0d idle entries evicted by age %0d", planted.size(), reached - last_seen));
+    expect_planted_gone(planted, evicted_before, "timeout 767, bank hammered until every age passed 1064");
+    foreach (planted[i]) begin
+      audit(planted[i]);
+    end
+  endtask
+
+  // 40 entries at timeout 3 go idle while their bank is hammered. Each must
+  // be evicted within a full sweep of going idle.
+  task automatic idle_entries_swept(int bank);
+    bit [107:0] flow;
+    bit [9:0]   planted[$];
+    int         rows[$];
+    longint     evicted_before;
+    longint     last_seen;
+    longint     reached;
+    longint     idle_from;
+    longint     deadline;
+    set_parameter(0, 3);
+    flow = find_key(0, -1, bank, -1, 1'b1);
+    learn_one(flow);
+    for (int row = 1; row < 256 && rows.size() < 40; row += 6) begin
+      if (10'({2'(bank), 8'(row)}) != model.set_of(flow)) begin
+        rows.push_back(row);
+      end
+    end
+    read_counter(COUNTER_EVICTED, evicted_before);
+    last_seen = core_time;
+    pool.delete();
+    pool.push_back(flow);
+    traffic_on = 1'b1;
+    plant_rows(bank, rows, last_seen, planted);
+
+    // The last planted is idle from here at the latest. Counter 13 is read
+    // every 200 descriptors, about two ticks apart.
+    idle_from = core_time > last_seen + 4 ? core_time : last_seen + 4;
+    deadline = idle_from + SWEEP_TICKS + TIME_MARGIN;
+    hammer_until(flow, deadline + 20, 200, evicted_before, longint'(planted.size()), reached);
+    $display("NOTE timeout 3: %s", reached < 0 ? "idle entries left while the bank was hammered" :
+             $sformatf("all %0d idle entries evicted by tick %0d after the last went idle", planted.size(),
+                       reached - idle_from));
+    if (reached < 0 || reached > deadline + 3) begin
+      fail($sformatf("timeout 3: %0d idle entries of a hammered bank not all evicted within %0d ticks of going idle",
+                     planted.size(), SWEEP_TICKS));
+    end
+    expect_planted_gone(planted, evicted_before, "timeout 3, bank hammered");
+  endtask
+
+  task automatic test_agewrap();
+    watchdog_limit = 20000;
+    start(16'h0001);
+    set_parameter(1, 4);
+    drain_budget(90000);
+    idle_entries_swept(2);
+    drain_budget(60000);
+    idle_entries_wrap(1);
+  endtask
+
+  // RATE ACROSS TICK BOUNDARIES, HELD TO THE GOALS
+
+  task automatic test_tickrate();
+    bit [107:0] keys[$];
+    longint     worst = RATE_WINDOW;
+    rate_hard = 1'b1;
+    watchdog_limit = 40000;
+    start(16'hFFFF);
+    make_flows(keys, 1024, -1, 4);
+    learn(keys);
+
+    // One flow at line rate, and established flows
+    pool.delete();
+    pool.push_back(keys[0]);
+    traffic_on = 1'b1;
+    tick_phase(8, 3, 1000, "one established flow", worst);
+    pool = keys[0:255];
+    tick_phase(4, 16, 1000, "256 established flows", worst);
+    pool = keys;
+    tick_phase(10, 2, 1000, "1024 established flows", worst);
+
+    // 10% first packets
+    new_percent = 10;
+    pool = keys[0:255];
+    tick_phase(4, 16, 900, "10% first packets, 256 established flows", worst);
+    pool = keys;
+    tick_phase(7, 3, 900, "10% first packets, 1024 established flows", worst);
+    new_percent = 0;
+    drain();
+    $display("NOTE lowest over all phases: %0d descriptors in %0d cycles", worst, RATE_WINDOW);
+  endtask
+
+  // BUBBLE RUNS DURING A WALK
+
+  // One flow at line rate on chain 0, whose every ring word names the walked
+  // instance in its slot 1, so the walk reads and writes every word
+  task automatic test_walkruns();
+    bit [10:0]  walked = 11'd200;
+    bit [10:0]  slots[256];
+    bit [107:0] flow;
+    int         removal;
+    longint     next_poll;
+    longint     removal_cycle;
+    longint     end_cycle = -1;
+    longint     log_start;
+    longint     worst = -1;
+    int         longest = 0;
+    int         runs = 0;
+    int         long_runs = 0;
+    int         run = 0;
+    bit         log_window[$];
+    watchdog_limit = 20000;
+    start(16'h0000);
+    for (int k = 0; k < 256; k++) begin
+      slots[k] = k % 4 == 1 ? walked : 11'(300 + k % 50);
+    end
+    write_chain(0, slots);
+    do begin
+      flow = find_key(0, -1, -1, -1, 1'b1);
+    end while (model.ring_instance_of(flow) == walked);
+    learn_one(flow);
+    drain_budget(WALK_MAX_CYCLES + 20000);
+
+    pool.delete();
+    pool.push_back(flow);
+    traffic_on = 1'b1;
+    tick(100);
+    ready_low_at.delete();
+    accept_log.delete();
+    accept_log_on = 1'b1;
+    log_start = cycle + 1;
+    removal = send(config_descriptor(OP_HEALTH_REMOVE, 16'(walked), '0), 1'b1);
+    wait_for(removal);
+    if (!response.exists(removal) || response[removal][7:4] != RESULT_OK) begin
+      fail($sformatf("HEALTH_REMOVE %0d not answered OK", walked));
+      return;
+    end
+    removal_cycle = accepted_at[removal];
+
+    // A STATUS_READ after every 512 descriptors until one shows no walk
+    next_poll = accepts_total + 512;
+    while (end_cycle < 0 && cycle - removal_cycle < WALK_MAX_CYCLES + 2000) begin
+      tick();
+      if (accepts_total >= next_poll) begin
+        int id = send(config_descriptor(OP_STATUS_READ, '0, '0), 1'b1);
+        wait_for(id);
+        if (response.exists(id) && !response[id][32]) begin
+          end_cycle = accepted_at[id];
+        end
+        next_poll = accepts_total + 512;
+      end
+    end
+    accept_log_on = 1'b0;
+    traffic_on = 1'b0;
+    drain();
+    if (end_cycle < 0) begin
+      fail("walk still running");
+      return;
+    end
+
+    // Runs of bubbles and the worst window, during the walk
+    foreach (ready_low_at[i]) begin
+      if (ready_low_at[i] <= removal_cycle || ready_low_at[i] > end_cycle) begin
+        continue;
+      end
+      if (i > 0 && ready_low_at[i] == ready_low_at[i - 1] + 1 && run > 0) begin
+        run++;
+      end else begin
+        run = 1;
+        runs++;
+      end
+      if (run == 6) begin
+        long_runs++;
+      end
+      if (run > longest) begin
+        longest = run;
+      end
+    end
+    for (longint c = removal_cycle + 1; c <= end_cycle; c++) begin
+      log_window.push_back(accept_log[c - log_start]);
+    end
+    worst = worst_window(log_window);
+    $display("NOTE walk of %0d cycles: %0d runs of bubbles, %0d of them longer than five, longest %0d, %0d descriptors in the worst %0d cycles",
+             end_cycle - removal_cycle, runs, long_runs, longest, worst, RATE_WINDOW);
+    if (longest > 5) begin
+      fail($sformatf("%0d runs of more than five bubbles during the walk, longest %0d", long_runs, longest));
+    end
+    if (worst < DRAIN_WALK_WORST_PER_KCYCLE) begin
+      fail($sformatf("%0d descriptors in the worst %0d cycles of the walk, expected at least %0d", worst,
+                     RATE_WINDOW, DRAIN_WALK_WORST_PER_KCYCLE));
+    end
+    audit_ring_without(walked, '0, "walk against one flow at line rate");
+  endtask
+
   // RUN SELECTION
 
   initial begin
@@ -4684,6 +5153,10 @@ module slb_tb;
       "rawprobe":     test_rawprobe();
       "entries":      test_entries();
       "srams":        test_srams();
+      "walkpoll":     test_walkpoll();
+      "agewrap":      test_agewrap();
+      "tickrate":     test_tickrate();
+      "walkruns":     test_walkruns();
       default: begin
         if (drain_case != 0) begin
           test_drain_case(drain_case);
