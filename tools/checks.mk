@@ -21,7 +21,7 @@ stale = { [ ! -f $(1) ] || [ -n "$$(find $(2) -newer $(1) 2>/dev/null)" ]; }
 XCHECK_RTL = $(POPPY) sim --timescale 1ns/1ps --top reset_xcheck_tb -f
 XCHECK_NETLIST = $(POPPY) sim --timescale 1ns/1ps --top reset_xcheck_tb -nospecify -f
 
-OWN_CHECKS := scan-shift reset-xcheck reset-xcheck-final rc-correlation stage-margins clock-check
+OWN_CHECKS := scan-shift reset-xcheck reset-xcheck-final rc-correlation stage-margins clock-check vt-share
 
 .PHONY: own-checks own-checks-cases $(addprefix own-,$(OWN_CHECKS)) $(addprefix own-,$(addsuffix -case,$(OWN_CHECKS))) \
   rc-extraction place-record stage-slack
@@ -280,3 +280,26 @@ stage-paths: stage-slack
 	  $(PYTHON) scripts/stage_paths.py --name "$$stage" --stage $(MARGIN_DIR)/paths_$$stage.tsv \
 	    --routed $(MARGIN_DIR)/paths_final.tsv || exit 1; \
 	done
+
+# SLVT SHARE OF THE ROUTED BLOCK
+# Repair, the clock tree and the clock trim change flavours after synthesis, so
+# the share is counted on the final DEF.
+own-vt-share:
+	$(call need_files,$(LAYOUT_DIR)/final.def)
+	@mkdir -p $(CHECK_DIR)
+	$(PYTHON) flow/tech/vt_share.py --policy $(TECH_DIR)/vt_policy.json --report $(CHECK_DIR)/vt_share.txt \
+	  $(LAYOUT_DIR)/final.def
+
+own-vt-share-case:
+	$(call need_files,$(LAYOUT_DIR)/final.def)
+	@mkdir -p $(CASE_DIR)
+	@cp $(LAYOUT_DIR)/final.def $(CASE_DIR)/final_slvt.def
+	@$(PYTHON) tests/cases/fault_vt_share.py --def $(CASE_DIR)/final_slvt.def --share 0.30
+	@if $(PYTHON) flow/tech/vt_share.py --policy $(TECH_DIR)/vt_policy.json $(CASE_DIR)/final_slvt.def \
+	    > $(CASE_DIR)/vt_share.log 2>&1; then \
+	  cat $(CASE_DIR)/vt_share.log; echo "own-vt-share-case: the check passed a bad input"; exit 1; \
+	fi
+	@grep -q "vt_share: FAIL: above the limit: SLVT" $(CASE_DIR)/vt_share.log \
+	  || { cat $(CASE_DIR)/vt_share.log; echo "own-vt-share-case: not refused for the SLVT share"; exit 1; }
+	@rm -f $(CASE_DIR)/final_slvt.def
+	@echo "own-vt-share-case: refused as expected"

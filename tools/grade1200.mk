@@ -98,25 +98,17 @@ g1200-draw: $(G1200_SYNTH_NETLIST) build/layout/pins.odb
 	$(MAKE) --no-print-directory $(G1200_LAYOUT_VARIABLES) DRAW_ROOT=$(G1200_DIR)/draws layout-draw
 
 # OWN CHECKS OF THE GRADE
-# Scan shift, the reset check on the RTL, its synthesis and the grade's
-# netlist, the RC correlation, the stage margins against the grade's own records
-# and margins, the clock figures, and the SLVT share of the routed block.
+# The checks of level slb, on the grade's layout with the grade's own stage
+# records and margins.
 G1200_CHECK_VARIABLES = $(G1200_LAYOUT_VARIABLES) CHECK_DIR=$(G1200_DIR)/checks
 
-.PHONY: own-checks-g1200 own-checks-g1200-cases own-g1200-vt-share
+.PHONY: own-checks-g1200 own-checks-g1200-cases
 own-checks-g1200:
 	@status=0; $(MAKE) --no-print-directory $(G1200_CHECK_VARIABLES) own-checks || status=1; \
-	  $(MAKE) --no-print-directory own-g1200-vt-share || status=1; \
 	  echo "own checks of the 1.2 GHz grade: $$( [ $$status = 0 ] && echo pass || echo FAIL)"; test $$status -eq 0
 
 own-checks-g1200-cases:
 	$(MAKE) --no-print-directory $(G1200_CHECK_VARIABLES) own-checks-cases
-
-own-g1200-vt-share:
-	@test -f $(G1200_LAYOUT_DIR)/final.def || { echo "$@: missing $(G1200_LAYOUT_DIR)/final.def"; exit 1; }
-	@mkdir -p $(G1200_DIR)/checks
-	$(PYTHON) flow/tech/vt_share.py --policy $(TECH_DIR)/vt_policy.json --report $(G1200_DIR)/checks/vt_share.txt \
-	  $(G1200_LAYOUT_DIR)/final.def
 
 # One own check on the grade's layout, for the planted faults
 own-g1200-%:
