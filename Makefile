@@ -82,7 +82,7 @@ bench-defects:
 
 # SIGN-OFF
 signoff-function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/function
 
 signoff-early: $(LAYOUT_DIR)/detail_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/detail_place.def --out build/signoff/early

@@ -5,10 +5,10 @@ The sign-off command judges the routed block. Our own checks cover what it
 leaves out. They shift a pattern through every scan chain of the routed
 netlist, look for unknown control outputs after reset, compare the per-layer
 wire figures used before routing with the extraction, hold each stage's
-setup prediction to its margin and hold the clock figures of the final stage
-to the bounds below.
+setup prediction to its margin, hold the clock figures of the final stage
+to the bounds below and count the SLVT share of the routed block.
 
-``make own-checks`` runs all six (the reset check once on the RTL and the
+``make own-checks`` runs all seven (the reset check once on the RTL and the
 synthesized netlist, once on the routed netlist) and ends with a line of passed and failed
 checks. ``make own-checks-cases`` runs each on its bad input and passes only
 where the check refuses it for the planted fault. Both read the block in
@@ -33,11 +33,16 @@ Check                  Measures                             Bound
                        estimate's per-um figures times
                        the routed length on that layer
 ``stage_margins.py``   setup slack of the 200 worst         no worse than each stage's prediction
-                       endpoints on extracted wires         less its margin (placement 65 ps,
-                       against each stage's prediction      clock tree 35, global route 30)
+                       endpoints on extracted wires         less the stage's margin in the
+                       against each stage's prediction      plan's tables (Stage margins, and
+                                                            Stage margins at 1.2 GHz)
 ``clock_check.py``     skew, insertion, port registers      see Clock figures
                        and SRAM clock pins against the
                        mean, clock pin slew
+``vt_share.py``        share of SLVT cells in the routed    at most 28% of the counted cells;
+                       DEF, taps, fill and decaps left out  its bad input is the DEF with cells
+                                                            made SLVT up to 30%
+                                                            (``tests/cases/fault_vt_share.py``)
 =====================  ===================================  ======================================
 
 Scan shift
@@ -263,15 +268,12 @@ on the ECO block for each.
 On the 1.2 GHz grade
 --------------------
 
-``make own-checks-g1200`` runs the six checks on the grade's block in
+``make own-checks-g1200`` runs the seven checks on the grade's block in
 build/g1200 with its own figures: the functional constraints at 0.833 ns
 (``FUNC_SDC``), the plan's Stage margins at 1.2 GHz, which the grade's
 settings file names, the grade's limits for the clock check
-(``CLOCK_LIMITS``), and the reset check on the patched RTL, the grade's
-synthesis and its routed netlist. A seventh check holds the SLVT share of the
-routed DEF under 28%; its bad input is a DEF with cells made SLVT up to 30%
-(``tests/cases/fault_vt_share.py``), which the release faults of slb_1200
-plant, with one fault for each of the other checks.
+(``CLOCK_LIMITS``), and the reset check on the grade's synthesis and its
+routed netlist.
 
 Not checked
 -----------

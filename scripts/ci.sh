@@ -48,8 +48,8 @@ threads=8
 step "technology set-up and Vt check" make tech tech-test
 
 # FUNCTION
-step "sign-off lock, design, bench and mutants" signoff_step signoff/slb.toml build/ci/function.log \
-  --only lock,design,bench,mutants --out build/ci/function
+step "sign-off lock, design, bench, mutants and coverage" signoff_step signoff/slb.toml build/ci/function.log \
+  --only lock,design,bench,mutants,coverage --out build/ci/function
 
 # SYNTHESIS AND PLACEMENT
 step "synthesis" make synth SYNTH_THREADS=$threads

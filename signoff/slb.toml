@@ -120,6 +120,14 @@ release = true
 needs = ["build/layout/slb_final.v", "build/layout/scan_chains.txt"]
 
 [[fault]]
+name = "slvt_over_limit"
+build = "python3 tests/cases/fault_vt_share.py --def build/layout/final.def --share 0.30"
+command = "make own-vt-share"
+says = "vt_share: FAIL: above the limit: SLVT"
+release = true
+needs = ["build/layout/final.def"]
+
+[[fault]]
 name = "rc_m4_capacitance"
 build = "python3 tests/cases/layer_rc_scaled.py --layer-rc build/tech/layer_rc.tcl --layer M4 --quantity capacitance --factor 1.25 --out build/tech/layer_rc.tcl"
 command = "make own-rc-correlation"
