@@ -633,7 +633,38 @@ module slb_ring #(
     end
   end
 
-  assign bubble_request = wb_wait[4] || fetch_wait[4];
+  // RUN BUDGET
+  // A run of bubbles ends when its first hole reaches ISSUE, five at most.
+  // Runs may start four back to back and then one every 52 cycles, so no
+  // 1,004 cycles, and no 1,000 with a run cut at their start, hold more than
+  // 24 runs. An access without budget keeps waiting.
+  logic         wants_bubble;
+  logic         requesting;
+  logic         run_start;
+  logic [2:0]   run_budget;
+  logic [5:0]   budget_cycle;
+  logic         budget_refill;
+
+  assign wants_bubble   = wb_wait[4] || fetch_wait[4];
+  assign run_start      = wants_bubble && !requesting && run_budget != 3'd0;
+  assign bubble_request = wants_bubble && (requesting || run_budget != 3'd0);
+  assign budget_refill  = budget_cycle == 6'd51;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      requesting   <= 1'b0;
+      run_budget   <= 3'd4;
+      budget_cycle <= '0;
+    end else begin
+      requesting   <= bubble_request;
+      budget_cycle <= budget_refill ? 6'd0 : budget_cycle + 6'd1;
+      if (run_start && !budget_refill) begin
+        run_budget <= run_budget - 3'd1;
+      end else if (budget_refill && !run_start && run_budget != 3'd4) begin
+        run_budget <= run_budget + 3'd1;
+      end
+    end
+  end
 
   // ERROR EVENTS
   // Errors count when the repaired word reaches the SRAM, one slot a cycle.
