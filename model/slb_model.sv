@@ -498,7 +498,7 @@ package slb_model_pkg;
     // and a younger one leaves an age of at most half the timeout.
     function void seen(flow_record record, longint core_time, longint cycle);
       longint oldest_age = core_time - TIME_MARGIN - record.last_seen_high;
-      if (2 * oldest_age > timeout) begin
+      if (2 * oldest_age > longint'(timeout)) begin
         record.last_seen_low = core_time - TIME_MARGIN;
       end else if (core_time - TIME_MARGIN - timeout / 2 > record.last_seen_low) begin
         record.last_seen_low = core_time - TIME_MARGIN - timeout / 2;
