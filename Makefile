@@ -27,7 +27,7 @@ model:
 	bash formal/run_models.sh
 
 # FORMAL CHECKS OF SURVIVING MUTANTS (outside CI)
-# Each update-queue mutant against the queue, from reset, under slb_table's
+# Update-queue mutant 97 against the queue, from reset, under slb_table's
 # input rules (formal/mutants/uq_miter.sv), and the scan output mutant 20
 # against the block at its scan outputs (formal/mutants/scan_miter.sv).
 # Fails when a check is undecided or cannot run. The case target runs mutant
@@ -36,7 +36,7 @@ model:
 MUTANT_DIR ?= build/mutants
 mutant-proofs:
 	status=0; \
-	MUTANT_DIR=$(MUTANT_DIR) bash formal/mutants/run_mutants.sh 96 107 109 || status=1; \
+	MUTANT_DIR=$(MUTANT_DIR) bash formal/mutants/run_mutants.sh 97 || status=1; \
 	MUTANT_DIR=$(MUTANT_DIR) bash formal/mutants/run_scan_mutants.sh 20 || status=1; \
 	exit $$status
 
@@ -120,7 +120,7 @@ ci:
 
 # The commands that CI calls through make, for the CI entry point's check of the machine.
 ci-commands:
-	@echo $(PYTHON) $(SIGNOFF) $(GATESYN) $(LAYOUT_TOOL) $(EQCHECK)
+	@echo $(PYTHON) $(SIGNOFF) $(GATESYN) $(LAYOUT_TOOL) $(EQCHECK) $(POPPY)
 
 clean:
 	rm -rf build/*

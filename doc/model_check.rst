@@ -79,7 +79,7 @@ lookup is in flight, because a flush stops admission behind it. At this size
 two learns, a learn and a rebind, a learn and a derived write, and two
 derived writes all collide.
 
-Left out: the threshold of the update queue, which needs the pipeline's
+Left out: the thresholds of the update queue, which need the pipeline's
 timing, and raw configuration writes to the table, which software owns.
 
 The pipeline model
@@ -267,7 +267,8 @@ Decisions made while writing the models
   the fourth cycle after the read, as a lookup does at DECIDE. When the
   update queue is at its threshold, or a write to the way was allocated
   after the read, the action is dropped, and the next read of the set finds
-  what is left. The RTL does the same. ``SWEEP_WAITS`` set to true lets the
+  what is left. The RTL does the same, with the queue's admission counted
+  on entries that wait to issue (plan, Hazard rules). ``SWEEP_WAITS`` set to true lets the
   sweeper hold its actions while the queue is at its threshold instead.
 * MATCH ranks ways by emptiness, then by age, with ties to the lower way.
 * A double error loses the entry, unless a refresh or scrub worked out from
@@ -727,44 +728,56 @@ follow the plan's timing.
 Surviving mutants of the update queue
 -------------------------------------
 
-Three mutants of ``rtl/slb_update_queue.sv`` in sign-off's mutation draw
-survive the bench. We check each one against the queue itself, from reset,
-under the rules by which ``slb_table`` drives the queue. A proof makes the
-mutant equivalent. A trace is a run of the queue's ports on which the mutant
-differs, which a bench case then has to reach from the block's ports.
+Four mutants of ``rtl/slb_update_queue.sv`` in sign-off's control draw
+survive the bench on the queue with the bubble counted on waiting entries
+and young refreshes that expire. Each mutant in the netlist changes one
+entry, which the patches copy. A mutant that can change the block's ports
+gets a bench check. One that cannot is checked against the queue itself,
+from reset, under the rules by which ``slb_table`` drives the queue. A
+proof makes the mutant equivalent, and a trace is a run of the queue's
+ports on which the mutant differs.
 
-``make mutant-proofs`` applies ``tests/cases/mutant_uq_N.patch`` to a copy
-of the queue for N = 96, 107 and 109, renames the copy's module, and runs
-``formal/mutants/uq_miter.sv`` on the pair with SBY in prove mode, one
-``abc pdr`` run a mutant with a limit of 900 s, three at once. It prints a
-line a mutant with the result, the engine, the depth of a trace and the
-time, and writes each trace as a cycle table. It exits non-zero when a
-check cannot run or ends undecided. ``make mutant-proofs-case`` runs
-mutant 101, which the bench kills (run ``linerate``), and fails unless the
-check finds its trace. The tools are Yosys 0.69 with its built-in
-``read_slang``, SBY 0.68 and the ABC of that Yosys.
-
-=======  ==========================================  =====
-Mutant   Change                                      Entry
-=======  ==========================================  =====
-96       entry_waiting stuck at 1 as the condition   5
+=======  ==========================================  =====  =================================
+Mutant   Change                                      Entry  Outcome
+=======  ==========================================  =====  =================================
+92       young inverted in the wait bubble term      10     survivor, no bench case
+97       entry_waiting stuck at 1 as the condition   5      proved equivalent
          of the wait count's increment
-107      the wait count's increment is 0             7
-109      entry_newest cleared on every DECIDE        9
-         write, not only one to its set and way
-101      wait_bubble raised at any wait count        3
-         (the check's bad input)
-=======  ==========================================  =====
+107      the wait count's increment is 0             7      survivor, no bench case
+110      flush stuck at 1 in expired_dropped, so     all    killed by run ``linerate``
+         no expired refresh is counted
+101      wait_bubble raised at any wait count of     3      killed by run ``linerate``
+         an old write (the check's bad input)
+=======  ==========================================  =====  =================================
+
+Mutant 110 is killed by the young refresh phase of run ``linerate``. At
+tick_select 4 the line-rate flow's first hit after each boundary queues a
+young refresh, which never finds bank 0 free, expires and is dropped, and
+the next hit queues another. With at most two refreshes waiting DECIDE
+drops none, so the phase requires counter 14 to rise within 300 cycles.
+Before this phase no run of the sign-off set dropped an expired refresh,
+which left the queue's drop branch uncovered.
+
+``make mutant-proofs`` applies ``tests/cases/mutant_uq_97.patch`` to a copy
+of the queue, renames the copy's module, and runs
+``formal/mutants/uq_miter.sv`` on the pair with SBY in prove mode, one
+``abc pdr`` run with a limit of 900 s. It prints the result, the engine,
+the depth of a trace and the time, and writes a trace as a cycle table. It
+exits non-zero when a check cannot run or ends undecided. ``make
+mutant-proofs-case`` runs mutant 101, which the bench kills, and fails
+unless the check finds its trace. The tools are Yosys 0.69 with its
+built-in ``read_slang``, SBY 0.68 and the ABC of that Yosys.
 
 The miter holds the queue and the mutant side by side on the same inputs.
 Registers without reset start at any value, independently in the two
 copies. From the second cycle on it asserts that both show the same
-allocate_index, entry_valid, entry_waiting, busy and wait_bubble, and, for
-each valid entry, the same entry_newest, entry_overdue, entry_set,
-entry_way and entry_word, which is every output of the queue where the
-table reads it. The entry registers sit behind clock gates, which the
-gate cell's simulation model and ``formalff -declockgate`` turn into
-registers on clk with the gate's enable, so that one step is one cycle.
+allocate_index, entry_valid, entry_waiting, busy, open, raw_open,
+wait_bubble and expired_dropped, and, for each valid entry, the same
+entry_newest, entry_overdue, entry_expired, entry_set, entry_way and
+entry_word, which is every output of the queue where the table reads it.
+The entry registers sit behind clock gates, which the gate cell's
+simulation model and ``formalff -declockgate`` turn into registers on clk
+with the gate's enable, so that one step is one cycle.
 
 The inputs are free except for these rules, each kept by the table:
 
@@ -773,68 +786,53 @@ Rule  Assumption                                      Where the table keeps it
 ====  ==============================================  ========================================
 R1    rst high in the first cycle, free later         Interface, Resets
 R2    test_enable low                                 Interface, Scan shift
-R3    issue only to waiting entries                   ``slb_table.sv``, bank write candidates
-R4    replace only with supersede                     ``slb_decide.sv``
-R5    supersede without replace is an allocation      ``slb_decide.sv``, ``slb_table.sv``
+R3    issue only to candidates, candidates only to    ``slb_table.sv``, bank write candidates
+      waiting entries except in the cycle after a
+      reset or a FLUSH
+R4    every candidate protected                       ``slb_table.sv``, entry_chosen
+R5    replace only with supersede                     ``slb_decide.sv``
+R6    supersede without replace is an allocation      ``slb_decide.sv``, ``slb_table.sv``
       with allocate_newest high and the write's set
       and way
-R6    allocate_newest low only with a supersede of    ``slb_table.sv``
+R7    allocate_newest low only with a supersede of    ``slb_table.sv``
       the allocated set and way
-R7    an allocation while busy is DECIDE's refresh    ``slb_table.sv`` and ``slb_sweeper.sv``
-                                                      (the sweeper and raw writes wait for a
-                                                      queue that is not busy)
+R8    an allocation while the queue is not open is    ``slb_decide.sv`` and ``slb_sweeper.sv``
+      DECIDE's refresh of an old entry                (the sweeper and raw writes wait for an
+                                                      open queue, a young refresh is dropped)
+R9    allocate_young only with DECIDE's refresh       ``slb_table.sv``
 ====  ==============================================  ========================================
 
-There is no rule that allocation waits while the queue is busy: DECIDE
-queues the refresh of an entry older than half the timeout whatever the
-occupancy (Interface, an older refresh is never dropped). With that rule,
-entries 5, 7 and 9 could never be used and all three mutants would pass for
-the wrong reason. In every state some input meets all the rules, so no
-proof is vacuous.
+There is no rule that allocation waits while the queue is busy or full,
+since DECIDE queues an old refresh whatever the occupancy. In every state
+some input meets all the rules, so no proof is vacuous.
 
 =======  ==================  =======  =================  =====
 Mutant   Result              Engine   Depth              Time
 =======  ==================  =======  =================  =====
-96       proved equivalent   pdr      unbounded          274 s
-107      trace               pdr      29 (shortest 24)   144 s
-109      trace               pdr      12 (shortest 12)   40 s
-101      trace (case)        pdr      7 (shortest 5)     18 s
+97       proved equivalent   pdr      unbounded          130 s
+101      trace (case)        pdr      5                  5 s
 =======  ==================  =======  =================  =====
 
-Depth is the cycle of the failing assertion, reset being cycle 0. PDR's
-trace length changes from run to run; the shortest depths come from BMC
-runs of the same job with yices, which is too slow for the target (it did
-not reach depth 40 on mutant 96 in 600 s). Mutant 96 is also proved with
-rules R3 to R7 taken away: the wait count only matters while the entry
-waits, and an entry starts waiting only through an allocation, which
-clears the count. It is equivalent and leaves the survivor list.
+Depth is the cycle of the failing assertion, reset being cycle 0. Mutant
+97 lets entry 5's wait count run while the entry does not wait. Every use
+of the count is qualified by entry_waiting, and an entry starts waiting
+only through an allocation, which clears the count, so the mutant is
+equivalent and leaves the survivor list.
 
-The traces of 107 and 109 fill the queue with refreshes while it is busy
-(entry 7 needs seven entries valid, entry 9 nine). In 107 entry 7 then
-waits 16 cycles and the queue raises wait_bubble, which the mutant never
-does. In 109 the mutant clears entry 9's newest flag with no write to its
-way, so a lookup of that way would miss the overlay and read the older SRAM
-word. The queue-level rules do not say when a bank is free, so the traces
-hold writes back longer than the table may, and in the trace of 107 busy
-is still high when the bubble differs, which the table would hide. At the
-block's ports a difference needs entry 7 still waiting 16 cycles after its
-allocation with at most three entries in use (107), or a lookup of entry
-9's own flow while it waits, which shows only through occupancy: a second
-refresh queued, a bubble if it makes four entries (109).
-
-No bench case reaches either. Admission closes two cycles after the fourth
-queue entry is taken, so at most eight descriptors follow the one that
-made it, and every cycle without lookups leaves bank 0 free to take a queued
-write. In a directed sequence of seven old refreshes, four learns and the
-refresh that lands in entry 7, entry 7 issued after 7 cycles, not 15; with
-five learns that refresh came too late and took entry 0. A search of about
-9,000 such sequences at the ports (old refreshes in each bank, learns and
-lookups of established flows, not kept in the project) found none that
-keeps entry 7 waiting until its bubble, and entry 9 issued inside the
-admission gap before any lookup could see it. That is no proof: the check
-above leaves the bank's write slots free, and a check that holds the
-table's write scheduling would be needed to show the traces unreachable.
-Mutants 107 and 109 stay listed survivors.
+Mutants 92 and 107 can change the ports. Mutant 107 holds entry 7's wait
+count, so an old write there never asks for its bubble and a young
+refresh there never expires. Mutant 92 makes an old write in entry 10 ask
+for no bubble and a young refresh there ask for one. Both need a write
+that still waits 16 cycles in a high entry on a bank read in every cycle.
+The twelve runs take entries 7 and 10 only in the old refresh burst of
+run ``linerate``, where the queue is busy and the bubbles of the
+occupancy reach bank 0 before the entry's own wait ends. A high entry is
+now easier to reach, because issued entries keep their place for three
+cycles without counting as waiting. A lookup of another bank frees bank
+0 in its ISSUE cycle, however, so the older bank 0 writes that must keep
+entry 7 waiting have to be learns in the pending-insert table, which take
+those cycles first. A directed sequence of this kind has not been found
+yet, and mutants 92 and 107 stay listed survivors.
 
 Scan output mutant
 ------------------
@@ -876,84 +874,16 @@ chain 3) makes it fail. ``own-reset-xcheck-final`` holds test_mode low and
 requires scan_out low in every cycle watched (Own checks, Scan shift, and
 Reset and unknown outputs).
 
-Mutants 107 and 109 at the block's level
-----------------------------------------
-
-The queue-level traces of 107 and 109 leave the table's bank scheduling
-free. At the block's level the counting is tight. An entry with index N is
-taken only while N lower entries are valid, so the queue is busy and IN has
-closed admission. Entry 7 then differs only if it still waits 16 cycles
-after its allocation at a moment when nothing else asks for a bubble and
-admission is open, and entry 9 only if a lookup reads its set while it
-still waits (entry_newest is read by the overlay alone, and a lookup issued
-after the write reads the new word from the SRAM). Both need admission to
-open again while the entry waits, with at most three queue entries and five
-pending-insert entries in use, and with enough older writes to its bank to
-cover the four cycles before the first new lookup reaches ISSUE. Lookups
-then hold the bank until the entry's own bubble, which the block raises and
-mutant 107 never does.
-
-By our count, writes made by DECIDE alone fall one bank cycle short of
-that for entry 7. The sweeper can supply the missing entries, since it
-writes into the queue without a descriptor while the queue is not busy, so
-a proof would have to hold the sweeper's timing as well. We have no such
-proof.
+Block-level searches
+--------------------
 
 ``make mutant-search`` runs ``formal/mutants/run_block_search.sh``, which
 checks one copy of the block (``formal/mutants/slb_search.sv``) with SBY in
-bmc mode, ``abc bmc3``, to 60 cycles with a limit of 900 s a target, three
-at once. The block is whole, but the table's SRAM data and checked words,
-the pending-insert match, the sweeper's read word, the hash results, the
-ring's results, the configuration registers and fields, the output credits,
-the core reset, the core time and the table's clear are cut and take any
-value in every cycle, under the rules of the file's header (the clear has
-ended, the core time does not move, the ring asks for no bubble). Every
-lookup can thus hit, miss, be stale or young. A trace is a schedule of
-descriptors, sweeper writes and bank grants at the table that the real
-block may or may not reach from its ports. The target fails while any
-search ends without a trace. The search for entry 3's bubble, which the
-bench reaches, is its case.
-
-==============  =================================  =====================  =====
-Target          Result                             Engine                 Time
-==============  =================================  =====================  =====
-entry3_bubble   trace at cycle 25 (case)           bmc3                   16 s
-entry7_bubble   trace at cycle 33                  bmc3                   768 s
-entry9_read     no trace up to cycle 25, limit     bmc3                   900 s
-==============  =================================  =====================  =====
-
-Cycles count from the reset cycle, and with the clear cut the first
-descriptor is taken in cycle 2. In the trace of entry 7, three sweeper
-writes into banks 1 to 3 and a raw table write fill entries 0 to 3, the
-sweeper takes entries 0 and 1 again, and four old refreshes of bank 3
-take entries 4 to 7 (entry 7 in cycle 17) while older writes to bank 3
-from both tables drain ahead of it. The queue drops to three entries in
-cycle 19, admission opens, and table reads and lookups of bank 3 hold the
-bank from cycle 23. Entry 7 reaches 15 waits in cycle 33 with nothing else
-asking for a bubble, so the block drops in_ready in cycle 34 and mutant 107
-would not. The trace has not been turned into a sequence at the block's
-ports: the testbench would have to place idle words in the rows that the
-sweeper reads in those cycles, and it does not track the sweeper's rows.
-
-We also ran ``abc pdr`` for 900 s on this model with the entry 9 target,
-and for 900 s on a model with the real clear and a free core time with the
-property that no lookup reads any set while entry 9 waits. Both ended
-undecided, and a second ``abc bmc3`` run that skips the first 24 cycles
-stopped at cycle 25 as well.
-
-We then searched for 107's state from the block's ports, in a copy of the
-testbench that was not kept. One established flow kept bank 0's SRAM busy
-with a lookup every cycle, and about 15,800 sequences of old refreshes, new
-flows, rebinds, raw table writes and a lowered timeout (random at first,
-then evolved towards longer waits) were sent behind it. Entry 7 was taken
-in many of them, but it never waited more than 12 cycles. The sequences
-that came closest ran out of room in the four cycles between admission
-opening and the first new lookup at ISSUE, as counted above. Sweeper writes
-timed into the last cycles before entry 7 is taken were not tried.
-
-Mutants 107 and 109 stay listed survivors. For 107 the table has a schedule
-that the ports have not been shown to reach, and for 109 no schedule was
-found up to cycle 25.
+bmc mode, ``abc bmc3``, for the queue states that mutants of an earlier
+draw needed (entry 7's bubble, a lookup while entry 9 waits), with entry
+3's bubble as its case. The searches were written for the queue before the
+bubble counted waiting entries only and have not been run on the present
+one.
 
 Port timing change
 ------------------

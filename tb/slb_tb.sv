@@ -3464,10 +3464,32 @@ module slb_tb;
     pool.delete();
     pool.push_back(flow);
     traffic_on = 1'b1;
+    young_refreshes_expire();
     tick_phase(4, 16, 1000, "one established flow", lowest);
     tick_phase(8, 3, 1000, "one established flow", lowest);
     drain();
     $display("FIGURE linerate_per_kcycle %0d", lowest);
+  endtask
+
+  // YOUNG REFRESHES ON A HAMMERED BANK
+
+  // At tick_select 4 the line-rate flow's first hit after each boundary
+  // queues a young refresh, which never finds bank 0 free. Once it has
+  // waited 16 cycles as the bank's oldest write it is dropped and counted
+  // in counter 14, and the next hit queues another. With at most two
+  // refreshes waiting DECIDE drops none, so every count here is an expired
+  // refresh.
+  task automatic young_refreshes_expire();
+    longint dropped_before;
+    longint dropped_after;
+    set_parameter(1, 4);
+    read_counter(COUNTER_DROPPED, dropped_before);
+    tick(300);
+    read_counter(COUNTER_DROPPED, dropped_after);
+    if (dropped_after == dropped_before) begin
+      fail("no young refresh dropped in 300 cycles of one flow at line rate on its bank at tick_select 4");
+    end
+    $display("NOTE young refreshes dropped on a hammered bank: %0d in 300 cycles", dropped_after - dropped_before);
   endtask
 
   // INSTANCE DRAIN (ECO 1)
@@ -3480,16 +3502,18 @@ module slb_tb;
 
   int         drain_case = 0;
 
-  // Acceptance during a walk against one line-rate flow on one ring SRAM,
-  // from the rule in the specification: the worst window of 1,000 cycles and
-  // the mean over a chain, each rounded away from the middle
+  // Acceptance during a walk against one line-rate flow on one ring SRAM.
+  // A chain's 8 runs of five bubbles are held to one every 52 cycles once
+  // four are spent, so a chain takes C = 416 cycles. With n = 8000 / C runs
+  // in 1,000 cycles, 1000 - 5 n gives a mean of 903.8, taken as 904. No
+  // 1,000 cycles hold more than 24 runs, so the floor is 880.
   localparam longint DRAIN_WALK_WORST_PER_KCYCLE = 880;
-  localparam longint DRAIN_WALK_MEAN_PER_KCYCLE  = 903;
+  localparam longint DRAIN_WALK_MEAN_PER_KCYCLE  = 904;
 
-  // The same walk's length: 16 chains of 408 cycles. A poll that grants a
+  // The same walk's length: 16 chains of C cycles. A poll that grants a
   // waiting read saves at most 21 cycles, and the end is seen by a poll up
   // to 250 cycles late, plus a few cycles at each change of chain.
-  localparam longint DRAIN_WALK_CHAIN_CYCLES = 408;
+  localparam longint DRAIN_WALK_CHAIN_CYCLES = 416;
   localparam longint DRAIN_WALK_POLL_SAVING  = 21;
   localparam longint DRAIN_WALK_LATE_CYCLES  = 300;
 

@@ -74,8 +74,8 @@ def nibbles(value):
 
 def main():
     steps = parse(sys.argv[1])
-    header = ('step rst fl alloc(idx set.way new) sup rep wset.way  issue  prot | '
-              'valid r/m   waiting r/m  newest&v r/m overdue&v r/m busy wb | '
+    header = ('step rst fl alloc(idx set.way new yng) sup rep wset.way  issue  prot  cand | '
+              'valid r/m   waiting r/m  newest&v r/m overdue&v r/m expired&v r/m busy open wb drop | '
               'wait_count ref / mut (entry 11 first)')
     print(header)
     for s in steps:
@@ -84,24 +84,32 @@ def main():
         valid_r, valid_m = g('ref_valid'), g('mut_valid')
         alloc = '-'
         if g('allocate'):
-            alloc = '%2d %03x.%d %d' % (g('ref_allocate_index') or 0, g('allocate_set') or 0,
-                                        g('allocate_way') or 0, g('allocate_newest') or 0)
+            alloc = '%2d %03x.%d %d %d' % (g('ref_allocate_index') or 0, g('allocate_set') or 0,
+                                           g('allocate_way') or 0, g('allocate_newest') or 0,
+                                           g('allocate_young') or 0)
         wset = '%03x.%d' % (g('write_set') or 0, g('write_way') or 0)
         newest_r = None if valid_r is None or g('ref_newest') is None else valid_r & g('ref_newest')
         newest_m = None if valid_m is None or g('mut_newest') is None else valid_m & g('mut_newest')
         over_r = None if valid_r is None or g('ref_overdue') is None else valid_r & g('ref_overdue')
         over_m = None if valid_m is None or g('mut_overdue') is None else valid_m & g('mut_overdue')
+        exp_r = None if valid_r is None or g('ref_expired') is None else valid_r & g('ref_expired')
+        exp_m = None if valid_m is None or g('mut_expired') is None else valid_m & g('mut_expired')
         differs = (valid_r != valid_m or g('ref_waiting') != g('mut_waiting') or newest_r != newest_m
-                   or over_r != over_m or g('ref_busy') != g('mut_busy')
+                   or over_r != over_m or exp_r != exp_m or g('ref_busy') != g('mut_busy')
+                   or g('ref_open') != g('mut_open') or g('ref_raw_open') != g('mut_raw_open')
                    or g('ref_wait_bubble') != g('mut_wait_bubble')
+                   or g('ref_expired_dropped') != g('mut_expired_dropped')
                    or g('ref_allocate_index') != g('mut_allocate_index')
                    or any(g('diff_' + f) for f in ('set', 'way', 'word')))
-        print('%4s %3s %2s %-14s %3s %3s %-8s %5s %5s | %s/%s %s/%s %s/%s %s/%s %s/%s %s/%s | %s / %s%s' % (
+        print('%4s %3s %2s %-16s %3s %3s %-8s %5s %5s %5s | %s/%s %s/%s %s/%s %s/%s %s/%s %s/%s %s/%s %s/%s %s/%s | '
+              '%s / %s%s' % (
             step, g('rst'), g('flush'), alloc, g('supersede'), g('replace'), wset,
-            hx(g('issue')), hx(g('protect')),
+            hx(g('issue')), hx(g('protect')), hx(g('candidate')),
             hx(valid_r), hx(valid_m), hx(g('ref_waiting')), hx(g('mut_waiting')),
-            hx(newest_r), hx(newest_m), hx(over_r), hx(over_m),
-            g('ref_busy'), g('mut_busy'), g('ref_wait_bubble'), g('mut_wait_bubble'),
+            hx(newest_r), hx(newest_m), hx(over_r), hx(over_m), hx(exp_r), hx(exp_m),
+            g('ref_busy'), g('mut_busy'), g('ref_open'), g('mut_open'),
+            g('ref_wait_bubble'), g('mut_wait_bubble'),
+            g('ref_expired_dropped'), g('mut_expired_dropped'),
             nibbles(g('u_ref.wait_count')), nibbles(g('u_mut.wait_count')),
             '  <<' if step and differs else ''))
     return 0
