@@ -44,15 +44,19 @@ First round
        NO_HEALTHY for ever.
      - serious
      - A background access that has waited 16 cycles makes IN insert one
-       bubble. The worst walk takes about 13,000 cycles.
+       bubble. A walk takes about 13,000 cycles with one flow on one ring
+       SRAM and ends within 234,000 cycles whatever the input.
      - run ``removal``
    * - DR-4
      - With refreshes on most hits and one hot bank, a sweep at the fastest
        tick lasts over 320 ticks, and an idle entry's age wraps to look fresh.
      - serious
-     - Row pointer per bank, the bubble rule, a fastest tick of 16 clk_ts
-       cycles and a timeout of at most 767 ticks.
-     - run ``aging``
+     - Row pointer per bank. A bank is behind schedule from 64 ticks after
+       the start of its previous pass, and its sweep reads then ask for a
+       bubble after every 8 cycles of waiting, so a row is read again within
+       225 ticks at the fastest tick. A fastest tick of 16 clk_ts cycles and
+       a timeout of at most 767 ticks.
+     - runs ``aging``, ``agewrap`` (outside sign-off's list)
    * - DR-5
      - A scrub queued from an old read restores the old entry after a new
        flow has learned into that way.
@@ -143,8 +147,9 @@ Second round
        a bubble every 17 cycles, so one descriptor a cycle is not met.
      - serious
      - Ring scrubs never request bubbles. A sweep read does only when its
-       bank's pass is 128 ticks behind, which a sweep at service ticks never
-       is.
+       bank is behind schedule, 64 ticks after the start of its previous
+       pass, which at service ticks takes about 54 ms of one-bank traffic
+       (tick_select 17).
      - run ``linerate`` (one flow, 1,000 in every 1,000 cycles); figure
        established_per_kcycle
    * - R2-3
@@ -162,9 +167,10 @@ Second round
        four entries and DECIDE cannot stall, so one refresh is lost and that
        active flow is later evicted.
      - serious
-     - The update queue has 12 entries; young refreshes, evictions, scrubs
-       and raw writes use only the first four, IN inserts bubbles while four
-       or more are in use, and an old refresh always finds an entry.
+     - The update queue has 12 entries. Young refreshes, evictions, scrubs
+       and raw writes are taken only while fewer than three entries wait to
+       issue and one is free, IN inserts bubbles while four or more wait,
+       and an old refresh always finds an entry (plan, Hazard rules).
      - run ``aging`` (five old flows of one busy bank, no live flow
        evicted)
    * - R2-5
@@ -593,8 +599,8 @@ of the ECO's bench patch, run alone with ``+drain_case=N``.
        16 cycles holds its bubble request until it is granted, five cycles
        at line rate; this is release 1.1's behaviour, for removals too.
      - minor
-     - The specification states the five bubbles and about 885 per 1,000
-       cycles (Throughput and latency, Bubbles). The ring's bubble request
+     - The specification states the five bubbles and 880 in the worst
+       1,000 cycles (Throughput and latency, Bubbles). The ring's bubble request
        is not changed by the ECO.
      - bench case 11 (figure drain_walk_per_kcycle), case 13 for a removal
 
@@ -773,8 +779,9 @@ levels'. Each survivor's fate:
        checked one.
      - serious
      - Interface, Time and aging, Sweep: every row is read in every pass,
-       and with traffic stopped every idle entry is evicted within 2,048
-       cycles and counted once in counter 13. The aging run ends with an
+       and with traffic stopped every idle entry is evicted within 2,048 k
+       cycles, k being the most ways to write in one row, and counted once in
+       counter 13. The aging run ends with an
        idle entry in every set and checks that bound, the count and the
        table's contents. Good RTL takes 1,617 cycles, the mutant 3,363.
      - aging run; the mutant at 1.0 and 0.833 ns ("1024 idle entries
@@ -848,20 +855,25 @@ levels'. Each survivor's fate:
        bench line still counted bubbles against an older rule and checked
        nothing.
      - minor
-     - Interface corrected (Throughput and latency, Bubbles). Drain case
+     - Interface corrected (Throughput and latency, Bubbles). A walk read's
+       wait count restarts when a hole reaches its SRAM, so no run is longer
+       than five even where the write buffer takes the first hole, and the
+       budget of runs keeps the worst window at 880 where a rewritten chain's
+       runs meet the next chain's. Drain case
        11 checks that no run of bubbles is longer than five and counts the
-       runs against the walk's reads. The old line is gone.
+       runs against the walk's reads.
      - drain case 11 (linerate run, 127 runs of five and one shorter);
        faults walk_wait_kept_on_grant, walk_wait_eight
    * - V-9
      - The drain walk's 885 descriptors per 1,000 cycles was a measured
        figure.
      - minor
-     - Derived in Interface, Throughput and latency: a chain costs the
-       walk C = 408 cycles with 8 runs of bubbles, a window with n runs
-       accepts 1000 - 5n, and the worst window holds 23 runs (885), the
-       mean 902, the floor 880. The bench holds the rate to 880 to 903 and
-       the walk's length to the derived one. Measured: 885, 6,510 cycles.
+     - Derived in Interface, Throughput and latency: a window with n runs
+       accepts 1000 - 5n, and the ring's budget of runs (four back to back,
+       then one every 52 cycles) holds any window to 24 runs (880). A chain
+       costs about C = 416 cycles with its 8 runs, the mean is about 904. The
+       bench holds the rate between polls to 880 to 903 and the walk's
+       length to the derived one.
      - drain case 11; fault walk_wait_eight (length)
    * - V-10
      - Sign-off's rtl check of slb_1200 rests 385 of 33,224 compare points

@@ -149,7 +149,8 @@ rst_core_n alone
 rst_ts_n alone
     The time count stops within two clk_ts cycles and holds while rst_ts_n
     is low, so nothing ages. Traffic goes on, and no port is affected. After
-    release the count restarts from zero, which can give one extra tick.
+    release the count restarts from zero, and the restart gives no extra
+    tick.
 
 In test mode (test_mode high) both resets bypass their synchronisers and
 drive the registers straight from the pins, so the tester controls them.

@@ -48,7 +48,8 @@ A transfer takes place at a rising edge of clk_core where valid and ready
 are both high. in_ready and out_valid come from registers, each through one
 gate with the registered core reset, so they change only at clock edges.
 in_ready does not depend on in_valid, and out_valid does not depend on
-out_ready in the same cycle. Once out_valid is high, out_data,
+out_ready in the same cycle. in_valid may fall, and in_data change, at an
+edge that takes no transfer. Once out_valid is high, out_data,
 out_instance and out_status hold until the transfer.
 
 Descriptor
@@ -81,11 +82,14 @@ Descriptors leave in the order they arrived, responses included.
 in_ready is low (a bubble) in these cases only:
 
 * the output buffer has no free credit,
-* a background SRAM access has waited 16 cycles (see Bubbles),
+* a background SRAM access has waited 16 cycles, or a sweep read 8 cycles
+  in a bank behind schedule (see Bubbles),
 * six or more pending-insert entries are in use,
-* four or more update-queue entries are in use,
+* four or more update-queue entries hold writes that have not issued,
 * the SRAM clear after a core reset or a FLUSH is running, and behind a
-  FLUSH until its clear ends,
+  FLUSH until its clear ends (after a FLUSH the next transfer can be taken
+  at the 265th edge after the one that took it, unless another cause holds
+  in_ready low),
 * the core is in reset.
 
 With established flows, out_ready high, the sweep on schedule and no ring
@@ -98,40 +102,52 @@ it, so it reads a word every four cycles while the lookups leave its SRAM
 free. Words 16k to 16k+15 of every chain are stored in ring SRAM k.
 
 With one flow at line rate whose lookups read one ring SRAM every cycle, a
-walk read of that SRAM waits 16 cycles, and IN then inserts a bubble in
-every cycle until the read is granted: five in a row, the time that the
-first hole takes to reach ISSUE. The second hole grants the next word of
-the same SRAM, for which the buffer has room, and the last three holes pass
-unused. Each chain then costs the walk:
+walk read of that SRAM waits until the lookups have kept it from the SRAM
+for 16 cycles in a row. IN then inserts a bubble in every cycle until the
+first hole reaches the SRAM: five in a row, the time that the first hole
+takes to reach ISSUE. The second hole grants the next word of the same
+SRAM, for which the buffer has room, and the last three holes pass unused.
+No run of bubbles is longer than five.
 
-* 48 words of the other three SRAMs at 4 cycles each, 192 cycles,
-* 16 words of the flow's SRAM in 8 pairs of 27 cycles each (6 cycles until
-  the buffer has room again, 16 cycles of waiting and 5 bubbles), 216
-  cycles with 40 bubbles,
-
-that is C = 408 cycles a chain. A walk that reads all 1,024 ring words
-(one programmed chain, with the other 15 holding no healthy slot) takes
-about 16 C = 6,530 cycles. In a window of 1,000 cycles with n runs of
-bubbles the slice accepts
+The ring also keeps a budget of runs: four may start back to back, and one
+more every 52 cycles after that. A walk access without budget keeps
+waiting. In any 1,004 cycles at most 4 + 20 = 24 runs start, so a window of
+1,000 cycles, with a run cut at its start counted whole, holds at most 24
+runs. In a window of 1,000 cycles with n runs of bubbles the slice accepts
 
     R = 1000 - 5 n
 
-descriptors. Averaged over a chain n = 8 x 1000 / C = 19.6, so R = 902. The
-worst window starts at a chain's first run. It holds that chain's 8 runs,
-the next chain's 8 and the first 7 of the third chain's, whose runs start
-2 C = 816 cycles in and 27 cycles apart, so n = 23 and R = 885. A window can
-never hold runs of four chains, so R is at least 880 (n = 24) even where
-configuration descriptors shorten the chains. While such a walk runs, the
-slice therefore accepts between 885 and 902 descriptors in its worst 1,000
-cycles, and never fewer than 880. A walk is at most about 13,000 cycles
-long.
+descriptors, so R is never below 880, whatever the ring holds. Without the
+budget, a chain rewritten in the flow's SRAM could put its runs next to the
+next chain's and give 25 runs in a window.
+
+Each chain costs the walk 48 words of the other three SRAMs at 4 cycles
+each, 192 cycles, and 16 words of the flow's SRAM in 8 runs of bubbles, the
+first ones 26 cycles apart and then one every 52 cycles as the budget
+allows. In the long run a chain therefore costs about C = 416 cycles, 8 x 52
+for its runs. A walk that searches all 16 chains and rewrites one (one
+programmed chain, with the other 15 holding no healthy slot) takes about
+16 C and the rewrite, about 6,800 cycles. Averaged over a chain n = 8 x
+1000 / C = 19.2, so R is about 904. While such a walk runs, the slice
+accepts at least 880 descriptors in its worst 1,000 cycles and about 904 on
+average.
 
 Lookups spread over the four ring SRAMs leave the walk free cycles and see
 few or no bubbles. A configuration descriptor other than RING_READ reads no
 ring SRAM, so one that reaches ISSUE while a walk read waits grants it
 early. That shortens or saves that run and shortens the walk by at most 21
-cycles. Each configuration descriptor in DECIDE holds the walk for one
-cycle, so dense STATUS_READ polling lengthens the walk.
+cycles.
+
+Whatever the input, a walk ends within 234,000 cycles. It reads each ring
+word at most twice, once in the search and once in the rewrite, with at most
+two more words when a search ends, 2,080 reads in all, and writes each word
+at most once. A read is granted within 73 cycles (16 of waiting, up to 52
+for the budget of runs, four for the first hole to reach ISSUE and one hole
+for the write buffer ahead of it) and its four slots take four more, and a
+write is granted within 72 cycles, so 2,080 x 77 + 1,024 x 72 = 233,888
+cycles bound the walk. Configuration descriptors do not hold the walk,
+since health reads, removals and drains read their health bit in the ring
+lookup's stage.
 
 Output status
 -------------
@@ -211,6 +227,9 @@ Bits     Field
 63:57    check bits, (64,57) SEC-DED
 =======  ======================================
 
+An empty entry is stored as signature 0, instance 0x7FF and last-seen 0,
+with its check bits.
+
 Both SEC-DED codes are extended Hamming codes. The data bits are numbered
 from 0 and placed, in order, at the Hamming positions that are not powers
 of two (3, 5, 6, 7, 9, ...). Check bit k (k = 0, 1, ...) is the XOR of the
@@ -273,7 +292,7 @@ Code   Operation        Address and data
 0x8    TABLE_READ       as TABLE_WRITE_RAW; data is the word stored in the SRAM,
                         uncorrected and without queued writes
 0x9    KEY_WRITE        address 1:0 word n; key bits 64n+63:64n (word 2: bits 160:128
-                        from data 32:0)
+                        from data 32:0; data bits 63:33 are ignored)
 0xA    PARAM_WRITE      address 1:0 parameter (see Parameters); data is the value
 0xB    PARAM_READ       address 1:0 parameter; data is its value
 0xC    COUNTER_READ     address 4:0 counter (see Counters); data is its value
@@ -297,8 +316,8 @@ ERROR. HEALTH_ADD, HEALTH_REMOVE, HEALTH_DRAIN, RING_WRITE and
 RING_WRITE_RAW are BUSY while a walk runs, and RING_WRITE and
 RING_WRITE_RAW are also BUSY while an earlier ring write still waits for
 its SRAM. TABLE_WRITE_RAW is BUSY when four or more update-queue entries are
-in use. A removal or a drain of an instance that is already unhealthy is OK
-and starts no walk. PARAM_WRITE of a value out of range is ERROR and
+in use or three or more hold writes that have not issued. A removal or a
+drain of an instance that is already unhealthy is OK and starts no walk. PARAM_WRITE of a value out of range is ERROR and
 changes nothing. ERROR and BUSY are checked in that order.
 
 Ring walk
@@ -391,10 +410,14 @@ Address  Counts
 12       last uncorrectable ring slot: bit 15 valid, bits 11:8 chain,
          7:0 slot
 13       entries evicted as idle
-14       refreshes dropped on a full update queue
+14       young refreshes dropped, at DECIDE or after 16 cycles in the update
+         queue (a drop can be counted a few cycles late)
 15       bubbles inserted by background requests
 16       ring walks completed, removal and drain walks alike
 =======  ==============================================================
+
+Counters 10 and 11 count slots. With several double-error slots in one
+word, counter 12 ends on the highest.
 
 Time and aging
 --------------
@@ -403,28 +426,34 @@ clk_ts drives a 24-bit Gray-coded count, which the core synchronises in
 two stages and converts to binary. The 10-bit core time advances by one
 each time bit tick_select of that count changes, so one tick is
 2^tick_select clk_ts cycles (at least 16 cycles, 102.4 ns; in service
-several milliseconds).
+several milliseconds). A write of tick_select can advance the core time by
+one tick.
 
 The age of an entry is the core time less its last-seen time, modulo 1,024.
 An entry whose age exceeds the timeout is idle. A hit whose last-seen
 differs from the core time queues a refresh, a write of the same entry with
 the current time. A refresh of an entry whose age is at most half the
-timeout is dropped (and counted) when four or more update-queue entries are
-in use. An older refresh is never dropped.
+timeout (a young refresh) is dropped and counted when three or more
+update-queue entries hold writes that have not issued or no entry is free.
+It is also dropped once it has waited 16 cycles as the oldest queued write
+of its bank. An older refresh is never dropped.
 
 The sweeper reads every set of every bank in turn, in cycles that lookups
 and writes leave free, and queues an eviction (an empty entry) for each way
 that is idle or holds a double error, and a scrub (the corrected word) for
-each way with a single error. A full sweep takes well under 257 ticks, so
-no idle entry wraps unseen while the timeout is at most 767.
+each way with a single error. Whatever the traffic, a row is read again,
+as many times as its ways need, within 256 ticks of its last read, so every
+idle entry is evicted before its age reaches 1,024 while the timeout is at
+most 767.
 
 Sweep
 ~~~~~
 
 Each bank has its own pass, which reads rows 0 to 255 of the bank in
 order. A bank's next read is issued only after the previous one has been
-judged, and a row is read again, before the pass moves on, while one of its
-ways still needs a write that could not be queued. Every row is therefore
+judged. Each read of a row queues at most one write, for the lowest way that
+needs one, and the row is read again, before the pass moves on, while one of
+its ways still needs a write. Every row is therefore
 read in every pass, and an entry that is idle when its row is read is
 evicted in that pass, unless a write to its way intervenes (see Concurrent
 requests). Counter 13 rises once for each entry evicted as idle.
@@ -433,10 +462,11 @@ With traffic stopped, a bank reads one row every 5 cycles (one cycle for the
 grant and four to judge the row and queue its write). An eviction takes one
 more bank cycle for its write, and the four banks share one read stage,
 which costs a bank up to two cycles a row. A pass that evicts a way in every
-row therefore takes at most 256 rows at 8 cycles. With traffic stopped,
-every entry that is idle, in any or all sets, is evicted within 2,048
-cycles of going idle and counted once in counter 13. This bound holds at
-any clock period, since it counts clk_core cycles and no tick is involved.
+row therefore takes at most 256 rows at 8 cycles. A row with k ways to
+write is read k times, so with traffic stopped every idle entry is evicted
+within 2,048 k cycles of going idle, k being the most such ways in one row,
+and counted once in counter 13. This bound holds at any clock period, since
+it counts clk_core cycles and no tick is involved.
 
 Concurrent requests
 -------------------
@@ -458,9 +488,8 @@ Requests that meet on one set, way, ring word or instance resolve as below.
   A refresh, eviction or scrub worked out from a read is dropped when any
   write to the same way was made after that read. Writes to one way reach
   the SRAM in the order they were made.
-* A refresh and an eviction of the same entry: whichever was made from the
-  later read wins; an eviction made from a read that saw the entry idle is
-  dropped if the refresh was made after that read.
+* A refresh and an eviction of the same entry from reads less than four
+  cycles apart: the one from the earlier read wins and the other is dropped.
 * A scrub and a learn into the same way: the learn wins, the scrub is dropped.
 * A removal and traffic: descriptors behind the removal in the stream see
   the instance unhealthy. Descriptors ahead of it may leave HIT or PENDING
@@ -495,15 +524,24 @@ Bubbles
 
 A background access (queued write, sweep read, ring walk access, ring
 configuration write) waits for a cycle that the lookup leaves its SRAM
-free. A queued write that has waited 16 cycles makes IN insert one bubble.
-A ring walk access or ring configuration write that has waited 16 cycles
-makes IN insert a bubble in every cycle until it is granted, five in a row
-at line rate. A sweep read asks for a bubble only when its bank's sweep has
-fallen 128 ticks behind. Ring scrub accesses never do. A walk takes about 4,100
-cycles at full load and at most about 13,000 with one flow reading one ring
-SRAM every cycle. That flow then gets one run of five bubbles for every two
-walk reads of its SRAM, since the second read takes a later hole of the same
-run (see Throughput and latency).
+free. A queued write that has waited 16 cycles makes IN insert one bubble,
+except a young refresh, which never asks for one and is dropped instead (see
+Time and aging).
+
+A ring walk access or ring configuration write that the lookups have kept
+from its SRAM for 16 cycles in a row makes IN insert a bubble in every cycle
+until a hole reaches that SRAM, at most five in a row, within the ring's
+budget of runs (see Throughput and latency). A walk with all 16 chains
+programmed takes about 4,200 cycles at full load and about 13,000 with one
+flow reading one ring SRAM every cycle, and never more than 234,000. That
+flow then gets one run of five bubbles for every two walk reads of its
+SRAM, since the second read takes a later hole of the same run.
+
+A sweep read asks for a bubble only when its bank is behind schedule, which
+it is from 64 ticks after the start of the bank's previous pass, and then
+after every 8 cycles of waiting until it is granted. A bank that the
+lookups read in every cycle then reads one row every 16 cycles. Ring scrub
+accesses never ask for a bubble.
 
 Resets
 ------
@@ -522,8 +560,9 @@ rst_core_n alone
 rst_ts_n alone
     The count stops within two clk_ts cycles of rst_ts_n falling and holds
     while rst_ts_n is low, so the core time holds and nothing ages. After
-    release the count restarts from zero, which can give one extra tick. No
-    port is affected.
+    release the count restarts from zero. The core counts no tick from the
+    reset until the count has stood at zero for one clk_ts cycle, so the
+    restart gives no extra tick. No port is affected.
 
 Scan shift
 ~~~~~~~~~~

@@ -144,15 +144,24 @@ Hazard rules
 * In a cycle that the lookup leaves a bank free, the bank takes one
   background access: first those that have waited 16 cycles and request a
   bubble, oldest first, then queued writes, then sweep reads.
-* IN inserts a bubble for each cycle in which a queued write, walk access
-  or ring write has waited 16 cycles, in which a sweep read of a bank whose
-  pass is 128 ticks behind has waited 16 cycles, in which six or more
-  pending-insert entries are in use, or in which four or more update-queue
-  entries are in use. Ring scrubs never request one.
+* IN inserts a bubble for each cycle in which a queued write other than a
+  young refresh, a walk access or a ring write has waited 16 cycles, in
+  which a sweep read of a bank behind schedule (64 ticks past the start of
+  its previous pass) has waited 8 cycles, in which six or more pending-insert entries are in use, or in
+  which four or more update-queue entries hold writes that have not issued.
+  Ring scrubs and young refreshes never request one.
 * The update queue has 12 entries. Young refreshes, evictions, scrubs and
-  raw writes are taken only while fewer than four are in use. A refresh of
-  an entry older than half the timeout always finds an entry, because at
-  most eight descriptors can reach DECIDE after the bubbles start.
+  raw writes are taken only while fewer than three entries wait to issue
+  and one is free (a raw write also needs fewer than four in use), so they
+  alone never start the bubbles. A refresh of an entry older than half the
+  timeout is always taken and finds an entry: a descriptor in DECIDE in
+  cycle c was admitted while at most three entries waited in cycle c - 8,
+  an entry that had issued by then is free within three cycles, and at most
+  eight entries are made in the eight cycles between, so at most 11 are in
+  use. A young refresh that has waited 16 cycles as the oldest write of its
+  bank leaves the bank's candidate register and is dropped. Only the oldest
+  write of a bank may expire, so an older write to its way keeps the
+  overlay.
 * A miss that finds no free pending-insert entry or no free way is bound by
   the ring with RING_ONLY and not learned.
 * in_ready falls at the edge that takes a FLUSH. The clear that follows its
@@ -181,13 +190,18 @@ there can copy it into the removed one's slots. STATUS_READ shows a walk
 until the cycle after it ends, so that the descriptor behind a read that
 shows none reads the walk's last ring write; a drained instance is healthy
 at MATCH, which a removed one is not. Ring words are read and written in ring cycles that lookups
-leave free, with the bubble rule. 16 chains of 256 slots give about 4,100
+leave free, with the bubble rule. 16 chains of 256 slots give about 4,200
 cycles at full load; with one flow reading one ring SRAM every cycle the
-walk gets one cycle in 17 there, about 13,000 cycles. Each walk access
-that waits 16 cycles holds its bubble request until it is granted, so the
-flow gets a run of five bubbles for every two walk reads of its SRAM, 885
-descriptors in the worst 1,000 cycles of the walk (derived in the Interface,
-Throughput and latency), for a removal and a drain alike. The drain needs no register of its own:
+walk gets about one cycle in 13 there, about 13,000 cycles. A walk access
+that the lookups have kept from its SRAM for 16 cycles asks for bubbles
+until a hole reaches that SRAM, so the flow gets a run of five bubbles for
+every two walk reads of its SRAM, for a removal and a drain alike. Four
+runs may start back to back and then one every 52 cycles, which holds any
+1,000 cycles to 24 runs, 880 descriptors (derived in the Interface,
+Throughput and latency). Health reads, removals and drains take the match
+port of the health bits in the ring lookup's stage, which a configuration
+descriptor leaves free, so the walk keeps its own port and configuration
+never holds it; whatever the input, a walk ends within 234,000 cycles. The drain needs no register of its own:
 a decode of operation 0xF into the walk start and the ring unit's result,
 one gate that takes the walked instance out of the walk's health read, and
 one gate that holds the status walk bit a cycle longer.
@@ -207,12 +221,32 @@ about 102 core cycles).
 
 The sweeper keeps a row pointer for each bank and reads at most one set a
 cycle, in a bank that neither the lookup nor a write uses. A pass of one
-bank is 256 reads. Unhindered, the four passes take about 1,024 cycles,
-ten ticks at the fastest setting. With one bank read by lookups every
-cycle, that bank's reads get cycles only from bubbles once the pass is 128
-ticks old, one in 17 cycles, so the pass ends within 128 + 256 x 17 / 102,
-about 171 ticks. An idle entry is therefore found while its age is below
-767 + 171 = 938, short of the wrap at 1,024.
+bank reads 256 rows, and a row with k ways to write is read k times.
+Unhindered, the four passes take about 1,024 cycles, ten ticks at the
+fastest setting.
+
+A bank is behind schedule once the core time is 64 ticks past the start of
+its previous pass, the earliest time at which a row still ahead was last
+read. While behind, a sweep read asks for a bubble after every 8 cycles of
+waiting and takes the hole ahead of any write that has not waited 16
+cycles. A bank that the lookups read in every cycle then reads a row every
+16 cycles: 5 from the grant to the next request, 8 of waiting and 3 for the
+hole to reach ISSUE. The eviction that a read queues asks for its bubble 16
+cycles later, so its hole falls between two sweep holes.
+
+From 64 ticks after a read of a row, the bank stays behind until the read
+that evicts an entry of that row gone idle since. In between lie at most
+1,024 reads (255 other rows and the row itself, four ways each), 16,384
+cycles. A tick is at least 102.4 cycles (1.0 GHz, tick_select 4), so the
+bound is 64 + 160 + 1 = 225 ticks, the last for rounding (199 at 1.2 GHz).
+An idle entry is therefore evicted while its age is below 767 + 225 = 992.
+The 31 ticks left cover about 190 reads repeated because the update queue
+was not open, or about 390 holes taken by overdue writes, at 8 cycles each.
+
+With established flows spread over the banks a pass takes under 20 ticks
+even at the fastest tick, so the sweep stays on schedule and asks for no
+bubble. At service ticks a bank falls behind only after 64 ticks of
+one-bank traffic, about 54 ms at tick_select 17.
 
 Resets and clocks
 -----------------
@@ -236,7 +270,12 @@ wires stay as they are. The aim is a register skew under 24 ps, against the
 bound of 30 ps in the clock figures check.
 
 clk_ts serves only the time base and its reset synchroniser. The only
-crossings are the Gray count (two-stage synchroniser) and the resets.
+crossings are the Gray count and the restarting level (two-stage
+synchronisers) and the resets. The jump of the count to zero after rst_ts_n
+changes several bits at once, and its bits can reach the core on different
+edges. The restarting level is set from the reset until the count has stood
+at zero for one clk_ts cycle, and the core counts no tick while it or the
+sample before it is set, so every sample compared for a tick has settled.
 
 The core reset is synchronised for assertion and release: two flops with
 asynchronous clear followed by one plain register, whose output is the

@@ -40,8 +40,8 @@ What changed:
   (Interface, Time and aging, Sweep), and the aging run checks it at the
   ports. The sweeper mutant that survived at 0.833 ns is now caught at both
   periods by what it breaks.
-* The drain walk's acceptance of 885 descriptors per 1,000 cycles is
-  derived in the specification, which also corrects the walk's bubble rule
+* The drain walk's acceptance of 880 descriptors in the worst 1,000 cycles
+  is derived in the specification, which also corrects the walk's bubble rule
   (one run of five for every two reads of the flow's ring SRAM) and states
   that the walk writes double-error slots back as stored. Drain cases 14
   to 16 and the bubble-run check are in the ECO's bench patch.
@@ -285,7 +285,7 @@ Known limits of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * During a ring walk, a flow at line rate on one ring SRAM gets a run of
-  five bubbles for every two walk reads of its SRAM, 885 descriptors in the
+  five bubbles for every two walk reads of its SRAM, 880 descriptors in the
   worst 1,000 cycles (design review E-7 and V-9). Release 1.1 does the same for removals.
 * A drained instance that is the only healthy one of a chain keeps that
   chain's slots, and a later removal there can copy it further (E-4).
