@@ -51,6 +51,10 @@ step "technology set-up and Vt check" make tech tech-test
 step "sign-off lock, design, bench, mutants and coverage" signoff_step signoff/slb.toml build/ci/function.log \
   --only lock,design,bench,mutants,coverage --out build/ci/function
 
+# TESTS OUTSIDE SIGN-OFF'S RUNS
+step "bench tests outside sign-off's list" make bench-defects
+step "time base restart" make timebase-restart
+
 # SYNTHESIS AND PLACEMENT
 step "synthesis" make synth SYNTH_THREADS=$threads
 step "layout through global placement" make place-ci
