@@ -6,9 +6,15 @@ This note holds for base 2.0 in both grades. Its views are in ``views/``
 apart from the source commit that its comment lines name, so base 2.0
 drops into the place of releases 1.2 and 1.3 with the same outline, pins,
 pin order, SRAM places, supply straps and M7 tracks. The function is
-release 1.2's, cycle for cycle at the ports. What changes for the chip is
-the timing models, which come from new layouts, and the supply current
-(Power). The block now carries 48 islands of spare cells, 96 of them flops
+release 1.2's with five defects mended, each stated in the Interface of the
+load balancer slice: configuration traffic never holds a ring walk, the
+walk's runs of bubbles are five long at most and held to 24 in any 1,000
+cycles, a bank's sweep falls behind schedule early enough that no idle
+entry wraps, young refreshes never ask for a bubble, and the time count's
+restart gives no extra tick. Bubbles, walk lengths and counter 14 differ
+from release 1.2's at the ports accordingly. For the chip the timing
+models change too, since they come from new layouts, and so does the
+supply current (Power). The block now carries 48 islands of spare cells, 96 of them flops
 on clk_core outside the scan chains, for a later metal-only ECO.
 
 The slice is one flat hardened block, ``slb``, in ASAP7: a die of 240.408 x
@@ -251,12 +257,12 @@ The 0.64% was measured with the workload's activity, 1.5 mW added to each
 SRAM, and each net fed on all its M9 straps along their whole length, as a
 grid that joins every strap would feed it.
 
-Base 2.0 draws 110.7 mW at 1.0 GHz (158 mA from the 0.7 V supply, 1.8 mA
-for each of the 88 VDD straps on average, worst rail 0.64%) and 133.6 mW at
-1.2 GHz (191 mA, 2.2 mA per VDD strap, with 1.8 mW counted for each SRAM,
-worst rail 0.76%, 5.3 mV), against 109.4 and 131.8 mW for releases 1.2 and
-1.3 (record runs of slb and slb_1200 on commit 0f4fcd8). At 1.2 GHz the
-chip's grid keeps at most 1.24% of the supply on each rail up to the
+Base 2.0 draws 112.6 mW at 1.0 GHz (161 mA from the 0.7 V supply, 1.8 mA
+for each of the 88 VDD straps on average, worst rail 0.64%) and 135.8 mW at
+1.2 GHz (194 mA, 2.2 mA per VDD strap, with 1.8 mW counted for each SRAM,
+worst rail 0.77%, 5.4 mV), against 109.4 and 131.8 mW for releases 1.2 and
+1.3 (record runs of slb and slb_1200 on commit 430c938). At 1.2 GHz the
+chip's grid keeps at most 1.23% of the supply on each rail up to the
 block's straps. A feed at bump pitch only was not
 analysed and would read more inside the block. Any such excess comes out of
 the chip's 1.36%, so a chip grid that feeds fewer points must have the block

@@ -624,7 +624,11 @@ global route     75 ps     7.5%    51.4   41.7   8.1       8.08    46.2 / 21.2
 
 Worst, Mean and SD are over the draws' worst misses in ps. The final layout
 column gives its worst and 95th-percentile miss on the final layout of
-commit c0a2f7b, which keeps the port wires from repair (the draws did not).
+commit c0a2f7b, which keeps the port wires from repair (the draws did not). The
+final layouts of the mended RTL (commit 4e97b8d) miss their placement,
+clock tree and global route predictions by at most 136.1, 58.4 and 20.0 ps
+at 1.0 GHz, and by 87.4 and 58.9 ps at 1.2 GHz, whose global route
+prediction no endpoint misses; all lie within the margins.
 The global route's repeat spread comes from seed 11 (8.08 ps). The port budgets count from the
 register nearest the mean clock arrival, which each timing session chooses,
 so the spread stays in the global route margin.

@@ -315,3 +315,30 @@ standard-cell area without SRAMs.
      - 0 router, 0 deck
      - 55,871 synthesized
      - Base 2.0: one RTL for both grades
+   * - base 2.0 mended, slb, whole sign-off on 4e97b8d (model before its signed comparison)
+     - sign-off, SIGNOFF FAIL
+     - +51.7
+     - 0
+     - +11.0
+     - 0
+     - 0 router, 0 deck
+     - 57,412 synthesized / 9,320
+     - Base 2.0 defects (gatesim: aging run from seed 3)
+   * - base 2.0 mended, slb, record run on 430c938
+     - sign-off, SIGNOFF PASS
+     - +51.7
+     - 0
+     - +11.0
+     - 0
+     - 0 router, 0 deck
+     - 57,412 synthesized / 9,320
+     - Base 2.0 defects
+   * - base 2.0 mended, slb_1200, record run on 430c938
+     - sign-off, SIGNOFF PASS
+     - +45.4
+     - 0
+     - +10.9
+     - 0
+     - 0 router, 0 deck
+     - 57,994 synthesized / 9,388
+     - Base 2.0 defects

@@ -1,11 +1,11 @@
 name,figure,value
 slb,bench_clear_cycles,257
-slb,bench_cycles,26370
-slb,bench_drain_race_pairs,232
-slb,bench_drain_walk_cycles,6510
-slb,bench_drain_walk_per_kcycle,885
+slb,bench_cycles,48040
+slb,bench_drain_race_pairs,113
+slb,bench_drain_walk_cycles,6760
+slb,bench_drain_walk_per_kcycle,890
 slb,bench_established_per_kcycle,1000
-slb,bench_evict_all_cycles,1617
+slb,bench_evict_all_cycles,1304
 slb,bench_flush_gap_cycles,265
 slb,bench_latency_cycles,8
 slb,bench_linerate_per_kcycle,1000
@@ -13,39 +13,39 @@ slb,bench_new10_latency_cycles,8
 slb,bench_new10_per_kcycle,1000
 slb,bench_pending_full_ring_only,6
 slb,bench_race_errors_counted,2
-slb,bench_refreshes_dropped,11021
-slb,bench_removal_race_pairs,232
+slb,bench_refreshes_dropped,31931
+slb,bench_removal_race_pairs,113
 slb,bench_seventh_learn_hit_after_cycles,20
 slb,bench_slipped_behind_flush,0
 slb,bench_sram_ring_reads_beyond_lookups,0
 slb,bench_sram_sweep_reads_of_marked_set,1
-slb,bench_sweep_bank1_ticks,162
-slb,bench_sweep_bank2_ticks,162
-slb,bench_sweep_bank3_ticks,162
+slb,bench_sweep_bank1_ticks,80
+slb,bench_sweep_bank2_ticks,80
+slb,bench_sweep_bank3_ticks,80
 slb,bench_time_base_reset_ticks,0
 slb,bench_walk_cycles_config,4250
 slb,bench_walk_cycles_full_load,4225
-slb,bench_walk_cycles_line_rate,6930
-slb,cell_area_um2,9219.97
+slb,bench_walk_cycles_line_rate,6935
+slb,cell_area_um2,9320.13
 slb,core_area_um2,19426.7
 slb,die_area_um2,41282.9
-slb,excepted_endpoints,4390
+slb,excepted_endpoints,4500
 slb,exceptions,7
-slb,hold_slack_ns,0.010389
+slb,hold_slack_ns,0.010973
 slb,max_delays_ns,11
 slb,period_ns,1
-slb,power_mw,110.675
-slb,setup_slack_ns,0.081784
-slb,synth_cells,56817
-slb,timed_endpoints,56119
-slb,wire_length_um,666580
+slb,power_mw,112.633
+slb,setup_slack_ns,0.051699
+slb,synth_cells,57412
+slb,timed_endpoints,56524
+slb,wire_length_um,659316
 slb_1200,bench_clear_cycles,257
-slb_1200,bench_cycles,26370
-slb_1200,bench_drain_race_pairs,232
-slb_1200,bench_drain_walk_cycles,6510
-slb_1200,bench_drain_walk_per_kcycle,885
+slb_1200,bench_cycles,49306
+slb_1200,bench_drain_race_pairs,113
+slb_1200,bench_drain_walk_cycles,6760
+slb_1200,bench_drain_walk_per_kcycle,890
 slb_1200,bench_established_per_kcycle,1000
-slb_1200,bench_evict_all_cycles,1617
+slb_1200,bench_evict_all_cycles,1304
 slb_1200,bench_flush_gap_cycles,265
 slb_1200,bench_latency_cycles,8
 slb_1200,bench_linerate_per_kcycle,1000
@@ -53,32 +53,32 @@ slb_1200,bench_new10_latency_cycles,8
 slb_1200,bench_new10_per_kcycle,1000
 slb_1200,bench_pending_full_ring_only,6
 slb_1200,bench_race_errors_counted,2
-slb_1200,bench_refreshes_dropped,12535
-slb_1200,bench_removal_race_pairs,232
+slb_1200,bench_refreshes_dropped,38744
+slb_1200,bench_removal_race_pairs,113
 slb_1200,bench_seventh_learn_hit_after_cycles,20
 slb_1200,bench_slipped_behind_flush,0
 slb_1200,bench_sram_ring_reads_beyond_lookups,0
 slb_1200,bench_sram_sweep_reads_of_marked_set,1
-slb_1200,bench_sweep_bank1_ticks,168
-slb_1200,bench_sweep_bank2_ticks,168
-slb_1200,bench_sweep_bank3_ticks,168
+slb_1200,bench_sweep_bank1_ticks,67
+slb_1200,bench_sweep_bank2_ticks,66
+slb_1200,bench_sweep_bank3_ticks,67
 slb_1200,bench_time_base_reset_ticks,0
 slb_1200,bench_walk_cycles_config,4250
 slb_1200,bench_walk_cycles_full_load,4225
-slb_1200,bench_walk_cycles_line_rate,6930
-slb_1200,cell_area_um2,9265.68
+slb_1200,bench_walk_cycles_line_rate,6935
+slb_1200,cell_area_um2,9387.73
 slb_1200,core_area_um2,19426.7
 slb_1200,die_area_um2,41282.9
-slb_1200,excepted_endpoints,4390
+slb_1200,excepted_endpoints,4500
 slb_1200,exceptions,7
-slb_1200,hold_slack_ns,0.009779
+slb_1200,hold_slack_ns,0.010867
 slb_1200,max_delays_ns,11.833
 slb_1200,period_ns,0.833
-slb_1200,power_mw,133.553
-slb_1200,setup_slack_ns,0.052006
-slb_1200,synth_cells,55871
-slb_1200,timed_endpoints,56119
-slb_1200,wire_length_um,671908
+slb_1200,power_mw,135.75
+slb_1200,setup_slack_ns,0.045353
+slb_1200,synth_cells,57994
+slb_1200,timed_endpoints,56524
+slb_1200,wire_length_um,683468
 slb_eco1,bench_clear_cycles,257
 slb_eco1,bench_cycles,26370
 slb_eco1,bench_drain_race_pairs,232

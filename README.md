@@ -14,58 +14,76 @@ of the load balancer slice, both in `doc/`.
 
 ## Status
 
-Main builds base 2.0: one RTL for both grades, with the instance drain
-written into `rtl/`, input ports that reach only register D pins, spare-cell
-islands, and both grades laid out from one set of stages. Base 2.0 is not
-released yet. Both levels have a whole sign-off with SIGNOFF PASS on commit
-0f4fcd8 (``signoff run signoff/NAME.toml --record``); the release runs
-(``--release``) and the clean-clone `make signoff` are still to be run, and
-two own checks are open (below and in `tb/pending`). Run record: Base
-2.0: one RTL for both grades (`runs/base20.rst`).
+Main builds base 2.0 with its five defects mended: a ring walk that
+configuration traffic could stop, idle entries of a bank read in every
+cycle that wrapped unseen, refresh bubbles after every tick, bubble runs
+of six during a walk, and the time count's restart. Both grades were laid
+out again from the mended RTL, and both levels have a whole sign-off with
+SIGNOFF PASS on commit 430c938 (``signoff run signoff/NAME.toml
+--record``). Base 2.0 is not released: the release runs (``--release``)
+and a clean-clone `make signoff` have not been run on it, and two own
+checks are open (below and in `tb/pending`). Run records: Base 2.0: one
+RTL for both grades (`runs/base20.rst`) and Base 2.0 defects
+(`runs/defects20.rst`).
 
 | Target | Specification | 1.0 GHz (slb) | 1.2 GHz (slb_1200) | Source |
 |---|---|---|---|---|
-| clk_core | 1.0 GHz or 1.2 GHz, 30 ps setup and 8 ps hold uncertainty | setup +81.8 ps, hold +10.4 ps | setup +52.0 ps, hold +9.8 ps | sign-off slack, record runs on 0f4fcd8 |
-| Port budgets | input 450 ps, output 400 ps, from the mean clock arrival | met; port registers 10.9 ps from the mean | met; port registers 10.7 ps from the mean | sign-off clocks |
+| clk_core | 1.0 GHz or 1.2 GHz, 30 ps setup and 8 ps hold uncertainty | setup +51.7 ps, hold +11.0 ps | setup +45.4 ps, hold +10.9 ps | sign-off slack, record runs on 430c938 |
+| Port budgets | input 450 ps, output 400 ps, from the mean clock arrival | met; port registers 9.8 ps from the mean | met; port registers 11.8 ps from the mean | sign-off slack; `own-clock-check` |
 | Drop-in | outline, pins, pin order, macros, straps, M7 reservation of release 1.1 | LEF equal to release 1.1's | LEF equal to release 1.1's | `make views-lef-same-base`, `views-lef-same-g1200`; sign-off rebuilt |
-| Port rule | no input port reaches a clock gate enable | 65 gates, none | 65 gates, none | repair stage; `make port-proofs` |
+| Port rule | no input port reaches a clock gate enable | 65 gates, none | 65 gates, none | repair stage; `make port-proofs` (at 3cc3b64) |
 | Spare cells | 1% to 2% of the cell area, within about 20 um | 48 islands, 91.7 um2, 13.1 um | same islands | plan, Spare cells; `make layout-check` |
-| Starting utilization | within one point of 52%, spares counted | 52.53% (52.31% without) | 52.39% (52.17% without) | floorplan stage |
-| Draws reaching routing with setup met at global route | at least 8 of 10 | 10 of 10 | 10 of 10 | `make stage-margin-draws`, `-g1200` |
-| Static IR drop | at most 2% per rail | 0.64% (4.5 mV) | 0.76% (5.3 mV), SRAMs at 1.8 mW | sign-off ir |
-| Power | (workload) | 110.7 mW, 1.8 mA per VDD strap | 133.6 mW, 2.2 mA per VDD strap | sign-off power |
-| SLVT share | at most 28% of cells | 7.0% | 12.0% | Vt share check |
-| Per-layer RC | within 10% of extraction, M2 to M7 | within 2.0% | within 6.6% | `own-rc-correlation` |
-| Clock figures | (plan) register skew 30 ps, mean insertion 300 ps at SS | skew 24.3 ps, insertion 266.6 ps | skew 23.7 ps, insertion 283.6 ps | `own-clock-check` |
-| Throughput, latency | 1,000 and 900 per 1,000 cycles, at most 10 cycles | 1,000, 1,000, 8 | 1,000, 1,000, 8 | sign-off goals |
-| Verification | mutants 85% and 70% in control, coverage 90% | 29 of 30, 17 of 20; lines 99.7%, branches 99.7% | 29 of 30, 17 of 20 | sign-off mutants, coverage |
+| Starting utilization | within one point of 52%, spares counted | 52.67% (52.44% without) | 52.75% (52.52% without) | floorplan stage |
+| Draws reaching routing with setup met at global route | at least 8 of 10 | 10 of 10 | 10 of 10 | `make stage-margin-draws`, `-g1200`, on base 2.0 before the mends (flow of 4c955a5); not drawn again |
+| Static IR drop | at most 2% per rail | 0.64% (4.5 mV) | 0.77% (5.4 mV), SRAMs at 1.8 mW | sign-off ir |
+| Power | (workload) | 112.6 mW | 135.8 mW | sign-off power |
+| SLVT share | at most 28% of cells | 6.1% | 12.3% | `own-vt-share` on each final DEF |
+| Per-layer RC | within 10% of extraction, M2 to M7 | within 3.1% | within 1.7% | `own-rc-correlation` |
+| Clock figures | (plan) register skew 30 ps, mean insertion 300 ps at SS | skew 26.1 ps, insertion 279.7 ps | skew 24.0 ps, insertion 275.0 ps | `own-clock-check` |
+| Throughput, latency | 1,000 and 900 per 1,000 cycles, at most 10 cycles | 1,000, 1,000, 8 | 1,000, 1,000, 8 | sign-off goals, worst 1,000 cycles across tick boundaries at tick_select 4 to 10 |
+| Verification | mutants 85% and 70% in control, coverage 90% | 29 of 30, 17 of 20; lines 99.7%, branches 99.8% | 29 of 30, 17 of 20 | sign-off mutants, coverage |
 
-Done for base 2.0:
+Done in this round:
 
-* The fold: `rtl/` of 85cb43e equals release 1.2's RTL byte for byte and
-  `make fold-equiv` proves it, register for register.
-* The port rule, proved at the changed modules' ports by `make
-  port-proofs` (the output buffer at 8 data bits) and held by the repair
-  stage on both grades.
-* Spare islands, one flow with a settings file per grade, M5 without a
-  route adjustment, both grades on release 1.1's pins, the planted faults
-  moved to 2.0 (faults 3 of 3 at slb outside a release), and stage margins
-  from ten draws of each grade.
+* The five defects, each with a test that fails on 3cc3b64 and passes
+  now: `walkpoll`, `agewrap`, `tickrate`, `walkruns` (`make
+  bench-defects`) and `make timebase-restart`. The walk keeps its own
+  health port, a walk read's wait restarts at a hole, and a budget of bubble
+  runs holds any 1,000 cycles to 24 runs (880 descriptors); the sweeper
+  counts behind from the previous pass; young refreshes never ask for a
+  bubble; ticks are masked across the time count's restart.
+* Checks that measure what the requirements ask: the throughput runs cross
+  tick boundaries at tick_select 4 to 10, level slb counts its SLVT share
+  on the final DEF (own checks, `make signoff`, a planted fault at
+  release), and CI runs the coverage check.
+* Corrections to the Interface: the sweep bound for rows with several ways
+  to write, the walk's rate and length, the refresh and eviction race,
+  the FLUSH gap, tick_select writes, KEY_WRITE word 2, the empty entry, the
+  ring error counters and the handshake; the own checks' stage margins now
+  point to the plan's tables.
 
 Open:
 
-* The clock latency files cannot be held within 10 ps of the final
-  layouts: written again twice, the gates still differ by up to 40.2 ps
-  (1.0 GHz) and 40.9 ps (1.2 GHz). Release 1.3's own file was 52.4 ps off
-  its final layout, which release 1.4 left unmeasured.
+* The clock latency files were not written again for the new layouts: the
+  gates differ by up to 30.5 ps (1.0 GHz) and 50.9 ps (1.2 GHz) against the
+  10 ps bound. Written twice before, they did not converge either.
 * The views' timing check finds SS hold and minimum clock-to-output arcs up
-  to 15.1 ps (1.0 GHz) and 17.3 ps (1.2 GHz) pessimistic, against its
-  12 ps bound; the views err on the safe side and the cause was not read.
+  to 15.7 ps (1.0 GHz, 8 figures) and 13.9 ps (1.2 GHz, 96 figures)
+  pessimistic, against its 12 ps bound; the views err on the safe side and
+  the cause was not read.
+* Mutants 92 and 107 (update-queue entries 10 and 7 waiting 16 cycles)
+  survive; the twelve runs reach those entries only in a burst that the
+  bubbles drain first. Mutant 97 is proved equivalent (`make
+  mutant-proofs`); `make mutant-search` was written for the earlier draw
+  and was not run again.
+* The sweep's bound leaves 31 ticks for evictions dropped while the update
+  queue is not open; traffic timed to drop them on purpose was not tried.
+  The update queue's scaled model in `make model` keeps its earlier single
+  threshold.
 * The placement stage's misses at the 95th percentile grew to 14 to 149 ps
-  on the draws (release 1.1: 10 to 42 ps); the margin carries them.
+  on base 2.0's draws (release 1.1: 10 to 42 ps); the margin carries them.
 * The output buffer's proof at full 256-bit width was undecided after
   3,600 s; the narrowed proof and the lanes' independence stand in.
-* Mutants 107 and 109 survive as before; no new survivor at slb.
 * Release runs of both levels, the views' rebuild check in a clean clone
   and `make signoff` from a clean clone.
 
@@ -80,13 +98,14 @@ check being not applicable (Release of the load balancer slice).
 ## Building and testing
 
 The test command is `make ci`; `.ci/run` installs what it needs and calls
-it. It runs sign-off's lock, design, bench and mutant checks, synthesis,
-the layout through global placement with its checks, the equivalence of
-the placed netlist to the RTL, the proof of the folded RTL against release
-1.2's, and the early sign-off on the placed DEF. For the 1.2 GHz grade it
-synthesizes to 0.833 ns, runs slb_1200's lock and size checks, lays the
-grade out through detailed placement and runs the early sign-off on the
-placed DEF. It ends with a line of passed and failed steps.
+it. It runs sign-off's lock, design, bench, mutant and coverage checks, the
+bench tests outside sign-off's twelve runs and the time base's restart
+test, synthesis, the layout through global placement with its checks, the
+equivalence of the placed netlist to the RTL, the proof of the folded RTL
+against release 1.2's, and the early sign-off on the placed DEF. For the
+1.2 GHz grade it synthesizes to 0.833 ns, runs slb_1200's lock and size
+checks, lays the grade out through detailed placement and runs the early
+sign-off on the placed DEF. It ends with a line of passed and failed steps.
 
 | Command | Result |
 |---|---|
@@ -94,9 +113,11 @@ placed DEF. It ends with a line of passed and failed steps.
 | `make layout` | layout through detailed placement in `build/layout/` |
 | `make layout-final` | clock tree, routing, final DEF, netlist, SPEF and GDS |
 | `make bench` | the twelve testbench runs in Verilator |
+| `make bench-defects` | the bench tests outside sign-off's list: the walk under configuration in every cycle, idle entries of a bank read in every cycle, the worst window across tick boundaries, the walk's runs of bubbles |
+| `make timebase-restart` | the time base with synchroniser bits landing on different edges, across rst_ts_n pulses |
 | `make model` | the model checks of the table's hazard rules (outside CI) |
-| `make mutant-proofs` | the formal proofs and traces of the surviving mutants 96, 107, 109 and 20 (outside CI) |
-| `make mutant-search` | the bounded searches at block level for the states that mutants 107 and 109 need (outside CI; fails while a search ends without a trace) |
+| `make mutant-proofs` | the formal proofs of mutants 97 and 20, which change no output (outside CI) |
+| `make mutant-search` | bounded searches at block level for update-queue states (entries 7 and 9 waiting); written for an earlier draw of mutants and not run on the present RTL (outside CI) |
 | `make layout-draw SEED=N`, `make stage-margin-draws` | a calibration draw of level slb with placement seed N; the table of its draws |
 | `make fold-equiv` | the folded RTL of 85cb43e against release 1.2's RTL, by reference and with every register paired |
 | `make port-proofs`, `make port-proofs-case` | the changed input stage and output buffer against release 1.2's at their ports; the mutants that must give traces (outside CI) |
@@ -106,7 +127,7 @@ placed DEF. It ends with a line of passed and failed steps.
 | `make own-checks-g1200`, `make views-g1200`, `make views-check-g1200` | own checks, hand-off views and their checks for the grade |
 | `make equiv`, `make g1200-equiv`, `make g1200-equiv-case` | equivalence of each grade's synthesized and routed netlists to the RTL; the case that it must refuse |
 | `make signoff` | both grades from a clean checkout to GDS, their views and equivalences, then the own checks and the whole sign-off of both levels |
-| `make own-checks` | the project's own checks on the built layout of level slb |
+| `make own-checks` | the project's own checks on the built layout of level slb, its SLVT share among them |
 | `make views` | the hand-off views from the built layout; `make views-check` checks them |
 | `make ci` | the CI steps |
 
