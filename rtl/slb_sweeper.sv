@@ -35,6 +35,7 @@ module slb_sweeper
   input  logic                              queue_open,       // fewer than three waiting, one free, port not taken by DECIDE
   input  logic [63:0]                       empty_word,
   output logic                              allocate,
+  output logic                              allocate_reserve, // into the bank's sweep entry
   output logic [9:0]                        allocate_set,
   output logic [1:0]                        allocate_way,
   output logic [63:0]                       allocate_word,
@@ -325,8 +326,11 @@ module slb_sweeper
 
   // WRITE
   // A DECIDE write to the same way in this cycle is made younger than this
-  // one, so it lands later and wins.
-  assign allocate = put_valid && put_action && queue_open && !halt;
+  // one, so it lands later and wins. The bank's sweep entry takes the write
+  // when the shared entries are closed to it. It was free when the read was
+  // granted, and only this read can fill it.
+  assign allocate = put_valid && put_action && !halt;
+  assign allocate_reserve = allocate && !queue_open;
   assign allocate_set = put_set;
   assign allocate_way = put_way;
   assign allocate_word = put_word;

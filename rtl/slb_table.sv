@@ -60,7 +60,7 @@ module slb_table
 
 
   localparam int PENDING_ENTRIES = 8;
-  localparam int QUEUE_ENTRIES = 12;
+  localparam int QUEUE_ENTRIES = 16;
   localparam int WRITE_ENTRIES = PENDING_ENTRIES + QUEUE_ENTRIES;
   localparam int PENDING_INDEX_BITS = $clog2(PENDING_ENTRIES);
   localparam int QUEUE_INDEX_BITS = $clog2(QUEUE_ENTRIES);
@@ -174,6 +174,8 @@ module slb_table
   logic                                     sweep_wait_bubble;
   logic                                     sweep_superseded;
   logic                                     sweep_allocate;
+  logic                                     sweep_reserve;
+  logic [3:0]                               sweep_reserve_open;
   logic [9:0]                               sweep_set;
   logic [1:0]                               sweep_way;
   logic [63:0]                              sweep_word;
@@ -338,13 +340,13 @@ module slb_table
   );
 
   // UPDATE QUEUE
-  // DECIDE and the sweeper share one write port. The sweeper writes only in
-  // a cycle that DECIDE cannot claim. When DECIDE writes the sweeper's way
-  // in the same cycle, through the pending-insert table, DECIDE's write is
-  // the newer one.
+  // DECIDE and the sweeper share one write port to the shared entries. The
+  // sweeper writes there only in a cycle that DECIDE cannot claim, and
+  // otherwise into the sweep entry of the row's bank. When DECIDE writes
+  // the sweeper's way in the same cycle, DECIDE's write is the newer one.
   assign queue_open = queue_admit && !decide_queue_claim;
   assign sweep_superseded = decide_supersede && decide_write_set == sweep_set && decide_write_way == sweep_way;
-  assign queue_allocate = decide_queue_allocate || sweep_allocate;
+  assign queue_allocate = decide_queue_allocate || (sweep_allocate && !sweep_reserve);
   assign queue_allocate_set = decide_queue_claim ? decide_write_set : sweep_set;
   assign queue_allocate_way = decide_queue_claim ? decide_write_way : sweep_way;
   assign queue_allocate_word = decide_queue_claim ? decide_queue_word : sweep_word;
@@ -363,6 +365,12 @@ module slb_table
     .allocate_newest (decide_queue_claim || !sweep_superseded),
     .allocate_young (decide_queue_claim && s6_lookup && s6_hit_young),
     .allocate_index (queue_allocate_index),
+    .reserve_allocate (sweep_reserve),
+    .reserve_set    (sweep_set),
+    .reserve_way    (sweep_way),
+    .reserve_word   (sweep_word),
+    .reserve_newest (!sweep_superseded),
+    .reserve_free   (sweep_reserve_open),
     .supersede      (decide_supersede),
     .replace        (decide_replace),
     .write_set      (decide_write_set),
@@ -406,7 +414,8 @@ module slb_table
   always_comb begin
     written_first = '0;
     written_second = '0;
-    written_first[PENDING_ENTRIES + int'(queue_allocate_index)] = sweep_allocate;
+    written_first[PENDING_ENTRIES + (sweep_reserve ? QUEUE_ENTRIES - 4 + int'(sweep_set[9:8])
+                                                   : int'(queue_allocate_index))] = sweep_allocate;
     written_second[int'(pending_written_index)] = pending_written;
     written_second[PENDING_ENTRIES + int'(queue_allocate_index)] = decide_queue_allocate;
   end
@@ -536,15 +545,15 @@ module slb_table
   end
 
   // BANK SCHEDULER
-  // A bank that the lookup leaves free takes a write that has waited 16
-  // cycles, then a sweep read that has waited 8 cycles in a pass behind
-  // schedule, then any queued write, then a sweep read. Only one sweep
-  // read is granted a cycle.
+  // A bank that the lookup leaves free takes an overdue write, then a sweep
+  // read that has waited 8 cycles in a pass behind schedule, then any
+  // queued write, then a sweep read. Only one sweep read is granted a
+  // cycle, and only while its bank's sweep entry is free.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       lookup_bank[b] = s2_valid && (s2_lookup || s2_table_read) && s2_bank == 2'(b);
       bank_free[b] = !clear_active && !lookup_bank[b];
-      sweep_candidate[b] = bank_free[b] && sweep_request[b]
+      sweep_candidate[b] = bank_free[b] && sweep_request[b] && sweep_reserve_open[b]
                            && (sweep_urgent[b] ? !(candidate_ready[b] && candidate_urgent[b]) : !candidate_ready[b]);
     end
   end
@@ -974,6 +983,7 @@ module slb_table
     .queue_open    (queue_open),
     .empty_word    (empty_word),
     .allocate      (sweep_allocate),
+    .allocate_reserve (sweep_reserve),
     .allocate_set  (sweep_set),
     .allocate_way  (sweep_way),
     .allocate_word (sweep_word),
@@ -1005,7 +1015,7 @@ module slb_table
   // DECIDE and the queue can each drop a young refresh in the same cycle,
   // and the counter takes one a cycle, so the second is owed. Every expired
   // refresh was admitted in a cycle in which DECIDE dropped none, so no
-  // more than the 12 queue entries are ever owed. Both drops are registered
+  // more than the 12 shared queue entries are ever owed. Both drops are registered
   // first to keep the count off DECIDE's paths.
   always_ff @(posedge clk) begin
     if (rst) begin

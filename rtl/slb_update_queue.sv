@@ -1,6 +1,6 @@
 // Update queue: refreshes, evictions, scrubs and raw writes on their way to the table SRAMs.
 module slb_update_queue #(
-  parameter int ENTRIES = 12
+  parameter int ENTRIES = 16                                 // the last four are the sweep's, one a bank
 ) (
   input  logic                              clk,
   input  logic                              rst,
@@ -15,6 +15,14 @@ module slb_update_queue #(
   input  logic                              allocate_newest,  // no DECIDE write to the same way in this cycle
   input  logic                              allocate_young,   // a refresh of an entry at most half the timeout old
   output logic [$clog2(ENTRIES)-1:0]        allocate_index,
+
+  // SWEEPER WRITE TO ITS BANK'S OWN ENTRY
+  input  logic                              reserve_allocate,
+  input  logic [9:0]                        reserve_set,
+  input  logic [1:0]                        reserve_way,
+  input  logic [63:0]                       reserve_word,
+  input  logic                              reserve_newest,
+  output logic [3:0]                        reserve_free,
 
   // DECIDE WRITE TO A WAY
   input  logic                              supersede,        // any DECIDE write to write_set, write_way
@@ -38,15 +46,17 @@ module slb_update_queue #(
   output logic [ENTRIES-1:0][63:0]          entry_word,
 
   // OCCUPANCY
-  output logic                              busy,             // four or more entries waiting
-  output logic                              open,             // fewer than three waiting, one free
-  output logic                              raw_open,         // open, and fewer than four in use
+  output logic                              busy,             // four or more shared entries waiting
+  output logic                              open,             // fewer than three shared entries waiting, one free
+  output logic                              raw_open,         // open, and fewer than four shared entries in use
   output logic                              wait_bubble,
   output logic                              expired_dropped
 );
 
   localparam int INDEX_BITS = $clog2(ENTRIES);
   localparam int COUNT_BITS = $clog2(ENTRIES + 1);
+  localparam int SHARED = ENTRIES - 4;
+  localparam int OWN_WAIT = 2;
   localparam int BUSY_ENTRIES = 4;
   localparam int OPEN_ENTRIES = 3;
 
@@ -56,15 +66,16 @@ module slb_update_queue #(
   logic [ENTRIES-1:0][3:0]  wait_count;
   logic [ENTRIES-1:0]       young;
   logic [ENTRIES-1:0]       drop;
+  logic [ENTRIES-1:0]       due;
   logic                     free_valid;
   logic [COUNT_BITS-1:0]    waiting_count;
   logic [COUNT_BITS-1:0]    in_use;
 
-  // LOWEST FREE ENTRY
+  // LOWEST FREE SHARED ENTRY
   always_comb begin
     free_valid = 1'b0;
     allocate_index = '0;
-    for (int i = ENTRIES - 1; i >= 0; i--) begin
+    for (int i = SHARED - 1; i >= 0; i--) begin
       if (!entry_valid[i]) begin
         free_valid = 1'b1;
         allocate_index = INDEX_BITS'(i);
@@ -74,7 +85,11 @@ module slb_update_queue #(
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      written[i] = allocate && free_valid && allocate_index == INDEX_BITS'(i);
+      if (i >= SHARED) begin
+        written[i] = reserve_allocate && reserve_set[9:8] == 2'(i - SHARED);
+      end else begin
+        written[i] = allocate && free_valid && allocate_index == INDEX_BITS'(i);
+      end
       same_way[i] = entry_set[i] == write_set && entry_way[i] == write_way;
     end
   end
@@ -93,10 +108,18 @@ module slb_update_queue #(
       .gated_clk   (entry_clk)
     );
 
-    always_ff @(posedge entry_clk) begin
-      set_q <= allocate_set;
-      way_q <= allocate_way;
-      word_q <= allocate_word;
+    if (i >= SHARED) begin : g_own
+      always_ff @(posedge entry_clk) begin
+        set_q <= reserve_set;
+        way_q <= reserve_way;
+        word_q <= reserve_word;
+      end
+    end else begin : g_shared
+      always_ff @(posedge entry_clk) begin
+        set_q <= allocate_set;
+        way_q <= allocate_way;
+        word_q <= allocate_word;
+      end
     end
 
     assign entry_set[i] = set_q;
@@ -118,6 +141,16 @@ module slb_update_queue #(
         drop = '0;
         drop[i] = 1'b1;
       end
+    end
+  end
+
+  // WAIT LIMITS
+  // A shared entry is due after 16 cycles of waiting. A sweep entry is due
+  // after 3, so that in a bank that lookups take in every cycle it has
+  // issued and is free again before the hole of the bank's next sweep read.
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      due[i] = entry_waiting[i] && wait_count[i] == (i >= SHARED ? 4'(OWN_WAIT) : 4'd15);
     end
   end
 
@@ -151,10 +184,10 @@ module slb_update_queue #(
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
       if (written[i]) begin
-        entry_newest[i] <= allocate_newest;
+        entry_newest[i] <= i >= SHARED ? reserve_newest : allocate_newest;
         entry_overdue[i] <= 1'b0;
         entry_expired[i] <= 1'b0;
-        young[i] <= allocate_young;
+        young[i] <= i < SHARED && allocate_young;
         wait_count[i] <= 4'd0;
       end else begin
         if (supersede && same_way[i]) begin
@@ -163,7 +196,7 @@ module slb_update_queue #(
         if (entry_waiting[i]) begin
           wait_count[i] <= wait_count[i] + 4'd1;
         end
-        if (entry_waiting[i] && wait_count[i] == 4'd15) begin
+        if (due[i]) begin
           entry_overdue[i] <= !young[i];
           entry_expired[i] <= young[i] && candidate[i];
         end
@@ -177,23 +210,28 @@ module slb_update_queue #(
   end
 
   // OCCUPANCY
-  // Only waiting entries count for the bubble. One that has issued is free
-  // within three cycles, before any descriptor admitted after the count
-  // reaches DECIDE. A raw write also keeps the older limit on entries in use.
+  // Only waiting shared entries count for the bubble. One that has issued
+  // is free within three cycles, before any descriptor admitted after the
+  // count reaches DECIDE. A raw write also keeps the older limit on entries
+  // in use. The sweep entries stay out of the counts, so that no stream of
+  // refreshes can shut the sweeper out.
   always_comb begin
     wait_bubble = 1'b0;
     waiting_count = '0;
     in_use = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      wait_bubble = wait_bubble | (entry_waiting[i] && !young[i] && wait_count[i] == 4'd15);
-      waiting_count = waiting_count + COUNT_BITS'(entry_waiting[i]);
-      in_use = in_use + COUNT_BITS'(entry_valid[i]);
+      wait_bubble = wait_bubble | (due[i] && !young[i]);
+      if (i < SHARED) begin
+        waiting_count = waiting_count + COUNT_BITS'(entry_waiting[i]);
+        in_use = in_use + COUNT_BITS'(entry_valid[i]);
+      end
     end
   end
 
   assign busy = waiting_count >= COUNT_BITS'(BUSY_ENTRIES);
   assign open = waiting_count < COUNT_BITS'(OPEN_ENTRIES) && free_valid;
   assign raw_open = open && in_use < COUNT_BITS'(BUSY_ENTRIES);
+  assign reserve_free = ~entry_valid[ENTRIES-1:SHARED];
   assign expired_dropped = |drop && !rst && !flush;
 
 endmodule
