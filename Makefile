@@ -73,8 +73,9 @@ bench:
 
 # Runs of the same bench outside the sign-off list: the walk under configuration
 # in every cycle, idle entries of a bank that lookups take in every cycle, the
-# worst window across tick boundaries, and the walk's runs of bubbles
-DEFECT_RUNS ?= walkpoll agewrap tickrate walkruns
+# worst window across tick boundaries, the walk's runs of bubbles, and idle
+# entries of two banks while 192 flows in turn take one of them
+DEFECT_RUNS ?= walkpoll agewrap tickrate walkruns sweepshare
 
 .PHONY: bench-defects
 bench-defects:

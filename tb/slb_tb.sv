@@ -5149,6 +5149,162 @@ module slb_tb;
     audit_ring_without(walked, '0, "walk against one flow at line rate");
   endtask
 
+  // SWEEP SHARED WITH A HAMMERED BANK
+
+  // 64 idle entries in a bank whose other 192 rows hold flows offered in
+  // turn, one a cycle, and 64 in a bank that no lookup reads. At timeout 767
+  // each must be evicted within 256 ticks of going idle, so none is left once
+  // every age has passed 1,024 by 40 ticks.
+  task automatic test_sweepshare();
+    int         hammered = 1;
+    int         quiet = 2;
+    bit [107:0] idle_flows[$];
+    bit [107:0] hot[$];
+    longint     idle_low[$];
+    longint     idle_high[$];
+    longint     last_high = 0;
+    longint     end_time;
+    longint     evicted_before;
+    longint     evicted;
+    int         reads[$];
+    longint     read_time[int];
+    longint     counts[$];
+    longint     times[$];
+    longint     sent = 0;
+    int         next = 0;
+    int         left[4] = '{default: 0};
+    longint     at_least = 0;
+    longint     at_most = -1;
+    watchdog_limit = 200000;
+    start(16'h0001);
+    set_parameter(1, 4);
+    set_parameter(0, 767);
+
+    // Idle entries in 64 rows of each bank, the quiet bank's learned last,
+    // and the rest of the hammered bank
+    for (int i = 0; i < 128; i++) begin
+      idle_flows.push_back(find_key(0, -1, i < 64 ? hammered : quiet, -1, 1'b0, 1));
+    end
+    for (int i = 0; i < 192; i++) begin
+      hot.push_back(find_key(0, -1, hammered, -1, 1'b0, 1));
+    end
+
+    read_counter(COUNTER_EVICTED, evicted_before);
+    learn(idle_flows, 3);
+    foreach (idle_flows[i]) begin
+      flow_record record = model.flow(model.id_of(idle_flows[i]));
+      if (record.residency != LIVE) begin
+        fail($sformatf("flow of set %0d was not learned", model.set_of(idle_flows[i])));
+      end
+      idle_low.push_back(record.last_seen_low + 768);
+      idle_high.push_back(record.last_seen_high + 768);
+      if (record.last_seen_high > last_high) begin
+        last_high = record.last_seen_high;
+      end
+    end
+
+    // No traffic until every entry is idle
+    while (core_time < last_high + 768) begin
+      tick(16);
+    end
+    $display("NOTE every entry idle by tick %0d, hot flows learned from tick %0d", last_high + 768, core_time);
+
+    learn(hot, 3);
+    foreach (hot[i]) begin
+      if (model.residency_of(hot[i]) != LIVE) begin
+        fail($sformatf("flow of set %0d in the hammered bank was not learned", model.set_of(hot[i])));
+      end
+    end
+
+    // Hot flows in turn, one a cycle, with counter 13 read after every
+    // 1,000. Only the latest read can still wait for its transfer.
+    end_time = last_high + 1024 + 40;
+    while (core_time < end_time || (reads.size() > 0 && !read_time.exists(reads[$]))) begin
+      while (core_time < end_time && send_queue.size() < 2) begin
+        void'(send_flow(hot[next]));
+        next = (next + 1) % hot.size();
+        sent++;
+        if (sent % 1000 == 0) begin
+          reads.push_back(send(config_descriptor(OP_COUNTER_READ, 16'(COUNTER_EVICTED), '0), 1'b1));
+        end
+      end
+      tick();
+      if (reads.size() > 0 && accepted_at.exists(reads[$]) && !read_time.exists(reads[$])) begin
+        read_time[reads[$]] = core_time;
+      end
+    end
+    drain();
+    foreach (reads[i]) begin
+      if (response.exists(reads[i])) begin
+        counts.push_back(longint'(response[reads[i]][63:32]) - evicted_before);
+        times.push_back(read_time[reads[i]]);
+      end
+    end
+    $display("NOTE %0d descriptors of %0d hot flows up to tick %0d, %0d counter reads", sent, hot.size(),
+             core_time, reads.size());
+    if (counts.size() > 0) begin
+      $display("NOTE counter 13 rose by %0d at the first read (tick %0d) and by %0d at the last (tick %0d)",
+               counts[0], times[0], counts[$], times[$]);
+    end
+
+    tick(6000);
+    read_counter(COUNTER_EVICTED, evicted);
+    counts.push_back(evicted - evicted_before);
+    times.push_back(core_time);
+
+    // Every way of the 128 sets
+    foreach (idle_flows[i]) begin
+      bit [9:0]  set_index = model.set_of(idle_flows[i]);
+      bit [63:0] words[4];
+      string     why;
+      read_set(set_index, words);
+      why = model.audit_set(set_index, words, core_time);
+      if (why != "") begin
+        fail({"table audit ", why});
+      end
+      foreach (words[w]) begin
+        if (words[w][46:36] != NO_INSTANCE) begin
+          left[set_index[9:8]]++;
+        end
+      end
+    end
+
+    // Bounds on the latest eviction. A read that shows n evictions leaves
+    // 128 - n entries stored, and one of them went idle no later than the
+    // (128 - n)th latest idle time.
+    idle_high.rsort();
+    idle_low.sort();
+    foreach (counts[i]) begin
+      if (counts[i] < 128) begin
+        longint waited = times[i] - idle_high[127 - counts[i]];
+        if (waited > at_least) begin
+          at_least = waited;
+        end
+      end else if (at_most < 0) begin
+        at_most = times[i] + TIME_MARGIN - idle_low[0];
+      end
+    end
+
+    $display("NOTE counter 13 rose by %0d; %0d idle entries left in hammered bank %0d, %0d in bank %0d",
+             evicted - evicted_before, left[hammered], hammered, left[quiet], quiet);
+    $display("FIGURE idle_left %0d", left[hammered] + left[quiet]);
+    $display("FIGURE eviction_ticks_at_least %0d", at_least);
+    if (at_most >= 0) begin
+      $display("FIGURE eviction_ticks_at_most %0d", at_most);
+    end
+    if (left[hammered] + left[quiet] != 0) begin
+      fail($sformatf("%0d of 128 idle entries never evicted, their ages wrapped: %0d in bank %0d %s, %0d in bank %0d %s",
+                     left[hammered] + left[quiet], left[hammered], hammered, "(read by lookups in every cycle)",
+                     left[quiet], quiet, "(read by no lookup)"));
+    end
+    if (evicted - evicted_before < 128) begin
+      fail($sformatf("counter 13 rose by %0d, expected at least 128 for the idle entries", evicted - evicted_before));
+    end
+    if (at_least > 256 + TIME_MARGIN) begin
+      fail($sformatf("an idle entry was still stored %0d ticks after going idle, later than 256", at_least));
+    end
+  endtask
+
   // RUN SELECTION
 
   initial begin
@@ -5181,6 +5337,7 @@ module slb_tb;
       "agewrap":      test_agewrap();
       "tickrate":     test_tickrate();
       "walkruns":     test_walkruns();
+      "sweepshare":   test_sweepshare();
       default: begin
         if (drain_case != 0) begin
           test_drain_case(drain_case);
