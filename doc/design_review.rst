@@ -44,8 +44,9 @@ First round
        NO_HEALTHY for ever.
      - serious
      - A background access that has waited 16 cycles makes IN insert one
-       bubble. A walk takes about 13,000 cycles with one flow on one ring
-       SRAM and ends within 234,000 cycles whatever the input.
+       bubble. A walk of 16 programmed chains takes about 7,900 cycles with
+       one flow on one ring SRAM and ends within 234,000 cycles whatever
+       the input.
      - run ``removal``
    * - DR-4
      - With refreshes on most hits and one hot bank, a sweep at the fastest
@@ -599,9 +600,11 @@ of the ECO's bench patch, run alone with ``+drain_case=N``.
        16 cycles holds its bubble request until it is granted, five cycles
        at line rate; this is release 1.1's behaviour, for removals too.
      - minor
-     - The specification states the five bubbles and 880 in the worst
-       1,000 cycles (Throughput and latency, Bubbles). The ring's bubble request
-       is not changed by the ECO.
+     - The specification states the runs of bubbles (Throughput and
+       latency, Bubbles). The ring's bubble request is not changed by the
+       ECO, so releases 1.2 to 1.4 keep runs of up to six and as few as 860
+       descriptors in the worst 1,000 cycles. The budget of runs that holds
+       880 came with base 2.0 (V-8, V-9).
      - bench case 11 (figure drain_walk_per_kcycle), case 13 for a removal
 
 Speed grade 1.2 GHz

@@ -532,7 +532,7 @@ A ring walk access or ring configuration write that the lookups have kept
 from its SRAM for 16 cycles in a row makes IN insert a bubble in every cycle
 until a hole reaches that SRAM, at most five in a row, within the ring's
 budget of runs (see Throughput and latency). A walk with all 16 chains
-programmed takes about 4,200 cycles at full load and about 13,000 with one
+programmed takes about 4,200 cycles at full load and about 7,900 with one
 flow reading one ring SRAM every cycle, and never more than 234,000. That
 flow then gets one run of five bubbles for every two walk reads of its
 SRAM, since the second read takes a later hole of the same run.

@@ -191,8 +191,13 @@ until the cycle after it ends, so that the descriptor behind a read that
 shows none reads the walk's last ring write; a drained instance is healthy
 at MATCH, which a removed one is not. Ring words are read and written in ring cycles that lookups
 leave free, with the bubble rule. 16 chains of 256 slots give about 4,200
-cycles at full load; with one flow reading one ring SRAM every cycle the
-walk gets about one cycle in 13 there, about 13,000 cycles. A walk access
+cycles at full load. With one flow reading one ring SRAM every cycle, each
+chain's 16 words in that SRAM need 8 runs of bubbles, which the budget
+spaces 52 cycles apart, so a walk that only searches costs about 416 cycles
+a chain. Rewriting a chain's words there takes the holes that the read runs
+leave unused and about one run more, so a walk that rewrites all 16 chains
+takes about 16 x 9 x 52 = 7,500 cycles, and at most about 7,900 with the
+first runs of each chain and the writes in the other SRAMs. A walk access
 that the lookups have kept from its SRAM for 16 cycles asks for bubbles
 until a hole reaches that SRAM, so the flow gets a run of five bubbles for
 every two walk reads of its SRAM, for a removal and a drain alike. Four

@@ -40,10 +40,9 @@ What changed:
   (Interface, Time and aging, Sweep), and the aging run checks it at the
   ports. The sweeper mutant that survived at 0.833 ns is now caught at both
   periods by what it breaks.
-* The drain walk's acceptance of 880 descriptors in the worst 1,000 cycles
-  is derived in the specification, which also corrects the walk's bubble rule
-  (one run of five for every two reads of the flow's ring SRAM) and states
-  that the walk writes double-error slots back as stored. Drain cases 14
+* The specification corrects the walk's bubble rule (one run for every
+  two reads of the flow's ring SRAM) and states that the walk writes
+  double-error slots back as stored. Drain cases 14
   to 16 and the bubble-run check are in the ECO's bench patch.
 * Mutant 20 is proved equivalent at the block's scan outputs, and mutants
   107 and 109 were searched for at the block's level (design review V-2,
@@ -284,9 +283,10 @@ stage margins, worst miss              59.3, 61.4, 61.3 ps         59.3, 61.4, 6
 Known limits of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* During a ring walk, a flow at line rate on one ring SRAM gets a run of
-  five bubbles for every two walk reads of its SRAM, 880 descriptors in the
-  worst 1,000 cycles (design review E-7 and V-9). Release 1.1 does the same for removals.
+* During a ring walk, a flow at line rate on one ring SRAM gets runs of up
+  to six bubbles, and as few as 860 descriptors in its worst 1,000 cycles
+  (design review E-7 and V-9). The budget of runs that holds this at 880
+  came with base 2.0. Release 1.1 does the same for removals.
 * A drained instance that is the only healthy one of a chain keeps that
   chain's slots, and a later removal there can copy it further (E-4).
 * The limits of release 1.1 below still hold.
