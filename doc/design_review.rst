@@ -55,9 +55,12 @@ First round
      - Row pointer per bank. A bank is behind schedule from 64 ticks after
        the start of its previous pass, and its sweep reads then ask for a
        bubble after every 8 cycles of waiting, so a row is read again within
-       225 ticks at the fastest tick. A fastest tick of 16 clk_ts cycles and
-       a timeout of at most 767 ticks.
-     - runs ``aging``, ``agewrap`` (outside sign-off's list)
+       225 ticks at the fastest tick. Each bank's sweep has an update-queue
+       entry of its own for the writes that the shared entries refuse, so
+       no stream of refreshes holds a row. A fastest tick of 16 clk_ts
+       cycles and a timeout of at most 767 ticks.
+     - runs ``aging``, ``agewrap`` and ``sweepshare`` (outside sign-off's
+       list)
    * - DR-5
      - A scrub queued from an old read restores the old entry after a new
        flow has learned into that way.
@@ -168,10 +171,11 @@ Second round
        four entries and DECIDE cannot stall, so one refresh is lost and that
        active flow is later evicted.
      - serious
-     - The update queue has 12 entries. Young refreshes, evictions, scrubs
-       and raw writes are taken only while fewer than three entries wait to
+     - The update queue has 12 shared entries. Young refreshes, evictions,
+       scrubs and raw writes take one only while fewer than three wait to
        issue and one is free, IN inserts bubbles while four or more wait,
-       and an old refresh always finds an entry (plan, Hazard rules).
+       and an old refresh always finds one (plan, Hazard rules). Evictions
+       and scrubs that find them closed take their bank's sweep entry.
      - run ``aging`` (five old flows of one busy bank, no live flow
        evicted)
    * - R2-5

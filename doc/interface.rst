@@ -82,10 +82,11 @@ Descriptors leave in the order they arrived, responses included.
 in_ready is low (a bubble) in these cases only:
 
 * the output buffer has no free credit,
-* a background SRAM access has waited 16 cycles, or a sweep read 8 cycles
-  in a bank behind schedule (see Bubbles),
+* a background SRAM access has waited 16 cycles, a write in a sweep entry 3
+  cycles, or a sweep read 8 cycles in a bank behind schedule (see Bubbles),
 * six or more pending-insert entries are in use,
-* four or more update-queue entries hold writes that have not issued,
+* four or more of the 12 shared update-queue entries hold writes that have
+  not issued,
 * the SRAM clear after a core reset or a FLUSH is running, and behind a
   FLUSH until its clear ends (after a FLUSH the next transfer can be taken
   at the 265th edge after the one that took it, unless another cause holds
@@ -315,7 +316,7 @@ HEALTH_REMOVE and HEALTH_DRAIN of an instance at or above NUM_INSTANCES are
 ERROR. HEALTH_ADD, HEALTH_REMOVE, HEALTH_DRAIN, RING_WRITE and
 RING_WRITE_RAW are BUSY while a walk runs, and RING_WRITE and
 RING_WRITE_RAW are also BUSY while an earlier ring write still waits for
-its SRAM. TABLE_WRITE_RAW is BUSY when four or more update-queue entries are
+its SRAM. TABLE_WRITE_RAW is BUSY when four or more shared update-queue entries are
 in use or three or more hold writes that have not issued. A removal or a
 drain of an instance that is already unhealthy is OK and starts no walk. PARAM_WRITE of a value out of range is ERROR and
 changes nothing. ERROR and BUSY are checked in that order.
@@ -434,14 +435,18 @@ An entry whose age exceeds the timeout is idle. A hit whose last-seen
 differs from the core time queues a refresh, a write of the same entry with
 the current time. A refresh of an entry whose age is at most half the
 timeout (a young refresh) is dropped and counted when three or more
-update-queue entries hold writes that have not issued or no entry is free.
+shared update-queue entries hold writes that have not issued or no shared
+entry is free.
 It is also dropped once it has waited 16 cycles as the oldest queued write
 of its bank. An older refresh is never dropped.
 
 The sweeper reads every set of every bank in turn, in cycles that lookups
 and writes leave free, and queues an eviction (an empty entry) for each way
 that is idle or holds a double error, and a scrub (the corrected word) for
-each way with a single error. Whatever the traffic, a row is read again,
+each way with a single error. The write takes a shared update-queue entry
+when DECIDE leaves one open, and otherwise the update-queue entry that each
+bank keeps for its sweep, so no stream of descriptors refuses it. Whatever
+the traffic, a row is read again,
 as many times as its ways need, within 256 ticks of its last read, so every
 idle entry is evicted before its age reaches 1,024 while the timeout is at
 most 767.
@@ -451,7 +456,7 @@ Sweep
 
 Each bank has its own pass, which reads rows 0 to 255 of the bank in
 order. A bank's next read is issued only after the previous one has been
-judged. Each read of a row queues at most one write, for the lowest way that
+judged and while the bank's sweep entry is free. Each read of a row queues at most one write, for the lowest way that
 needs one, and the row is read again, before the pass moves on, while one of
 its ways still needs a write. Every row is therefore
 read in every pass, and an entry that is idle when its row is read is
@@ -526,7 +531,8 @@ A background access (queued write, sweep read, ring walk access, ring
 configuration write) waits for a cycle that the lookup leaves its SRAM
 free. A queued write that has waited 16 cycles makes IN insert one bubble,
 except a young refresh, which never asks for one and is dropped instead (see
-Time and aging).
+Time and aging). A write in a bank's sweep entry asks for its bubble after 3
+cycles and takes the first hole of its bank.
 
 A ring walk access or ring configuration write that the lookups have kept
 from its SRAM for 16 cycles in a row makes IN insert a bubble in every cycle
@@ -540,7 +546,9 @@ SRAM, since the second read takes a later hole of the same run.
 A sweep read asks for a bubble only when its bank is behind schedule, which
 it is from 64 ticks after the start of the bank's previous pass, and then
 after every 8 cycles of waiting until it is granted. A bank that the
-lookups read in every cycle then reads one row every 16 cycles. Ring scrub
+lookups read in every cycle then reads one row every 16 cycles, and the
+eviction or scrub that a read queues there has issued and left the sweep
+entry free before the next read's hole. Ring scrub
 accesses never ask for a bubble.
 
 Resets

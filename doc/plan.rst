@@ -74,7 +74,7 @@ slb_ecc_encode         (64,57) and (16,11) SEC-DED encoders
 slb_ecc_decode         (64,57) and (16,11) SEC-DED decoders
 slb_match              compare, age, victim rank
 slb_pending            pending-insert table, 8 entries
-slb_update_queue       refreshes, evictions, scrubs and raw writes, 12 entries
+slb_update_queue       refreshes, evictions, scrubs and raw writes, 12 shared entries and one sweep entry a bank
 slb_decide             binding, status, allocation
 slb_sweeper            aging sweep and table scrub detection
 slb_ring               4 ring SRAMs, slot select, ring writes, walk, scrub
@@ -145,20 +145,27 @@ Hazard rules
   background access: first those that have waited 16 cycles and request a
   bubble, oldest first, then queued writes, then sweep reads.
 * IN inserts a bubble for each cycle in which a queued write other than a
-  young refresh, a walk access or a ring write has waited 16 cycles, in
+  young refresh, a walk access or a ring write has waited 16 cycles (a
+  write in a sweep entry 3 cycles), in
   which a sweep read of a bank behind schedule (64 ticks past the start of
   its previous pass) has waited 8 cycles, in which six or more pending-insert entries are in use, or in
-  which four or more update-queue entries hold writes that have not issued.
+  which four or more shared update-queue entries hold writes that have not
+  issued.
   Ring scrubs and young refreshes never request one.
-* The update queue has 12 entries. Young refreshes, evictions, scrubs and
-  raw writes are taken only while fewer than three entries wait to issue
-  and one is free (a raw write also needs fewer than four in use), so they
-  alone never start the bubbles. A refresh of an entry older than half the
-  timeout is always taken and finds an entry: a descriptor in DECIDE in
-  cycle c was admitted while at most three entries waited in cycle c - 8,
-  an entry that had issued by then is free within three cycles, and at most
-  eight entries are made in the eight cycles between, so at most 11 are in
-  use. A young refresh that has waited 16 cycles as the oldest write of its
+* The update queue has 12 shared entries and one sweep entry for each
+  bank. Young refreshes, evictions, scrubs and raw writes take a shared
+  entry only while fewer than three shared entries wait to issue and one is
+  free (a raw write also needs fewer than four in use), so they alone never
+  start the bubbles. DECIDE takes the shared entries' port first. An
+  eviction or scrub that finds them closed takes its bank's sweep entry,
+  which the counts leave out, and a bank's next sweep read is granted only
+  while that entry is free, so the sweeper's writes are never refused.
+* A refresh of an entry older than half the timeout is always taken and
+  finds a shared entry: a descriptor in DECIDE in cycle c was admitted
+  while at most three shared entries waited in cycle c - 8, an entry that
+  had issued by then is free within three cycles, and at most eight shared
+  entries are made in the eight cycles between, so at most 11 of the 12 are
+  in use. A young refresh that has waited 16 cycles as the oldest write of its
   bank leaves the bank's candidate register and is dropped. Only the oldest
   write of a bank may expire, so an older write to its way keeps the
   overlay.
@@ -236,8 +243,12 @@ read. While behind, a sweep read asks for a bubble after every 8 cycles of
 waiting and takes the hole ahead of any write that has not waited 16
 cycles. A bank that the lookups read in every cycle then reads a row every
 16 cycles: 5 from the grant to the next request, 8 of waiting and 3 for the
-hole to reach ISSUE. The eviction that a read queues asks for its bubble 16
-cycles later, so its hole falls between two sweep holes.
+hole to reach ISSUE. The eviction that a read queues in a shared entry asks
+for its bubble 16 cycles later, so its hole falls between two sweep holes.
+One queued in the bank's sweep entry in cycle t asks for its bubble at
+t + 3, issues in that hole at t + 6 and leaves the entry free at t + 10,
+before the next read's hole at t + 12, so the bank keeps its 16-cycle
+cadence whichever entry takes the write.
 
 From 64 ticks after a read of a row, the bank stays behind until the read
 that evicts an entry of that row gone idle since. In between lie at most
@@ -245,8 +256,10 @@ that evicts an entry of that row gone idle since. In between lie at most
 cycles. A tick is at least 102.4 cycles (1.0 GHz, tick_select 4), so the
 bound is 64 + 160 + 1 = 225 ticks, the last for rounding (199 at 1.2 GHz).
 An idle entry is therefore evicted while its age is below 767 + 225 = 992.
-The 31 ticks left cover about 190 reads repeated because the update queue
-was not open, or about 390 holes taken by overdue writes, at 8 cycles each.
+The 31 ticks left cover about 390 holes taken by overdue writes, at 8
+cycles each. No read is repeated for want of a queue entry, since a read is
+granted only while its bank's sweep entry is free and only that read can
+fill it.
 
 With established flows spread over the banks a pass takes under 20 ticks
 even at the fastest tick, so the sweep stays on schedule and asks for no
