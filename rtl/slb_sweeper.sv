@@ -17,6 +17,7 @@ module slb_sweeper
   output logic [3:0][7:0]                   request_row,
   input  logic [3:0]                        grant,
   output logic                              wait_bubble,
+  output logic                              scrub_bubble,     // a scrub refused by the shared entries
 
   // SRAM READ DATA (READ)
   input  logic [3:0][3:0][63:0]             read_data,        // bank, way
@@ -35,7 +36,7 @@ module slb_sweeper
   input  logic                              queue_open,       // fewer than three waiting, one free, port not taken by DECIDE
   input  logic [63:0]                       empty_word,
   output logic                              allocate,
-  output logic                              allocate_reserve, // into the bank's sweep entry
+  output logic                              allocate_reserve, // an eviction into the bank's sweep entry
   output logic [9:0]                        allocate_set,
   output logic [1:0]                        allocate_way,
   output logic [63:0]                       allocate_word,
@@ -103,6 +104,8 @@ module slb_sweeper
   logic              put_single;
   logic              put_double;
   logic              put_idle;
+  logic              put_scrub;
+  logic [3:0]        scrub_refused;
   logic              advance;
 
   // REQUESTS
@@ -322,15 +325,31 @@ module slb_sweeper
     put_single <= judge_single[action_way];
     put_double <= judge_double[action_way];
     put_idle <= evict[action_way] && !judge_double[action_way];
+    put_scrub <= !evict[action_way];
   end
 
   // WRITE
   // A DECIDE write to the same way in this cycle is made younger than this
-  // one, so it lands later and wins. The bank's sweep entry takes the write
-  // when the shared entries are closed to it. It was free when the read was
-  // granted, and only this read can fill it.
-  assign allocate = put_valid && put_action && !halt;
+  // one, so it lands later and wins. The bank's sweep entry takes an
+  // eviction when the shared entries are closed to it. It was free when the
+  // read was granted, and only this read can fill it. A scrub needs a
+  // shared entry, and one that is refused makes IN insert a bubble in every
+  // cycle until its bank's next write, so DECIDE empties and the shared
+  // entries open.
+  assign allocate = put_valid && put_action && (queue_open || !put_scrub) && !halt;
   assign allocate_reserve = allocate && !queue_open;
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      if (rst || halt) begin
+        scrub_refused[b] <= 1'b0;
+      end else if (put_valid && put_set[9:8] == 2'(b)) begin
+        scrub_refused[b] <= put_action && put_scrub && !allocate;
+      end
+    end
+  end
+
+  assign scrub_bubble = |scrub_refused;
   assign allocate_set = put_set;
   assign allocate_way = put_way;
   assign allocate_word = put_word;

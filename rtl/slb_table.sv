@@ -176,6 +176,7 @@ module slb_table
   logic                                     sweep_allocate;
   logic                                     sweep_reserve;
   logic [3:0]                               sweep_reserve_open;
+  logic                                     sweep_scrub_bubble;
   logic [9:0]                               sweep_set;
   logic [1:0]                               sweep_way;
   logic [63:0]                              sweep_word;
@@ -368,7 +369,7 @@ module slb_table
     .reserve_allocate (sweep_reserve),
     .reserve_set    (sweep_set),
     .reserve_way    (sweep_way),
-    .reserve_word   (sweep_word),
+    .empty_word     (empty_word),
     .reserve_newest (!sweep_superseded),
     .reserve_free   (sweep_reserve_open),
     .supersede      (decide_supersede),
@@ -973,6 +974,7 @@ module slb_table
     .request_row   (sweep_row),
     .grant         (sweep_grant),
     .wait_bubble   (sweep_wait_bubble),
+    .scrub_bubble  (sweep_scrub_bubble),
     .read_data     (read_data),
     .entry_valid   (entry_valid),
     .entry_set     (entry_set),
@@ -997,7 +999,8 @@ module slb_table
                           || pending_crowded
                           || queue_wait_bubble
                           || queue_busy
-                          || sweep_wait_bubble;
+                          || sweep_wait_bubble
+                          || sweep_scrub_bubble;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -1,6 +1,6 @@
 // Update queue: refreshes, evictions, scrubs and raw writes on their way to the table SRAMs.
 module slb_update_queue #(
-  parameter int ENTRIES = 16                                 // the last four are the sweep's, one a bank
+  parameter int ENTRIES = 16                                 // the last four hold evictions, one a bank
 ) (
   input  logic                              clk,
   input  logic                              rst,
@@ -16,12 +16,12 @@ module slb_update_queue #(
   input  logic                              allocate_young,   // a refresh of an entry at most half the timeout old
   output logic [$clog2(ENTRIES)-1:0]        allocate_index,
 
-  // SWEEPER WRITE TO ITS BANK'S OWN ENTRY
+  // SWEEPER EVICTION TO ITS BANK'S OWN ENTRY
   input  logic                              reserve_allocate,
   input  logic [9:0]                        reserve_set,
   input  logic [1:0]                        reserve_way,
-  input  logic [63:0]                       reserve_word,
   input  logic                              reserve_newest,
+  input  logic [63:0]                       empty_word,
   output logic [3:0]                        reserve_free,
 
   // DECIDE WRITE TO A WAY
@@ -65,6 +65,7 @@ module slb_update_queue #(
   logic [ENTRIES-1:0][1:0]  linger;
   logic [ENTRIES-1:0][3:0]  wait_count;
   logic [ENTRIES-1:0]       young;
+  logic [SHARED-1:0]        young_q;
   logic [ENTRIES-1:0]       drop;
   logic [ENTRIES-1:0]       due;
   logic                     free_valid;
@@ -110,10 +111,12 @@ module slb_update_queue #(
 
     if (i >= SHARED) begin : g_own
       always_ff @(posedge entry_clk) begin
-        set_q <= reserve_set;
+        set_q[7:0] <= reserve_set[7:0];
         way_q <= reserve_way;
-        word_q <= reserve_word;
       end
+
+      assign set_q[9:8] = 2'(i - SHARED);
+      assign word_q = empty_word;
     end else begin : g_shared
       always_ff @(posedge entry_clk) begin
         set_q <= allocate_set;
@@ -187,7 +190,9 @@ module slb_update_queue #(
         entry_newest[i] <= i >= SHARED ? reserve_newest : allocate_newest;
         entry_overdue[i] <= 1'b0;
         entry_expired[i] <= 1'b0;
-        young[i] <= i < SHARED && allocate_young;
+        if (i < SHARED) begin
+          young_q[i] <= allocate_young;
+        end
         wait_count[i] <= 4'd0;
       end else begin
         if (supersede && same_way[i]) begin
@@ -209,12 +214,14 @@ module slb_update_queue #(
     end
   end
 
+  assign young = {4'd0, young_q};
+
   // OCCUPANCY
   // Only waiting shared entries count for the bubble. One that has issued
   // is free within three cycles, before any descriptor admitted after the
   // count reaches DECIDE. A raw write also keeps the older limit on entries
   // in use. The sweep entries stay out of the counts, so that no stream of
-  // refreshes can shut the sweeper out.
+  // refreshes can shut an eviction out.
   always_comb begin
     wait_bubble = 1'b0;
     waiting_count = '0;
