@@ -56,8 +56,9 @@ First round
        the start of its previous pass, and its sweep reads then ask for a
        bubble after every 8 cycles of waiting, so a row is read again within
        225 ticks at the fastest tick. Each bank's sweep has an update-queue
-       entry of its own for the writes that the shared entries refuse, so
-       no stream of refreshes holds a row. A fastest tick of 16 clk_ts
+       entry of its own for the evictions that the shared entries refuse,
+       and a refused scrub asks for bubbles until it is queued, so no
+       stream of descriptors holds a row. A fastest tick of 16 clk_ts
        cycles and a timeout of at most 767 ticks.
      - runs ``aging``, ``agewrap`` and ``sweepshare`` (outside sign-off's
        list)
@@ -175,7 +176,7 @@ Second round
        scrubs and raw writes take one only while fewer than three wait to
        issue and one is free, IN inserts bubbles while four or more wait,
        and an old refresh always finds one (plan, Hazard rules). Evictions
-       and scrubs that find them closed take their bank's sweep entry.
+       that find them closed take their bank's sweep entry.
      - run ``aging`` (five old flows of one busy bank, no live flow
        evicted)
    * - R2-5

@@ -83,7 +83,8 @@ in_ready is low (a bubble) in these cases only:
 
 * the output buffer has no free credit,
 * a background SRAM access has waited 16 cycles, a write in a sweep entry 3
-  cycles, or a sweep read 8 cycles in a bank behind schedule (see Bubbles),
+  cycles, or a sweep read 8 cycles in a bank behind schedule, or the shared
+  update-queue entries refused a scrub (see Bubbles),
 * six or more pending-insert entries are in use,
 * four or more of the 12 shared update-queue entries hold writes that have
   not issued,
@@ -443,10 +444,12 @@ of its bank. An older refresh is never dropped.
 The sweeper reads every set of every bank in turn, in cycles that lookups
 and writes leave free, and queues an eviction (an empty entry) for each way
 that is idle or holds a double error, and a scrub (the corrected word) for
-each way with a single error. The write takes a shared update-queue entry
-when DECIDE leaves one open, and otherwise the update-queue entry that each
-bank keeps for its sweep, so no stream of descriptors refuses it. Whatever
-the traffic, a row is read again,
+each way with a single error. An eviction takes a shared update-queue
+entry when DECIDE leaves one open, and otherwise the entry that each bank
+keeps for its sweep's evictions. A scrub takes a shared entry, and one that
+is refused makes IN insert a bubble in every cycle until its row's next
+read. So no stream of descriptors holds a row. Whatever the traffic, a row
+is read again,
 as many times as its ways need, within 256 ticks of its last read, so every
 idle entry is evicted before its age reaches 1,024 while the timeout is at
 most 767.
@@ -531,8 +534,11 @@ A background access (queued write, sweep read, ring walk access, ring
 configuration write) waits for a cycle that the lookup leaves its SRAM
 free. A queued write that has waited 16 cycles makes IN insert one bubble,
 except a young refresh, which never asks for one and is dropped instead (see
-Time and aging). A write in a bank's sweep entry asks for its bubble after 3
-cycles and takes the first hole of its bank.
+Time and aging). An eviction in a bank's sweep entry asks for its bubble
+after 3 cycles and takes the first hole of its bank. A scrub that the shared
+entries refused asks for a bubble in every cycle until the sweeper reads its
+row again and judges it anew; DECIDE then empties and the shared entries
+open within a few cycles.
 
 A ring walk access or ring configuration write that the lookups have kept
 from its SRAM for 16 cycles in a row makes IN insert a bubble in every cycle

@@ -74,7 +74,7 @@ slb_ecc_encode         (64,57) and (16,11) SEC-DED encoders
 slb_ecc_decode         (64,57) and (16,11) SEC-DED decoders
 slb_match              compare, age, victim rank
 slb_pending            pending-insert table, 8 entries
-slb_update_queue       refreshes, evictions, scrubs and raw writes, 12 shared entries and one sweep entry a bank
+slb_update_queue       refreshes, evictions, scrubs and raw writes, 12 shared entries and one eviction entry a bank
 slb_decide             binding, status, allocation
 slb_sweeper            aging sweep and table scrub detection
 slb_ring               4 ring SRAMs, slot select, ring writes, walk, scrub
@@ -145,8 +145,9 @@ Hazard rules
   background access: first those that have waited 16 cycles and request a
   bubble, oldest first, then queued writes, then sweep reads.
 * IN inserts a bubble for each cycle in which a queued write other than a
-  young refresh, a walk access or a ring write has waited 16 cycles (a
-  write in a sweep entry 3 cycles), in
+  young refresh, a walk access or a ring write has waited 16 cycles (an
+  eviction in a sweep entry 3 cycles), in which the shared update-queue
+  entries refused a scrub until the row is read again, in
   which a sweep read of a bank behind schedule (64 ticks past the start of
   its previous pass) has waited 8 cycles, in which six or more pending-insert entries are in use, or in
   which four or more shared update-queue entries hold writes that have not
@@ -157,9 +158,13 @@ Hazard rules
   entry only while fewer than three shared entries wait to issue and one is
   free (a raw write also needs fewer than four in use), so they alone never
   start the bubbles. DECIDE takes the shared entries' port first. An
-  eviction or scrub that finds them closed takes its bank's sweep entry,
-  which the counts leave out, and a bank's next sweep read is granted only
-  while that entry is free, so the sweeper's writes are never refused.
+  eviction that finds them closed takes its bank's sweep entry, which holds
+  the row and way alone (its word is the empty entry) and which the counts
+  leave out, and a bank's next sweep read is granted only while that entry
+  is free, so no eviction is refused. A refused scrub asks for a bubble in
+  every cycle until its row is read again. The bubbles empty DECIDE within
+  8 cycles and leave every bank free, so the waiting shared entries issue
+  and the scrub is queued within about 20 cycles of its first refusal.
 * A refresh of an entry older than half the timeout is always taken and
   finds a shared entry: a descriptor in DECIDE in cycle c was admitted
   while at most three shared entries waited in cycle c - 8, an entry that
@@ -248,7 +253,7 @@ for its bubble 16 cycles later, so its hole falls between two sweep holes.
 One queued in the bank's sweep entry in cycle t asks for its bubble at
 t + 3, issues in that hole at t + 6 and leaves the entry free at t + 10,
 before the next read's hole at t + 12, so the bank keeps its 16-cycle
-cadence whichever entry takes the write.
+cadence whichever entry takes the eviction.
 
 From 64 ticks after a read of a row, the bank stays behind until the read
 that evicts an entry of that row gone idle since. In between lie at most
@@ -257,9 +262,10 @@ cycles. A tick is at least 102.4 cycles (1.0 GHz, tick_select 4), so the
 bound is 64 + 160 + 1 = 225 ticks, the last for rounding (199 at 1.2 GHz).
 An idle entry is therefore evicted while its age is below 767 + 225 = 992.
 The 31 ticks left cover about 390 holes taken by overdue writes, at 8
-cycles each. No read is repeated for want of a queue entry, since a read is
-granted only while its bank's sweep entry is free and only that read can
-fill it.
+cycles each, or about 100 refused scrubs, each costing its row up to two
+more reads of 16 cycles. No read is repeated for want of a queue entry for
+an eviction, since a read is granted only while its bank's sweep entry is
+free and only that read can fill it.
 
 With established flows spread over the banks a pass takes under 20 ticks
 even at the fastest tick, so the sweep stays on schedule and asks for no
