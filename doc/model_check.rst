@@ -728,6 +728,15 @@ follow the plan's timing.
 Surviving mutants of the update queue
 -------------------------------------
 
+This section describes the draw on the queue of e5148f9, before the sweep
+entries. On the present RTL sign-off's draw leaves mutant 23 (all: shared
+queue entry 9 blocked by bank 3's sweep entry whatever their ages), and 92
+(entry 10's young flag inverted in the bubble term), 94 (entry 1's due
+flag inverted), 101 (entry 9's wait count running while it does not wait,
+the counterpart of 97 below) and 109 (entry 7's wait count held, the
+counterpart of 107) in control. None of them has a bench check or a proof
+yet, and the miter below still has the queue's earlier ports.
+
 Four mutants of ``rtl/slb_update_queue.sv`` in sign-off's control draw
 survive the bench on the queue with the bubble counted on waiting entries
 and young refreshes that expire. Each mutant in the netlist changes one

@@ -342,3 +342,21 @@ standard-cell area without SRAMs.
      - 0 router, 0 deck
      - 57,994 synthesized / 9,388
      - Base 2.0 defects
+   * - sweep entries, slb, record run on 15050a5
+     - sign-off, SIGNOFF PASS
+     - +95.6
+     - 0
+     - +12.9
+     - 0
+     - 0 router, 0 deck
+     - 57,952 synthesized / 9,630
+     - Base 2.0: sweep entries for evictions
+   * - sweep entries, slb_1200, record run on 7bf8d34
+     - sign-off, SIGNOFF PASS
+     - +59.0
+     - 0
+     - +15.9
+     - 0
+     - 0 router, 0 deck
+     - 56,790 synthesized / 9,281
+     - Base 2.0: sweep entries for evictions

@@ -14,34 +14,37 @@ of the load balancer slice, both in `doc/`.
 
 ## Status
 
-Main builds base 2.0 with its five defects mended: a ring walk that
+Main builds base 2.0 with its defects mended: a ring walk that
 configuration traffic could stop, idle entries of a bank read in every
 cycle that wrapped unseen, refresh bubbles after every tick, bubble runs
-of six during a walk, and the time count's restart. Both grades were laid
-out again from the mended RTL, and both levels have a whole sign-off with
-SIGNOFF PASS on commit 430c938 (``signoff run signoff/NAME.toml
---record``). Base 2.0 is not released: the release runs (``--release``)
+of six during a walk, the time count's restart, and, last, many flows of
+one bank that shut the sweeper out of the update queue so that idle
+entries of another bank wrapped (each bank's sweep now has an update-queue
+entry for its evictions). Both grades were laid out again from the RTL of
+6db8eed, and both levels have a whole sign-off on 15050a5 (slb_1200 on 7bf8d34, which changes documents alone)
+(``signoff run signoff/NAME.toml --record``): SIGNOFF PASS at both levels, 30 checks each. Base 2.0 is not released: the release runs (``--release``)
 and a clean-clone `make signoff` have not been run on it, and two own
 checks are open (below and in `tb/pending`). Run records: Base 2.0: one
-RTL for both grades (`runs/base20.rst`) and Base 2.0 defects
-(`runs/defects20.rst`).
+RTL for both grades (`runs/base20.rst`), Base 2.0 defects
+(`runs/defects20.rst`) and Base 2.0: sweep entries for evictions
+(`runs/sweep_entries20.rst`).
 
 | Target | Specification | 1.0 GHz (slb) | 1.2 GHz (slb_1200) | Source |
 |---|---|---|---|---|
-| clk_core | 1.0 GHz or 1.2 GHz, 30 ps setup and 8 ps hold uncertainty | setup +51.7 ps, hold +11.0 ps | setup +45.4 ps, hold +10.9 ps | sign-off slack, record runs on 430c938 |
-| Port budgets | input 450 ps, output 400 ps, from the mean clock arrival | met; port registers 9.8 ps from the mean | met; port registers 11.8 ps from the mean | sign-off slack; `own-clock-check` |
+| clk_core | 1.0 GHz or 1.2 GHz, 30 ps setup and 8 ps hold uncertainty | setup +95.6 ps, hold +12.9 ps | setup +59.0 ps, hold +15.9 ps | sign-off slack, record runs on 15050a5 and 7bf8d34 |
+| Port budgets | input 450 ps, output 400 ps, from the mean clock arrival | met; port registers 9.9 ps from the mean | met; port registers 11.6 ps from the mean | sign-off slack; `own-clock-check` |
 | Drop-in | outline, pins, pin order, macros, straps, M7 reservation of release 1.1 | LEF equal to release 1.1's | LEF equal to release 1.1's | `make views-lef-same-base`, `views-lef-same-g1200`; sign-off rebuilt |
 | Port rule | no input port reaches a clock gate enable | 65 gates, none | 65 gates, none | repair stage; `make port-proofs` (at 3cc3b64) |
 | Spare cells | 1% to 2% of the cell area, within about 20 um | 48 islands, 91.7 um2, 13.1 um | same islands | plan, Spare cells; `make layout-check` |
-| Starting utilization | within one point of 52%, spares counted | 52.67% (52.44% without) | 52.75% (52.52% without) | floorplan stage |
+| Starting utilization | within one point of 52%, spares counted | 52.90% (52.67% without) | 52.77% (52.54% without) | floorplan stage |
 | Draws reaching routing with setup met at global route | at least 8 of 10 | 10 of 10 | 10 of 10 | `make stage-margin-draws`, `-g1200`, on base 2.0 before the mends (flow of 4c955a5); not drawn again |
-| Static IR drop | at most 2% per rail | 0.64% (4.5 mV) | 0.77% (5.4 mV), SRAMs at 1.8 mW | sign-off ir |
-| Power | (workload) | 112.6 mW | 135.8 mW | sign-off power |
-| SLVT share | at most 28% of cells | 6.1% | 12.3% | `own-vt-share` on each final DEF |
-| Per-layer RC | within 10% of extraction, M2 to M7 | within 3.1% | within 1.7% | `own-rc-correlation` |
-| Clock figures | (plan) register skew 30 ps, mean insertion 300 ps at SS | skew 26.1 ps, insertion 279.7 ps | skew 24.0 ps, insertion 275.0 ps | `own-clock-check` |
+| Static IR drop | at most 2% per rail | 0.64% (4.5 mV) | 0.76% (5.4 mV), SRAMs at 1.8 mW | sign-off ir |
+| Power | (workload) | 114.2 mW | 135.3 mW | sign-off power |
+| SLVT share | at most 28% of cells | 8.0% | 11.5% | `own-vt-share` on each final DEF |
+| Per-layer RC | within 10% of extraction, M2 to M7 | within 6.8% | within 6.6% | `own-rc-correlation` |
+| Clock figures | (plan) register skew 30 ps, mean insertion 300 ps at SS | skew 22.2 ps, insertion 265.4 ps | skew 27.3 ps, insertion 269.4 ps | `own-clock-check` |
 | Throughput, latency | 1,000 and 900 per 1,000 cycles, at most 10 cycles | 1,000, 1,000, 8 | 1,000, 1,000, 8 | sign-off goals, worst 1,000 cycles across tick boundaries at tick_select 4 to 10 |
-| Verification | mutants 85% and 70% in control, coverage 90% | 29 of 30, 17 of 20; lines 99.7%, branches 99.8% | 29 of 30, 17 of 20 | sign-off mutants, coverage |
+| Verification | mutants 85% and 70% in control, coverage 90% | 28 of 30, 16 of 20; lines 99.7%, branches 99.8% | 28 of 30, 16 of 20 | sign-off mutants, coverage |
 
 Done in this round:
 
@@ -65,21 +68,28 @@ Done in this round:
 Open:
 
 * The clock latency files were not written again for the new layouts: the
-  gates differ by up to 30.5 ps (1.0 GHz) and 50.9 ps (1.2 GHz) against the
-  10 ps bound. Written twice before, they did not converge either.
+  gates differ by up to 38.7 ps (1.0 GHz, 20 of 65 over) and 39.0 ps (1.2
+  GHz, 32 over) against the 10 ps bound, and the four sweep entries' gates
+  are not in the files. Written
+  twice before, the files did not converge either.
 * The views' timing check finds SS hold and minimum clock-to-output arcs up
-  to 15.7 ps (1.0 GHz, 8 figures) and 13.9 ps (1.2 GHz, 96 figures)
+  to 15.7 ps (1.0 GHz, 5 figures) and 16.2 ps (1.2 GHz, 13 figures)
   pessimistic, against its 12 ps bound; the views err on the safe side and
   the cause was not read.
-* Mutants 92 and 107 (update-queue entries 10 and 7 waiting 16 cycles)
-  survive; the twelve runs reach those entries only in a burst that the
-  bubbles drain first. Mutant 97 is proved equivalent (`make
-  mutant-proofs`); `make mutant-search` was written for the earlier draw
-  and was not run again.
-* The sweep's bound leaves 31 ticks for evictions dropped while the update
-  queue is not open; traffic timed to drop them on purpose was not tried.
-  The update queue's scaled model in `make model` keeps its earlier single
-  threshold.
+* Mutants 23 (shared queue entry 9 blocked by bank 3's sweep entry), 92,
+  94, 101 and 109 (update-queue entries 10, 1, 9 and 7) survive sign-off's
+  draw on the present RTL, with no bench check or proof yet. 101 is the
+  counterpart of the earlier draw's 97, which `make mutant-proofs` proved
+  equivalent; `make mutant-search` was written for the earlier draw and
+  was not run again.
+* The sweep's bound leaves 31 ticks for holes taken by overdue writes and
+  for scrubs refused by the shared update-queue entries; no test holds a
+  scrub refused under load, and the allowance for refused scrubs is an
+  estimate. The update queue's scaled model in `make model` keeps its
+  earlier single threshold and has no sweep entries.
+* `make mutant-proofs` was not brought to the update queue's present ports
+  and the present draw of mutants; its miter does not build on the present
+  RTL.
 * The placement stage's misses at the 95th percentile grew to 14 to 149 ps
   on base 2.0's draws (release 1.1: 10 to 42 ps); the margin carries them.
 * The output buffer's proof at full 256-bit width was undecided after
@@ -113,10 +123,10 @@ sign-off on the placed DEF. It ends with a line of passed and failed steps.
 | `make layout` | layout through detailed placement in `build/layout/` |
 | `make layout-final` | clock tree, routing, final DEF, netlist, SPEF and GDS |
 | `make bench` | the twelve testbench runs in Verilator |
-| `make bench-defects` | the bench tests outside sign-off's list: the walk under configuration in every cycle, idle entries of a bank read in every cycle, the worst window across tick boundaries, the walk's runs of bubbles |
+| `make bench-defects` | the bench tests outside sign-off's list: the walk under configuration in every cycle, idle entries of a bank read in every cycle, the worst window across tick boundaries, the walk's runs of bubbles, idle entries of a free bank while many flows hold another |
 | `make timebase-restart` | the time base with synchroniser bits landing on different edges, across rst_ts_n pulses |
 | `make model` | the model checks of the table's hazard rules (outside CI) |
-| `make mutant-proofs` | the formal proofs of mutants 97 and 20, which change no output (outside CI) |
+| `make mutant-proofs` | the formal proofs of the earlier draw's mutant 97 and of mutant 20; the update queue's miter has the queue's earlier ports and does not build on the present RTL (outside CI) |
 | `make mutant-search` | bounded searches at block level for update-queue states (entries 7 and 9 waiting); written for an earlier draw of mutants and not run on the present RTL (outside CI) |
 | `make layout-draw SEED=N`, `make stage-margin-draws` | a calibration draw of level slb with placement seed N; the table of its draws |
 | `make fold-equiv` | the folded RTL of 85cb43e against release 1.2's RTL, by reference and with every register paired |
