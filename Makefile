@@ -73,9 +73,10 @@ bench:
 
 # Runs of the same bench outside the sign-off list: the walk under configuration
 # in every cycle, idle entries of a bank that lookups take in every cycle, the
-# worst window across tick boundaries, the walk's runs of bubbles, and idle
-# entries of two banks while 192 flows in turn take one of them
-DEFECT_RUNS ?= walkpoll agewrap tickrate walkruns sweepshare
+# worst window across tick boundaries, the walk's runs of bubbles, idle entries
+# of two banks while 192 flows in turn take one of them, and idle entries of a
+# full bank that lookups take in every cycle
+DEFECT_RUNS ?= walkpoll agewrap tickrate walkruns sweepshare fullsweep
 
 .PHONY: bench-defects
 bench-defects:

@@ -5305,6 +5305,182 @@ module slb_tb;
     end
   endtask
 
+  // FULL BANK HAMMERED
+
+  // 992 idle entries fill every way of one bank but one way in each of 32
+  // rows. Those free ways then take 32 flows, offered in turn, one a cycle,
+  // from just before the first entry goes idle. At timeout 767 each idle
+  // entry must be evicted within 256 ticks of going idle, so none is left
+  // once every age has passed 1,024 by 40 ticks.
+  task automatic test_fullsweep();
+    int         bank = 1;
+    bit [107:0] idle_flows[$];
+    bit [107:0] hot[$];
+    bit         hot_id[flow_id_t];
+    longint     idle_low[$];
+    longint     idle_high[$];
+    longint     first_idle;
+    longint     last_high = 0;
+    longint     end_time;
+    longint     evicted_before;
+    longint     evicted;
+    int         reads[$];
+    longint     read_time[int];
+    longint     counts[$];
+    longint     times[$];
+    longint     sent = 0;
+    int         next = 0;
+    int         idle_count;
+    int         left = 0;
+    longint     at_least = 0;
+    longint     at_most = -1;
+    real        tick_cycles;
+    bit [63:0]  read_data;
+    watchdog_limit = 40000;
+    start(16'h0001);
+    configure_ok(OP_FLUSH, '0, '0, read_data);
+    set_parameter(1, 4);
+    set_parameter(0, 767);
+
+    // One tick is 16 clk_ts cycles at tick_select 4
+    tick_cycles = 16 * 6.4 / (2.0 * core_half_period);
+
+    // Three idle flows and one hot flow in every eighth row, four idle
+    // flows in each other row. The hot flows' rows are marked taken, which
+    // keeps the search for the other rows out of them.
+    for (int row = 4; row < 256; row += 8) begin
+      bit [9:0] set_index = {2'(bank), 8'(row)};
+      for (int way = 0; way < 3; way++) begin
+        idle_flows.push_back(find_key(0, set_index, -1, -1, 1'b0, 3));
+      end
+      hot.push_back(find_key(0, set_index, -1, -1, 1'b0, 4));
+      set_taken[set_index] = 1'b1;
+    end
+    for (int i = 0; i < 224 * 4; i++) begin
+      idle_flows.push_back(find_key(0, -1, bank, -1, 1'b1, 4));
+    end
+    idle_flows.shuffle();
+    idle_count = idle_flows.size();
+    foreach (hot[i]) begin
+      hot_id[model.id_of(hot[i])] = 1'b1;
+    end
+
+    read_counter(COUNTER_EVICTED, evicted_before);
+    learn(idle_flows, 3);
+    foreach (idle_flows[i]) begin
+      flow_record record = model.flow(model.id_of(idle_flows[i]));
+      if (record.residency != LIVE) begin
+        fail($sformatf("flow of set %0d was not learned", model.set_of(idle_flows[i])));
+      end
+      idle_low.push_back(record.last_seen_low + 768);
+      idle_high.push_back(record.last_seen_high + 768);
+      if (record.last_seen_high > last_high) begin
+        last_high = record.last_seen_high;
+      end
+    end
+    idle_low.sort();
+    first_idle = idle_low[0];
+    end_time = last_high + 1024 + 40;
+    drain_budget(longint'((end_time - core_time) * tick_cycles) + 40000);
+
+    // No traffic until just before the first entry goes idle. The hot
+    // flows' learn takes under three ticks.
+    while (core_time < first_idle - 3) begin
+      tick(16);
+    end
+    learn(hot, 3);
+    foreach (hot[i]) begin
+      if (model.residency_of(hot[i]) != LIVE) begin
+        fail($sformatf("hot flow of set %0d was not learned", model.set_of(hot[i])));
+      end
+    end
+    $display("NOTE %0d idle entries going idle from tick %0d to %0d, hot flows offered from tick %0d", idle_count,
+             first_idle, last_high + 768, core_time);
+
+    // Hot flows in turn, one a cycle, with counter 13 read after every
+    // 1,000. Only the latest read can still wait for its transfer.
+    while (core_time < end_time || (reads.size() > 0 && !read_time.exists(reads[$]))) begin
+      while (core_time < end_time && send_queue.size() < 2) begin
+        void'(send_flow(hot[next]));
+        next = (next + 1) % hot.size();
+        sent++;
+        if (sent % 1000 == 0) begin
+          reads.push_back(send(config_descriptor(OP_COUNTER_READ, 16'(COUNTER_EVICTED), '0), 1'b1));
+        end
+      end
+      tick();
+      if (reads.size() > 0 && accepted_at.exists(reads[$]) && !read_time.exists(reads[$])) begin
+        read_time[reads[$]] = core_time;
+      end
+    end
+    drain();
+    foreach (reads[i]) begin
+      if (response.exists(reads[i])) begin
+        counts.push_back(longint'(response[reads[i]][63:32]) - evicted_before);
+        times.push_back(read_time[reads[i]]);
+      end
+    end
+    $display("NOTE %0d descriptors of %0d hot flows up to tick %0d, %0d counter reads", sent, hot.size(),
+             core_time, reads.size());
+    if (counts.size() > 0) begin
+      $display("NOTE counter 13 rose by %0d at the first read (tick %0d) and by %0d at the last (tick %0d)",
+               counts[0], times[0], counts[$], times[$]);
+    end
+
+    tick(6000);
+    read_counter(COUNTER_EVICTED, evicted);
+    counts.push_back(evicted - evicted_before);
+    times.push_back(core_time);
+
+    // Every way of the bank
+    for (int row = 0; row < 256; row++) begin
+      bit [9:0]  set_index = {2'(bank), 8'(row)};
+      bit [63:0] words[4];
+      string     why;
+      read_set(set_index, words);
+      why = model.audit_set(set_index, words, core_time);
+      if (why != "") begin
+        fail({"table audit ", why});
+      end
+      foreach (words[w]) begin
+        if (words[w][46:36] != NO_INSTANCE && !hot_id.exists({set_index, words[w][35:0]})) begin
+          left++;
+        end
+      end
+    end
+
+    // Bounds on the latest eviction from the counter reads
+    idle_high.rsort();
+    foreach (counts[i]) begin
+      if (counts[i] < idle_count) begin
+        longint waited = times[i] - idle_high[idle_count - 1 - counts[i]];
+        if (waited > at_least) begin
+          at_least = waited;
+        end
+      end else if (at_most < 0) begin
+        at_most = times[i] + TIME_MARGIN - idle_low[0];
+      end
+    end
+
+    $display("NOTE counter 13 rose by %0d; %0d idle entries left in bank %0d", evicted - evicted_before, left, bank);
+    $display("FIGURE idle_left %0d", left);
+    $display("FIGURE eviction_ticks_at_least %0d", at_least);
+    if (at_most >= 0) begin
+      $display("FIGURE eviction_ticks_at_most %0d", at_most);
+    end
+    if (left != 0) begin
+      fail($sformatf("%0d of %0d idle entries never evicted, their ages wrapped, in bank %0d %s", left, idle_count,
+                     bank, "(full, read by lookups in every cycle)"));
+    end
+    if (evicted - evicted_before < idle_count) begin
+      fail($sformatf("counter 13 rose by %0d, expected at least %0d for the idle entries", evicted - evicted_before,
+                     idle_count));
+    end
+    if (at_least > 256 + TIME_MARGIN) begin
+      fail($sformatf("an idle entry was still stored %0d ticks after going idle, later than 256", at_least));
+    end
+  endtask
+
   // RUN SELECTION
 
   initial begin
@@ -5338,6 +5514,7 @@ module slb_tb;
       "tickrate":     test_tickrate();
       "walkruns":     test_walkruns();
       "sweepshare":   test_sweepshare();
+      "fullsweep":    test_fullsweep();
       default: begin
         if (drain_case != 0) begin
           test_drain_case(drain_case);
