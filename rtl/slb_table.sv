@@ -110,6 +110,7 @@ module slb_table
   logic [QUEUE_ENTRIES-1:0]                 queue_newest;
   logic [QUEUE_ENTRIES-1:0]                 queue_overdue;
   logic [QUEUE_ENTRIES-1:0]                 queue_expired;
+  logic [QUEUE_ENTRIES-1:0]                 queue_sweep;
   logic [QUEUE_ENTRIES-1:0][9:0]            queue_set;
   logic [QUEUE_ENTRIES-1:0][1:0]            queue_way;
   logic [QUEUE_ENTRIES-1:0][63:0]           queue_word;
@@ -128,6 +129,7 @@ module slb_table
   logic [WRITE_ENTRIES-1:0]                 entry_newest;
   logic [WRITE_ENTRIES-1:0]                 entry_overdue;
   logic [WRITE_ENTRIES-1:0]                 entry_expired;
+  logic [WRITE_ENTRIES-1:0]                 entry_sweep;
   logic [WRITE_ENTRIES-1:0][9:0]            entry_set;
   logic [WRITE_ENTRIES-1:0][1:0]            entry_way;
   logic [WRITE_ENTRIES-1:0][63:0]           entry_word;
@@ -154,6 +156,7 @@ module slb_table
   logic [3:0]                               candidate_urgent;
   logic [3:0]                               candidate_keep;
   logic [3:0]                               candidate_expired;
+  logic [3:0]                               sweep_arrived;     // the sweeper queued a write of the bank
   logic [3:0][WRITE_ENTRIES-1:0]            next_entry;
   logic [3:0]                               next_ready;
   logic [PENDING_ENTRIES-1:0]               rebind_entry;
@@ -365,6 +368,7 @@ module slb_table
     .allocate_word  (queue_allocate_word),
     .allocate_newest (decide_queue_claim || !sweep_superseded),
     .allocate_young (decide_queue_claim && s6_lookup && s6_hit_young),
+    .allocate_sweep (!decide_queue_allocate),
     .allocate_index (queue_allocate_index),
     .reserve_allocate (sweep_reserve),
     .reserve_set    (sweep_set),
@@ -384,6 +388,7 @@ module slb_table
     .entry_newest   (queue_newest),
     .entry_overdue  (queue_overdue),
     .entry_expired  (queue_expired),
+    .entry_sweep    (queue_sweep),
     .entry_set      (queue_set),
     .entry_way      (queue_way),
     .entry_word     (queue_word),
@@ -399,6 +404,7 @@ module slb_table
   assign entry_newest = {queue_newest, pending_newest};
   assign entry_overdue = {queue_overdue, pending_overdue};
   assign entry_expired = {queue_expired, {PENDING_ENTRIES{1'b0}}};
+  assign entry_sweep = {queue_sweep, {PENDING_ENTRIES{1'b0}}};
   assign entry_set = {queue_set, pending_set};
   assign entry_way = {queue_way, pending_way};
   assign entry_word = {queue_word, pending_word};
@@ -409,6 +415,12 @@ module slb_table
   // A bank drains its queued writes oldest first, so writes to one way
   // reach the SRAM in the order they were made. DECIDE's entry counts as
   // younger than the sweeper's when both are made in one cycle.
+  //
+  // The sweeper's writes go ahead of every other write of their bank, in
+  // the order they were made, so that the holes that they and the sweep
+  // reads ask for are not taken by young refreshes, which ask for none.
+  // This never reorders two writes to one way, because the sweeper leaves
+  // alone every way that has a queued write.
   assign pending_written = decide_pending_allocate || decide_pending_rebind;
   assign pending_written_index = decide_pending_rebind ? decide_pending_index : pending_free_index;
 
@@ -429,9 +441,9 @@ module slb_table
         end else if (written_second[i]) begin
           age_order[pair_index(i, j)] <= 1'b0;
         end else if (written_first[j]) begin
-          age_order[pair_index(i, j)] <= 1'b1;
+          age_order[pair_index(i, j)] <= entry_sweep[i];
         end else if (written_first[i]) begin
-          age_order[pair_index(i, j)] <= 1'b0;
+          age_order[pair_index(i, j)] <= !entry_sweep[j];
         end
       end
     end
@@ -488,7 +500,9 @@ module slb_table
   // candidate is never dropped by a learn, but a pending-insert entry that
   // is rebound in place takes the age of a new write, so it gives up its
   // place to older writes of its bank. An expired young refresh gives up
-  // its place too, and the queue drops it once no bank holds it.
+  // its place too, and the queue drops it once no bank holds it. So does
+  // any candidate in the cycle after the sweeper queues a write of its
+  // bank.
   always_comb begin
     rebind_entry = '0;
     rebind_entry[decide_pending_index] = decide_pending_rebind;
@@ -502,7 +516,7 @@ module slb_table
         end
       end
       candidate_expired[b] = |(candidate_entry[b] & entry_expired);
-      candidate_keep[b] = candidate_ready[b] && !take_write[b] && !candidate_expired[b];
+      candidate_keep[b] = candidate_ready[b] && !take_write[b] && !candidate_expired[b] && !sweep_arrived[b];
       next_entry[b] = candidate_keep[b] ? candidate_entry[b] : pick_entry[b];
       next_ready[b] = (candidate_keep[b] || pick_found[b])
                       && !decide_flush
@@ -538,8 +552,10 @@ module slb_table
     always_ff @(posedge clk) begin
       if (rst) begin
         candidate_ready[b] <= 1'b0;
+        sweep_arrived[b] <= 1'b0;
       end else begin
         candidate_ready[b] <= next_ready[b];
+        sweep_arrived[b] <= sweep_allocate && sweep_set[9:8] == 2'(b);
       end
       candidate_urgent[b] <= |(next_entry[b] & entry_overdue);
     end

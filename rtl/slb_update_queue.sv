@@ -14,6 +14,7 @@ module slb_update_queue #(
   input  logic [63:0]                       allocate_word,
   input  logic                              allocate_newest,  // no DECIDE write to the same way in this cycle
   input  logic                              allocate_young,   // a refresh of an entry at most half the timeout old
+  input  logic                              allocate_sweep,   // an eviction or scrub from the sweeper
   output logic [$clog2(ENTRIES)-1:0]        allocate_index,
 
   // SWEEPER EVICTION TO ITS BANK'S OWN ENTRY
@@ -41,6 +42,7 @@ module slb_update_queue #(
   output logic [ENTRIES-1:0]                entry_newest,     // newest queued write to its way
   output logic [ENTRIES-1:0]                entry_overdue,    // waited 16 cycles or more
   output logic [ENTRIES-1:0]                entry_expired,    // young refresh given up, to be dropped
+  output logic [ENTRIES-1:0]                entry_sweep,      // written by the sweeper
   output logic [ENTRIES-1:0][9:0]           entry_set,
   output logic [ENTRIES-1:0][1:0]           entry_way,
   output logic [ENTRIES-1:0][63:0]          entry_word,
@@ -101,6 +103,7 @@ module slb_update_queue #(
     logic [9:0]  set_q;
     logic [1:0]  way_q;
     logic [63:0] word_q;
+    logic        sweep_q;
 
     slb_clock_gate u_gate (
       .clk         (clk),
@@ -117,17 +120,20 @@ module slb_update_queue #(
 
       assign set_q[9:8] = 2'(i - SHARED);
       assign word_q = empty_word;
+      assign sweep_q = 1'b1;
     end else begin : g_shared
       always_ff @(posedge entry_clk) begin
         set_q <= allocate_set;
         way_q <= allocate_way;
         word_q <= allocate_word;
+        sweep_q <= allocate_sweep;
       end
     end
 
     assign entry_set[i] = set_q;
     assign entry_way[i] = way_q;
     assign entry_word[i] = word_q;
+    assign entry_sweep[i] = sweep_q;
   end
 
   // EXPIRED YOUNG REFRESHES
