@@ -57,11 +57,12 @@ First round
        bubble after every 8 cycles of waiting, so a row is read again within
        225 ticks at the fastest tick. Each bank's sweep has an update-queue
        entry of its own for the evictions that the shared entries refuse,
-       and a refused scrub asks for bubbles until it is queued, so no
-       stream of descriptors holds a row. A fastest tick of 16 clk_ts
+       the sweeper's writes go ahead of the bank's other queued writes, and
+       a refused scrub asks for bubbles until it is queued, so no stream of
+       descriptors holds a row. A fastest tick of 16 clk_ts
        cycles and a timeout of at most 767 ticks.
-     - runs ``aging``, ``agewrap`` and ``sweepshare`` (outside sign-off's
-       list)
+     - runs ``aging``, ``agewrap``, ``sweepshare`` and ``fullsweep``
+       (outside sign-off's list)
    * - DR-5
      - A scrub queued from an old read restores the old entry after a new
        flow has learned into that way.

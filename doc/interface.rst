@@ -534,8 +534,11 @@ A background access (queued write, sweep read, ring walk access, ring
 configuration write) waits for a cycle that the lookup leaves its SRAM
 free. A queued write that has waited 16 cycles makes IN insert one bubble,
 except a young refresh, which never asks for one and is dropped instead (see
-Time and aging). An eviction in a bank's sweep entry asks for its bubble
-after 3 cycles and takes the first hole of its bank. A scrub that the shared
+Time and aging). The sweeper's evictions and scrubs go ahead of every
+other queued write of their bank, in the order they were made, so young
+refreshes and older writes never take their holes. An eviction in a bank's
+sweep entry asks for its bubble after 3 cycles and takes the first hole of
+its bank. A scrub that the shared
 entries refused asks for a bubble in every cycle until the sweeper reads its
 row again and judges it anew; DECIDE then empties and the shared entries
 open within a few cycles.

@@ -144,6 +144,14 @@ Hazard rules
 * In a cycle that the lookup leaves a bank free, the bank takes one
   background access: first those that have waited 16 cycles and request a
   bubble, oldest first, then queued writes, then sweep reads.
+* A bank's queued writes issue oldest first, except that the sweeper's
+  writes go ahead of all others, in the order they were made. The bank's
+  write candidate gives up its place in the cycle after the sweeper queues
+  a write of the bank. No two writes to one way change order, because the
+  sweeper leaves alone every way with a queued write. A write that has
+  waited 16 cycles asks for a bubble again every 16 cycles, and no sweep
+  read is granted while it is the bank's candidate, so a sweeper write can
+  take its hole at most once for each read already granted.
 * IN inserts a bubble for each cycle in which a queued write other than a
   young refresh, a walk access or a ring write has waited 16 cycles (an
   eviction in a sweep entry 3 cycles), in which the shared update-queue
@@ -253,7 +261,9 @@ for its bubble 16 cycles later, so its hole falls between two sweep holes.
 One queued in the bank's sweep entry in cycle t asks for its bubble at
 t + 3, issues in that hole at t + 6 and leaves the entry free at t + 10,
 before the next read's hole at t + 12, so the bank keeps its 16-cycle
-cadence whichever entry takes the eviction.
+cadence whichever entry takes the eviction. The sweeper's writes go ahead
+of the bank's other writes, so neither hole goes to a young refresh, which
+asks for no bubble, or to an older write that has not asked yet.
 
 From 64 ticks after a read of a row, the bank stays behind until the read
 that evicts an entry of that row gone idle since. In between lie at most
