@@ -5328,12 +5328,19 @@ module slb_tb;
     longint     read_time[int];
     longint     counts[$];
     longint     times[$];
+    longint     taken_at[$];
     longint     sent = 0;
     int         next = 0;
     int         idle_count;
     int         left = 0;
     longint     at_least = 0;
     longint     at_most = -1;
+    int         cadence_intervals = 0;
+    longint     cadence_cycles = 0;
+    longint     cadence_evictions = 0;
+    real        worst_cadence = 0.0;
+    longint     worst_from = 0;
+    longint     worst_to = 0;
     real        tick_cycles;
     bit [63:0]  read_data;
     watchdog_limit = 40000;
@@ -5418,6 +5425,7 @@ module slb_tb;
       if (response.exists(reads[i])) begin
         counts.push_back(longint'(response[reads[i]][63:32]) - evicted_before);
         times.push_back(read_time[reads[i]]);
+        taken_at.push_back(accepted_at[reads[i]] + 6);   // value taken at DECIDE
       end
     end
     $display("NOTE %0d descriptors of %0d hot flows up to tick %0d, %0d counter reads", sent, hot.size(),
@@ -5425,6 +5433,30 @@ module slb_tb;
     if (counts.size() > 0) begin
       $display("NOTE counter 13 rose by %0d at the first read (tick %0d) and by %0d at the last (tick %0d)",
                counts[0], times[0], counts[$], times[$]);
+    end
+
+    // Sweep cadence between counter reads. An interval counts only when the
+    // counter also rose in the intervals on either side, which leaves out
+    // the intervals in which the evictions start and end.
+    for (int i = 1; i + 1 < counts.size(); i++) begin
+      longint rise_before = i > 1 ? counts[i - 1] - counts[i - 2] : counts[0];
+      longint rise = counts[i] - counts[i - 1];
+      longint rise_after = counts[i + 1] - counts[i];
+      if (rise_before > 0 && rise > 0 && rise_after > 0) begin
+        real per_eviction = real'(taken_at[i] - taken_at[i - 1]) / real'(rise);
+        cadence_intervals++;
+        cadence_cycles += taken_at[i] - taken_at[i - 1];
+        cadence_evictions += rise;
+        if (per_eviction > worst_cadence) begin
+          worst_cadence = per_eviction;
+          worst_from = taken_at[i - 1];
+          worst_to = taken_at[i];
+        end
+      end
+    end
+    if (cadence_intervals > 0) begin
+      $display("NOTE %0d evictions in %0d cycles over %0d counter-read intervals inside the evictions",
+               cadence_evictions, cadence_cycles, cadence_intervals);
     end
 
     tick(6000);
@@ -5468,6 +5500,10 @@ module slb_tb;
     if (at_most >= 0) begin
       $display("FIGURE eviction_ticks_at_most %0d", at_most);
     end
+    if (cadence_intervals > 0) begin
+      $display("FIGURE cycles_per_eviction_worst %0.1f", worst_cadence);
+      $display("FIGURE cycles_per_eviction_mean %0.1f", real'(cadence_cycles) / real'(cadence_evictions));
+    end
     if (left != 0) begin
       fail($sformatf("%0d of %0d idle entries never evicted, their ages wrapped, in bank %0d %s", left, idle_count,
                      bank, "(full, read by lookups in every cycle)"));
@@ -5478,6 +5514,17 @@ module slb_tb;
     end
     if (at_least > 256 + TIME_MARGIN) begin
       fail($sformatf("an idle entry was still stored %0d ticks after going idle, later than 256", at_least));
+    end
+
+    // Allow one cycle over the sweep's 16 per eviction. The counter reads
+    // fall anywhere in a row's 16 cycles, so an interval of about 1,100
+    // cycles can show one eviction fewer than the sweep made in it.
+    if (cadence_intervals < 3) begin
+      fail($sformatf("cadence of bank %0d's sweep not checked, %0d counter-read intervals inside the evictions, %s",
+                     bank, cadence_intervals, "at least 3 needed"));
+    end else if (worst_cadence > 17.0) begin
+      fail($sformatf("bank %0d evicted one idle entry every %0.1f cycles from cycle %0d to %0d, expected at most 17",
+                     bank, worst_cadence, worst_from, worst_to));
     end
   endtask
 
