@@ -13,7 +13,7 @@ slb,bench_new10_latency_cycles,8
 slb,bench_new10_per_kcycle,1000
 slb,bench_pending_full_ring_only,6
 slb,bench_race_errors_counted,2
-slb,bench_refreshes_dropped,31882
+slb,bench_refreshes_dropped,31962
 slb,bench_removal_race_pairs,113
 slb,bench_seventh_learn_hit_after_cycles,20
 slb,bench_slipped_behind_flush,0
@@ -26,19 +26,19 @@ slb,bench_time_base_reset_ticks,0
 slb,bench_walk_cycles_config,4250
 slb,bench_walk_cycles_full_load,4225
 slb,bench_walk_cycles_line_rate,6935
-slb,cell_area_um2,9630.02
+slb,cell_area_um2,9488.98
 slb,core_area_um2,19426.7
 slb,die_area_um2,41282.9
-slb,excepted_endpoints,4532
+slb,excepted_endpoints,4540
 slb,exceptions,7
-slb,hold_slack_ns,0.012927
+slb,hold_slack_ns,0.00803
 slb,max_delays_ns,11
 slb,period_ns,1
-slb,power_mw,114.184
-slb,setup_slack_ns,0.095562
-slb,synth_cells,57952
-slb,timed_endpoints,57437
-slb,wire_length_um,689038
+slb,power_mw,113.189
+slb,setup_slack_ns,0.06651
+slb,synth_cells,58148
+slb,timed_endpoints,57517
+slb,wire_length_um,664682
 slb_1200,bench_clear_cycles,257
 slb_1200,bench_cycles,49306
 slb_1200,bench_drain_race_pairs,113
@@ -53,7 +53,7 @@ slb_1200,bench_new10_latency_cycles,8
 slb_1200,bench_new10_per_kcycle,1000
 slb_1200,bench_pending_full_ring_only,6
 slb_1200,bench_race_errors_counted,2
-slb_1200,bench_refreshes_dropped,38751
+slb_1200,bench_refreshes_dropped,38704
 slb_1200,bench_removal_race_pairs,113
 slb_1200,bench_seventh_learn_hit_after_cycles,20
 slb_1200,bench_slipped_behind_flush,0
@@ -66,19 +66,19 @@ slb_1200,bench_time_base_reset_ticks,0
 slb_1200,bench_walk_cycles_config,4250
 slb_1200,bench_walk_cycles_full_load,4225
 slb_1200,bench_walk_cycles_line_rate,6935
-slb_1200,cell_area_um2,9280.64
+slb_1200,cell_area_um2,9391.93
 slb_1200,core_area_um2,19426.7
 slb_1200,die_area_um2,41282.9
-slb_1200,excepted_endpoints,4532
+slb_1200,excepted_endpoints,4540
 slb_1200,exceptions,7
-slb_1200,hold_slack_ns,0.015938
+slb_1200,hold_slack_ns,0.013972
 slb_1200,max_delays_ns,11.833
 slb_1200,period_ns,0.833
-slb_1200,power_mw,135.318
-slb_1200,setup_slack_ns,0.059034
-slb_1200,synth_cells,56790
-slb_1200,timed_endpoints,57467
-slb_1200,wire_length_um,674140
+slb_1200,power_mw,135.64
+slb_1200,setup_slack_ns,0.064794
+slb_1200,synth_cells,56877
+slb_1200,timed_endpoints,57547
+slb_1200,wire_length_um,689535
 slb_eco1,bench_clear_cycles,257
 slb_eco1,bench_cycles,26370
 slb_eco1,bench_drain_race_pairs,232
