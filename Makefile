@@ -75,8 +75,8 @@ bench:
 # in every cycle, idle entries of a bank that lookups take in every cycle, the
 # worst window across tick boundaries, the walk's runs of bubbles, idle entries
 # of two banks while 192 flows in turn take one of them, and idle entries of a
-# full bank that lookups take in every cycle
-DEFECT_RUNS ?= walkpoll agewrap tickrate walkruns sweepshare fullsweep
+# full bank that lookups take in every cycle, with 32 hot flows and with one
+DEFECT_RUNS ?= walkpoll agewrap tickrate walkruns sweepshare fullsweep singlesweep
 
 .PHONY: bench-defects
 bench-defects:

@@ -5313,6 +5313,16 @@ module slb_tb;
   // entry must be evicted within 256 ticks of going idle, so none is left
   // once every age has passed 1,024 by 40 ticks.
   task automatic test_fullsweep();
+    full_bank_sweep(32);
+  endtask
+
+  // The same with one hot flow, whose one young refresh at a time leaves
+  // the shared entries open, so the sweep's evictions take shared entries.
+  task automatic test_singlesweep();
+    full_bank_sweep(1);
+  endtask
+
+  task automatic full_bank_sweep(int hot_rows);
     int         bank = 1;
     bit [107:0] idle_flows[$];
     bit [107:0] hot[$];
@@ -5355,7 +5365,7 @@ module slb_tb;
     // Three idle flows and one hot flow in every eighth row, four idle
     // flows in each other row. The hot flows' rows are marked taken, which
     // keeps the search for the other rows out of them.
-    for (int row = 4; row < 256; row += 8) begin
+    for (int row = 4; row < 256; row += 256 / hot_rows) begin
       bit [9:0] set_index = {2'(bank), 8'(row)};
       for (int way = 0; way < 3; way++) begin
         idle_flows.push_back(find_key(0, set_index, -1, -1, 1'b0, 3));
@@ -5363,7 +5373,7 @@ module slb_tb;
       hot.push_back(find_key(0, set_index, -1, -1, 1'b0, 4));
       set_taken[set_index] = 1'b1;
     end
-    for (int i = 0; i < 224 * 4; i++) begin
+    for (int i = 0; i < (256 - hot_rows) * 4; i++) begin
       idle_flows.push_back(find_key(0, -1, bank, -1, 1'b1, 4));
     end
     idle_flows.shuffle();
@@ -5562,6 +5572,7 @@ module slb_tb;
       "walkruns":     test_walkruns();
       "sweepshare":   test_sweepshare();
       "fullsweep":    test_fullsweep();
+      "singlesweep":  test_singlesweep();
       default: begin
         if (drain_case != 0) begin
           test_drain_case(drain_case);

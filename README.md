@@ -123,7 +123,7 @@ sign-off on the placed DEF. It ends with a line of passed and failed steps.
 | `make layout` | layout through detailed placement in `build/layout/` |
 | `make layout-final` | clock tree, routing, final DEF, netlist, SPEF and GDS |
 | `make bench` | the twelve testbench runs in Verilator |
-| `make bench-defects` | the bench tests outside sign-off's list: the walk under configuration in every cycle, idle entries of a bank read in every cycle, the worst window across tick boundaries, the walk's runs of bubbles, idle entries of a free bank while many flows hold another, idle entries filling a bank that 32 flows read in every cycle |
+| `make bench-defects` | the bench tests outside sign-off's list: the walk under configuration in every cycle, idle entries of a bank read in every cycle, the worst window across tick boundaries, the walk's runs of bubbles, idle entries of a free bank while many flows hold another, idle entries filling a bank that 32 flows or one flow read in every cycle |
 | `make timebase-restart` | the time base with synchroniser bits landing on different edges, across rst_ts_n pulses |
 | `make model` | the model checks of the table's hazard rules (outside CI) |
 | `make mutant-proofs` | the formal proofs of the earlier draw's mutant 97 and of mutant 20; the update queue's miter has the queue's earlier ports and does not build on the present RTL (outside CI) |
