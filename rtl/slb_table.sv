@@ -157,6 +157,7 @@ module slb_table
   logic [3:0]                               candidate_keep;
   logic [3:0]                               candidate_expired;
   logic [3:0]                               sweep_arrived;     // the sweeper queued a write of the bank
+  logic [3:0]                               candidate_sweep;
   logic [3:0][WRITE_ENTRIES-1:0]            next_entry;
   logic [3:0]                               next_ready;
   logic [PENDING_ENTRIES-1:0]               rebind_entry;
@@ -501,8 +502,8 @@ module slb_table
   // is rebound in place takes the age of a new write, so it gives up its
   // place to older writes of its bank. An expired young refresh gives up
   // its place too, and the queue drops it once no bank holds it. So does
-  // any candidate in the cycle after the sweeper queues a write of its
-  // bank.
+  // a candidate that the sweeper did not write, in the cycle after the
+  // sweeper queues a write of its bank.
   always_comb begin
     rebind_entry = '0;
     rebind_entry[decide_pending_index] = decide_pending_rebind;
@@ -516,7 +517,8 @@ module slb_table
         end
       end
       candidate_expired[b] = |(candidate_entry[b] & entry_expired);
-      candidate_keep[b] = candidate_ready[b] && !take_write[b] && !candidate_expired[b] && !sweep_arrived[b];
+      candidate_keep[b] = candidate_ready[b] && !take_write[b] && !candidate_expired[b]
+                          && !(sweep_arrived[b] && !candidate_sweep[b]);
       next_entry[b] = candidate_keep[b] ? candidate_entry[b] : pick_entry[b];
       next_ready[b] = (candidate_keep[b] || pick_found[b])
                       && !decide_flush
@@ -531,6 +533,7 @@ module slb_table
     logic [WRITE_ENTRIES-1:0] entry_q;
     logic [7:0]               row_q;
     logic [1:0]               way_q;
+    logic                     sweep_q;
 
     slb_clock_gate u_gate (
       .clk         (clk),
@@ -543,11 +546,13 @@ module slb_table
       entry_q <= pick_entry[b];
       row_q <= pick_row[b];
       way_q <= pick_way[b];
+      sweep_q <= |(pick_entry[b] & entry_sweep);
     end
 
     assign candidate_entry[b] = entry_q;
     assign candidate_row[b] = row_q;
     assign candidate_way[b] = way_q;
+    assign candidate_sweep[b] = sweep_q;
 
     always_ff @(posedge clk) begin
       if (rst) begin
