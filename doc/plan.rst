@@ -145,9 +145,10 @@ Hazard rules
   background access: first those that have waited 16 cycles and request a
   bubble, oldest first, then queued writes, then sweep reads.
 * A bank's queued writes issue oldest first, except that the sweeper's
-  writes go ahead of all others, in the order they were made. The bank's
-  write candidate gives up its place in the cycle after the sweeper queues
-  a write of the bank. No two writes to one way change order, because the
+  writes go ahead of all others, in the order they were made. In the cycle
+  after the sweeper queues a write of the bank, the bank's write candidate
+  gives up its place unless the sweeper wrote it, so an eviction that has
+  asked for its bubble keeps its hole. No two writes to one way change order, because the
   sweeper leaves alone every way with a queued write. A write that has
   waited 16 cycles asks for a bubble again every 16 cycles, and no sweep
   read is granted while it is the bank's candidate, so a sweeper write can
