@@ -733,11 +733,11 @@ entries. On the present RTL sign-off's draw leaves mutants 0 (all: the
 sweep flag of the other entry inverted when the sweeper fills a lower
 entry) and 24 (all: one pair of the write candidates' age comparison
 stuck), and 92 (entry 10's young flag inverted in the bubble term), 94
-(entry 1's due flag inverted) and 109 (a wait count's increment held, the
-counterpart of 107) in control; 101 (entry 9's wait count running while it
-does not wait, the counterpart of 97 below) is set aside by sign-off's
-rule. None of them has a bench check or a proof yet, and the miter below
-still has the queue's earlier ports.
+(entry 1's due flag inverted), 101 (entry 9's wait count running while it
+does not wait, the counterpart of 97 below) and 109 (a wait count's
+increment held, the counterpart of 107) in control. None of them has a
+bench check or a proof yet, and the miter below still has the queue's
+earlier ports.
 
 Four mutants of ``rtl/slb_update_queue.sv`` in sign-off's control draw
 survive the bench on the queue with the bubble counted on waiting entries

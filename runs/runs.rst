@@ -360,3 +360,102 @@ standard-cell area without SRAMs.
      - 0 router, 0 deck
      - 56,790 synthesized / 9,281
      - Base 2.0: sweep entries for evictions
+   * - sweeper writes first, mend 1 (mask of asked sweeper writes)
+     - synthesis, area over the outline's budget
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 58,758 synthesized, 21,049.0 um2 in synthesis
+     - Base 2.0: sweeper writes first
+   * - sweeper writes first, mend 2 (every eviction in the sweep entry)
+     - bench, aging failed (2,564 cycles against 2,048)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 58,578 synthesized, 21,036.7 um2 in synthesis
+     - Base 2.0: sweeper writes first
+   * - sweeper writes first, slb, layout of 6cf09f9
+     - routing, clock trim
+     - +63.8
+     - 0
+     - +8.7
+     - 0
+     - 0 router
+     - 58,168 synthesized
+     - Base 2.0: sweeper writes first
+   * - sweeper writes first, slb_1200, layout of 6cf09f9
+     - routing, clock trim
+     - +58.1
+     - 0
+     - +14.3
+     - 0
+     - 0 router
+     - 56,897 synthesized
+     - Base 2.0: sweeper writes first
+   * - sweeper writes first, slb, record run on f2f82a7 (layout of 6cf09f9)
+     - sign-off, SIGNOFF PASS
+     - +66.5
+     - 0
+     - +8.0
+     - 0
+     - 0 router, 0 deck
+     - 58,148 synthesized / 9,489
+     - Base 2.0: sweeper writes first
+   * - sweeper writes first, slb_1200, record run on f2f82a7 (layout of 6cf09f9)
+     - sign-off, SIGNOFF PASS
+     - +64.8
+     - 0
+     - +14.0
+     - 0
+     - 0 router, 0 deck
+     - 56,877 synthesized / 9,392
+     - Base 2.0: sweeper writes first
+   * - sweeper writes first, 5a4a214 before its flag moved to the candidate register
+     - synthesis, 1.2 GHz area over the outline's budget (53.10%)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 59,201 synthesized, 21,074.5 um2 in synthesis (1.2 GHz)
+     - Base 2.0: sweeper writes first
+   * - sweeper writes first, slb, layout of 5a4a214
+     - routing, clock trim
+     - +112.3
+     - 0
+     - +10.3
+     - 0
+     - 0 router
+     - 58,411 synthesized
+     - Base 2.0: sweeper writes first
+   * - sweeper writes first, slb_1200, layout of 5a4a214
+     - routing, clock trim
+     - +48.8
+     - 0
+     - +12.8
+     - 0
+     - 0 router
+     - 57,287 synthesized
+     - Base 2.0: sweeper writes first
+   * - sweeper writes first, slb, record run on bddd657
+     - sign-off, SIGNOFF PASS
+     - +113.0
+     - 0
+     - +9.2
+     - 0
+     - 0 router, 0 deck
+     - 58,391 synthesized / 9,528
+     - Base 2.0: sweeper writes first
+   * - sweeper writes first, slb_1200, record run on bddd657
+     - sign-off, SIGNOFF PASS
+     - +50.7
+     - 0
+     - +12.2
+     - 0
+     - 0 router, 0 deck
+     - 57,267 synthesized / 9,365
+     - Base 2.0: sweeper writes first

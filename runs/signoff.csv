@@ -26,19 +26,19 @@ slb,bench_time_base_reset_ticks,0
 slb,bench_walk_cycles_config,4250
 slb,bench_walk_cycles_full_load,4225
 slb,bench_walk_cycles_line_rate,6935
-slb,cell_area_um2,9488.98
+slb,cell_area_um2,9527.8
 slb,core_area_um2,19426.7
 slb,die_area_um2,41282.9
 slb,excepted_endpoints,4540
 slb,exceptions,7
-slb,hold_slack_ns,0.00803
+slb,hold_slack_ns,0.009248
 slb,max_delays_ns,11
 slb,period_ns,1
-slb,power_mw,113.189
-slb,setup_slack_ns,0.06651
-slb,synth_cells,58148
-slb,timed_endpoints,57517
-slb,wire_length_um,664682
+slb,power_mw,113.348
+slb,setup_slack_ns,0.112978
+slb,synth_cells,58391
+slb,timed_endpoints,57537
+slb,wire_length_um,671988
 slb_1200,bench_clear_cycles,257
 slb_1200,bench_cycles,49306
 slb_1200,bench_drain_race_pairs,113
@@ -66,19 +66,19 @@ slb_1200,bench_time_base_reset_ticks,0
 slb_1200,bench_walk_cycles_config,4250
 slb_1200,bench_walk_cycles_full_load,4225
 slb_1200,bench_walk_cycles_line_rate,6935
-slb_1200,cell_area_um2,9391.93
+slb_1200,cell_area_um2,9364.81
 slb_1200,core_area_um2,19426.7
 slb_1200,die_area_um2,41282.9
 slb_1200,excepted_endpoints,4540
 slb_1200,exceptions,7
-slb_1200,hold_slack_ns,0.013972
+slb_1200,hold_slack_ns,0.012239
 slb_1200,max_delays_ns,11.833
 slb_1200,period_ns,0.833
-slb_1200,power_mw,135.64
-slb_1200,setup_slack_ns,0.064794
-slb_1200,synth_cells,56877
-slb_1200,timed_endpoints,57547
-slb_1200,wire_length_um,689535
+slb_1200,power_mw,135.311
+slb_1200,setup_slack_ns,0.050677
+slb_1200,synth_cells,57267
+slb_1200,timed_endpoints,57567
+slb_1200,wire_length_um,675053
 slb_eco1,bench_clear_cycles,257
 slb_eco1,bench_cycles,26370
 slb_eco1,bench_drain_race_pairs,232

@@ -20,31 +20,35 @@ cycle that wrapped unseen, refresh bubbles after every tick, bubble runs
 of six during a walk, the time count's restart, and, last, many flows of
 one bank that shut the sweeper out of the update queue so that idle
 entries of another bank wrapped (each bank's sweep now has an update-queue
-entry for its evictions). Both grades were laid out again from the RTL of
-6db8eed, and both levels have a whole sign-off on 15050a5 (slb_1200 on 7bf8d34, which changes documents alone)
-(``signoff run signoff/NAME.toml --record``): SIGNOFF PASS at both levels, 30 checks each. Base 2.0 is not released: the release runs (``--release``)
+entry for its evictions), and, last, a full bank read in every cycle whose
+sweep lost its holes to older writes (the sweeper's writes now go ahead of
+the bank's other writes). Both grades were laid out again from the RTL of
+5a4a214, and both levels have a whole sign-off on bddd657
+(``signoff run signoff/NAME.toml --record``): SIGNOFF PASS at both levels,
+30 checks each. Base 2.0 is not released: the release runs (``--release``)
 and a clean-clone `make signoff` have not been run on it, and two own
 checks are open (below and in `tb/pending`). Run records: Base 2.0: one
 RTL for both grades (`runs/base20.rst`), Base 2.0 defects
-(`runs/defects20.rst`) and Base 2.0: sweep entries for evictions
-(`runs/sweep_entries20.rst`).
+(`runs/defects20.rst`), Base 2.0: sweep entries for evictions
+(`runs/sweep_entries20.rst`) and Base 2.0: sweeper writes first
+(`runs/sweep_order20.rst`).
 
 | Target | Specification | 1.0 GHz (slb) | 1.2 GHz (slb_1200) | Source |
 |---|---|---|---|---|
-| clk_core | 1.0 GHz or 1.2 GHz, 30 ps setup and 8 ps hold uncertainty | setup +95.6 ps, hold +12.9 ps | setup +59.0 ps, hold +15.9 ps | sign-off slack, record runs on 15050a5 and 7bf8d34 |
-| Port budgets | input 450 ps, output 400 ps, from the mean clock arrival | met; port registers 9.9 ps from the mean | met; port registers 11.6 ps from the mean | sign-off slack; `own-clock-check` |
+| clk_core | 1.0 GHz or 1.2 GHz, 30 ps setup and 8 ps hold uncertainty | setup +113.0 ps, hold +9.2 ps | setup +50.7 ps, hold +12.2 ps | sign-off slack, record runs on bddd657 |
+| Port budgets | input 450 ps, output 400 ps, from the mean clock arrival | met; port registers 11.9 ps from the mean | met; port registers 11.4 ps from the mean | sign-off slack; `own-clock-check` |
 | Drop-in | outline, pins, pin order, macros, straps, M7 reservation of release 1.1 | LEF equal to release 1.1's | LEF equal to release 1.1's | `make views-lef-same-base`, `views-lef-same-g1200`; sign-off rebuilt |
 | Port rule | no input port reaches a clock gate enable | 65 gates, none | 65 gates, none | repair stage; `make port-proofs` (at 3cc3b64) |
 | Spare cells | 1% to 2% of the cell area, within about 20 um | 48 islands, 91.7 um2, 13.1 um | same islands | plan, Spare cells; `make layout-check` |
-| Starting utilization | within one point of 52%, spares counted | 52.90% (52.67% without) | 52.77% (52.54% without) | floorplan stage |
+| Starting utilization | within one point of 52%, spares counted | 52.97% (52.74% without) | 52.84% (52.62% without) | floorplan stage |
 | Draws reaching routing with setup met at global route | at least 8 of 10 | 10 of 10 | 10 of 10 | `make stage-margin-draws`, `-g1200`, on base 2.0 before the mends (flow of 4c955a5); not drawn again |
-| Static IR drop | at most 2% per rail | 0.64% (4.5 mV) | 0.76% (5.4 mV), SRAMs at 1.8 mW | sign-off ir |
-| Power | (workload) | 114.2 mW | 135.3 mW | sign-off power |
-| SLVT share | at most 28% of cells | 8.0% | 11.5% | `own-vt-share` on each final DEF |
-| Per-layer RC | within 10% of extraction, M2 to M7 | within 6.8% | within 6.6% | `own-rc-correlation` |
-| Clock figures | (plan) register skew 30 ps, mean insertion 300 ps at SS | skew 22.2 ps, insertion 265.4 ps | skew 27.3 ps, insertion 269.4 ps | `own-clock-check` |
+| Static IR drop | at most 2% per rail | 0.64% (4.5 mV) | 0.76% (5.3 mV), SRAMs at 1.8 mW | sign-off ir |
+| Power | (workload) | 113.3 mW | 135.3 mW | sign-off power |
+| SLVT share | at most 28% of cells | 6.8% | 11.5% | `own-vt-share` on each final DEF |
+| Per-layer RC | within 10% of extraction, M2 to M7 | within 3.1% | within 6.1% | `own-rc-correlation` |
+| Clock figures | (plan) register skew 30 ps, mean insertion 300 ps at SS | skew 23.9 ps, insertion 280.7 ps | skew 27.5 ps, insertion 261.1 ps | `own-clock-check` |
 | Throughput, latency | 1,000 and 900 per 1,000 cycles, at most 10 cycles | 1,000, 1,000, 8 | 1,000, 1,000, 8 | sign-off goals, worst 1,000 cycles across tick boundaries at tick_select 4 to 10 |
-| Verification | mutants 85% and 70% in control, coverage 90% | 28 of 30, 16 of 20; lines 99.7%, branches 99.8% | 28 of 30, 16 of 20 | sign-off mutants, coverage |
+| Verification | mutants 85% and 70% in control, coverage 90% | 27 of 30, 16 of 20; lines 99.7%, branches 99.8% | 27 of 30, 16 of 20 | sign-off mutants, coverage |
 
 Done in this round:
 
@@ -68,23 +72,28 @@ Done in this round:
 Open:
 
 * The clock latency files were not written again for the new layouts: the
-  gates differ by up to 38.7 ps (1.0 GHz, 20 of 65 over) and 39.0 ps (1.2
-  GHz, 32 over) against the 10 ps bound, and the four sweep entries' gates
+  gates differ by up to 41.2 ps (1.0 GHz, 25 of 65 over) and 30.1 ps (1.2
+  GHz, 27 over) against the 10 ps bound, and the four sweep entries' gates
   are not in the files. Written
   twice before, the files did not converge either.
-* The views' timing check finds SS hold and minimum clock-to-output arcs up
-  to 15.7 ps (1.0 GHz, 5 figures) and 16.2 ps (1.2 GHz, 13 figures)
-  pessimistic, against its 12 ps bound; the views err on the safe side and
-  the cause was not read.
-* Mutants 23 (shared queue entry 9 blocked by bank 3's sweep entry), 92,
-  94, 101 and 109 (update-queue entries 10, 1, 9 and 7) survive sign-off's
-  draw on the present RTL, with no bench check or proof yet. 101 is the
-  counterpart of the earlier draw's 97, which `make mutant-proofs` proved
-  equivalent; `make mutant-search` was written for the earlier draw and
-  was not run again.
+* The views' timing check finds SS hold arcs up to 20.5 ps (1.0 GHz, 18
+  figures) and 16.1 ps (1.2 GHz, 10 figures) pessimistic, against its 12
+  ps bound; the views err on the safe side and the cause was not read.
+* Mutants 0 (the sweeper's new write placed behind other writes in higher
+  queue entries), 24 (one pair of the write candidates' age comparison
+  stuck), 92, 94, 101 and 109 (entry 10's young flag, entry 1's due flag,
+  entry 9's wait count, a wait count's increment) survive sign-off's draw
+  on the present RTL, with no bench check or proof yet. Mutant 0, applied
+  to the RTL by hand, also passes singlesweep. 101 is the counterpart of the earlier
+  draw's 97, which `make mutant-proofs` proved equivalent; `make
+  mutant-search` was written for the earlier draw and was not run again.
+* A sweeper write that has not asked for its bubble can take a hole that an
+  overdue learn or old refresh asked for; the plan bounds the delay by
+  reasoning, and no run measures it beyond linerate's learn on a hammered
+  bank.
 * The sweep's bound leaves 31 ticks for holes taken by overdue writes and
   for scrubs refused by the shared update-queue entries; no test holds a
-  scrub refused under load, and the allowance for refused scrubs is an
+  scrub under load, and the allowance for refused scrubs is an
   estimate. The update queue's scaled model in `make model` keeps its
   earlier single threshold and has no sweep entries.
 * `make mutant-proofs` was not brought to the update queue's present ports
